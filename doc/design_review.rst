@@ -1,0 +1,304 @@
+Kongur-IOCU design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Each row gives
+a case that failed, its severity, the fix now in the specification, and the
+test or run that covers it. Runs are named as the testbench and the flow name
+them. A row is closed only when its test or run exists and passes. No
+testbench, model or flow run has been made yet, so every row is open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A strict payload write to line A (slice 0, shared by cluster 2) and a
+       strict flag write to line B (slice 1, untracked) dispatch in order,
+       but A waits a snoop round trip, so B reaches memory first. A switch to
+       software-managed mode between two strict writes to one line lets the
+       second skip the directory and land first.
+     - serious
+     - The slice of every strict request goes into a release FIFO at
+       acceptance. Each slice keeps an ordered list, and the top takes strict
+       memory requests only in FIFO order. Invalidates still leave early.
+     - test=ordering, cases "payload then flag" and "mode change on one
+       line"; open, not yet run
+   * - R2
+     - Relaxed writes P1 (line A, shared) and P2 (line B) wait in the bypass
+       queue. A strict write D points only at P2, P2 retires first and D
+       passes P1. A strict read of another line can pass P1 as well.
+     - serious
+     - A bypass entry's retirement becomes visible only after every older
+       bypass entry has retired. A strict read follows the strict write rule.
+     - test=ordering, cases "strict write after relaxed writes" and "strict
+       read after relaxed write"; open, not yet run
+   * - R3
+     - Cluster 5 reads X from memory while a DMA write to X is buffered. Its
+       fill waits behind busy, is applied after the write, and leaves cluster
+       5 with old data that nothing invalidates. Fills waiting on the snoop
+       channel also block the responses behind them, a deadlock.
+     - serious
+     - Fills have their own credited channel. A pending table in each slice
+       holds writes and evictions until the acknowledgement. The fill scheme
+       itself was replaced by grants (C1).
+     - test=coherence, cases "fill during write" and "fill with four busy
+       ways"; test=fill_stall; open, not yet run
+   * - R4
+     - A write reads set S in cycle t and a fill to S in t+1. The write
+       updates in t+2, the fill in t+3 from its stale copy, and busy is lost.
+       With sharers and fills the single-ported ways need more than one port
+       cycle per cycle.
+     - serious
+     - Reads start only in phase-0 cycles and updates land three cycles
+       later in phase-1 cycles. A pending update is forwarded to a read of
+       the same set. Dispatched requests go first. Busy lives in the pending
+       table. The port budget per operation is in the specification.
+     - test=coherence, case "same-set back to back"; test=workload with
+       sharers and fills; open, not yet run
+   * - R5
+     - An ECC correction plus one lost arbitration, or a fill holding the
+       directory, pushes a non-dependent write's invalidate to cycle 10 or
+       11.
+     - serious
+     - The ways take the set index from the slice's pins, so the nominal path
+       is 7 cycles. On-schedule invalidates go first, oldest first, and
+       dispatched requests go first at the directory. The specification shows
+       why the worst case stays at 9.
+     - test=bound, assertion on every qualifying write with ECC injection and
+       four slices busy; open, not yet run
+   * - R6
+     - A reset by ``rst_n`` alone in mid-traffic. The mesh still holds
+       credits and sends 8 snoop responses during reset, which are dropped,
+       so the channel has no credits afterwards. Outbound counters restart
+       while old credits still return. The stations drop up to two of the
+       neighbour's flits.
+     - serious
+     - ``mesh_active`` is low in reset and initialization, every credit
+       counter starts at zero, the mesh stop resets its side while
+       ``mesh_active`` is low, initial credits come as pulses, stale returns
+       are discarded. The stations see only ``link_rst_n``.
+     - test=reset_clk (credits and responses in flight, link traffic across
+       the reset, first-cycle access after it); test=stations; open, not yet
+       run
+   * - R7
+     - A double-bit error in way 2's tag is treated as "all share", and a
+       later write or fill reuses the way, so the line that way 2 tracked is
+       forgotten while cluster 3 still holds it.
+     - serious
+     - The way is poisoned: kept valid, never cleared, evicted or reused, and
+       matching every lookup of its set with all sharers. It is counted,
+       raises ``err_irq`` and is cleared by a set flush.
+     - test=errors, injection through ``INJECT``; open, not yet run
+   * - R8
+     - The slice's buffer-full signal reaches the top two registers late, so
+       up to three more requests are accepted without a line. A ready that
+       depends on header bits 7:6 has 201 ps from pin to pin.
+     - serious
+     - ``rc_req_ready`` is a register driven from credit counters in the top,
+       per slice for lines and per queue for entries, with a threshold that
+       covers the pipeline.
+     - test=backpressure, case "one slice's buffer full"; flat timing script
+       shows ``rc_req_ready`` launched from a register; open, neither exists
+       yet
+   * - R9
+     - In R90, needed to face one pin channel, the slice's memory row is 262
+       um long in a 214 um slice, with its supply stripes parallel to the
+       slice's top strap layer.
+     - serious
+     - R0 and MY pairs back to back around three vertical pin channels, a
+       row of about 163 x 47 um.
+     - CI floorplan check (macro orientation, keep-outs); open, the
+       floorplan script is not written yet
+   * - R10
+     - East of the centre, ``u_order`` leaves about 41 um of top area facing
+       the east slices' inner corners, and the links and the east slices'
+       buses need about 2,560 horizontal wires where about 2,130 tracks exist.
+     - serious
+     - The links run on M6 over the slices. The spine is about 48 um tall, so
+       that ``u_order`` is shorter and at least 70 um of top area faces the
+       east inner corners. Slice ports use two edges at the inner corner.
+     - top global route congestion map under runs/, with no overflow; open,
+       no global route yet
+   * - R11
+     - Every inter-partition hold miss is fixed in the top, whose 10%
+       allowance (about 300 um2) is smaller than the estimated fix.
+     - moderate
+     - Each partition fixes hold at its own inputs against a minimum input
+       budget.
+     - flat timing script (hold) and the hold-buffer share at every level;
+       open, no routed database yet
+   * - R12
+     - With a snoop round trip of 30 cycles an invalidating write holds an
+       order-queue entry for about 44 cycles, so 32 entries carry 0.73
+       requests per cycle.
+     - moderate
+     - The specification states the mesh model's round trip (12 cycles), the
+       workload's shared-line share (one write in eight) and the rate
+       formula.
+     - test=workload, throughput figure; open, not yet run
+   * - R13
+     - ``apb_presetn`` in mid-handshake lets the ``clk`` side sample a
+       changing address and data. An ``rst_n`` in mid-read returns zero with
+       no error.
+     - moderate
+     - Holding registers on the APB side that no reset clears, and a read
+       data register on the ``clk`` side that ``rst_n`` does not clear. An
+       access during a ``clk`` reset ends with ``pslverr``.
+     - test=reset_apb; test=reset_clk (APB read across the reset); open, not
+       yet run
+   * - R14
+     - A domain in software-managed mode does no lookups, so its miss ratio is
+       0/0 in every epoch and shifts its scores by a constant.
+     - moderate
+     - A ratio with a zero denominator keeps the domain's previous value.
+     - test=scoring, against the reference model; open, not yet run
+   * - R15
+     - The kit's memory models are single-port, OR the write data into the
+       stored word or are empty, so clears and tag reuse keep old bits in
+       simulation.
+     - moderate
+     - Each memory wrapper carries its own model with the Liberty view's
+       pins.
+     - test=errors (a set flush followed by a lookup) on RTL and netlists;
+       open, not yet run
+
+Second review
+-------------
+
+The plan with the fixes above was reviewed a second time. These six cases
+changed the fill scheme, the reset of the mesh link, the bypass retirement
+rule and the dispatch order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The fill channel is not ordered against the acknowledgement. A fill
+       notice for X that the slice handles after the write's row has been
+       freed is recorded as a plain sharer, but the cluster read memory
+       before the write, so it keeps a stale copy.
+     - serious
+     - Fills become requests that need a grant. A cluster reads a tracked line
+       only after the slice has recorded it and sent a grant, and a fill
+       that matches a pending row is deferred until the acknowledgement.
+     - test=coherence, case "fill during write"; test=fill_stall; open, not
+       yet run
+   * - C2
+     - Strict write W1 to X and strict flag write W2 to F. A cluster's fill
+       of X arrives late, W2 is released when W1 is taken, and the flag is
+       visible while the cluster still holds X from before W1.
+     - serious
+     - The grant scheme of C1. No cluster can hold a tracked line that the
+       directory does not know about, so no late invalidate is needed.
+     - test=ordering, case "payload then flag" with a fill of the payload
+       line; test=coherence; open, not yet run
+   * - C3
+     - A reset of the block empties the directory while the cores keep their
+       cached lines, so later DMA writes do not invalidate them.
+     - serious
+     - While ``mesh_active`` is low the mesh stop invalidates every cluster
+       copy obtained by a grant of this block and holds back fill requests.
+       The block grants initial credits only after that.
+     - test=reset_clk, case "reset with granted lines"; open, not yet run
+   * - C4
+     - After a reset of the block alone the root complex waits forever for
+       the completions of tags it sent before the reset.
+     - serious
+     - ``rc_active`` on the south port. Its fall cancels every tag in flight,
+       and the tags may be reused once it rises again.
+     - test=reset_clk, case "tags across reset" with tag reuse; open, not yet
+       run
+   * - C5
+     - O0 (strict write X) waits. R1 (relaxed read X) points at O0, W2
+       (relaxed write Y) has no dependency, and O3 (strict write X) points at
+       W2. W2 retires, and O3 reaches memory before R1.
+     - serious
+     - A bypass entry's retirement becomes visible only once every older
+       bypass entry has retired, reads included.
+     - test=ordering, case "strict write after relaxed read"; open, not yet
+       run
+   * - C6
+     - Twenty strict writes become eligible at once ahead of a non-dependent
+       write, which in-order dispatch then delays past the 9-cycle bound.
+     - serious
+     - Eligible order-queue entries dispatch out of order, with priority for
+       the on-schedule write. A line pointer keeps same-line strict requests
+       in order. Memory requests stay in acceptance order through the slice's
+       ordered list and the release FIFO written at acceptance.
+     - test=bound, case "backlog release"; test=ordering, case "same-line
+       strict writes"; open, not yet run
+
+Found while writing the specification
+-------------------------------------
+
+These were found while the specification was written and have not been
+reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - If the ordering engine dispatches to any slice only at edges where its
+       phase bit is 1, the shared dispatch bus carries one request per two
+       cycles, and the block is limited to 27.2 GB/s.
+     - serious
+     - The engine dispatches at every edge. A slice that receives a dispatch
+       in a phase-1 cycle holds it one cycle for its next read slot, which is
+       the phase wait of the bound.
+     - test=workload; open, not yet run
+   * - S2
+     - A grant or back-invalidate in a slice's ``inv_`` register loses to a
+       steady stream of on-schedule invalidates from the other slices, and a
+       write of that slice then cannot load its own on-schedule invalidate in
+       time.
+     - serious
+     - none yet; the slice's output or the arbiter must keep the register
+       free when an on-schedule invalidate is due
+     - test=bound with grants and invalidates from other slices; open, no
+       fix yet
+   * - S3
+     - A cluster receives an invalidate for X while its granted read of X is
+       still in flight, answers, and memory then takes its read before the
+       write, so it keeps old data.
+     - serious
+     - A cluster that receives an invalidate for a line whose read is
+       outstanding uses the returned data once and keeps nothing. This is a
+       rule of the mesh stop and the clusters, stated in the interface.
+     - test=coherence, mesh model; open, not yet run
+   * - S4
+     - The first estimate of the slice outline allows about 2,700 flops, and
+       the pending table alone needs about 5,600.
+     - moderate
+     - none yet; the first synthesis sets the outline, which is fixed at RTL
+       freeze
+     - CI floorplan check; open, no synthesis yet
+   * - S5
+     - A write's buffer line is freed when its memory write is taken, but its
+       pending row, numbered by that line, lives until the acknowledgement.
+       A new write given that line then finds its row still in use.
+     - serious
+     - The line is freed together with its row, at the acknowledgement. At
+       full rate a slice then holds about 9 of its 64 lines.
+     - test=backpressure, case "one slice's buffer full"; test=workload;
+       open, not yet run

@@ -1,0 +1,878 @@
+Kongur-IOCU specification
+=========================
+
+Kongur-IOCU is the DMA I/O coherence unit that sits between one PCIe x16 root
+complex and the processor's mesh. The processor carries four of them, one per
+root port. Each takes one 64-byte request per cycle at 850 MHz from the root
+complex on its south edge, keeps PCIe order, keeps the 64 cores' caches
+coherent through a snoop filter, and sends memory requests and invalidates
+north to its mesh stop. It also carries a neighbour's mesh link through from
+its west edge to its east edge.
+
+The block is built in ASAP7 as a top level with two hardened partitions: the
+coherence slice (``iocu_slice``), placed four times as ``u_slice0`` to
+``u_slice3``, and the ordering engine (``iocu_order``), placed once as
+``u_order``. Slice k owns the lines whose address bits 7:6 equal k. The ports,
+message formats, credits, registers and the outcomes of colliding requests are
+in the interface document. This document explains how the block works and
+where its numbers come from.
+
+Overview and data flow
+----------------------
+
+A request arrives as a 64-bit header, 64 byte enables and 512 bits of data.
+The top registers it, resolves its coherence mode and sends it two ways. The
+header, byte enables, mode and an acceptance stamp go to the ordering engine.
+The tag and, for a write, the data go over the owning slice's write-data bus
+(``wd_``) into a free line of that slice's 64-line write buffer. Wide data
+therefore never passes through the ordering engine, and the engine holds only
+narrow state.
+
+The ordering engine puts the request into one of two queues: the order queue
+for strict requests (relaxed bit 0) and the bypass queue for relaxed ones. It
+records the request's dependencies, and dispatches it to its slice once they
+are gone. The slice finds the write's data by tag, looks the line up in its
+directory, invalidates the clusters that share it, waits for their snoop
+responses and then sends the memory write. A read goes straight from dispatch
+to its memory request. Read data comes back from the mesh to the top's
+response merge, which sends it south with the read's tag, so it never passes
+through a slice either.
+
+The top's north arbiter joins the four slices' memory requests and
+invalidates onto the mesh port. Strict memory requests leave in acceptance
+order, enforced by a release FIFO in the top and an ordered list in each
+slice. Invalidates are not held back, so the snoop round trips of different
+writes overlap.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - unit
+     - level
+     - job
+   * - inbound port and mode select
+     - top
+     - registers the request, resolves its mode, feeds the release FIFO, the
+       ordering engine and the owning slice
+   * - credit counters
+     - top
+     - free write-buffer lines per slice and free entries per queue, which
+       drive the registered ``rc_req_ready``
+   * - mode scoring and CSRs
+     - top
+     - per-domain counters over an epoch, the three selection scores, the
+       APB register file behind a clock-domain handshake
+   * - ordering engine
+     - ``iocu_order``
+     - order and bypass queues, address match, dependency and line pointers,
+       header and byte-enable storage by tag, dispatch, retirement
+   * - coherence slice
+     - ``iocu_slice``
+     - write buffer, directory, pending table, fill handling, invalidates and
+       grants, ordered list, memory requests, write completions
+   * - north arbiter and release FIFO
+     - top
+     - memory requests onto ``mesh_req_`` in release order, invalidates and
+       grants onto ``mesh_inv_``, steering of inbound messages
+   * - response merge
+     - top
+     - read data from the mesh and the slices' write completions onto
+       ``rc_cpl_``
+   * - link stations
+     - top
+     - one two-entry skid buffer in each direction for the neighbour's
+       280-bit link, at the die centre
+
+Coherence modes
+---------------
+
+Every I/O domain uses one of the three modes of the adaptive hybrid I/O
+coherence paper (section 3.2.1). The mode is resolved at acceptance from the
+header's translation-table bits or, when they are zero, from the domain's
+current mode, and it travels with the request. A mode change at an epoch
+boundary therefore never affects a request in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - mode
+     - name
+     - write handling
+   * - 0
+     - software-managed
+     - no directory lookup, memory write with hint 0; software keeps the
+       caches coherent
+   * - 1
+     - write-invalidate
+     - lookup, invalidate every sharer cluster, wait for their responses,
+       clear the entry, memory write with the no-allocate hint (1)
+   * - 2
+     - invalidate-and-allocate
+     - as mode 1, with the allocate hint (2), so the shared cache keeps the
+       line
+
+Reads go to memory through their slice in every mode, with hint 0, and never
+change the directory.
+
+Ordering rules
+--------------
+
+The ordering engine starts from the queue update rules of the adaptive hybrid
+I/O coherence paper (section 3.2.2). Each entry holds a dependency pointer to
+an older entry of the other queue, set in the allocation cycle:
+
+* a write entering the order queue points at the newest bypass entry that is
+  a write or matches its line;
+* a request entering the bypass queue points at the newest order-queue entry
+  that matches its line.
+
+An entry waits while its pointer is set. The pointer clears when the entry it
+points at retires, and retirement is the cycle in which the mesh takes that
+entry's memory request (``ret_`` arrives one cycle later). Pointers always
+point at older entries, so they never form a cycle. The match looks only at
+entries present in the allocation cycle and ignores those whose retirement
+becomes visible in that same cycle, so a freed entry is never waited on by
+mistake.
+
+These rules alone do not give PCIe order, and we add two refinements and two
+fixes.
+
+Release order
+~~~~~~~~~~~~~
+
+In-order dispatch is not in-order visibility. A write with sharers waits a
+snoop round trip in its slice, while a later write in another slice may not.
+The top therefore writes the slice number of every strict request into a
+release FIFO in its acceptance cycle. Each slice keeps its strict requests in
+an ordered list in ``wd_`` arrival order, and the top releases the FIFO's head
+to its slice only when that slice's list head is ready. Strict memory
+requests, reads included, are taken by the mesh in acceptance order.
+Invalidates leave as soon as they are ready.
+
+Bypass retirement
+~~~~~~~~~~~~~~~~~
+
+The pointer to the newest bypass write stands for every older bypass write
+only if bypass entries retire in order, which they do not. A bypass entry's
+retirement therefore becomes visible (its pointers clear and its entry frees)
+only once it and every older bypass entry have retired. This holds for reads
+as well as writes. Reads were first left out, and the following case shows
+why they must be included:
+
+1. O0, a strict write to X, waits on an older bypass write.
+2. R1, a relaxed read of X, points at O0.
+3. W2, a relaxed write to Y, has no dependency and is dispatched.
+4. O3, a strict write to X, points at W2, the newest bypass write.
+5. W2 retires. Without the rule O3 only waits behind O0 in the release order,
+   and can reach memory before R1, which is still waiting for O0.
+
+With the rule, W2's retirement stays invisible until R1 has retired, so O3
+waits for R1.
+
+A read entering the order queue follows the write rule, because no strict
+read may pass an earlier posted write.
+
+Out-of-order dispatch
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine dispatches at most one request per cycle onto one dispatch bus. An
+entry is eligible when both its pointers are clear and it has not been
+dispatched. A write allocated in the previous cycle with no pointer at all
+(on schedule) goes first, and otherwise the oldest eligible entry of either
+queue. Order-queue entries may therefore dispatch out of allocation order.
+This does not change what memory sees, because memory requests stay in
+acceptance order through the ordered lists and the release FIFO.
+
+The second pointer of an order-queue entry, the line pointer, points at the
+newest older order-queue entry with the same line and clears when that entry
+is dispatched. It keeps same-line strict requests in dispatch order. Without
+it, a younger strict write to X could reach the slice first and take the
+line's pending row, and the older write would then wait for the younger
+write's acknowledgement while the younger write waited for the older one's
+release, which is a deadlock.
+
+Out-of-order dispatch is what keeps the invalidate bound under a backlog. For
+example, twenty strict writes that all waited on one slow bypass write become
+eligible in the same cycle. A new non-dependent write W accepted just after
+is on schedule and dispatches ahead of all twenty, so its invalidates leave
+within the bound. Its memory write still follows the twenty in release order.
+
+Worked example
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 30 40
+
+   * - request
+     - queue, line
+     - pointers at allocation
+     - result
+   * - P
+     - bypass write, A (shared)
+     - none
+     - dispatched, waits for its snoop responses
+   * - D
+     - order write, B
+     - dependency on P (newest bypass write)
+     - dispatched after P's retirement is visible
+   * - E
+     - order read, C
+     - dependency on P
+     - as D, and taken by the mesh after D (release order)
+   * - Q
+     - bypass read, B
+     - dependency on D (matching order entry)
+     - sees D's data
+   * - F
+     - order write, B
+     - dependency on Q (newest bypass entry matching B), line pointer on D
+     - dispatched after D, taken by the mesh after Q and after E
+
+Slice directory
+---------------
+
+The directory is a snoop filter of 256 sets and four ways, one
+``fakeram_256x64`` per way, indexed by line bits 9:2 (address bits 15:8) with
+line bits 41:10 as tag. Its entry follows the directory entry of the
+directory controller agile verification paper (section 2, figure 5), narrowed
+to this block: one sharer bit per four-core cluster instead of one per core,
+and a Hamming code instead of a bare parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - valid
+     - the entry tracks a line
+   * - 1
+     - busy
+     - copy of the pending table, written whenever the entry is written
+   * - 33:2
+     - tag
+     - line bits 41:10
+   * - 49:34
+     - sharers
+     - cluster c holds the line when bit 34+c is set
+   * - 56:50
+     - SEC-DED
+     - six Hamming check bits over bits 49:0 and one overall parity bit
+   * - 63:57
+     - unused
+     - written zero
+
+Single-bit errors are corrected, the corrected entry is written back in the
+operation's update slot, and ``evt_corrected`` is pulsed. The correction adds
+one cycle to the lookup. A double-bit error poisons the way. A poisoned way
+stays valid and is never cleared, evicted or reused, and it matches every
+lookup in its set as if all 16 clusters shared the line. It counts in
+``ERR_UNCORR_COUNT`` and raises ``err_irq``. Only a set flush clears it. The
+flush clears all four ways of the set without sending invalidates, so
+software must first make sure that no core holds a line of that set.
+
+When a fill finds its line absent and all four ways valid, the oldest way
+that is neither busy nor poisoned is evicted. Its sharers are sent an
+invalidate under one of eight eviction rows (entries 64 to 71), and the way
+is reused at once, because the eviction row now protects the old line.
+
+Port slots
+~~~~~~~~~~
+
+Each way is single-ported. We split the cycles into two kinds with the
+``phase`` bit that every level keeps (cleared in reset, toggled every cycle
+after, equal in every level). A read of the four ways starts only in a
+phase-0 cycle, and the update that follows it is written three cycles later,
+which is always a phase-1 cycle. Reads and updates therefore never meet. A
+pending update is forwarded to a later read of the same set, so a read never
+sees a stale entry. Dispatched requests have priority over fills, flushes and
+deferred-grant updates at the read slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - operation
+     - read slot
+     - update slot
+     - update writes
+   * - dispatched write without sharers, or plain lookup
+     - 1
+     - 0
+     -
+   * - dispatched write with sharers
+     - 1
+     - 1
+     - sharers cleared, busy set
+   * - fill
+     - 1
+     - 1
+     - sharer bit set, way allocated
+   * - flush
+     - 1
+     - 1
+     - all four ways cleared
+   * - deferred-grant update after a row frees
+     - 1
+     - 1
+     - deferred clusters set as sharers
+   * - corrected entry
+     - 0
+     - 1 (the operation's own)
+     - corrected word
+   * - read, software-managed write
+     - 0
+     - 0
+     -
+
+Every operation takes one read slot, and the slots come every second cycle,
+so a slice does at most one directory operation per two cycles. The ``mreq_``
+and ``inv_`` register handshakes give the same limit: each carries one item
+every two cycles. A stream whose every request maps to one slice is thus
+limited to half rate (27.2 GB/s), and the block needs its requests spread over
+at least two slices to reach one request per cycle.
+
+A dispatched request that reaches the slice in a phase-1 cycle is held one
+cycle for the next read slot. This is the phase wait of the latency table.
+
+Fills and grants
+----------------
+
+A cluster that wants a line that this block tracks sends a fill request on
+``mesh_fill_`` and may not read memory for it until it is granted. Fill
+requests have their own credited channel, so a stalled fill never holds back
+the snoop responses that would release it. Each slice queues up to four fill
+requests and looks each up in a free read slot.
+
+* If the line has a pending row, the fill is deferred in that row. When the
+  row frees, a deferred-grant update records the deferred clusters as sharers
+  and one grant (kind 1) names them all.
+* Otherwise the cluster's bit is set, in the line's way or in a newly
+  allocated one, and a grant is sent.
+* If all four ways are busy or poisoned, the cluster gets an uncached grant
+  (kind 2). It reads the line once and keeps nothing, and the directory is
+  unchanged.
+
+Because a cluster reads a tracked line only after the slice has recorded it,
+no copy can appear that the directory does not know about. A fill that
+arrives while a write to the line is pending is served after the write's
+acknowledgement, so the cluster's read sees the write. A write looked up
+after a grant finds the cluster as a sharer and invalidates it. A cluster
+that receives an invalidate while its own read of the line is still
+outstanding answers at once and uses the returned data only once, so a read
+that memory took before the write never leaves a stale copy.
+
+Pending table
+-------------
+
+Each slice keeps a pending table in flops. Rows 0 to 63 belong to writes (the
+row number is the write's buffer line) and rows 64 to 71 to evictions. A row
+holds the line, the clusters still to answer, and the clusters whose fill
+requests were deferred. A write's row lives from its dispatch until the mesh
+acknowledges its memory write. An eviction row lives until its last snoop
+response. Lookups consult the table, not the busy bit.
+
+A dispatched write whose line already has a row is parked in the slice,
+without a lookup, and replayed when that row frees. Writes to one line
+therefore reach memory one at a time. The slice raises ``disp_hold`` while it
+cannot take two more dispatches.
+
+A write completes south after its acknowledgement and after every snoop
+response to its invalidates. The slice sends the completion on ``done_cpl_``
+against two credits from the top.
+
+Because a write's row number is its buffer line, the line is freed
+(``done_line``) together with the row, at the acknowledgement, and not when
+the memory write is taken. Otherwise a new write could take the line while
+the old row still waits.
+
+Pipeline and fixed latencies
+----------------------------
+
+Every partition boundary is crossed in one cycle, from a register on one side
+to a register on the other. The only exception is the directory's set index,
+which the four ways take straight from the slice's ``disp_line`` pins on the
+same edge as the slice's ``disp_`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - stage
+   * - 0
+     - ``rc_req_valid`` and ``rc_req_ready`` high; request and resolved mode
+       captured in the top's inbound register; slice number into the release
+       FIFO for a strict request
+   * - 1
+     - ordering engine's ``req_`` register; slice's ``wd_`` register
+   * - 2
+     - allocation: address match, pointer write, header and byte-enable
+       memory write
+   * - 3
+     - dispatch select into the engine's ``disp_`` register
+   * - 4
+     - slice's ``disp_`` register; the ways capture the set index (read slot)
+   * - 5
+     - ways read, ECC check, tag compare, sharer select; invalidate captured
+       in the slice's ``inv_`` register
+   * - 6
+     - north arbiter captures it in the ``mesh_inv_`` output register
+   * - 7
+     - ``mesh_inv_valid`` high at the port
+
+The match against both queues and the pointer write finish in the allocation
+cycle. This is the block's hardest path. The address compare reads only
+flops, the newest-match search uses an age matrix, and the match is masked by
+the entries whose retirement becomes visible in the same cycle.
+
+Invalidate bound
+~~~~~~~~~~~~~~~~
+
+A write accepted in cycle a issues its invalidate at the port in cycle a+7
+nominally and never later than a+9, under four conditions: it has no
+dependency (both pointers clear at allocation), no other write to the same
+slice was accepted in cycles a-1 and a-2, its line has no pending row, and a
+``mesh_inv_`` credit is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - contribution
+     - cycles
+     - cause
+   * - nominal path
+     - 7
+     - the table above
+   * - phase wait
+     - +1
+     - the dispatch reaches the slice in a phase-1 cycle
+   * - ECC correction
+     - +1
+     - a single-bit error in one of the four ways read
+   * - lost arbitration
+     - +1 or +2
+     - older on-schedule invalidates from other slices in the same cycle
+
+The first two delays are the write's own, so its invalidate reaches the north
+arbiter no later than cycle a+8. The condition on writes in a-1 and a-2
+excludes the case where an older write of the same slice has taken the read
+slot that the write needs, which would cost a further two cycles.
+
+An invalidate is on schedule (``inv_ontime``) when its write was dispatched
+on schedule and reached its read slot with at most the phase wait. The
+arbiter serves on-schedule invalidates oldest stamp first, one per cycle, and
+every on-schedule invalidate reaches it within two cycles of its own nominal
+cycle. Stamps are 4 bits and compared modulo 16, which is enough because the
+on-schedule invalidates that can meet span three acceptance cycles. By induction over acceptance order, every older on-schedule
+invalidate has left by cycle a+7, because it was accepted in a-1 or earlier.
+So in cycle a+8 nothing older is left, and the write is captured then at the
+latest. Losses therefore never add to the write's own delays beyond a+8, and
+the port sees it by a+9. For example, a write with a phase wait and a
+correction arrives in a+8 and finds every older one gone, and a write that
+arrives on time in a+6 can lose to writes of a-1 and a-2 and still leave in
+a+8.
+
+Grants and back-invalidates rank below on-schedule invalidates at the slice's
+``inv_`` output and at the arbiter, and the testbench checks the bound on
+every qualifying write, with corrections injected and all four slices busy.
+
+Throughput
+----------
+
+The target is one 64-byte request per cycle, 64 B x 850 MHz = 54.4 GB/s,
+without dependency stalls. The figures below use the testbench's mesh model:
+a snoop round trip R of 12 cycles from the invalidate at the port to the last
+snoop response at the port, write acknowledgement and read data 10 cycles
+after the mesh takes the request, and each credit returned one cycle after
+its message. The workload has one write in eight hitting a shared line and
+one fill request per eight requests.
+
+Queue entries
+~~~~~~~~~~~~~
+
+By Little's law a queue of ``QUEUE_DEPTH`` entries carries
+``rate = min(1, QUEUE_DEPTH / T)`` requests per cycle, where T is the mean
+holding time in cycles from acceptance (the credit is taken) to the free
+pulse seen by the top's counter. The holding times below are estimates from
+the pipeline and will be fixed from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - request
+     - T (cycles)
+     - path
+   * - read, or write without sharers, alone
+     - 12
+     - mesh takes it in cycle 9, retirement and free pulse 3 more
+   * - write with sharers
+     - 14 + R = 26
+     - invalidate in cycle 7, last response in 7 + R, release, memory
+       request, retirement
+
+In the order queue the release order makes every strict request wait for
+the shared-line write ahead of it. With one write in eight hitting a shared
+line, a shared write's 26 cycles cover the eight requests that follow it
+(they are released one per cycle after it), so in a steady strict stream
+every request holds about 26 cycles, not the 13.75 that the plain average
+7/8 x 12 + 1/8 x 26 would give. We size for that case. With 32 entries the rate is min(1, 32 / 26) = 1, with 23% to
+spare. At the smallest depth of 24 the same stream gives 0.92, so the
+planned depth of 32 is needed for full rate at R = 12. With a slower mesh of
+R = 30 the holding time is 44 cycles and 32 entries carry 0.73 requests per
+cycle. Relaxed requests do not wait for each other, so the bypass queue
+holds them for about 12 cycles and only its shared writes for 26.
+
+Write buffer and pending rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer line and its pending row are held from acceptance until the
+acknowledgement, at most about 24 + 12 = 36 cycles in the strict stream
+above. Spread over four slices each slice takes a quarter of the requests, so
+it holds about 0.25 x 36 = 9 of its 64 lines.
+
+Slice ports and mesh channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At one request per cycle over four slices, each slice sees at most 0.25
+dispatched writes per cycle and 1/32 fills per cycle, which is 0.28 directory
+operations per cycle against a capacity of 0.5, a utilization of 56%. Each
+``mreq_`` register carries 0.25 of its 0.5 per cycle. The ``mesh_req_`` port
+carries every request once and is fully used at the target. ``mesh_rsp_``
+carries one message per request (read data or acknowledgement), so its four
+credits must come back within four cycles. ``mesh_inv_`` carries about one
+message per eight requests for invalidates and one per eight for grants.
+
+Resets
+------
+
+The block has three resets, and each acts alone. No port accepts a transfer
+while the logic behind it is in reset, because every ``ready`` and credit
+output is a register that reset clears.
+
+``rst_n`` resets the ``clk`` domain. One synchronizer in the top is followed
+by two pipeline registers to every partition and to the top's own logic, so
+every level enters and leaves reset in the same cycle. ``rc_active``,
+``mesh_active`` and ``rc_req_ready`` are low from the first cycle in reset
+until the directory has written all 256 sets invalid after reset. The fall of
+``rc_active`` cancels every tag in flight, and the root complex may reuse
+every tag once it is high again. The mesh stop treats ``mesh_active`` low as
+a reset of the link. It discards messages addressed to the block, invalidates
+every cluster copy that a grant of this block allowed, and holds back fill
+requests. Without that, the cores would keep lines that the emptied directory
+no longer tracks. Every credit counter starts at zero, and each side grants
+its initial credits after ``mesh_active`` rises. A return that names a
+request from before the reset is discarded. The link stations and the APB
+side do not see ``rst_n``.
+
+``apb_presetn`` resets only the APB side of the CSR handshake. The APB side
+copies address, direction and write data into holding registers that no reset
+clears, and the ``clk`` side returns read data in a register that ``rst_n``
+does not clear, so neither side samples a changing value when the other is
+reset mid-handshake. The ``clk`` side abandons a request whose acknowledge
+cannot return. An access during a ``clk`` reset completes with
+``apb_pslverr`` high.
+
+``link_rst_n`` resets the two link stations alone, so a reset of the block
+neither drops nor stalls the neighbour's traffic.
+
+Mode scoring
+------------
+
+Scoring follows the selection formulas of the adaptive hybrid I/O coherence
+paper (section 3.2.3), with inputs measured inside the block. Each domain
+keeps, over an epoch of 2^E cycles (``EPOCH``):
+
+* L, the directory lookups of its dispatched writes, and M_n, those that found
+  no sharer;
+* O, the sum over the epoch's cycles of its write-buffer lines in use, over
+  all slices;
+* W and Rd, its accepted writes and reads, counted at acceptance.
+
+After the epoch ends, a sequential unit computes four 9-bit ratios, where 256
+stands for 1.0:
+
+* M = floor(256 x M_n / L), or the previous M when L = 0
+* U = min(256, floor(O / 2^E))
+* B = min(256, floor(256 x W / 2^E))
+* R = floor(256 x Rd / (Rd + W)), or the previous R when Rd + W = 0
+
+U is the mean number of lines in use out of the block's 256, so it needs no
+scaling. The previous M and R reset to 0 and 128. With the 8-bit weights g
+(``WEIGHTS``) and offsets a (``OFFSETS``) the three scores are:
+
+* S0 = g_m x (256 - M) + g_u x (256 - U) + g_b x B + 256 x a_s
+* S1 = g_m x (256 - M) + g_u x U + g_b x B + g_r x (256 - R) + 256 x a_i
+* S2 = g_m x M + g_u x (256 - U) + g_b x (256 - B) + g_r x R + 256 x a_a
+
+Every term is unsigned and the largest score is 5 x 255 x 256 = 326,400, so
+the scores are 19 bits wide. The highest score gives the domain's mode for
+the next epoch, and a tie goes to the lower mode number. The counters clear
+at the epoch end, and the new mode takes effect at most 200 cycles later.
+Requests accepted before that use the old mode. With ``CTRL[0]`` clear,
+scoring stops and ``DOMAIN_MODE`` keeps what software writes.
+
+For example, with the reset weights of 64 and zero offsets, a domain with
+M = 64, U = 32, B = 128 and R = 64 scores S0 = 12,288 + 14,336 + 8,192 =
+34,816, S1 = 12,288 + 2,048 + 8,192 + 12,288 = 34,816 and S2 = 4,096 + 14,336
++ 8,192 + 4,096 = 30,720. S0 and S1 tie, so the domain moves to mode 0.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1.176 ns
+     - everything except the APB side; 850 MHz at SS, 0.63 V, 100 C with
+       5% OCV; setup uncertainty 35 ps, hold uncertainty 10 ps
+   * - ``apb_pclk``
+     - 10 ns
+     - APB side of the CSR handshake, asynchronous to ``clk``
+
+The block has two modes. In ``func`` both clocks run as above. In ``shift``
+both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are high, and every
+clock gate is forced on through its test pin. The top has eight scan chains
+and each partition four. A chain stays within one clock domain and one level,
+and a lockup latch is placed where it crosses from one level into another.
+Every register has a synchronous reset except the reset synchronizers,
+because no ASAP7 scan flop has an asynchronous reset. An APB access crosses
+into ``clk`` by a four-phase request and acknowledge with two-flop
+synchronizers, so it completes about four ``apb_pclk`` cycles after its setup
+phase (estimate).
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the slices in its quadrants and a spine
+across its middle. ``u_slice2`` (NW) and ``u_slice3`` (NE) have their outer
+edge on the die's north edge, ``u_slice0`` (SW) and ``u_slice1`` (SE) on the
+south edge. The spine holds the top logic at its centre (inbound port, mode
+select, response merge, north arbiter, both link stations and the H-tree
+split), ``u_order`` at its east end with its two memories at the east end and
+its pins facing west, and the APB port, CSRs, scoring and west link ports at
+its west end. Channels between partitions are at most 12 um wide and hold top
+cells and routing.
+
+Sizes
+~~~~~
+
+All of the sizes below are first estimates, from the cell counts of the
+requirements at 0.1 um2 per logic cell and 0.36 um2 per scan flop, with
+utilization counted as cells and macros over the core area. They will be
+recomputed from the first synthesis and fixed at RTL freeze. At every level
+at most 28% of the cells may be SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 16 32
+
+   * - memory
+     - count
+     - size (um)
+     - area (um2)
+     - use
+   * - ``fakeram_256x64``
+     - 4 per slice
+     - 16.72 x 42.0
+     - 702
+     - directory ways
+   * - ``fakeram7_64x256``
+     - 2 per slice
+     - 33.25 x 46.8
+     - 1,556
+     - write buffer, 64 lines of 512 bits
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 281
+     - headers and byte enables by tag
+
+A slice's six memories take 4 x 702 + 2 x 1,556 = 5,921 um2. They stand in
+one row along the slice's outer edge. The kit's memories have all their pins
+on one long side, on M4, so we place them in R0 and MY pairs back to back
+around three vertical pin channels of about 10 um, which hold the memory
+registers and room for about five hold buffers on each input. The row is 4 x
+16.72 + 2 x 33.25 + 3 x 10 = 163 um long and 46.8 um tall, about 163 x 47 um.
+It is mirrored between the north and south slices and between the west and
+east slices, and the write-buffer pair sits nearest the inner corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 18 14 14
+
+   * - level
+     - cells
+     - cell area (um2)
+     - with macros (um2)
+     - utilization
+     - core (um2)
+   * - slice
+     - 20,000
+     - 2,700
+     - 8,620
+     - 52%
+     - 16,570 (218 x 76)
+   * - ordering engine
+     - 19,000
+     - 2,700
+     - 3,260
+     - 55%
+     - 5,930 (148 x 40)
+   * - top, own cells
+     - 14,000
+     - 3,100
+     -
+     -
+     -
+
+The slice row of the table is read backwards from its outline. A 218 x 76 um
+slice at 52% holds 8,615 um2, the memories take 5,921 um2, and 2,694 um2 is
+left for 20,000 cells, which allows about 2,700 scan flops among them. Our own
+count of the slice's registers is higher: the pending table alone is 72 rows
+of about 78 bits (5,600 flops), and the ``wd_``, ``mreq_`` and other
+registers add about 2,000. At 8,000 flops the slice would need about 19,200
+um2, or 218 x 88 um. This is the largest risk in the outline, and the first
+synthesis decides it. The ordering engine is treated the same way: 40 um tall
+inside the spine and 148 um long, it holds about 3,100 flops, against about
+5,800 that two queues of 32 entries with their age matrices need (estimate).
+
+The die follows from the slices and the spine. Two slices of 218 um and one
+12 um channel give 448 um, so the die is about 450 um wide. Two slices of 76
+um, two 12 um channels and a 48 um spine give 224 um, so the die is about 225
+um tall, which keeps the 2:1 ratio. The spine is made 48 um tall rather than
+the 40 um of ``u_order`` so that the engine stays short. From the die centre
+to the east edge is 225 um, and with the engine 148 um long at least 70 um of
+top area faces the east slices' inner corners, where their wide buses arrive.
+Each slice has about 1,400 ports, clustered at its inner corner on the
+spine-facing edge and on the edge facing the central channel.
+
+The top's own 14,000 cells, with about 6,500 flops (estimate) in the inbound
+register, the stations, the response buffer and the output registers, take
+about 3,100 um2 in about 15,600 um2 of spine outside ``u_order``, so the top
+is lightly filled and its channels stay free for repeaters.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin and the ``rc_`` pins are centred on the south edge, the
+``mesh_`` pins on the north edge, and ``apb_`` and the west link ports on the
+west edge, so the wide wires run straight north over the slices on M7 to the
+spine centre. Partitions route on M1 to M5 and the top on M1 to M7, so top
+wires pass over partitions only on M6 and M7, and no top cell sits over a
+partition.
+
+Horizontal capacity across the spine is the scarce resource. Over
+``u_order`` only M6 is free, about 625 tracks in 40 um, and the two 12 um
+channels add M2, M4 and M6. The two links need 564 horizontal wires and the
+H-tree arms need double-width tracks, so the links run on M6 over the slices:
+west to east over the north pair and east to west over the south pair, with
+repeaters at the die edges and in the central channel, and their stations at
+the die centre.
+
+Power
+~~~~~
+
+The power grid is a mesh on M8 and M9, joined down to each partition's M5
+straps. The static IR drop limit of 3% on each rail is shared out between the
+levels, because their drops add: 2% for the top's grid and 1% inside each
+partition. Every SRAM is counted at 3 mW, 78 mW for the 26 memories. The
+logic power comes from the workload run's activity.
+
+Clock tree
+----------
+
+The top's tree is a scripted H-tree on M6 and M7 with double width and
+spacing. The trunk runs north from the south-centre pin up the 12 um channel
+between ``u_slice0`` and ``u_slice1`` to the spine centre, about 110 um, and
+splits east and west. Each arm ends over the centre of its half of the spine,
+about 110 um further, and splits north and south to the clock pins of its two
+slices, which sit at the middle of each slice's spine-facing edge. Two more
+taps feed ``u_order``'s clock pin and the root of the top's own tree, and
+their buffers are sized to match the slice taps. The buffers stand at fixed
+points in top rows and channels, and the tap nets are then handed to the tree
+builder for the leaves. SRAM clock pins are taken off the macro tree and hung
+on the register tree, because the stock tree clocks them far earlier than the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - budget
+     - target
+   * - H-tree, pin to tap
+     - about 250 ps at the slow corner (estimate)
+   * - each partition's own tree
+     - 250 to 300 ps, equal across partitions within 30 ps
+   * - tap arrivals
+     - within 20 ps of each other at the slow and fast corners
+   * - insertion, pin to any register
+     - at most 600 ps
+   * - skew across the block, flat
+     - at most 100 ps
+
+The sum of 250 ps and 300 ps leaves 50 ps of the insertion limit, and the
+20 ps tap spread plus the 30 ps spread of the partition trees leaves half of
+the skew limit for the top's own tree and for OCV.
+
+Hold and partition budgets
+--------------------------
+
+Hold must be met at the fast corner under 5% OCV on every partition to
+partition and partition to top path. Registered boundaries and equal tap
+arrivals make these paths short flop-to-flop hops, and the remaining misses
+are fixed at the receiving side: inside each partition at its inputs, and in
+the top at its own inputs. Hold buffers must stay under 10% of the cell area
+at each level. The top's allowance, about 300 um2 (10% of 3,100 um2), is the
+smallest, which is why the partitions fix their own inputs.
+
+Each boundary path gets the clock period of 1,176 ps as follows (first
+budgets, to be set from the floorplan's wire lengths):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - part
+     - ps
+     - constraint
+   * - launch flop and wire to the partition's output pin
+     - 250
+     - partition output delay 926 ps
+   * - top wire and repeaters between the pins
+     - 700
+     - top path budget
+   * - input pin to capture flop, setup included
+     - 191
+     - partition input delay 950 ps
+   * - setup uncertainty
+     - 35
+     -
+
+Each partition input also carries a minimum input delay of 40 ps (estimate),
+so the partition fixes hold against the fastest arrival within its own
+allowance. The slice's set-index pins reach the directory ways within the
+same 191 ps. Each partition's timing views are written one corner per
+session from an SDC without driving cells, and flat timing of the whole
+block with extracted parasitics is run by the project's own script.
+
+Protocol models
+---------------
+
+The models and their results are described in model/README.rst.
