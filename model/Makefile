@@ -1,0 +1,64 @@
+# Murphi models, checked with rumur
+
+RUMUR ?= rumur
+CC ?= cc
+BUILD ?= ../build/model
+RUMUR_FLAGS := --threads 2 --deadlock-detection off
+LIMIT := 300
+RUNS := messages pipeline pipeline_drain
+
+.PHONY: all check seeded tool clean
+
+all: check
+
+check: $(RUNS:%=$(BUILD)/%.log)
+
+tool:
+	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (apt-get install rumur)" >&2; exit 1; }
+
+$(BUILD):
+	mkdir -p $@
+
+# Model variants. The order run takes three requests and no liveness
+# property, because proving liveness at that size takes far beyond the time
+# limit. The drain run proves liveness with two requests.
+$(BUILD)/messages.m: iocu_messages.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/pipeline.m: iocu_pipeline.m | $(BUILD)
+	sed '/^liveness/,$$d' $< > $@
+
+$(BUILD)/pipeline_drain.m: iocu_pipeline.m | $(BUILD)
+	sed 's/^  REQUESTS: 3;$$/  REQUESTS: 2;/' $< > $@
+	grep -q '^  REQUESTS: 2;$$' $@
+
+# grant a fill at once although its line has a pending row
+$(BUILD)/seed_messages.m: iocu_messages.m | $(BUILD)
+	sed 's/^    pending\[r\]\.deferred\[c\] := true;$$/    send_grant(c, l, GRANT_CACHED);/' $< > $@
+	! cmp -s $< $@
+
+# drop the line pointer between bypass entries
+$(BUILD)/seed_pipeline.m: $(BUILD)/pipeline.m
+	sed 's/^      bypass\[free\]\.line_pointer := target;$$/      bypass[free].line_pointer := DEPTH;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/%: $(BUILD)/%.m | tool
+	$(RUMUR) $(RUMUR_FLAGS) --output $@.c $<
+	$(CC) -O2 -mcx16 -o $@ $@.c -lpthread
+
+# A run fails on an error, a liveness failure, a time-out or a missing verdict.
+$(BUILD)/%.log: $(BUILD)/%
+	timeout $(LIMIT) $< > $@.tmp 2>&1 || { grep -v "further liveness" $@.tmp | tail -40; echo "model: $* failed" >&2; exit 1; }
+	grep -q "No error found" $@.tmp || { echo "model: $* gave no verdict" >&2; exit 1; }
+	mv $@.tmp $@
+	grep -A2 "State Space Explored" $@
+
+# Each seeded fault must make its model fail with the expected message.
+seeded: $(BUILD)/seed_messages $(BUILD)/seed_pipeline
+	! timeout $(LIMIT) $(BUILD)/seed_messages > $(BUILD)/seed_messages.log 2>&1
+	grep -q 'invariant "ownership' $(BUILD)/seed_messages.log
+	! timeout $(LIMIT) $(BUILD)/seed_pipeline > $(BUILD)/seed_pipeline.log 2>&1
+	grep -q "same-line requests out of acceptance order" $(BUILD)/seed_pipeline.log
+
+clean:
+	rm -f $(foreach r,$(RUNS) seed_messages seed_pipeline,$(BUILD)/$(r) $(BUILD)/$(r).c $(BUILD)/$(r).m $(BUILD)/$(r).log)

@@ -1,0 +1,605 @@
+-- Kongur-IOCU ordering engine, release path and slice directory pipeline, cycle by cycle
+
+const
+  REQUESTS: 3;
+  DEPTH: 2;
+  LINES: 2;
+  FILLS: 1;
+  PARK: 2;
+  NONE: REQUESTS;
+
+type
+  Id: 0..REQUESTS-1;
+  IdOrNone: 0..REQUESTS;
+  Slot: 0..DEPTH-1;
+  SlotOrNone: 0..DEPTH;
+  Line: 0..LINES-1;
+
+  RequestState: enum { REQ_IDLE, REQ_INPUT, REQ_QUEUED, REQ_LOOKUP, REQ_PARKED, REQ_SNOOP, REQ_READY, REQ_LOADED, REQ_ACCEPTED };
+  Request: record
+    state: RequestState;
+    write: boolean;
+    relaxed: boolean;
+    line: Line;
+  end;
+
+  OrderEntry: record
+    valid: boolean;
+    id: IdOrNone;
+    dependency: SlotOrNone;
+    line_pointer: SlotOrNone;
+    dispatched: boolean;
+  end;
+
+  BypassEntry: record
+    valid: boolean;
+    id: IdOrNone;
+    dependency: SlotOrNone;
+    line_pointer: SlotOrNone;
+    dispatched: boolean;
+    retired: boolean;
+  end;
+
+  Update: record
+    valid: boolean;
+    line: Line;
+    sharers: boolean;
+  end;
+
+  RowState: enum { ROW_FREE, ROW_SNOOP, ROW_READY, ROW_ACK };
+  Slice: record
+    capture: IdOrNone;
+    pipe: array[0..2] of Update;
+    sharers: boolean;
+    row: RowState;
+    row_id: IdOrNone;
+    deferred: boolean;
+    park: array[0..PARK-1] of IdOrNone;
+    hold: boolean;
+    ord_ready: boolean;
+    release_held: boolean;
+    mreq: IdOrNone;
+    mreq_taken: boolean;
+  end;
+
+var
+  request: array[Id] of Request;
+  accepted: 0..REQUESTS;
+  input: IdOrNone;
+  phase: boolean;
+
+  -- ordering engine
+  order: array[Slot] of OrderEntry;
+  bypass: array[Slot] of BypassEntry;
+  last_alloc: IdOrNone;
+  on_schedule: boolean;
+  hold_seen: array[Line] of boolean;
+  ret: IdOrNone;
+
+  -- slices, one per line
+  slice: array[Line] of Slice;
+  fills: 0..FILLS;
+  granted: array[Line] of boolean;
+
+  -- top: release FIFO and outstanding releases
+  release_next: 0..REQUESTS;
+  release_out: array[Line] of IdOrNone;
+
+function order_slot(i: Id): SlotOrNone;
+begin
+  for s: Slot do
+    if order[s].valid & order[s].id = i then return s; endif;
+  endfor;
+  return DEPTH;
+end;
+
+function bypass_slot(i: Id): SlotOrNone;
+begin
+  for s: Slot do
+    if bypass[s].valid & bypass[s].id = i then return s; endif;
+  endfor;
+  return DEPTH;
+end;
+
+function ordered_head(k: Line): IdOrNone;
+begin
+  for i: Id do
+    if i < accepted & !request[i].relaxed & request[i].line = k &
+       request[i].state != REQ_LOADED & request[i].state != REQ_ACCEPTED then
+      return i;
+    endif;
+  endfor;
+  return NONE;
+end;
+
+function parked_on(k: Line): boolean;
+begin
+  return slice[k].park[0] != NONE;
+end;
+
+function forwarded_sharers(k: Line): boolean;
+begin
+  -- newest pending update wins
+  for p: 0..2 do
+    if slice[k].pipe[p].valid then return slice[k].pipe[p].sharers; endif;
+  endfor;
+  return slice[k].sharers;
+end;
+
+procedure memory_accept(i: Id);
+begin
+  for j: Id do
+    if j < i & request[j].state != REQ_ACCEPTED then
+      if !request[i].relaxed & !request[j].relaxed then
+        error "strict requests out of acceptance order";
+      endif;
+      if !request[i].relaxed & request[j].write then
+        error "strict request passed an older write";
+      endif;
+      if request[j].line = request[i].line & (request[i].write | request[j].write) then
+        error "same-line requests out of acceptance order";
+      endif;
+    endif;
+  endfor;
+  request[i].state := REQ_ACCEPTED;
+end;
+
+procedure start_lookup(k: Line; i: Id);
+var seen: boolean;
+begin
+  seen := forwarded_sharers(k);
+  if seen != granted[k] then
+    error "lookup missed a grant";
+  endif;
+  granted[k] := false;
+  slice[k].pipe[0].valid := true;
+  slice[k].pipe[0].line := k;
+  slice[k].pipe[0].sharers := false;
+  slice[k].row_id := i;
+  if seen then
+    slice[k].row := ROW_SNOOP;
+    request[i].state := REQ_SNOOP;
+  else
+    slice[k].row := ROW_READY;
+    request[i].state := REQ_READY;
+  endif;
+end;
+
+procedure grant_lookup(k: Line);
+begin
+  if slice[k].row != ROW_FREE then
+    slice[k].deferred := true;
+  else
+    granted[k] := true;
+    slice[k].pipe[0].valid := true;
+    slice[k].pipe[0].line := k;
+    slice[k].pipe[0].sharers := true;
+  endif;
+end;
+
+-- One clock edge. arrival: 0 none, else 1 + write*4 + relaxed*2 + line.
+-- event: 0 none, 1..2 snoop response at slice, 3..4 write acknowledgement, 5..6 fill request.
+ruleset arrival: 0..8; credit: boolean; pick: Line; event: 0..6 do
+rule "clock"
+  (arrival = 0 | accepted < REQUESTS) & (event < 5 | fills < FILLS)
+==>
+var visible_order: SlotOrNone;
+var visible_bypass: SlotOrNone;
+var chosen: IdOrNone;
+var chosen_on_schedule: boolean;
+var used: 0..DEPTH;
+var free: SlotOrNone;
+var newest: IdOrNone;
+var target: SlotOrNone;
+var head: IdOrNone;
+var oldest: IdOrNone;
+var next_mreq: array[Line] of IdOrNone;
+var taker: 0..LINES;
+var kk: Line;
+var slot_used: boolean;
+var old_hold: array[Line] of boolean;
+var old_ord_ready: array[Line] of boolean;
+var old_release_out: array[Line] of IdOrNone;
+begin
+  for k: Line do
+    old_hold[k] := slice[k].hold;
+    old_ord_ready[k] := slice[k].ord_ready;
+    old_release_out[k] := release_out[k];
+  endfor;
+
+  -- retirement visibility
+  visible_order := DEPTH;
+  visible_bypass := DEPTH;
+  if ret != NONE then
+    if order_slot(ret) != DEPTH then
+      visible_order := order_slot(ret);
+    elsif bypass_slot(ret) != DEPTH then
+      bypass[bypass_slot(ret)].retired := true;
+    else
+      error "retirement of a tag in neither queue";
+    endif;
+  endif;
+  oldest := NONE;
+  for s: Slot do
+    if bypass[s].valid & (oldest = NONE | bypass[s].id < oldest) then
+      oldest := bypass[s].id;
+    endif;
+  endfor;
+  if oldest != NONE then
+    if bypass[bypass_slot(oldest)].retired then
+      visible_bypass := bypass_slot(oldest);
+    endif;
+  endif;
+
+  -- dispatch select, from the flops before this edge
+  chosen := NONE;
+  chosen_on_schedule := false;
+  for s: Slot do
+    if order[s].valid & !order[s].dispatched & order[s].dependency = DEPTH & order[s].line_pointer = DEPTH &
+       phase & !hold_seen[request[order[s].id].line] then
+      if on_schedule & order[s].id = last_alloc then
+        chosen := order[s].id;
+        chosen_on_schedule := true;
+      elsif !chosen_on_schedule & (chosen = NONE | order[s].id < chosen) then
+        chosen := order[s].id;
+      endif;
+    endif;
+    if bypass[s].valid & !bypass[s].dispatched & bypass[s].dependency = DEPTH & bypass[s].line_pointer = DEPTH &
+       phase & !hold_seen[request[bypass[s].id].line] then
+      if on_schedule & bypass[s].id = last_alloc then
+        chosen := bypass[s].id;
+        chosen_on_schedule := true;
+      elsif !chosen_on_schedule & (chosen = NONE | bypass[s].id < chosen) then
+        chosen := bypass[s].id;
+      endif;
+    endif;
+  endfor;
+
+  -- allocation of the request in the input register
+  last_alloc := NONE;
+  on_schedule := false;
+  if input != NONE then
+    newest := NONE;
+    target := DEPTH;
+    if !request[input].relaxed then
+      for s: Slot do
+        if bypass[s].valid & s != visible_bypass &
+           (request[bypass[s].id].write | request[bypass[s].id].line = request[input].line) &
+           (newest = NONE | bypass[s].id > newest) then
+          newest := bypass[s].id;
+          target := s;
+        endif;
+      endfor;
+      free := DEPTH;
+      for s: Slot do
+        if !order[s].valid | s = visible_order then free := s; endif;
+      endfor;
+      if free = DEPTH then error "order queue overflow"; endif;
+      order[free].dependency := target;
+
+      newest := NONE;
+      target := DEPTH;
+      for s: Slot do
+        if order[s].valid & s != visible_order & s != free & !order[s].dispatched & order[s].id != chosen &
+           request[order[s].id].line = request[input].line & (newest = NONE | order[s].id > newest) then
+          newest := order[s].id;
+          target := s;
+        endif;
+      endfor;
+      order[free].line_pointer := target;
+      order[free].valid := true;
+      order[free].id := input;
+      order[free].dispatched := false;
+      on_schedule := request[input].write & order[free].dependency = DEPTH & target = DEPTH;
+      if visible_order = free then visible_order := DEPTH; endif;
+    else
+      for s: Slot do
+        if order[s].valid & s != visible_order &
+           request[order[s].id].line = request[input].line & (newest = NONE | order[s].id > newest) then
+          newest := order[s].id;
+          target := s;
+        endif;
+      endfor;
+      free := DEPTH;
+      for s: Slot do
+        if !bypass[s].valid | s = visible_bypass then free := s; endif;
+      endfor;
+      if free = DEPTH then error "bypass queue overflow"; endif;
+      bypass[free].valid := true;
+      bypass[free].id := input;
+      bypass[free].dependency := target;
+
+      -- same-line bypass requests wait for the older one's visible retirement
+      newest := NONE;
+      target := DEPTH;
+      for s: Slot do
+        if bypass[s].valid & s != visible_bypass & s != free &
+           request[bypass[s].id].line = request[input].line & (newest = NONE | bypass[s].id > newest) then
+          newest := bypass[s].id;
+          target := s;
+        endif;
+      endfor;
+      bypass[free].line_pointer := target;
+      bypass[free].dispatched := false;
+      bypass[free].retired := false;
+      on_schedule := request[input].write & bypass[free].dependency = DEPTH & target = DEPTH;
+      if visible_bypass = free then visible_bypass := DEPTH; endif;
+    endif;
+    last_alloc := input;
+    request[input].state := REQ_QUEUED;
+  endif;
+
+  -- free retired entries and clear pointers to them
+  if visible_order != DEPTH then
+    for s: Slot do
+      if bypass[s].valid & bypass[s].dependency = visible_order then bypass[s].dependency := DEPTH; endif;
+      if order[s].valid & order[s].line_pointer = visible_order then error "line pointer to a retired entry"; endif;
+    endfor;
+    order[visible_order].valid := false;
+    undefine order[visible_order].id;
+    order[visible_order].dependency := DEPTH;
+    order[visible_order].line_pointer := DEPTH;
+    order[visible_order].dispatched := false;
+  endif;
+  if visible_bypass != DEPTH then
+    for s: Slot do
+      if order[s].valid & order[s].dependency = visible_bypass then order[s].dependency := DEPTH; endif;
+      if bypass[s].valid & bypass[s].line_pointer = visible_bypass then bypass[s].line_pointer := DEPTH; endif;
+    endfor;
+    bypass[visible_bypass].valid := false;
+    undefine bypass[visible_bypass].id;
+    bypass[visible_bypass].dependency := DEPTH;
+    bypass[visible_bypass].line_pointer := DEPTH;
+    bypass[visible_bypass].dispatched := false;
+    bypass[visible_bypass].retired := false;
+  endif;
+
+  -- dispatch
+  if chosen != NONE then
+    if order_slot(chosen) != DEPTH then
+      order[order_slot(chosen)].dispatched := true;
+      for s: Slot do
+        if order[s].valid & order[s].line_pointer = order_slot(chosen) then order[s].line_pointer := DEPTH; endif;
+      endfor;
+    else
+      bypass[bypass_slot(chosen)].dispatched := true;
+    endif;
+  endif;
+
+  -- slices
+  for k: Line do
+    slot_used := false;
+
+    -- snoop response and acknowledgement
+    if event = 1 + k & slice[k].row = ROW_SNOOP then
+      slice[k].row := ROW_READY;
+      request[slice[k].row_id].state := REQ_READY;
+    endif;
+    if event = 3 + k & slice[k].row = ROW_ACK then
+      slice[k].row := ROW_FREE;
+      undefine slice[k].row_id;
+    endif;
+
+    -- directory update three cycles after its read
+    if slice[k].pipe[2].valid then
+      slice[k].sharers := slice[k].pipe[2].sharers;
+    endif;
+    slice[k].pipe[2] := slice[k].pipe[1];
+    slice[k].pipe[1] := slice[k].pipe[0];
+    slice[k].pipe[0].valid := false;
+    undefine slice[k].pipe[0].line;
+    undefine slice[k].pipe[0].sharers;
+
+    -- phase-0 directory slot: dispatch, replay, deferred grant, fill
+    if slice[k].capture != NONE then
+      if request[slice[k].capture].write then
+        slot_used := true;
+        if slice[k].row != ROW_FREE | parked_on(k) then
+          if slice[k].park[PARK-1] != NONE then error "park overflow"; endif;
+          for p: 0..PARK-1 do
+            if slice[k].park[p] = NONE & slice[k].capture != NONE then
+              slice[k].park[p] := slice[k].capture;
+              request[slice[k].capture].state := REQ_PARKED;
+              slice[k].capture := NONE;
+            endif;
+          endfor;
+        else
+          start_lookup(k, slice[k].capture);
+        endif;
+      else
+        request[slice[k].capture].state := REQ_READY;
+      endif;
+      slice[k].capture := NONE;
+    endif;
+    if !phase & !slot_used & parked_on(k) & slice[k].row = ROW_FREE then
+      slot_used := true;
+      start_lookup(k, slice[k].park[0]);
+      for p: 0..PARK-2 do slice[k].park[p] := slice[k].park[p+1]; endfor;
+      slice[k].park[PARK-1] := NONE;
+    endif;
+    if !phase & !slot_used & slice[k].deferred & slice[k].row = ROW_FREE then
+      slot_used := true;
+      slice[k].deferred := false;
+      grant_lookup(k);
+    endif;
+    if event = 5 + k then
+      -- a fill without a free slot waits in its queue, which is not modelled
+      if !phase & !slot_used then
+        fills := fills + 1;
+        grant_lookup(k);
+      endif;
+    endif;
+  endfor;
+
+  -- dispatched request reaches its slice in the next cycle, a phase-0 cycle
+  if chosen != NONE then
+    slice[request[chosen].line].capture := chosen;
+    request[chosen].state := REQ_LOOKUP;
+  endif;
+
+  -- north arbiter, from the registers before this edge
+  ret := NONE;
+  taker := LINES;
+  if credit then
+    for n: Line do
+      kk := (pick + n) % LINES;
+      if taker = LINES & slice[kk].mreq != NONE & !slice[kk].mreq_taken then
+        if request[slice[kk].mreq].relaxed then
+          taker := kk;
+        else
+          head := NONE;
+          for k: Line do
+            if old_release_out[k] != NONE & (head = NONE | old_release_out[k] < head) then head := old_release_out[k]; endif;
+          endfor;
+          if head = slice[kk].mreq then taker := kk; endif;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if taker != LINES then
+    memory_accept(slice[taker].mreq);
+    ret := slice[taker].mreq;
+    if !request[slice[taker].mreq].relaxed then release_out[taker] := NONE; endif;
+    if request[slice[taker].mreq].write then slice[taker].row := ROW_ACK; endif;
+  endif;
+
+  -- mreq registers: the slice reloads at the edge that ends the mreq_taken cycle
+  for k: Line do
+    if slice[k].mreq_taken then
+      slice[k].mreq := NONE;
+      slice[k].mreq_taken := false;
+    endif;
+  endfor;
+  if taker != LINES then slice[taker].mreq_taken := true; endif;
+  for k: Line do
+    next_mreq[k] := NONE;
+    if slice[k].mreq = NONE then
+      head := ordered_head(k);
+      if slice[k].release_held & head != NONE then
+        if request[head].state = REQ_READY then next_mreq[k] := head; slice[k].release_held := false; endif;
+      endif;
+      if next_mreq[k] = NONE then
+        for i: Id do
+          if next_mreq[k] = NONE & i < accepted & request[i].relaxed & request[i].line = k & request[i].state = REQ_READY then
+            next_mreq[k] := i;
+          endif;
+        endfor;
+      endif;
+      if next_mreq[k] != NONE then
+        slice[k].mreq := next_mreq[k];
+        request[next_mreq[k]].state := REQ_LOADED;
+      endif;
+    endif;
+  endfor;
+
+  -- release FIFO
+  while release_next < accepted & request[release_next].relaxed do release_next := release_next + 1; endwhile;
+  if release_next < accepted then
+    kk := request[release_next].line;
+    if old_ord_ready[kk] & old_release_out[kk] = NONE & release_out[kk] = NONE then
+      release_out[kk] := release_next;
+      slice[kk].release_held := true;
+      release_next := release_next + 1;
+    endif;
+  endif;
+
+  for k: Line do
+    head := ordered_head(k);
+    slice[k].ord_ready := head != NONE & !slice[k].release_held & release_out[k] = NONE;
+    if head != NONE then
+      slice[k].ord_ready := slice[k].ord_ready & request[head].state = REQ_READY;
+    endif;
+    slice[k].hold := parked_on(k);
+    hold_seen[k] := old_hold[k];
+  endfor;
+
+  -- acceptance, with ready from the queue credit counters
+  input := NONE;
+  if arrival != 0 then
+    request[accepted].write := (arrival - 1) >= 4;
+    request[accepted].relaxed := ((arrival - 1) / 2) % 2 = 1;
+    request[accepted].line := (arrival - 1) % 2;
+    used := 0;
+    for i: Id do
+      if i < accepted & request[i].relaxed = request[accepted].relaxed & request[i].state != REQ_IDLE then
+        if (request[i].relaxed & bypass_slot(i) != DEPTH) | (!request[i].relaxed & order_slot(i) != DEPTH) | request[i].state = REQ_INPUT | request[i].state = REQ_QUEUED then
+          used := used + 1;
+        endif;
+      endif;
+    endfor;
+    if used < DEPTH then
+      request[accepted].state := REQ_INPUT;
+      input := accepted;
+      accepted := accepted + 1;
+    else
+      undefine request[accepted].write;
+      undefine request[accepted].relaxed;
+      undefine request[accepted].line;
+    endif;
+  endif;
+
+  phase := !phase;
+end;
+endruleset;
+
+startstate
+begin
+  for i: Id do
+    request[i].state := REQ_IDLE;
+    undefine request[i].write;
+    undefine request[i].relaxed;
+    undefine request[i].line;
+  endfor;
+  accepted := 0;
+  input := NONE;
+  phase := false;
+  for s: Slot do
+    order[s].valid := false;
+    undefine order[s].id;
+    order[s].dependency := DEPTH;
+    order[s].line_pointer := DEPTH;
+    order[s].dispatched := false;
+    bypass[s].valid := false;
+    undefine bypass[s].id;
+    bypass[s].dependency := DEPTH;
+    bypass[s].line_pointer := DEPTH;
+    bypass[s].dispatched := false;
+    bypass[s].retired := false;
+  endfor;
+  last_alloc := NONE;
+  on_schedule := false;
+  ret := NONE;
+  fills := 0;
+  release_next := 0;
+  for k: Line do
+    hold_seen[k] := false;
+    granted[k] := false;
+    release_out[k] := NONE;
+    slice[k].capture := NONE;
+    for p: 0..2 do
+      slice[k].pipe[p].valid := false;
+      undefine slice[k].pipe[p].line;
+      undefine slice[k].pipe[p].sharers;
+    endfor;
+    slice[k].sharers := false;
+    slice[k].row := ROW_FREE;
+    undefine slice[k].row_id;
+    slice[k].deferred := false;
+    for p: 0..PARK-1 do slice[k].park[p] := NONE; endfor;
+    slice[k].hold := false;
+    slice[k].ord_ready := false;
+    slice[k].release_held := false;
+    slice[k].mreq := NONE;
+    slice[k].mreq_taken := false;
+  endfor;
+end;
+
+-- Every wait points at an older request, so no wait can close a cycle.
+invariant "a parked write waits only for an older row"
+  forall k: Line do
+    slice[k].park[0] != NONE -> (slice[k].row = ROW_FREE | slice[k].row_id < slice[k].park[0])
+  endforall;
+
+liveness "every accepted request reaches memory and every row frees"
+  forall i: Id do request[i].state = REQ_IDLE | request[i].state = REQ_ACCEPTED endforall &
+  forall k: Line do slice[k].row = ROW_FREE & !slice[k].deferred endforall;
