@@ -35,4 +35,51 @@ package iocu_pkg;
   localparam int PART_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 8;
 
+  // top sizes and credits
+  // ORDER_QUEUE_DEPTH must equal the QUEUE_DEPTH default of iocu_order,
+  // because the top does not override it.
+  localparam int ORDER_QUEUE_DEPTH = 32;
+  localparam int READY_MARGIN = 3;
+  localparam int MESH_CREDIT_W = 6;
+  localparam int RSP_CREDITS = 4;
+  localparam int SNP_CREDITS = 4;
+  localparam int FILL_CREDITS = 4;
+  localparam int CPL_CREDITS = 2;
+  localparam int RSP_FIFO_DEPTH = 4;
+  localparam int LINE_COUNT_W = 7;
+  localparam int ENTRY_COUNT_W = 6;
+
+  // one release FIFO entry per order-queue entry, rounded up to a power of two
+  localparam int RELEASE_PTR_W = 5;
+  localparam int RELEASE_FIFO_DEPTH = 1 << RELEASE_PTR_W;
+
+  // pass-through link flit
+  localparam int LINK_W = 280;
+
+  // CSR map (byte addresses)
+  localparam logic [11:0] CSR_ID = 12'h000;
+  localparam logic [11:0] CSR_EPOCH = 12'h004;
+  localparam logic [11:0] CSR_CTRL = 12'h008;
+  localparam logic [11:0] CSR_WEIGHTS = 12'h00C;
+  localparam logic [11:0] CSR_OFFSETS = 12'h010;
+  localparam logic [11:0] CSR_DOMAIN_MODE = 12'h020;
+  localparam logic [11:0] CSR_ERR_STATUS = 12'h080;
+  localparam logic [11:0] CSR_ERR_UNCORR_COUNT = 12'h084;
+  localparam logic [11:0] CSR_ERR_CORR_COUNT = 12'h088;
+  localparam logic [11:0] CSR_IRQ_ENABLE = 12'h08C;
+  localparam logic [11:0] CSR_INJECT = 12'h090;
+  localparam logic [11:0] CSR_FLUSH = 12'h094;
+  localparam logic [11:0] CSR_STATUS = 12'h098;
+  localparam logic [31:0] ID_VALUE = 32'h10C0_0001;
+
+  // mode scoring
+  localparam logic [4:0] EPOCH_MIN = 5'd8;
+  localparam logic [4:0] EPOCH_MAX = 5'd20;
+  localparam logic [4:0] EPOCH_RESET = 5'd12;
+  localparam logic [31:0] WEIGHTS_RESET = 32'h4040_4040;
+  localparam int LOOKUP_COUNT_W = 22;
+  localparam int ACCEPT_COUNT_W = 21;
+  localparam int OCCUPANCY_COUNT_W = 29;
+  localparam int RATIO_W = 9;
+
 endpackage

@@ -64,6 +64,7 @@ module iocu_slice
   output logic                inv_ontime,
   output logic [3:0]          inv_stamp,
   input  logic                inv_taken,
+  input  logic                inv_credit,
 
   // completions, freed lines and fill queue credits
   output logic                done_line,

@@ -1,0 +1,161 @@
+// APB to CSR bridge across apb_pclk and clk. The APB side copies the
+// access into holding registers, raises a request and waits for the
+// acknowledge, with both handshake signals passed through two-flop
+// synchronizers. The clk side performs the access once per request and
+// keeps its read data in a register that no reset clears, so it is stable
+// while the acknowledge is high. While the clk side is in reset, the APB
+// side answers every access at once with pslverr.
+module iocu_apb_bridge (
+  // APB side
+  input  logic        apb_pclk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // clk side
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        csr_valid,
+  output logic        csr_write,
+  output logic [11:0] csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic [31:0] csr_rdata,
+  input  logic        csr_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    DRAIN
+  } bridge_state_t;
+
+  bridge_state_t state;
+  logic          request;
+  logic          acknowledge;
+  logic          acknowledge_apb;
+  logic          request_clk;
+  logic          alive;
+  logic          alive_apb;
+  logic          start;
+
+  logic [11:0]   hold_addr;
+  logic          hold_write;
+  logic [31:0]   hold_wdata;
+  logic [31:0]   result_data;
+  logic          result_error;
+
+  // APB side
+  iocu_sync u_acknowledge_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_apb)
+  );
+
+  iocu_sync u_alive_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_rst_n),
+    .d     (alive),
+    .q     (alive_apb)
+  );
+
+  assign start = apb_psel & apb_penable & ~apb_pready & (state == IDLE) & ~acknowledge_apb;
+
+  // Holding registers have no reset, so an APB reset in mid-handshake
+  // cannot change what the clk side is sampling.
+  always_ff @(posedge apb_pclk) begin
+    if (start && alive_apb) begin
+      hold_addr <= apb_paddr;
+      hold_write <= apb_pwrite;
+      hold_wdata <= apb_pwdata;
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start && !alive_apb) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata <= '0;
+          end else if (start) begin
+            request <= 1'b1;
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (acknowledge_apb) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= result_error;
+            apb_prdata <= result_data;
+            request <= 1'b0;
+            state <= DRAIN;
+          end else if (!alive_apb) begin
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata <= '0;
+            request <= 1'b0;
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (!acknowledge_apb) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // clk side
+  iocu_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+      acknowledge <= 1'b0;
+      csr_valid <= 1'b0;
+    end else begin
+      alive <= 1'b1;
+      csr_valid <= request_clk & ~acknowledge & ~csr_valid;
+      if (csr_valid) begin
+        acknowledge <= 1'b1;
+      end else if (!request_clk) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  assign csr_write = hold_write;
+  assign csr_addr = hold_addr;
+  assign csr_wdata = hold_wdata;
+
+  // not cleared by rst_n: read data must hold across a clk reset
+  always_ff @(posedge clk) begin
+    if (csr_valid) begin
+      result_data <= csr_rdata;
+      result_error <= csr_error;
+    end
+  end
+
+endmodule
