@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Each row gives
 a case that failed, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are named as the testbench and the flow name
-them. A row is closed only when its test or run exists and passes. No
-testbench, model or flow run has been made yet, so every row is open.
+them. A row is closed only when its test or run exists and passes. The
+protocol models have since been run (``make model``, figures in
+model/README.rst), but no testbench or flow run exists yet, so every row is
+still open.
 
 First review
 ------------
@@ -263,20 +265,28 @@ reviewed.
        phase bit is 1, the shared dispatch bus carries one request per two
        cycles, and the block is limited to 27.2 GB/s.
      - serious
-     - The engine dispatches at every edge. A slice that receives a dispatch
-       in a phase-1 cycle holds it one cycle for its next read slot, which is
-       the phase wait of the bound.
-     - test=workload; open, not yet run
+     - The engine dispatches in any cycle, but to any one slice at most once
+       in two cycles. A slice that receives a dispatch in a phase-1 cycle
+       holds it one cycle in a register and reads it in the next slot, with
+       the ways' set index taken from that register. This is the phase wait
+       of the bound.
+     - test=workload; test=bound; open, not yet run. The pipeline model
+       dispatches only into phase-0 cycles and does not cover the hold.
    * - S2
      - A grant or back-invalidate in a slice's ``inv_`` register loses to a
        steady stream of on-schedule invalidates from the other slices, and a
        write of that slice then cannot load its own on-schedule invalidate in
        time.
      - serious
-     - none yet; the slice's output or the arbiter must keep the register
-       free when an on-schedule invalidate is due
-     - test=bound with grants and invalidates from other slices; open, no
-       fix yet
+     - The top moves every message without ``inv_ontime`` out of the
+       slice's register in the cycle it sees it, into ``mesh_inv_`` or a
+       two-entry FIFO per slice, and returns a credit on ``inv_credit`` when
+       the FIFO frees an entry (two after reset). The slice loads such a
+       message only with a credit and only when no on-schedule invalidate of
+       its own would wait. The arbiter serves on-schedule registers first,
+       then the FIFOs round robin.
+     - test=bound with grants and eviction invalidates from every slice;
+       open, not yet run
    * - S3
      - A cluster receives an invalidate for X while its granted read of X is
        still in flight, answers, and memory then takes its read before the
@@ -298,7 +308,43 @@ reviewed.
        pending row, numbered by that line, lives until the acknowledgement.
        A new write given that line then finds its row still in use.
      - serious
-     - The line is freed together with its row, at the acknowledgement. At
-       full rate a slice then holds about 9 of its 64 lines.
+     - The line is freed together with its row when the acknowledgement
+       arrives, and ``done_line`` pulses then. A software-managed write also
+       frees its line at the acknowledgement. At full rate a slice then
+       holds about 9 of its 64 lines (estimate).
      - test=backpressure, case "one slice's buffer full"; test=workload;
        open, not yet run
+
+Found by the protocol models
+----------------------------
+
+The pipeline model found this case under the first version of the queue
+rules. Its other counterexamples come from faults put in on purpose. Every
+one of them is listed as a testbench case in the specification, section
+"Testbench cases from the models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Relaxed requests to one line pass each other. A relaxed read of A
+       accepted in cycle 0 and a relaxed write to A in cycle 1 (one slice, no
+       sharers, empty queues): the write is on schedule, dispatches first and
+       reaches ``mesh_req_`` first, so the read returns the new data. A
+       relaxed write to A that waits for a snoop response is passed by a
+       later relaxed read of A, which is ready at dispatch and returns the
+       old data.
+     - serious
+     - The bypass line pointer. Each bypass entry points at the newest older
+       bypass entry with its line and waits until that entry's retirement is
+       visible. The on-schedule priority requires that no pointer of any kind
+       was set.
+     - make model (pipeline), which passes; test=ordering, cases "relaxed
+       read then relaxed write" and "relaxed write then relaxed read"; open,
+       the testbench run does not exist yet

@@ -621,7 +621,10 @@ clusters. The testbench's mesh model follows it.
   Until then its fill request is outstanding.
 * A cluster that receives an invalidate for a line while its fill request or
   its read for that line is outstanding answers at once and must not keep the
-  data that the read returns. It uses that data once.
+  data that the read returns. It uses that data once. This also covers an
+  invalidate that overtakes an earlier grant on ``mesh_inv_``, which the
+  block allows because it does not require in-order delivery per cluster.
+* A cluster may drop a clean line without telling the block.
 * While ``mesh_active`` is low the mesh stop treats the link as reset: it
   returns to its initial state, discards every message addressed to the
   block, invalidates every cluster copy that it obtained by a grant of this
@@ -650,7 +653,11 @@ bypass-queue requests (relaxed = 1).
   (any line) and every earlier relaxed read of the same line.
 * A relaxed request reaches ``mesh_req_`` after every earlier strict request of
   the same line.
-* Between two relaxed requests the order is free, also on one line.
+* Relaxed requests to one line, reads and writes, reach ``mesh_req_`` in
+  acceptance order.
+* Between relaxed requests to different lines the order is free. A relaxed
+  read may pass earlier writes to other lines, strict or relaxed, and the
+  root complex sets the relaxed bit on a read only where PCIe allows that.
 * A write's memory request is sent only after every snoop response to its
   invalidates has been taken.
 
@@ -673,7 +680,7 @@ Requests on one line
      - acceptance order (the strict write waits for every older relaxed
        write)
    * - two relaxed writes to one line
-     - order free; the line ends with either value
+     - acceptance order; the line ends with the second value
    * - strict write, then strict read
      - the read sees the write
    * - strict read, then strict write
@@ -686,11 +693,19 @@ Requests on one line
      - the read sees the write
    * - relaxed read, then strict write
      - the read sees the old value
-   * - relaxed write and relaxed read, either order
-     - order free; the read sees the old or the new value
+   * - relaxed write, then relaxed read
+     - the read sees the write
+   * - relaxed read, then relaxed write
+     - the read sees the old value
+   * - strict or relaxed write to one line, then relaxed read of another
+       line
+     - order free; the read may reach memory before the write
    * - two writes to one line in one slice, any queues
-     - the later-dispatched write waits in its slice (no lookup, no memory
-       request) until the earlier write's acknowledgement
+     - the later-dispatched write is parked in its slice (no lookup, no
+       memory request) until the earlier write's acknowledgement
+   * - write dispatched while a write to its line is parked
+     - parked behind it, also when the line's row has just freed; parked
+       writes replay in dispatch order
    * - two reads of one line
      - no interaction
 
@@ -715,24 +730,29 @@ a sharer and a grant (kind 1) is sent.
      - the fill is deferred; after the write's acknowledgement the cluster is
        recorded and granted, so its read sees the write
    * - fill and write in the same directory slot
-     - the write goes first (dispatched requests have priority)
+     - the write goes first; the slot order is a fresh dispatch, the replay
+       of the oldest parked write, a deferred grant, then a fill
    * - fill while an eviction of the line is pending
-     - deferred until the eviction's last snoop response, then granted
+     - deferred until the eviction's last snoop response, then looked up
+       again like a new fill
    * - fill of a line already recorded for another cluster
      - the cluster's bit is added and it is granted
    * - fill of an absent line, a way invalid
      - the invalid way is allocated, grant
    * - fill of an absent line, four valid ways, at least one neither busy nor
        poisoned
-     - the oldest such way is evicted (invalidate with an eviction row,
-       entries 64 to 71) and reused, grant
+     - the oldest such way is evicted and reused, grant; if it has sharers
+       they get an invalidate with an eviction row (entries 64 to 71), if
+       not it is reused without one
    * - two fills to one set whose four ways are busy or poisoned
      - each gets an uncached grant (kind 2) and the directory is unchanged;
        the clusters read once and keep nothing
    * - fill with all eight eviction rows of the slice in use
-     - waits in the slice's fill queue until a row is free
+     - a victim with sharers counts as busy; with no other way usable the
+       cluster gets an uncached grant (kind 2)
    * - deferred fills of several clusters on one row
-     - one grant whose mask holds all of them
+     - looked up again together when the row frees; normally one grant whose
+       mask holds all of them
    * - fill during ``mesh_active`` low
      - discarded by the mesh stop; the cluster asks again later
 
@@ -768,7 +788,8 @@ Other meetings
    * - two on-schedule write invalidates for ``mesh_inv_`` in one cycle
      - the older acceptance goes first; both stay within the bound below
    * - grant or back-invalidate and an on-schedule write invalidate
-     - the write invalidate goes first
+     - the write invalidate goes first; the grant waits in the top's FIFO
+       for its slice, not in the slice
 
 Software must make sure no core holds a line of a set before it flushes the
 set, because the flush forgets the set's sharers without invalidating them.
@@ -782,16 +803,21 @@ a+7 nominally and never later than a+9, when all of the following hold:
 
 * it has no dependency: for a strict write, every earlier relaxed request
   and every earlier strict request of its line was taken by the mesh in cycle
-  a-1 or before; for a relaxed write, every earlier strict request of its
-  line was taken by the mesh in cycle a-1 or before;
-* no other write to the same slice was accepted in cycle a-1 or a-2;
+  a-1 or before; for a relaxed write, every earlier request of its line,
+  strict or relaxed, was taken by the mesh in cycle a-1 or before;
+* the ordering engine dispatched no other request to the same slice in
+  cycles a+1 and a+2 (``disp_valid[k]`` of ``u_order``, which the testbench
+  observes inside the block);
 * its line has no pending row;
 * a ``mesh_inv_`` credit is held in the cycles in which it is sent.
 
 The testbench checks the bound on every write that meets these conditions,
 also with ECC corrections injected and all four slices busy. The first
 condition is stated on the ports and is slightly stricter than the engine's
-own rule, so a few writes that would meet the bound are not checked.
+own rule, so a few writes that would meet the bound are not checked. The
+second is stated on the engine's dispatch bus, because a dispatch of an
+older request that waited can take the slice in a+2 without anything to
+show for it at the ports.
 
 A link flit taken at a station's input in cycle t is valid at its output in
 cycle t+1. Each station holds two flits and passes one flit per cycle under
@@ -1034,8 +1060,8 @@ Parameter ``QUEUE_DEPTH`` (32; 24 to 48) sets the entries of each queue.
      - in
      - 4
      -
-     - slice k can take at most two more dispatches; the engine dispatches
-       nothing to a slice whose hold it has seen high
+     - slice k has a parked write; the engine dispatches nothing to a slice
+       whose hold it has seen high (registered, one cycle late)
    * - ``ret_valid``, ``ret_tag``
      - in
      - 1, 7
@@ -1053,9 +1079,11 @@ Parameter ``QUEUE_DEPTH`` (32; 24 to 48) sets the entries of each queue.
      - one bypass-queue entry freed
 
 The engine allocates in cycle 2 and selects a dispatch in cycle 3. It
-dispatches at most one request per cycle, to any slice in any cycle. A write allocated in the previous
-cycle with no pointer goes first, and otherwise the oldest eligible entry of
-either queue. At most one entry of each queue frees per cycle.
+dispatches at most one request per cycle, in any cycle, but to any one slice
+at most once in two cycles (``disp_valid[k]`` is never high in two
+consecutive cycles). A write allocated in the previous cycle with no pointer
+of any kind goes first, and otherwise the oldest eligible entry of either
+queue. At most one entry of each queue frees per cycle.
 
 Coherence slice (``iocu_slice``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1122,7 +1150,7 @@ index from the slice's own register instead of the pins.
      - out
      - 1
      -
-     - the slice cannot take two more dispatches
+     - high while any write is parked in the slice (two park entries)
    * - ``snp_valid``, ``snp_cluster``, ``snp_entry``
      - in
      - 1, 4, 7
@@ -1175,6 +1203,12 @@ index from the slice's own register instead of the pins.
      - 1
      - cycle after the take
      - the top took the invalidate register
+   * - ``inv_credit``
+     - in
+     - 1
+     - pulse
+     - one credit for a message without ``inv_ontime``; the top grants 2
+       after reset and one each time its FIFO for this slice frees an entry
    * - ``done_line``, ``done_line_domain``
      - out
      - 1, 3
@@ -1236,8 +1270,15 @@ write, has all its snoop responses, and it holds no unused release. The top
 pulses ``mreq_release`` for the slice at the head of its release FIFO (written
 in cycle 0 with the slice of every strict request), and the slice loads that
 head into ``mreq_`` at the first edge at which the register is free. The top
-takes strict memory requests only in release order. Relaxed requests load
-whenever they are ready.
+takes strict memory requests only in release order. When the register is
+free, a released ordered head is loaded before any relaxed request, and
+relaxed requests that are ready load oldest first.
+
+The slice loads a message without ``inv_ontime`` (a grant, an eviction
+invalidate or a write invalidate that is not on schedule) into ``inv_`` only
+while it holds an ``inv_credit`` credit, and only when the load cannot make
+one of its own on-schedule invalidates wait for the register. Each such load
+uses one credit.
 
 North arbiter
 ~~~~~~~~~~~~~
@@ -1245,8 +1286,15 @@ North arbiter
 The top sends one memory request per cycle on ``mesh_req_`` with a credit:
 the strict request next in release order or a relaxed one, round robin over
 the slices. For each take it sends ``ret_`` to the ordering engine and
-``mreq_taken`` to the slice. On ``mesh_inv_`` it sends on-schedule write
-invalidates first, the oldest stamp first (stamps compared modulo 16), then
-the other messages round robin. Inbound snoop responses, acknowledgements and
+``mreq_taken`` to the slice.
+
+The top takes every message without ``inv_ontime`` out of a slice's ``inv_``
+register in the cycle it sees it, into the ``mesh_inv_`` output register or
+into a two-entry FIFO that it keeps for that slice, and pulses
+``inv_credit`` to the slice when that FIFO frees an entry. Such a message
+therefore never waits in the slice's register for arbitration. On
+``mesh_inv_`` the arbiter sends the on-schedule slice registers first, the
+oldest stamp first (stamps compared modulo 16), and then the four FIFOs round
+robin. Inbound snoop responses, acknowledgements and
 read data are steered by their slice field, and fill requests by line bits
 1:0.

@@ -77,7 +77,8 @@ Units
    * - north arbiter and release FIFO
      - top
      - memory requests onto ``mesh_req_`` in release order, invalidates and
-       grants onto ``mesh_inv_``, steering of inbound messages
+       grants onto ``mesh_inv_`` with a two-entry FIFO per slice for those
+       not on schedule, steering of inbound messages
    * - response merge
      - top
      - read data from the mesh and the slices' write completions onto
@@ -139,8 +140,14 @@ entries present in the allocation cycle and ignores those whose retirement
 becomes visible in that same cycle, so a freed entry is never waited on by
 mistake.
 
-These rules alone do not give PCIe order, and we add two refinements and two
-fixes.
+A relaxed read waits only for older requests to its own line (the strict
+ones by these rules, the relaxed ones by the bypass line pointer below), so
+it may pass older writes to other lines, strict or relaxed. This is the
+paper's rule, and the root complex sets the relaxed bit on a read only where
+PCIe allows the read to pass those writes.
+
+These rules alone do not give PCIe order, and we add the refinements below.
+The last of them was found by the pipeline model.
 
 Release order
 ~~~~~~~~~~~~~
@@ -180,17 +187,25 @@ read may pass an earlier posted write.
 Out-of-order dispatch
 ~~~~~~~~~~~~~~~~~~~~~
 
-The engine dispatches at most one request per cycle onto one dispatch bus. An
-entry is eligible when both its pointers are clear and it has not been
-dispatched. A write allocated in the previous cycle with no pointer at all
-(on schedule) goes first, and otherwise the oldest eligible entry of either
-queue. Order-queue entries may therefore dispatch out of allocation order.
-This does not change what memory sees, because memory requests stay in
-acceptance order through the ordered lists and the release FIFO.
+The engine dispatches at most one request per cycle onto one dispatch bus,
+in any cycle, but to any one slice at most once in two cycles and never to a
+slice whose ``disp_hold`` it has seen high. An entry is eligible when both
+its pointers are clear and it has not been dispatched. The select reads the
+registered pointers, so an entry whose target retires dispatches in the next
+cycle at the earliest. A write allocated in the previous cycle with no
+pointer of any kind (on schedule) goes first, and otherwise the oldest
+eligible entry of either queue. Order-queue entries may therefore dispatch
+out of allocation order. This does not change what memory sees, because
+memory requests stay in acceptance order through the ordered lists and the
+release FIFO.
 
 The second pointer of an order-queue entry, the line pointer, points at the
 newest older order-queue entry with the same line and clears when that entry
-is dispatched. It keeps same-line strict requests in dispatch order. Without
+is dispatched. It is set only to an entry that is neither dispatched nor
+selected for dispatch in the allocation cycle, because it would otherwise
+never clear. Same-line strict requests dispatch in allocation order, so in
+that case no older one still waits and the pointer stays clear. The line
+pointer keeps same-line strict requests in dispatch order. Without
 it, a younger strict write to X could reach the slice first and take the
 line's pending row, and the older write would then wait for the younger
 write's acknowledgement while the younger write waited for the older one's
@@ -201,6 +216,24 @@ example, twenty strict writes that all waited on one slow bypass write become
 eligible in the same cycle. A new non-dependent write W accepted just after
 is on schedule and dispatches ahead of all twenty, so its invalidates leave
 within the bound. Its memory write still follows the twenty in release order.
+
+Same-line relaxed requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paper gives bypass entries no pointer to each other, and with only the
+rules above two relaxed requests to one line can reach memory in either
+order. A relaxed write accepted one cycle after a relaxed read of its line
+can be on schedule and reach the mesh first, so the read returns the new
+data. A relaxed read accepted after a relaxed write that waits for its snoop
+responses is ready at dispatch and returns the old data.
+
+Each bypass entry therefore also holds a line pointer to the newest older
+bypass entry with the same line, of either kind. It clears when that entry's
+retirement becomes visible, on the same path as the dependency pointer, so
+relaxed requests to one line reach memory in acceptance order. Relaxed
+requests to different lines stay unordered. Because the on-schedule
+priority requires that no pointer was set, a relaxed write never jumps ahead
+of an older relaxed request to its line.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -233,6 +266,10 @@ Worked example
      - order write, B
      - dependency on Q (newest bypass entry matching B), line pointer on D
      - dispatched after D, taken by the mesh after Q and after E
+   * - G
+     - bypass write, A
+     - line pointer on P (newest bypass entry matching A)
+     - dispatched once P's retirement is visible, so memory takes P first
 
 Slice directory
 ---------------
@@ -280,9 +317,15 @@ flush clears all four ways of the set without sending invalidates, so
 software must first make sure that no core holds a line of that set.
 
 When a fill finds its line absent and all four ways valid, the oldest way
-that is neither busy nor poisoned is evicted. Its sharers are sent an
-invalidate under one of eight eviction rows (entries 64 to 71), and the way
-is reused at once, because the eviction row now protects the old line.
+that is neither busy nor poisoned is evicted. If the victim has sharers, they
+are sent an invalidate under one of eight eviction rows (entries 64 to 71),
+and the way is reused at once, because the eviction row now protects the old
+line. A victim without sharers is reused without a row. When all eight
+eviction rows are in use, a way whose line has sharers counts as busy for
+the fill, so with no other way usable the fill gets an uncached grant.
+
+An eviction row frees at its last snoop response. Fills that were deferred on
+it are then looked up again like new fills.
 
 Port slots
 ~~~~~~~~~~
@@ -293,8 +336,19 @@ after, equal in every level). A read of the four ways starts only in a
 phase-0 cycle, and the update that follows it is written three cycles later,
 which is always a phase-1 cycle. Reads and updates therefore never meet. A
 pending update is forwarded to a later read of the same set, so a read never
-sees a stale entry. Dispatched requests have priority over fills, flushes and
-deferred-grant updates at the read slot.
+sees a stale entry.
+
+When several operations want the same read slot, they are served in this
+order:
+
+1. a fresh dispatch, from the pins or held one cycle in the slice;
+2. the replay of the oldest parked write whose line has no row left;
+3. a deferred grant, after the row it waited on has freed;
+4. a fill from the fill queue.
+
+Flushes also rank below fresh dispatches. The fresh dispatch comes first to
+keep the invalidate bound, and the pipeline model was checked with exactly
+this order.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +374,10 @@ deferred-grant updates at the read slot.
      - 1
      - 1
      - all four ways cleared
-   * - deferred-grant update after a row frees
+   * - deferred grant after a row frees
      - 1
      - 1
-     - deferred clusters set as sharers
+     - as a fill, for all deferred clusters at once
    * - corrected entry
      - 0
      - 1 (the operation's own)
@@ -340,8 +394,12 @@ every two cycles. A stream whose every request maps to one slice is thus
 limited to half rate (27.2 GB/s), and the block needs its requests spread over
 at least two slices to reach one request per cycle.
 
-A dispatched request that reaches the slice in a phase-1 cycle is held one
-cycle for the next read slot. This is the phase wait of the latency table.
+The engine may dispatch in any cycle, so a dispatch can reach the slice in a
+phase-1 cycle. The slice then holds it one cycle in a register, and the ways
+take the set index from that register instead of the pins at the next read
+slot. This is the phase wait of the invalidate bound. Because the engine
+sends a slice at most one dispatch in two cycles, a held dispatch never meets
+a new one at the slot.
 
 Fills and grants
 ----------------
@@ -353,8 +411,9 @@ the snoop responses that would release it. Each slice queues up to four fill
 requests and looks each up in a free read slot.
 
 * If the line has a pending row, the fill is deferred in that row. When the
-  row frees, a deferred-grant update records the deferred clusters as sharers
-  and one grant (kind 1) names them all.
+  row frees, the deferred clusters are looked up again with the full fill
+  lookup below, in a deferred-grant slot. Normally this records them as
+  sharers, and one grant (kind 1) names them all.
 * Otherwise the cluster's bit is set, in the line's way or in a newly
   allocated one, and a grant is sent.
 * If all four ways are busy or poisoned, the cluster gets an uncached grant
@@ -381,9 +440,19 @@ acknowledges its memory write. An eviction row lives until its last snoop
 response. Lookups consult the table, not the busy bit.
 
 A dispatched write whose line already has a row is parked in the slice,
-without a lookup, and replayed when that row frees. Writes to one line
-therefore reach memory one at a time. The slice raises ``disp_hold`` while it
-cannot take two more dispatches.
+without a lookup, and replayed when that row frees. A fresh write whose line
+has a parked write parks behind it, even when the row has just freed. If it
+took the slot instead, it would pass the parked write, and for strict writes
+the ordered list would then wait for the parked write while the parked write
+waited for the newer write's row, which is a deadlock. Parked writes replay
+oldest first, so writes to one line reach memory one at a time and in
+dispatch order.
+
+The slice has two park entries and raises ``disp_hold`` while any write is
+parked. The engine sees the hold one cycle later and dispatches nothing more
+to that slice until it falls. The pipeline model found two entries enough at
+its size, with one cycle for each register stage, so the testbench must also
+flag a dispatched write that finds both entries full.
 
 A write completes south after its acknowledgement and after every snoop
 response to its invalidates. The slice sends the completion on ``done_cpl_``
@@ -392,7 +461,8 @@ against two credits from the top.
 Because a write's row number is its buffer line, the line is freed
 (``done_line``) together with the row, at the acknowledgement, and not when
 the memory write is taken. Otherwise a new write could take the line while
-the old row still waits.
+the old row still waits. A software-managed write has no row but also frees
+its line at the acknowledgement.
 
 Pipeline and fixed latencies
 ----------------------------
@@ -400,7 +470,8 @@ Pipeline and fixed latencies
 Every partition boundary is crossed in one cycle, from a register on one side
 to a register on the other. The only exception is the directory's set index,
 which the four ways take straight from the slice's ``disp_line`` pins on the
-same edge as the slice's ``disp_`` register.
+same edge as the slice's ``disp_`` register, or from the slice's holding
+register for a dispatch that waits for its slot.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +510,9 @@ Invalidate bound
 
 A write accepted in cycle a issues its invalidate at the port in cycle a+7
 nominally and never later than a+9, under four conditions: it has no
-dependency (both pointers clear at allocation), no other write to the same
-slice was accepted in cycles a-1 and a-2, its line has no pending row, and a
-``mesh_inv_`` credit is free.
+dependency (no pointer of any kind at allocation), the engine dispatched
+nothing else to its slice in cycles a+1 and a+2, its line has no pending row,
+and a ``mesh_inv_`` credit is free.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +535,11 @@ slice was accepted in cycles a-1 and a-2, its line has no pending row, and a
      - older on-schedule invalidates from other slices in the same cycle
 
 The first two delays are the write's own, so its invalidate reaches the north
-arbiter no later than cycle a+8. The condition on writes in a-1 and a-2
-excludes the case where an older write of the same slice has taken the read
-slot that the write needs, which would cost a further two cycles.
+arbiter no later than cycle a+8. The condition on other dispatches excludes
+the delay of the spacing rule. A dispatch to the same slice selected in a+2
+blocks the write's own select in a+3, and the write may then also reach its
+slice in a phase-1 cycle, two cycles late in all. The condition names a+1 as
+well and so is a little stricter than needed.
 
 An invalidate is on schedule (``inv_ontime``) when its write was dispatched
 on schedule and reached its read slot with at most the phase wait. The
@@ -482,9 +555,27 @@ correction arrives in a+8 and finds every older one gone, and a write that
 arrives on time in a+6 can lose to writes of a-1 and a-2 and still leave in
 a+8.
 
-Grants and back-invalidates rank below on-schedule invalidates at the slice's
-``inv_`` output and at the arbiter, and the testbench checks the bound on
-every qualifying write, with corrections injected and all four slices busy.
+This argument needs the slice's ``inv_`` register to be free when an
+on-schedule invalidate is due. The register also carries grants, eviction
+invalidates and write invalidates that are not on schedule, and such a
+message must never sit in it waiting for arbitration. The top therefore
+moves every message without ``inv_ontime`` out of a slice's register in the
+cycle it sees it, either into the ``mesh_inv_`` output register or into a
+two-entry FIFO that it keeps for that slice. The FIFO returns a credit to the
+slice on ``inv_credit`` each time it frees an entry, and grants two credits
+after reset. A slice loads such a message only while it holds a credit and
+only when the load cannot make one of its own on-schedule invalidates wait.
+The arbiter serves the on-schedule slice registers first, oldest stamp
+first, and then the four FIFOs round robin.
+
+With this rule a non-schedule message holds the register for the two cycles
+of the handshake at most, the top always has room for it, and an
+on-schedule invalidate competes only with the on-schedule invalidates of the
+other slices, which the induction above already covers. The slice's other
+messages wait in its own queues while it has no credit, which costs them
+latency but never the bound. The testbench checks the bound on every
+qualifying write, with corrections injected, all four slices busy and grants
+and eviction invalidates in flight.
 
 Throughput
 ----------
@@ -875,4 +966,141 @@ block with extracted parasitics is run by the project's own script.
 Protocol models
 ---------------
 
-The models and their results are described in model/README.rst.
+The coherence messages and the ordering pipeline are model-checked in Murphi,
+each at the smallest size at which requests collide. The models, the
+decisions they forced and the way to run them are described in
+model/README.rst. The decisions are stated in the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - model
+     - size
+     - checks
+   * - messages
+     - one slice's directory and pending table, two clusters, two lines in
+       one set of one way, two DMA writes in write-invalidate mode, up to
+       three fill requests, one block reset, unordered channels
+     - data, ownership after a write's invalidates are answered, unexpected
+       messages, completion only after the write is visible, liveness
+   * - pipeline
+     - ordering engine with both queues two entries deep, two slices with
+       one line each, the release FIFO and the north arbiter, cycle by
+       cycle, three requests and one fill
+     - strict order, no strict request passes an older write, same-line
+       order when one request is a write, forwarding, no overflow or stale
+       pointer, parked writes wait only for older rows
+   * - pipeline (drain)
+     - as the pipeline model with two requests
+     - liveness: every accepted request reaches memory and every row frees
+
+The run of ``make model`` recorded in model/README.rst gave no error in any
+of the three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 14
+
+   * - run
+     - states
+     - rules fired
+     - time (s)
+   * - messages
+     - 607,283
+     - 2,773,777
+     - 15
+   * - pipeline
+     - 608,678
+     - 17,639,384
+     - 125
+   * - pipeline (drain)
+     - 27,306
+     - 716,088
+     - 13
+
+Liveness is proved only at two requests, because at three it takes far
+longer than the five minutes that each run is allowed. The order run at
+three requests has no liveness property.
+
+Fault found
+~~~~~~~~~~~
+
+Under the first version of the queue rules, relaxed requests to one line
+passed each other. With a relaxed read of line A accepted in cycle 0 and a
+relaxed write to A in cycle 1 (one slice, no sharers, empty queues), the
+write is on schedule, wins the dispatch over the older read, and the mesh
+takes the write first, so the read returns the new data. In the second case
+a relaxed write to A waits for a snoop response, and a later relaxed read of
+A is ready at dispatch and returns the old data. The bypass line pointer
+(section "Same-line relaxed requests") removes both, and the pipeline model
+fails again in ten cycles when it is taken out.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models check the protocols, not the timing of the RTL. They leave out
+DMA reads and the software-managed and allocate modes in the message model,
+ECC, poisoned ways, flushes and the initialization walk, the fill queue,
+write-buffer and completion credits, two lines in one slice of the pipeline
+model, and the exact register stages between the partitions, which the
+pipeline model takes as one cycle each. The invalidate path through the top
+is not modelled, so the 9-cycle bound, the non-schedule FIFO and
+``inv_credit`` are checked only by the testbench. The pipeline model also
+dispatches only into phase-0 cycles, so the slice's one-cycle hold of a
+dispatch that arrives in a phase-1 cycle is not covered either. The full
+list is in model/README.rst.
+
+Testbench cases from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every counterexample that the models produced, from the fault above, from
+the seeded faults and from the faults tried by hand, becomes a case at the
+ports for the testbench run named beside it. None of these runs exists yet.
+Lines A and B lie in different slices, every write uses write-invalidate
+mode, and "shared" means that a cluster was granted the line before the case
+starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - stimulus
+     - expected at the ports
+     - run
+   * - relaxed read of A in cycle 0, relaxed write to A in cycle 1, A not
+       shared, queues empty
+     - ``mesh_req_`` takes the read first, and the read completes with the
+       old data
+     - test=ordering, case "relaxed read then relaxed write"
+   * - A shared, relaxed write to A, then relaxed read of A while the mesh
+       model holds back the snoop response
+     - the read reaches ``mesh_req_`` after the write and completes with the
+       new data
+     - test=ordering, case "relaxed write then relaxed read"
+   * - strict read of A, relaxed write to B, a fill request for B that is
+       granted before the write's lookup, then a relaxed read of B before the
+       write's snoop response
+     - the read of B reaches ``mesh_req_`` after the write to B
+     - test=ordering, case "relaxed read behind shared write"
+   * - relaxed write to A (shared) and relaxed write to B (not shared), then a
+       strict read of A
+     - the strict read reaches ``mesh_req_`` after both writes, also when
+       the write to B is taken first
+     - test=ordering, case "strict read after relaxed write"
+   * - relaxed write to A (shared), then two strict writes to A, with the
+       first write's acknowledgement delayed until the second strict write
+       reaches the slice
+     - memory takes the three writes in acceptance order, and all three
+       complete
+     - test=ordering, case "same-line strict writes"
+   * - write to A, not shared, and a fill request for A from cluster 0 that
+       arrives between the write's dispatch and its acknowledgement
+     - no grant for A on ``mesh_inv_`` before the acknowledgement on
+       ``mesh_rsp_``
+     - test=coherence, case "fill during write"
+   * - A shared, write to A, fill request for A from another cluster during
+       the snoop round trip
+     - after the write's acknowledgement one grant (kind 1) names that
+       cluster, and every request completes
+     - test=coherence, case "deferred fill granted"
