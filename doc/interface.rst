@@ -805,9 +805,7 @@ a+7 nominally and never later than a+9, when all of the following hold:
   and every earlier strict request of its line was taken by the mesh in cycle
   a-1 or before; for a relaxed write, every earlier request of its line,
   strict or relaxed, was taken by the mesh in cycle a-1 or before;
-* the ordering engine dispatched no other request to the same slice in
-  cycles a+1 and a+2 (``disp_valid[k]`` of ``u_order``, which the testbench
-  observes inside the block);
+* no other write to the same slice was accepted in cycle a-1;
 * its line has no pending row;
 * a ``mesh_inv_`` credit is held in the cycles in which it is sent.
 
@@ -815,9 +813,10 @@ The testbench checks the bound on every write that meets these conditions,
 also with ECC corrections injected and all four slices busy. The first
 condition is stated on the ports and is slightly stricter than the engine's
 own rule, so a few writes that would meet the bound are not checked. The
-second is stated on the engine's dispatch bus, because a dispatch of an
-older request that waited can take the slice in a+2 without anything to
-show for it at the ports.
+second needs no view inside the block, because the engine keeps the slot
+free: in the cycle in which a write for slice k is allocated, it dispatches
+nothing else to slice k, so an older request that waited cannot take the
+slice ahead of it.
 
 A link flit taken at a station's input in cycle t is valid at its output in
 cycle t+1. Each station holds two flits and passes one flit per cycle under

@@ -510,9 +510,9 @@ Invalidate bound
 
 A write accepted in cycle a issues its invalidate at the port in cycle a+7
 nominally and never later than a+9, under four conditions: it has no
-dependency (no pointer of any kind at allocation), the engine dispatched
-nothing else to its slice in cycles a+1 and a+2, its line has no pending row,
-and a ``mesh_inv_`` credit is free.
+dependency (no pointer of any kind at allocation), no other write to its
+slice was accepted in cycle a-1, its line has no pending row, and a
+``mesh_inv_`` credit is free.
 
 .. list-table::
    :header-rows: 1
@@ -535,11 +535,12 @@ and a ``mesh_inv_`` credit is free.
      - older on-schedule invalidates from other slices in the same cycle
 
 The first two delays are the write's own, so its invalidate reaches the north
-arbiter no later than cycle a+8. The condition on other dispatches excludes
-the delay of the spacing rule. A dispatch to the same slice selected in a+2
-blocks the write's own select in a+3, and the write may then also reach its
-slice in a phase-1 cycle, two cycles late in all. The condition names a+1 as
-well and so is a little stricter than needed.
+arbiter no later than cycle a+8. A dispatch to the same slice selected in
+a+2 would block the write's own select in a+3 through the spacing rule. The
+engine prevents that: in the cycle in which a write for slice k is being
+allocated, it dispatches nothing else to slice k. Only a write to the same
+slice accepted in a-1, which is allocated and selected one cycle earlier,
+can still take the slot, and the condition excludes it.
 
 An invalidate is on schedule (``inv_ontime``) when its write was dispatched
 on schedule and reached its read slot with at most the phase wait. The
