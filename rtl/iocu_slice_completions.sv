@@ -1,0 +1,68 @@
+// Write completions of the coherence slice, queued until the top grants a credit
+module iocu_slice_completions
+  import iocu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_enable,
+
+  input  logic              push,
+  input  logic [TAG_W-1:0]  push_tag,
+
+  input  logic              done_cpl_credit,
+  output logic              done_cpl_valid,
+  output logic [TAG_W-1:0]  done_cpl_tag
+);
+
+  // every buffer line can owe one completion
+  localparam int DEPTH = WB_LINES;
+
+  logic [DEPTH-1:0][TAG_W-1:0] entry_tag;
+  logic [5:0]                  write_ptr;
+  logic [5:0]                  read_ptr;
+  logic [6:0]                  count;
+  logic [1:0]                  credits;
+  logic                        send;
+
+  assign send = (count != '0) & (credits != '0);
+
+  iocu_slice_array #(
+    .ENTRIES (DEPTH),
+    .WIDTH   (TAG_W)
+  ) u_tags (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .write_valid (push),
+    .write_index (write_ptr),
+    .write_data  (push_tag),
+    .entry       (entry_tag)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      credits <= '0;
+      done_cpl_valid <= 1'b0;
+      done_cpl_tag <= '0;
+    end else begin
+      write_ptr <= write_ptr + 6'(push);
+      read_ptr <= read_ptr + 6'(send);
+      count <= count + 7'(push) - 7'(send);
+      credits <= credits + 2'(done_cpl_credit) - 2'(send);
+      done_cpl_valid <= send;
+      if (send) begin
+        done_cpl_tag <= entry_tag[read_ptr];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == 7'(DEPTH)));
+      assert (!(done_cpl_credit && credits == 2'(CPL_CREDITS)));
+    end
+  end
+
+endmodule
