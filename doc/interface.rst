@@ -988,7 +988,7 @@ a request that never waits.
 Ordering engine (``iocu_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Parameter ``QUEUE_DEPTH`` (32; 24 to 48) sets the entries of each queue.
+Parameter ``QUEUE_DEPTH`` (36; legal 24 to 48) sets the entries of each queue.
 
 .. list-table::
    :header-rows: 1

@@ -618,11 +618,19 @@ the shared-line write ahead of it. With one write in eight hitting a shared
 line, a shared write's 26 cycles cover the eight requests that follow it
 (they are released one per cycle after it), so in a steady strict stream
 every request holds about 26 cycles, not the 13.75 that the plain average
-7/8 x 12 + 1/8 x 26 would give. We size for that case. With 32 entries the rate is min(1, 32 / 26) = 1, with 23% to
-spare. At the smallest depth of 24 the same stream gives 0.92, so the
-planned depth of 32 is needed for full rate at R = 12. With a slower mesh of
-R = 30 the holding time is 44 cycles and 32 entries carry 0.73 requests per
-cycle. Relaxed requests do not wait for each other, so the bypass queue
+7/8 x 12 + 1/8 x 26 would give. We size for that case. With 32 entries the
+rate is min(1, 32 / 26) = 1, with 23% to spare. At the smallest depth of 24
+the same stream gives 0.92, so at least the planned depth of 32 is needed for
+full rate at R = 12. With a slower mesh of R = 30 the holding time is 44
+cycles and 32 entries carry 0.73 requests per cycle.
+
+The depth was set to 36 at the first synthesis. The ordering engine
+synthesized to 12,671 cells at depth 24, 17,027 at 32 and 26,015 at 48, about
+550 cells an entry, so 36 brings it nearest to its estimate of 19,000 cells.
+The whole block is far above its estimate of 113,000 cells for reasons that
+the depth does not touch (the slices' storage, see the size section), so the
+engine's own estimate decided. At 36 the rate at R = 12 is 1 with 38% to
+spare, and at R = 30 it is 0.82. Relaxed requests do not wait for each other, so the bypass queue
 holds them for about 12 cycles and only its shared writes for 26.
 
 Write buffer and pending rows
