@@ -1,0 +1,36 @@
+# Abstract and timing view of one placed partition, one corner a session
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach macro $::env(MACROS) {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+read_db $build_dir/place.odb
+
+# The view leaves out the input driving cell, since the top drives these pins with its own
+# cells and the driver's delay would otherwise sit in every arc.
+set source [open $::env(SDC_FILE)]
+set view_sdc [open $build_dir/view_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $view_sdc $line
+  }
+}
+close $source
+close $view_sdc
+read_sdc $build_dir/view_$corner.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $build_dir/view_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef
+}

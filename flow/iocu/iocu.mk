@@ -1,0 +1,66 @@
+# Top-level layout stages and the partitions' views, included by the Makefile
+
+IOCU_BUILD := $(BUILD)/iocu
+IOCU_NETLIST ?= $(IOCU_BUILD)/synth.v
+IOCU_BLOCK_LEFS ?= $(BUILD)/iocu_slice/abstract.lef $(BUILD)/iocu_order/abstract.lef
+IOCU_BLOCK_LIBS ?= $(BUILD)/iocu_slice/view_slow.lib $(BUILD)/iocu_order/view_slow.lib
+FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+TYPICAL_LIB_FILES ?= $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+
+IOCU_ENV = LEVEL=iocu BUILD_DIR=$(IOCU_BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT_TAGS="$(VT_TAGS)" \
+  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  CELL_LEFS="$(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+  LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE="$(DONT_USE)" SDC_FILE=$(SDC_iocu) \
+  IOCU_NETLIST=$(IOCU_NETLIST) IOCU_BLOCK_LEFS="$(IOCU_BLOCK_LEFS)" IOCU_BLOCK_LIBS="$(IOCU_BLOCK_LIBS)"
+IOCU_COMMON = flow/iocu/settings.tcl flow/iocu/common.tcl tools/tools.mk
+
+.PHONY: floorplan-iocu pdn-iocu place-iocu route-estimate-iocu images-iocu views-iocu_slice views-iocu_order
+
+floorplan-iocu: $(IOCU_BUILD)/floorplan.odb ;
+pdn-iocu: $(IOCU_BUILD)/pdn.odb ;
+place-iocu: $(IOCU_BUILD)/place.odb ;
+route-estimate-iocu: $(IOCU_BUILD)/route_estimate.guide ;
+
+$(IOCU_BUILD)/floorplan.odb: FORCE | $(IOCU_NETLIST) $(IOCU_BLOCK_LEFS) $(IOCU_BLOCK_LIBS)
+	$(call stage,$(IOCU_NETLIST) $(IOCU_BLOCK_LEFS) $(IOCU_BLOCK_LIBS) $(SDC_iocu) \
+	  flow/iocu/floorplan.tcl flow/iocu/pins.tcl $(IOCU_COMMON),$(SLOW_LIB_FILES),\
+	  $(IOCU_ENV) $(LAYOUT) flow/iocu/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log)
+
+$(IOCU_BUILD)/pdn.odb: FORCE | $(IOCU_BUILD)/scan_swap.odb
+	$(call stage,$(IOCU_BUILD)/scan_swap.odb.sum flow/iocu/pdn.tcl $(IOCU_COMMON),,\
+	  $(IOCU_ENV) $(LAYOUT) flow/iocu/pdn.tcl 2>&1 | tee $(@D)/pdn.log)
+
+$(IOCU_BUILD)/place.odb: FORCE | $(IOCU_BUILD)/scan_stitch.odb
+	$(call stage,$(IOCU_BUILD)/scan_stitch.odb.sum flow/iocu/place.tcl $(IOCU_COMMON),$(DONT_USE),\
+	  $(IOCU_ENV) $(LAYOUT) flow/iocu/place.tcl 2>&1 | tee $(@D)/place.log)
+
+$(IOCU_BUILD)/route_estimate.guide: FORCE | $(IOCU_BUILD)/place.odb
+	$(call stage,$(IOCU_BUILD)/place.odb.sum flow/iocu/route_estimate.tcl $(IOCU_COMMON),,\
+	  $(IOCU_ENV) $(LAYOUT) flow/iocu/route_estimate.tcl 2>&1 | tee $(@D)/route_estimate.log)
+
+# Pictures come from the DEF files, since the viewer cannot read the layout tool's database.
+images-iocu: place-iocu route-estimate-iocu
+	for stage in floorplan pdn place; do \
+	  $(IOCU_ENV) IOCU_STAGE=$$stage QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/iocu/images.tcl; \
+	done
+	python3 flow/iocu/congestion_map.py $(IOCU_BUILD)/route_estimate.congestion.rpt $(IOCU_BUILD)/place.def \
+	  $(IOCU_BUILD)/route_estimate.png $(IOCU_BLOCK_LEFS)
+
+# Partition views for the top: the abstract and each corner's timing view, written from the
+# placed partition in one session a corner.
+views-iocu_slice: $(foreach corner,slow typical fast,$(BUILD)/iocu_slice/view_$(corner).lib) ;
+views-iocu_order: $(foreach corner,slow typical fast,$(BUILD)/iocu_order/view_$(corner).lib) ;
+
+$(BUILD)/%/abstract.lef: $(BUILD)/%/view_slow.lib ;
+
+$(BUILD)/%/view_slow.lib: FORCE | $(BUILD)/%/place.odb
+	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(SLOW_LIB_FILES),\
+	  $(level_env) CORNER=slow $(LAYOUT) flow/iocu/abstract.tcl 2>&1 | tee $(@D)/view_slow.log)
+
+$(BUILD)/%/view_typical.lib: FORCE | $(BUILD)/%/place.odb
+	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(TYPICAL_LIB_FILES),\
+	  $(level_env) LIB_FILES="$(TYPICAL_LIB_FILES)" CORNER=typical $(LAYOUT) flow/iocu/abstract.tcl 2>&1 | tee $(@D)/view_typical.log)
+
+$(BUILD)/%/view_fast.lib: FORCE | $(BUILD)/%/place.odb
+	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(FAST_LIB_FILES),\
+	  $(level_env) LIB_FILES="$(FAST_LIB_FILES)" CORNER=fast $(LAYOUT) flow/iocu/abstract.tcl 2>&1 | tee $(@D)/view_fast.log)

@@ -1,0 +1,103 @@
+# Top-level placement of the top's own cells
+
+source flow/iocu/settings.tcl
+set out_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $out_dir/scan_stitch.odb
+source flow/iocu/common.tcl
+read_constraints
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# link repeaters
+# Every link wire gets one repeater in the side strip beside its pin and one in the centre
+# channel, in the regions that the floorplan left for them. Repeaters and the long wire
+# between them are kept from later steps, because buffers that repair puts over the
+# slices are legalised far from their wire, which cost the links several hundred ps in trials.
+set block [ord::get_db_block]
+set repeater BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+
+proc add_repeater {net link strip y} {
+  upvar repeater repeater
+  set block [ord::get_db_block]
+  set box [lindex [[$block findRegion ${link}$strip] getBoundaries] 0]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set buffer [insert_buffer -net $net -buffer_cell $repeater -location [list $x $y] \
+    -buffer_name link_repeater -net_name link_repeater]
+  set inst [$block findInst [get_full_name $buffer]]
+  [$block findGroup ${link}$strip] addInst $inst
+  return $inst
+}
+
+set spans {}
+foreach link {link_w2e_ link_e2w_} {
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![string match ${link}* $name]} {
+      continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set edge [expr {[$box xMin] < $die_middle ? "west" : "east"}]
+    if {[$term getIoType] eq "INPUT"} {
+      set outer [add_repeater $name $link $edge $y]
+      set span [[$outer findITerm Y] getNet]
+      set inner [add_repeater [$span getName] $link centre $y]
+    } else {
+      set inner [add_repeater $name $link centre $y]
+      set outer [add_repeater $name $link $edge $y]
+      set span [[$outer findITerm A] getNet]
+    }
+    set_dont_touch [get_cells [list [$outer getName] [$inner getName]]]
+    lappend spans [$span getName]
+  }
+}
+set_dont_touch [get_nets $spans]
+set_net_routing -layers $link_layer [get_nets $spans]
+puts "link repeaters: [expr {2 * [llength $spans]}]"
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded > $out_dir/place.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/place.drv.rpt
+
+# static drop
+# The kit gives M8 and M9 no resistance, so they get the extraction rules' values here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $partition_power_w $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $partition_power_w $master]
+  }
+}
+# The scan enable and test mode sit at 0 in functional use, so they must not
+# toggle in the power estimate.
+set_power_activity -input_ports {scan_en scan_mode} -activity 0
+set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $bump_pitch -bump_size $bump_size -bump_interval 2
+foreach net {VDD VSS} {
+  utl::redirectStringBegin
+  analyze_power_grid -net $net -source_type BUMPS -voltage_file $out_dir/place.ir_$net.csv
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {![regexp {Percentage drop\s*:\s*([0-9.eE+-]+)} $log -> drop]} {
+    error "no drop reported for $net"
+  }
+  if {$drop > $max_drop_percent} {
+    error "static drop on $net is $drop%, over $max_drop_percent%"
+  }
+}
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
