@@ -1,0 +1,1366 @@
+// Self-checking top-level testbench of the IOCU.
+`timescale 1ns/1ps
+module iocu_tb;
+  import iocu_ref_pkg::*;
+
+  real period_ns = 1.176;
+  string test = "workload";
+  int seed = 1;
+  longint cycle_limit = 30000;
+
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic link_rst_n = 1'b0;
+
+  logic         rc_req_valid;
+  logic         rc_req_ready;
+  logic [63:0]  rc_req_header;
+  logic [63:0]  rc_req_be;
+  logic [511:0] rc_req_data;
+  logic         rc_cpl_valid;
+  logic         rc_cpl_ready;
+  logic [15:0]  rc_cpl_header;
+  logic [511:0] rc_cpl_data;
+  logic         rc_active;
+  logic         mesh_req_valid;
+  logic         mesh_req_credit;
+  logic [53:0]  mesh_req_header;
+  logic [63:0]  mesh_req_be;
+  logic [511:0] mesh_req_data;
+  logic         mesh_inv_valid;
+  logic         mesh_inv_credit;
+  logic [68:0]  mesh_inv_header;
+  logic         mesh_rsp_valid;
+  logic         mesh_rsp_credit;
+  logic [11:0]  mesh_rsp_header;
+  logic [511:0] mesh_rsp_data;
+  logic         mesh_snp_valid;
+  logic         mesh_snp_credit;
+  logic [12:0]  mesh_snp_header;
+  logic         mesh_fill_valid;
+  logic         mesh_fill_credit;
+  logic [45:0]  mesh_fill_header;
+  logic         mesh_active;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         link_w2e_in_valid;
+  logic         link_w2e_in_ready;
+  logic [279:0] link_w2e_in_data;
+  logic         link_w2e_out_valid;
+  logic         link_w2e_out_ready;
+  logic [279:0] link_w2e_out_data;
+  logic         link_e2w_in_valid;
+  logic         link_e2w_in_ready;
+  logic [279:0] link_e2w_in_data;
+  logic         link_e2w_out_valid;
+  logic         link_e2w_out_ready;
+  logic [279:0] link_e2w_out_data;
+  logic         err_irq;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  iocu dut (.*);
+
+  iocu_rc_model u_rc (
+    .clk,
+    .rc_req_valid,
+    .rc_req_ready,
+    .rc_req_header,
+    .rc_req_be,
+    .rc_req_data,
+    .rc_cpl_valid,
+    .rc_cpl_ready,
+    .rc_cpl_header,
+    .rc_cpl_data,
+    .rc_active
+  );
+
+  iocu_mesh_model u_mesh (
+    .clk,
+    .mesh_req_valid,
+    .mesh_req_credit,
+    .mesh_req_header,
+    .mesh_req_be,
+    .mesh_req_data,
+    .mesh_inv_valid,
+    .mesh_inv_credit,
+    .mesh_inv_header,
+    .mesh_rsp_valid,
+    .mesh_rsp_credit,
+    .mesh_rsp_header,
+    .mesh_rsp_data,
+    .mesh_snp_valid,
+    .mesh_snp_credit,
+    .mesh_snp_header,
+    .mesh_fill_valid,
+    .mesh_fill_credit,
+    .mesh_fill_header,
+    .mesh_active
+  );
+
+  iocu_apb_driver u_apb (
+    .apb_pclk,
+    .apb_presetn,
+    .apb_psel,
+    .apb_penable,
+    .apb_pwrite,
+    .apb_paddr,
+    .apb_pwdata,
+    .apb_prdata,
+    .apb_pready,
+    .apb_pslverr
+  );
+
+  iocu_link_agent #(.NAME("link west to east")) u_w2e (
+    .clk,
+    .link_rst_n,
+    .in_valid  (link_w2e_in_valid),
+    .in_ready  (link_w2e_in_ready),
+    .in_data   (link_w2e_in_data),
+    .out_valid (link_w2e_out_valid),
+    .out_ready (link_w2e_out_ready),
+    .out_data  (link_w2e_out_data)
+  );
+
+  iocu_link_agent #(.NAME("link east to west")) u_e2w (
+    .clk,
+    .link_rst_n,
+    .in_valid  (link_e2w_in_valid),
+    .in_ready  (link_e2w_in_ready),
+    .in_data   (link_e2w_in_data),
+    .out_valid (link_e2w_out_valid),
+    .out_ready (link_e2w_out_ready),
+    .out_data  (link_e2w_out_data)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #5 apb_pclk = ~apb_pclk;
+
+  // cycle count, read by every model at the rising edge
+  always @(negedge clk)
+    if (model != null)
+      model.cycle++;
+
+  // port monitors
+  bit started = 0;
+  bit rc_active_before = 0;
+  int rst_low_edges = 0;
+  realtime rst_change_time = 0;
+  bit count_window = 0;
+  longint window_accepted = 0;
+  longint window_cycles = 0;
+  longint window_stalled = 0;
+  longint window_idle = 0;
+  bit check_buffers = 0;
+  int worst_strict = 0;
+  int worst_relaxed = 0;
+  int worst_slice_lines = 0;
+
+  always @(posedge clk) begin
+    if (model != null) begin
+      if (!rst_n)
+        rst_low_edges++;
+      else
+        rst_low_edges = 0;
+
+      if (started) begin
+        if (rc_active !== mesh_active)
+          model.fail($sformatf("rc_active %b and mesh_active %b differ", rc_active, mesh_active));
+        if (rst_low_edges > 4 && rc_active)
+          model.fail("rc_active still high 5 cycles after rst_n fell");
+        if (rc_req_ready && !rc_active_before)
+          model.fail("rc_req_ready high in the cycle in which rc_active rose");
+        if (!rc_active && (rc_cpl_valid || mesh_req_valid || mesh_inv_valid || mesh_rsp_credit
+                           || mesh_snp_credit || mesh_fill_credit))
+          model.fail("a valid or credit output is high while the block is in reset");
+
+        // control outputs are never unknown once reset has acted
+        if ($isunknown({rc_req_ready, rc_cpl_valid, rc_active, mesh_req_valid, mesh_inv_valid,
+                        mesh_rsp_credit, mesh_snp_credit, mesh_fill_credit, mesh_active, err_irq,
+                        link_w2e_in_ready, link_w2e_out_valid, link_e2w_in_ready, link_e2w_out_valid}))
+          model.fail("a control output is unknown after reset");
+        if (rc_cpl_valid && $isunknown({rc_cpl_header, rc_cpl_data}))
+          model.fail("rc_cpl payload has unknown bits while valid");
+        if (mesh_req_valid && $isunknown({mesh_req_header, mesh_req_be, mesh_req_data}))
+          model.fail("mesh_req payload has unknown bits while valid");
+        if (mesh_inv_valid && $isunknown(mesh_inv_header))
+          model.fail("mesh_inv header has unknown bits while valid");
+        if ($isunknown(scan_out))
+          model.fail("scan_out is unknown");
+      end
+      rc_active_before = rc_active;
+
+      model.check_bound();
+      if (count_window) begin
+        window_cycles++;
+        if (rc_req_valid && rc_req_ready)
+          window_accepted++;
+        if (rc_req_valid && !rc_req_ready)
+          window_stalled++;
+        if (!rc_req_valid)
+          window_idle++;
+      end
+      if (check_buffers)
+        check_occupancy();
+      if (model.cycle > cycle_limit) begin
+        model.fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+        dump_in_flight();
+        finish_run();
+      end
+    end
+  end
+
+  task automatic drive_rst(logic value);
+    rst_n <= value;
+    rst_change_time = $realtime;
+  endtask
+
+  // credit limits seen from outside: queue entries and buffer lines
+  function automatic void check_occupancy();
+    int strict_count;
+    int relaxed_count;
+    int slice_lines[4];
+    strict_count = 0;
+    relaxed_count = 0;
+    slice_lines = '{0, 0, 0, 0};
+    for (int i = 0; i < 128; i++) begin
+      iocu_txn t;
+      t = model.in_flight[i];
+      if (t == null || t.mem_done)
+        continue;
+      if (t.relaxed)
+        relaxed_count++;
+      else
+        strict_count++;
+      if (t.write)
+        slice_lines[t.line[1:0]]++;
+    end
+    // each limit is reported when a new worst case passes it
+    if (strict_count > worst_strict && strict_count > QUEUE_DEPTH)
+      model.fail($sformatf("%0d strict requests wait for memory, more than %0d entries", strict_count, QUEUE_DEPTH));
+    if (relaxed_count > worst_relaxed && relaxed_count > QUEUE_DEPTH)
+      model.fail($sformatf("%0d relaxed requests wait for memory, more than %0d entries", relaxed_count, QUEUE_DEPTH));
+    if (strict_count > worst_strict)
+      worst_strict = strict_count;
+    if (relaxed_count > worst_relaxed)
+      worst_relaxed = relaxed_count;
+    for (int s = 0; s < 4; s++) begin
+      if (slice_lines[s] > worst_slice_lines && slice_lines[s] > WB_LINES)
+        model.fail($sformatf("slice %0d holds %0d writes, more than %0d buffer lines", s, slice_lines[s], WB_LINES));
+      if (slice_lines[s] > worst_slice_lines)
+        worst_slice_lines = slice_lines[s];
+    end
+  endfunction
+
+  // the oldest requests still in flight, for the log
+  function automatic void dump_in_flight();
+    int shown;
+    shown = 0;
+    foreach (model.accepted[i]) begin
+      iocu_txn t;
+      t = model.accepted[i];
+      if (t.done || t.cancelled)
+        continue;
+      model.note($sformatf("  in flight: tag %0d id %0d %s %s line %h accepted %0d memory %0b response %0b",
+                           t.tag, t.id, t.relaxed ? "relaxed" : "strict", t.write ? "write" : "read", t.line,
+                           t.accept_cycle, t.mem_done, t.response_sent));
+      shown++;
+      if (shown == 12)
+        break;
+    end
+  endfunction
+
+  // ending
+  task automatic finish_run();
+    $display("TB summary: %0d accepted, %0d completed, %0d memory writes, %0d memory reads",
+             model.accepted_count, model.completed_count, model.memory_writes, model.memory_reads);
+    $display("TB summary: %0d invalidates, %0d grants, %0d uncached grants, bound checked on %0d writes (worst %0d, %0d excluded)",
+             model.invalidates, model.grants, model.uncached_grants, model.bound_checked, model.bound_worst,
+             model.bound_excluded);
+    $display("TB summary: links %0d and %0d flits, %0d APB accesses, %0d errors",
+             u_w2e.received, u_e2w.received, u_apb.accesses, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", model.errors);
+    end
+    $finish(0);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // resets
+  task automatic wait_active(int limit);
+    int waited;
+    waited = 0;
+    while (!rc_active) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("rc_active did not rise within %0d cycles of reset", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic reset_all();
+    drive_rst(1'b0);
+    link_rst_n <= 1'b0;
+    apb_presetn = 1'b0;
+    cycles(24);
+    started = 1'b1;
+    drive_rst(1'b1);
+    link_rst_n <= 1'b1;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    wait_active(3000);
+    cycles(2);
+  endtask
+
+  // clk-domain reset alone; the CSRs return to their reset values
+  task automatic reset_clk(int length);
+    drive_rst(1'b0);
+    cycles(1);
+    model.csr_reset();
+    cycles(length - 1);
+    drive_rst(1'b1);
+  endtask
+
+  // CSR access with its expected outcome
+  task automatic csr_access(input logic write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] read_data, output bit error, output bit aborted,
+                            output bit either);
+    realtime start;
+    bit reset_throughout;
+    start = $realtime;
+    reset_throughout = !rst_n;
+    u_apb.access(write, address, value, read_data, error, aborted);
+    either = rst_change_time >= start - 5.0 * period_ns;
+    if (!either && reset_throughout) begin
+      if (!error)
+        model.fail($sformatf("APB access to %h during rst_n completed without pslverr", address));
+      if (read_data != '0)
+        model.fail($sformatf("APB access to %h during rst_n returned %h", address, read_data));
+    end
+  endtask
+
+  task automatic csr_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    bit either;
+    bit expect_error;
+    bit known;
+    int domain;
+    domain = (address - CSR_DOMAIN_MODE) >> 2;
+    model.csr_expect(address, expected, expect_error, known);
+    if (address >= CSR_DOMAIN_MODE && address < CSR_DOMAIN_MODE + 12'h20 && value[1:0] != 2'd3)
+      model.domain_mode_begin(domain, value[1:0]);
+    csr_access(1'b1, address, value, data, error, aborted, either);
+    if (aborted)
+      return;
+    if (rst_n && !either && error != expect_error)
+      model.fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", value, address, error, expect_error));
+    if (!error && rst_n) begin
+      model.csr_written(address, value);
+      if (address >= CSR_DOMAIN_MODE && address < CSR_DOMAIN_MODE + 12'h20 && value[1:0] != 2'd3)
+        model.domain_mode_end(domain, value[1:0]);
+    end
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    bit either;
+    csr_access(1'b0, address, '0, data, error, aborted, either);
+  endtask
+
+  task automatic csr_check(logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    bit either;
+    bit expect_error;
+    bit known;
+    model.csr_expect(address, expected, expect_error, known);
+    csr_access(1'b0, address, '0, data, error, aborted, either);
+    if (aborted || either || !rst_n)
+      return;
+    if (error != expect_error)
+      model.fail($sformatf("APB read of %h: pslverr %b, expected %b (rst_n changed at %.1f ns)", address, error, expect_error, rst_change_time));
+    else if (known && data != expected)
+      model.fail($sformatf("APB read of %h returned %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic set_domain_modes(logic [1:0] modes[8]);
+    csr_write(CSR_CTRL, 32'h0);
+    for (int d = 0; d < 8; d++)
+      csr_write(CSR_DOMAIN_MODE + 12'(4 * d), {30'h0, modes[d]});
+  endtask
+
+  // requests
+  function automatic logic [41:0] make_line(int slice, int set, int tag);
+    return {tag[31:0], set[7:0], slice[1:0]};
+  endfunction
+
+  function automatic logic [41:0] private_line(int slice);
+    logic [41:0] line;
+    do
+      line = make_line(slice, $urandom_range(255), 32'h0010_0000 + $urandom_range(32'h000F_FFFF));
+    while (model.line_in_flight(line));
+    return line;
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] data;
+    for (int i = 0; i < 16; i++)
+      data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic logic [63:0] random_be();
+    case ($urandom_range(3))
+      0: return {$urandom, $urandom};
+      1: return 64'h0000_0000_FFFF_FFFF << (32 * $urandom_range(1));
+      default: return '1;
+    endcase
+  endfunction
+
+  task automatic send(bit write, bit relaxed, logic [41:0] line, int domain, int tt);
+    rc_request_t r;
+    r.write = write;
+    r.relaxed = relaxed;
+    r.line = line;
+    r.domain = domain[2:0];
+    r.tt = tt[1:0];
+    r.be = write ? random_be() : '0;
+    r.data = write ? random_line() : '0;
+    u_rc.push(r);
+  endtask
+
+  task automatic wait_sent(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!u_rc.idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("requests not accepted within %0d cycles (%0d queued)", limit, u_rc.queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // all requests completed, all fills answered
+  task automatic drain(string where, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!(u_rc.idle() && model.outstanding() == 0 && u_mesh.idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("%s: not drained after %0d cycles: %0d queued, %0d in flight, %0d fills, %0d responses, %0d snoops",
+                             where, limit, u_rc.queue.size(), model.outstanding(), u_mesh.fills_pending(),
+                             u_mesh.rsp_queue.size(), u_mesh.snp_queue.size()));
+        dump_in_flight();
+        finish_run();
+      end
+    end
+    cycles(8);
+    u_mesh.check_credits_home();
+  endtask
+
+  // a cluster reads a line through a grant
+  task automatic share(logic [41:0] line, int cluster, int limit = 600);
+    int waited;
+    void'(u_mesh.request_fill(cluster, line));
+    waited = 0;
+    while (!model.holds(cluster, line)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("cluster %0d got no grant for line %h within %0d cycles", cluster, line, limit));
+        return;
+      end
+    end
+  endtask
+
+  // runs, one task per +test name
+
+  logic [41:0] shared_pool[$];
+
+  function automatic int pick_holder_line();
+    int start;
+    if (shared_pool.size() == 0)
+      return -1;
+    start = $urandom_range(shared_pool.size() - 1);
+    for (int i = 0; i < shared_pool.size(); i++) begin
+      int k;
+      k = (start + i) % shared_pool.size();
+      if (model.holders(shared_pool[k]) != '0 && !model.line_in_flight(shared_pool[k]))
+        return k;
+    end
+    return -1;
+  endfunction
+
+  task automatic fill_random_pool_line();
+    int k;
+    if (shared_pool.size() == 0)
+      return;
+    k = $urandom_range(shared_pool.size() - 1);
+    void'(u_mesh.request_fill($urandom_range(CLUSTERS - 1), shared_pool[k]));
+  endtask
+
+  task automatic make_pool(int per_slice);
+    shared_pool.delete();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < per_slice; i++)
+        shared_pool.push_back(make_line(s, 16 + 3 * i, 1 + i));
+  endtask
+
+  task automatic prefill_pool();
+    foreach (shared_pool[i])
+      void'(u_mesh.request_fill($urandom_range(CLUSTERS - 1), shared_pool[i]));
+    drain("prefill");
+  endtask
+
+  // one request of the workload mix: strict writes, strict and relaxed reads
+  task automatic workload_request(bit allow_relaxed_writes = 1'b0);
+    bit write;
+    bit relaxed;
+    logic [41:0] line;
+    int k;
+    write = $urandom_range(1);
+    relaxed = write ? (allow_relaxed_writes && $urandom_range(3) == 0) : $urandom_range(1);
+    line = private_line($urandom_range(3));
+    if (write && $urandom_range(7) == 0) begin
+      k = pick_holder_line();
+      if (k >= 0)
+        line = shared_pool[k];
+    end
+    send(write, relaxed, line, $urandom_range(7), $urandom_range(3));
+    if ($urandom_range(7) == 0)
+      fill_random_pool_line();
+  endtask
+
+  task automatic stream(int count, bit allow_relaxed_writes = 1'b0);
+    int made;
+    made = 0;
+    while (made < count) begin
+      if (u_rc.queue.size() < 2) begin
+        workload_request(allow_relaxed_writes);
+        made++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // sustained traffic over every slice, domain and mode
+  task automatic test_workload();
+    logic [1:0] modes[8] = '{2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd1, 2'd2};
+    longint base;
+    int total;
+    real rate;
+    total = 4000;
+    check_buffers = 1'b1;
+    set_domain_modes(modes);
+    u_w2e.enable = 1'b1;
+    u_e2w.enable = 1'b1;
+    make_pool(16);
+    prefill_pool();
+
+    base = model.accepted_count;
+    fork
+      stream(total);
+      begin
+        while (model.accepted_count < base + 500)
+          @(posedge clk);
+        count_window = 1'b1;
+        while (model.accepted_count < base + total - 500)
+          @(posedge clk);
+        count_window = 1'b0;
+      end
+    join
+    drain("workload");
+
+    rate = (window_cycles > 0) ? real'(window_accepted) / real'(window_cycles) : 0.0;
+    $display("TB workload: %0d requests in %0d cycles of the steady window, %.3f per cycle",
+             window_accepted, window_cycles, rate);
+    $display("TB workload: rc_req_ready low in %0d cycles with a request waiting, no request offered in %0d",
+             window_stalled, window_idle);
+    begin
+      longint strict_sum;
+      longint strict_count;
+      longint relaxed_sum;
+      longint relaxed_count;
+      strict_sum = 0;
+      strict_count = 0;
+      relaxed_sum = 0;
+      relaxed_count = 0;
+      foreach (model.accepted[i])
+        if (model.accepted[i].mem_done) begin
+          if (model.accepted[i].relaxed) begin
+            relaxed_sum += model.accepted[i].mem_cycle - model.accepted[i].accept_cycle;
+            relaxed_count++;
+          end else begin
+            strict_sum += model.accepted[i].mem_cycle - model.accepted[i].accept_cycle;
+            strict_count++;
+          end
+        end
+      $display("TB workload: acceptance to memory %.1f cycles strict, %.1f relaxed; at most %0d strict and %0d relaxed waiting",
+               real'(strict_sum) / strict_count, real'(relaxed_sum) / relaxed_count, worst_strict, worst_relaxed);
+    end
+    $display("FIGURE throughput_gbytes_per_s %.2f", rate * 64.0 / period_ns);
+    $display("FIGURE cycles %0d", model.cycle);
+  endtask
+
+  // PCIe order cases at the memory port
+  task automatic test_ordering();
+    logic [41:0] a;
+    logic [41:0] b;
+    logic [41:0] c;
+    logic [41:0] x;
+
+    // payload then flag
+    u_mesh.snoop_delay = 30;
+    a = make_line(0, 40, 7);
+    b = make_line(1, 41, 7);
+    share(a, 2);
+    send(1'b1, 1'b0, a, 0, 2);
+    send(1'b1, 1'b0, b, 0, 2);
+    drain("payload then flag");
+
+    // mode change on one line, by tt and by DOMAIN_MODE
+    x = make_line(2, 42, 7);
+    share(x, 3);
+    send(1'b1, 1'b0, x, 1, 2);
+    send(1'b1, 1'b0, x, 1, 1);
+    drain("mode change by tt");
+    share(x, 4);
+    csr_write(CSR_CTRL, 32'h0);
+    csr_write(CSR_DOMAIN_MODE + 12'h8, 32'h1);
+    u_mesh.snoop_delay = 200;
+    send(1'b1, 1'b0, x, 2, 0);
+    wait_sent();
+    csr_write(CSR_DOMAIN_MODE + 12'h8, 32'h0);
+    send(1'b1, 1'b0, x, 2, 0);
+    send(1'b0, 1'b0, x, 2, 0);
+    drain("mode change by DOMAIN_MODE");
+    u_mesh.snoop_delay = 30;
+
+    // strict write after relaxed writes
+    a = make_line(0, 43, 7);
+    b = make_line(1, 43, 7);
+    c = make_line(2, 43, 7);
+    share(a, 5);
+    send(1'b1, 1'b1, a, 3, 2);
+    send(1'b1, 1'b1, b, 3, 2);
+    send(1'b1, 1'b0, c, 3, 2);
+    drain("strict write after relaxed writes");
+
+    // strict read after relaxed write, another line and the same line
+    a = make_line(3, 44, 7);
+    b = make_line(0, 44, 7);
+    share(a, 6);
+    send(1'b1, 1'b1, a, 4, 2);
+    send(1'b0, 1'b0, b, 4, 0);
+    send(1'b0, 1'b0, a, 4, 0);
+    drain("strict read after relaxed write");
+
+    // bypass retirement in order, reads included
+    a = make_line(1, 45, 7);
+    b = make_line(2, 45, 7);
+    c = make_line(3, 45, 7);
+    share(c, 7);
+    share(a, 8);
+    send(1'b1, 1'b1, c, 5, 2);
+    send(1'b1, 1'b0, a, 5, 2);
+    send(1'b0, 1'b1, a, 5, 0);
+    send(1'b1, 1'b1, b, 5, 2);
+    send(1'b1, 1'b0, a, 5, 2);
+    drain("relaxed read before a strict write");
+
+    // the worked example of the specification
+    a = make_line(0, 46, 7);
+    b = make_line(1, 46, 7);
+    c = make_line(2, 46, 7);
+    share(a, 9);
+    send(1'b1, 1'b1, a, 6, 2);
+    send(1'b1, 1'b0, b, 6, 2);
+    send(1'b0, 1'b0, c, 6, 0);
+    send(1'b0, 1'b1, b, 6, 0);
+    send(1'b1, 1'b0, b, 6, 2);
+    drain("worked example");
+
+    // random mix on a few lines
+    u_mesh.snoop_delay = 12;
+    u_mesh.snoop_extra_max = 6;
+    make_pool(4);
+    prefill_pool();
+    for (int i = 0; i < 600; i++) begin
+      logic [41:0] line;
+      line = shared_pool[$urandom_range(shared_pool.size() - 1)];
+      send($urandom_range(1), $urandom_range(1), line, $urandom_range(7), 1 + $urandom_range(2));
+      if ($urandom_range(3) == 0)
+        fill_random_pool_line();
+      if (u_rc.queue.size() > 4)
+        cycles($urandom_range(1, 6));
+    end
+    drain("ordering mix", 20000);
+  endtask
+
+  // fills against writes in one slice
+  task automatic test_coherence();
+    logic [41:0] x;
+    logic [41:0] lines[5];
+    longint grants_then;
+
+    // fill during a write: granted after the acknowledgement
+    u_mesh.snoop_delay = 40;
+    x = make_line(1, 60, 3);
+    share(x, 1);
+    send(1'b1, 1'b0, x, 0, 2);
+    cycles(16);
+    void'(u_mesh.request_fill(4, x));
+    drain("fill during write");
+    if (!model.holds(4, x))
+      model.fail("cluster 4 holds no copy after its deferred fill");
+    else if (model.copy_version[model.copy_key(4, x)] != model.line_version(x))
+      model.fail("cluster 4's deferred fill returned a copy older than the write");
+
+    // fill with four busy ways: uncached grant
+    u_mesh.snoop_delay = 80;
+    for (int i = 0; i < 5; i++)
+      lines[i] = make_line(2, 61, 20 + i);
+    for (int i = 0; i < 4; i++)
+      share(lines[i], 2 + i);
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, lines[i], 0, 2);
+    wait_sent();
+    cycles(20);
+    grants_then = model.uncached_grants;
+    void'(u_mesh.request_fill(9, lines[4]));
+    cycles(30);
+    if (model.uncached_grants != grants_then + 1)
+      model.fail($sformatf("fill into a set of four busy ways got %0d uncached grants, expected 1",
+                           model.uncached_grants - grants_then));
+    if (model.holds(9, lines[4]))
+      model.fail("cluster 9 keeps a line that it was granted uncached");
+    drain("four busy ways");
+
+    // eviction of the oldest way
+    u_mesh.snoop_delay = 12;
+    for (int i = 0; i < 5; i++)
+      lines[i] = make_line(3, 62, 40 + i);
+    for (int i = 0; i < 4; i++) begin
+      share(lines[i], 6 + i);
+      cycles(4);
+    end
+    share(lines[4], 11);
+    drain("eviction");
+    if (model.holders(lines[0]) != '0)
+      model.fail("the oldest way of a full set was not evicted");
+    for (int i = 1; i < 4; i++)
+      if (!model.holds(6 + i, lines[i]))
+        model.fail($sformatf("line %0d of a full set lost its sharer, only the oldest should go", i));
+    send(1'b1, 1'b0, lines[0], 0, 2);
+    for (int i = 1; i < 5; i++)
+      send(1'b1, 1'b0, lines[i], 0, 3);
+    drain("writes after eviction");
+
+    // same set back to back, fills and writes a few cycles apart
+    for (int round = 0; round < 24; round++) begin
+      logic [41:0] y;
+      x = make_line(round % 4, 70 + round / 4, 60);
+      y = make_line(round % 4, 70 + round / 4, 61 + round);
+      share(x, round % 16);
+      send(1'b1, round[0], x, round % 8, 2);
+      cycles(round % 5);
+      void'(u_mesh.request_fill((round + 5) % 16, y));
+      cycles(2);
+      send(1'b1, 1'b0, y, round % 8, 3);
+      cycles(round % 3);
+      void'(u_mesh.request_fill((round + 7) % 16, x));
+    end
+    drain("same set back to back");
+    for (int round = 0; round < 24; round++)
+      send(1'b1, 1'b0, make_line(round % 4, 70 + round / 4, 61 + round), 0, 2);
+    drain("same set cleanup");
+  endtask
+
+  // invalidate within 9 cycles, four slices busy, corrections injected
+  task automatic test_bound();
+    logic [1:0] modes[8] = '{2'd1, 2'd2, 2'd1, 2'd2, 2'd1, 2'd2, 2'd1, 2'd2};
+    set_domain_modes(modes);
+    u_mesh.set_credits(8, 15);
+
+    // shared lines, four per set, slices in turn
+    shared_pool.delete();
+    for (int set = 0; set < 6; set++)
+      for (int w = 0; w < 4; w++)
+        for (int s = 0; s < 4; s++)
+          shared_pool.push_back(make_line(s, 100 + set, 200 + w));
+    foreach (shared_pool[i])
+      void'(u_mesh.request_fill(i % CLUSTERS, shared_pool[i]));
+    drain("bound prefill");
+
+    // a write every few cycles to each slice, with single-bit errors armed
+    fork
+      for (int i = 0; i < shared_pool.size(); i++) begin
+        send(1'b1, 1'b0, shared_pool[i], i % 8, 2 + (i % 2));
+        send(1'b1, 1'b0, private_line((i + 2) % 4), i % 8, 0);
+        send(1'b0, 1'b1, private_line((i + 1) % 4), i % 8, 0);
+        while (u_rc.queue.size() > 3)
+          @(posedge clk);
+      end
+      for (int round = 0; round < 3; round++)
+        for (int s = 0; s < 4; s++)
+          csr_write(CSR_INJECT, {27'h0, 1'b0, 2'(round), s[1:0]});
+    join
+    drain("bound writes");
+    if (model.bound_checked < shared_pool.size() / 2)
+      model.fail($sformatf("only %0d writes qualified for the invalidate bound", model.bound_checked));
+    csr_check(CSR_ERR_UNCORR);
+    begin
+      logic [31:0] count;
+      csr_read(CSR_ERR_CORR, count);
+      $display("TB bound: %0d corrected errors counted", count);
+      if (count == 0)
+        model.fail("no corrected error was counted, so the bound ran without ECC corrections");
+    end
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset_clk();
+    logic [1:0] modes[8] = '{2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2};
+    logic [31:0] data;
+    longint flits_before;
+    set_domain_modes(modes);
+    u_w2e.enable = 1'b1;
+    u_e2w.enable = 1'b1;
+    make_pool(8);
+    prefill_pool();
+
+    for (int round = 0; round < 2; round++) begin
+      fork
+        stream(600, 1'b1);
+        begin
+          cycles(250 + 37 * round);
+          for (int i = 0; i < 300 && (model.outstanding() < 16 || u_mesh.rsp_queue.size() == 0); i++)
+            @(posedge clk);
+          model.note($sformatf("rst_n falls with %0d tags in flight, %0d responses and %0d snoops queued",
+                               model.outstanding(), u_mesh.rsp_queue.size(), u_mesh.snp_queue.size()));
+          flits_before = u_w2e.received + u_e2w.received;
+          drive_rst(1'b0);
+          cycles(1);
+          model.csr_reset();
+          cycles(40);
+          csr_check(CSR_WEIGHTS);
+          csr_write(CSR_OFFSETS, 32'h0011_2233);
+          cycles(20);
+          if (u_w2e.received + u_e2w.received == flits_before)
+            model.fail("link traffic stopped during rst_n");
+          drive_rst(1'b1);
+
+          // first-cycle access after reset, APB and south port
+          csr_check(CSR_ID);
+          wait_active(3000);
+        end
+      join
+      drain("reset_clk traffic");
+      csr_check(CSR_OFFSETS);
+      csr_check(CSR_STATUS);
+      set_domain_modes(modes);
+    end
+
+    // stale returns that name nothing in flight
+    u_mesh.send_stale_response(7'd5, 2'd1, 1'b0);
+    u_mesh.send_stale_response(7'd9, 2'd2, 1'b1);
+    u_mesh.send_stale_snoop(4'd3, 2'd0, 7'd17);
+    cycles(40);
+    stream(200, 1'b1);
+    drain("after stale returns");
+  endtask
+
+  // apb_presetn alone in mid-access, and APB during rst_n
+  task automatic test_reset_apb();
+    logic [1:0] modes[8] = '{2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1};
+    logic [31:0] data;
+    logic [31:0] value;
+    set_domain_modes(modes);
+    make_pool(8);
+    prefill_pool();
+    u_w2e.enable = 1'b1;
+
+    fork
+      stream(1500, 1'b1);
+      begin
+        for (int round = 0; round < 3; round++) begin
+          bit error;
+          bit aborted;
+          bit either;
+          logic [31:0] old_value;
+          csr_read(CSR_WEIGHTS, old_value);
+          value = {$urandom} | 32'h0101_0101;
+          fork
+            csr_access(1'b1, CSR_WEIGHTS, value, data, error, aborted, either);
+            begin
+              repeat (1 + round) @(posedge apb_pclk);
+              @(negedge apb_pclk);
+              apb_presetn = 1'b0;
+              repeat (2) @(posedge apb_pclk);
+              if (apb_pready)
+                model.fail("apb_pready high while apb_presetn is low");
+              @(posedge apb_pclk);
+              if (apb_pready)
+                model.fail("apb_pready high while apb_presetn is low");
+              @(negedge apb_pclk);
+              apb_presetn = 1'b1;
+            end
+          join
+          if (!aborted)
+            model.fail("APB write finished although apb_presetn cut it off");
+
+          // first access after the reset; the cut write may or may not have landed
+          csr_access(1'b0, CSR_WEIGHTS, '0, data, error, aborted, either);
+          if (error || data != old_value && data != value)
+            model.fail($sformatf("WEIGHTS reads %h (pslverr %b) after an abandoned write of %h over %h",
+                                 data, error, value, old_value));
+          model.csr_written(CSR_WEIGHTS, data);
+          csr_check(CSR_ID);
+          csr_check(CSR_DOMAIN_MODE + 12'h8);
+          csr_write(CSR_OFFSETS, {8'h0, 24'($urandom)});
+          csr_check(CSR_OFFSETS);
+        end
+
+        // APB during rst_n, then first access after it
+        drive_rst(1'b0);
+        cycles(1);
+        model.csr_reset();
+        cycles(30);
+        csr_check(CSR_ID);
+        csr_write(CSR_WEIGHTS, 32'h1234_5678);
+        csr_check(CSR_EPOCH);
+        drive_rst(1'b1);
+        csr_check(CSR_WEIGHTS);
+        wait_active(3000);
+        csr_check(CSR_WEIGHTS);
+        csr_check(CSR_STATUS);
+      end
+    join
+    drain("reset_apb");
+  endtask
+
+  // link_rst_n alone in mid-traffic
+  task automatic test_reset_link();
+    u_w2e.enable = 1'b1;
+    u_e2w.enable = 1'b1;
+    make_pool(8);
+    prefill_pool();
+    fork
+      stream(1500, 1'b1);
+      begin
+        for (int round = 0; round < 3; round++) begin
+          longint completed;
+          longint sent_then;
+          cycles(200);
+          u_w2e.valid_percent = 100;
+          u_e2w.valid_percent = 100;
+          u_w2e.ready_percent = 30;
+          cycles(3);
+          completed = model.completed_count;
+          model.note($sformatf("link_rst_n falls with %0d tags in flight", model.outstanding()));
+          link_rst_n <= 1'b0;
+          cycles(3 + round);
+          link_rst_n <= 1'b1;
+          sent_then = u_w2e.sent + u_e2w.sent;
+          cycles(3);
+          if (u_w2e.sent + u_e2w.sent < sent_then + 2)
+            model.fail("the flits offered in the first cycle after link_rst_n were not taken in the next");
+          if (!rc_active)
+            model.fail("rc_active fell during link_rst_n");
+          cycles(30);
+          if (model.completed_count == completed)
+            model.fail("block traffic stalled across link_rst_n");
+          u_w2e.valid_percent = 70;
+          u_e2w.valid_percent = 70;
+          u_w2e.ready_percent = 70;
+        end
+      end
+    join
+    drain("reset_link");
+  endtask
+
+  // every port backpressured; one slice's buffer full
+  task automatic test_backpressure();
+    check_buffers = 1'b1;
+    u_rc.check_ready_registered = 1'b1;
+    u_rc.half_period = period_ns / 2.0;
+    u_w2e.enable = 1'b1;
+    u_e2w.enable = 1'b1;
+    u_w2e.ready_percent = 35;
+    u_e2w.ready_percent = 50;
+
+    // slice 2 fills up while the mesh takes nothing
+    u_mesh.set_credits(2, 2);
+    u_mesh.credit_delay_max = 2000;
+    for (int i = 0; i < 80; i++)
+      send(1'b1, i % 2, private_line(2), i % 8, 1);
+    for (int i = 0; i < 4; i++)
+      send(1'b0, 1'b1, private_line(1), 0, 0);
+    cycles(400);
+    $display("TB backpressure: %0d strict and %0d relaxed waiting, %0d writes in one slice",
+             worst_strict, worst_relaxed, worst_slice_lines);
+    if (u_rc.queue.size() == 0)
+      model.fail("the south port took every request although slice 2 is full");
+    if (rc_req_ready)
+      model.fail("rc_req_ready high while the queues and slice 2 are full");
+    u_mesh.credit_delay_max = 6;
+    drain("slice 2 full", 8000);
+
+    // random backpressure everywhere
+    u_rc.valid_percent = 60;
+    u_rc.ready_percent = 30;
+    u_mesh.error_status_percent = 10;
+    make_pool(8);
+    prefill_pool();
+    stream(1200, 1'b1);
+    drain("random backpressure", 10000);
+    $display("TB backpressure: ready checked in %0d cycles, low in %0d", u_rc.ready_checks, u_rc.ready_low_cycles);
+  endtask
+
+  // mode scoring against the reference arithmetic
+  typedef struct {
+    int m;
+    int u_max;
+    int b;
+    int r;
+  } score_inputs_t;
+
+  task automatic scoring_period(int offset, int phase);
+    int p;
+    p = offset % 32;
+    case (p)
+      0, 16: send(1'b0, 1'b0, private_line(p / 8), 1, 0);
+      1, 17: send(1'b1, 1'b0, private_line(1), 2, 1);
+      2, 18: send(1'b1, 1'b0, private_line(2), 3, 2);
+      3: void'(u_mesh.request_fill(offset / 32 % 16, make_line(3, 128 + (offset / 32) % 64, 900 + offset / 2048)));
+      19: send(1'b1, 1'b0, make_line(3, 128 + (offset / 32) % 64, 900 + offset / 2048), 4, 2);
+      20: send(1'b1, 1'b0, private_line(0), 4, 2);
+      4, 8, 12: send(1'b0, 1'b0, private_line(p / 4), 5, 0);
+      24: send(1'b1, 1'b0, private_line(1), 5, 2);
+      5, 9, 13, 21, 25, 29, 6, 30: send(p % 2, 1'b0, private_line(p % 4), 6, 1);
+      10, 22, 26: if (phase == 0) send(1'b1, 1'b0, private_line(p % 4), 7, 2);
+      default: ;
+    endcase
+  endtask
+
+  function automatic score_inputs_t scoring_expected(int domain, int phase);
+    score_inputs_t x;
+    case (domain)
+      0: x = '{0, 0, 0, 128};
+      1: x = '{0, 0, 0, 256};
+      2: x = '{0, 4, 16, 0};
+      3: x = '{256, 4, 16, 0};
+      4: x = '{128, 5, 16, 0};
+      5: x = '{256, 3, 8, 192};
+      6: x = '{0, 6, 48, 64};
+      default: x = (phase == 0) ? '{256, 4, 24, 0} : '{256, 0, 0, 0};
+    endcase
+    return x;
+  endfunction
+
+  // the mode, or -1 when small count errors could change it
+  function automatic int scoring_predict(score_inputs_t x, logic [31:0] weights, logic [31:0] offsets);
+    logic [1:0] mode;
+    mode = score_select(x.m, 0, x.b, x.r, weights, offsets);
+    for (int dm = -16; dm <= 16; dm += 16)
+      for (int db = -2; db <= 2; db += 2)
+        for (int dr = -8; dr <= 8; dr += 8)
+          for (int u = 0; u <= x.u_max; u++) begin
+            int m;
+            int b;
+            int r;
+            m = (x.m == 0 || x.m == 256) ? x.m : x.m + dm;
+            b = (x.b == 0) ? 0 : x.b + db;
+            r = (x.r == 0 || x.r == 256 || x.b == 0) ? x.r : x.r + dr;
+            if (score_select(m, u, b, r, weights, offsets) != mode)
+              return -1;
+          end
+    return mode;
+  endfunction
+
+  task automatic scoring_round(string name, logic [31:0] weights, logic [31:0] offsets, int phase);
+    int offset;
+    int predicted[8];
+    logic [31:0] data;
+    bit stop;
+    csr_write(CSR_WEIGHTS, weights);
+    csr_write(CSR_OFFSETS, offsets);
+    for (int d = 0; d < 8; d++)
+      predicted[d] = scoring_predict(scoring_expected(d, phase), model.weights, model.offsets);
+    stop = 1'b0;
+    fork
+      begin
+        offset = 0;
+        while (!stop) begin
+          scoring_period(offset, phase);
+          offset++;
+          @(posedge clk);
+        end
+      end
+      begin
+        cycles(4 * 256);
+        for (int d = 0; d < 8; d++) begin
+          csr_read(CSR_DOMAIN_MODE + 12'(4 * d), data);
+          if (predicted[d] < 0)
+            model.note($sformatf("scoring %s: domain %0d reads mode %0d, too close to call", name, d, data));
+          else if (data != predicted[d])
+            model.fail($sformatf("scoring %s: domain %0d in mode %0d, reference gives %0d", name, d, data,
+                                 predicted[d]));
+        end
+        stop = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_scoring();
+    logic [31:0] data;
+    for (int d = 0; d < 8; d++)
+      model.domain_allowed[d] = 4'b0111;
+    csr_check(CSR_EPOCH);
+    csr_check(CSR_WEIGHTS);
+    csr_write(CSR_EPOCH, 32'd3);
+    csr_check(CSR_EPOCH);
+    csr_write(CSR_EPOCH, 32'd25);
+    csr_check(CSR_EPOCH);
+    csr_write(CSR_EPOCH, 32'd8);
+    csr_write(CSR_CTRL, 32'h1);
+
+    scoring_round("reset weights", 32'h4040_4040, 32'h0, 0);
+    scoring_round("miss and read", 32'h640A_00C8, 32'h0000_1E00, 0);
+    scoring_round("zero weights tie", 32'h0, 32'h0, 0);
+    scoring_round("allocate offset", 32'h0, 32'h0005_0000, 0);
+    scoring_round("previous ratios", 32'h640A_00C8, 32'h0000_1E00, 1);
+    scoring_round("bandwidth", 32'h00FF_0010, 32'h0000_0000, 1);
+    drain("scoring");
+
+    // scoring off: DOMAIN_MODE keeps what software writes, and tt 0 follows it
+    csr_write(CSR_CTRL, 32'h0);
+    for (int d = 0; d < 8; d++)
+      csr_write(CSR_DOMAIN_MODE + 12'(4 * d), (d + 1) % 3);
+    csr_write(CSR_DOMAIN_MODE + 12'h4, 32'h3);
+    cycles(3 * 256);
+    for (int d = 0; d < 8; d++)
+      csr_check(CSR_DOMAIN_MODE + 12'(4 * d));
+    for (int d = 0; d < 8; d++)
+      send(1'b1, 1'b0, private_line(d % 4), d, 0);
+    drain("modes from DOMAIN_MODE");
+    csr_check(CSR_ID);
+    csr_check(12'h0FC);
+    csr_write(12'h0A0, 32'h5);
+  endtask
+
+  // link stations: one cycle, full rate, random backpressure
+  task automatic test_stations();
+    longint sent_before;
+    u_w2e.enable = 1'b1;
+    u_e2w.enable = 1'b1;
+    u_w2e.valid_percent = 100;
+    u_e2w.valid_percent = 100;
+    u_w2e.ready_percent = 100;
+    u_e2w.ready_percent = 100;
+    cycles(10);
+    sent_before = u_w2e.sent + u_e2w.sent;
+    cycles(500);
+    if (u_w2e.sent + u_e2w.sent - sent_before < 998)
+      model.fail($sformatf("stations carried %0d flits in 500 cycles, expected 1000",
+                           u_w2e.sent + u_e2w.sent - sent_before));
+    for (int round = 0; round < 6; round++) begin
+      u_w2e.valid_percent = 30 + 14 * round;
+      u_e2w.valid_percent = 100 - 10 * round;
+      u_w2e.ready_percent = 90 - 12 * round;
+      u_e2w.ready_percent = 20 + 15 * round;
+      cycles(600);
+    end
+    stream(300);
+    u_w2e.ready_percent = 100;
+    u_e2w.ready_percent = 100;
+    drain("stations");
+    $display("TB stations: %0d and %0d flits, %0d and %0d cycles with a flit in and out",
+             u_w2e.received, u_e2w.received, u_w2e.busy_cycles, u_e2w.busy_cycles);
+  endtask
+
+  // ECC injection, poisoned way, err_irq, set flush
+  task automatic check_irq(bit expected, string where);
+    cycles(4);
+    if (err_irq !== expected)
+      model.fail($sformatf("%s: err_irq %b, expected %b", where, err_irq, expected));
+  endtask
+
+  task automatic test_errors();
+    logic [41:0] lines[4];
+    logic [31:0] data;
+    longint grants_then;
+    model.err_counts_known = 1'b0;
+    csr_check(CSR_ERR_STATUS);
+    csr_check(CSR_IRQ_ENABLE);
+    check_irq(1'b0, "after reset");
+
+    // single-bit error in slice 1, way 0
+    csr_write(CSR_INJECT, 32'h01);
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = make_line(1, 5, 300 + i);
+      share(lines[i], 1 + i);
+    end
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, lines[i], 0, 2);
+    drain("single-bit error");
+    csr_read(CSR_ERR_CORR, data);
+    if (data == 0)
+      model.fail("ERR_CORR_COUNT still 0 after a single-bit injection");
+    model.err_status[1] = 1'b1;
+    csr_check(CSR_ERR_STATUS);
+    check_irq(1'b0, "corrected error");
+    csr_write(CSR_ERR_STATUS, 32'h2);
+    csr_check(CSR_ERR_STATUS);
+
+    // double-bit error in slice 2, way 1: the way is poisoned
+    csr_write(CSR_INJECT, 32'h16);
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = make_line(2, 9, 400 + i);
+      share(lines[i], 5 + i);
+    end
+    send(1'b1, 1'b0, make_line(2, 9, 499), 1, 2);
+    drain("poisoned way");
+    csr_read(CSR_ERR_UNCORR, data);
+    if (data == 0)
+      model.fail("ERR_UNCORR_COUNT still 0 after a double-bit injection");
+    model.err_status[0] = 1'b1;
+    csr_check(CSR_ERR_STATUS);
+    check_irq(1'b1, "uncorrectable error");
+    if (u_mesh.last_mask != 16'hFFFF)
+      model.fail($sformatf("write to a set with a poisoned way invalidated %h, expected every cluster",
+                           u_mesh.last_mask));
+    csr_write(CSR_IRQ_ENABLE, 32'h0);
+    check_irq(1'b0, "IRQ_ENABLE cleared");
+    csr_write(CSR_IRQ_ENABLE, 32'h1);
+    check_irq(1'b1, "IRQ_ENABLE set again");
+
+    // a fill beside a poisoned way while the other lines are busy
+    u_mesh.snoop_delay = 80;
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, lines[i], 1, 2);
+    wait_sent();
+    cycles(20);
+    grants_then = model.uncached_grants;
+    void'(u_mesh.request_fill(12, make_line(2, 9, 498)));
+    drain("poisoned and busy");
+    u_mesh.snoop_delay = 12;
+    $display("TB errors: fill beside a poisoned way and busy ones got %0d uncached grants",
+             model.uncached_grants - grants_then);
+
+    // every core leaves the set, then the flush clears the poison
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, lines[i], 1, 2);
+    send(1'b1, 1'b0, make_line(2, 9, 498), 1, 2);
+    drain("set emptied");
+    csr_write(CSR_ERR_STATUS, 32'h1);
+    csr_check(CSR_ERR_STATUS);
+    check_irq(1'b0, "ERR_STATUS cleared");
+    csr_write(CSR_FLUSH, {22'h0, 2'd2, 8'd9});
+    cycles(20);
+    share(lines[0], 13);
+    send(1'b1, 1'b0, lines[0], 1, 2);
+    drain("after flush");
+    if (u_mesh.last_mask != 16'h2000)
+      model.fail($sformatf("after the flush a write invalidated %h, expected cluster 13 alone", u_mesh.last_mask));
+    csr_check(CSR_INJECT);
+    csr_check(CSR_FLUSH);
+  endtask
+
+  // snoop responses keep flowing while fill requests back up
+  task automatic test_fill_stall();
+    make_pool(12);
+    prefill_pool();
+    u_mesh.snoop_delay = 20;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          logic [41:0] line;
+          int k;
+          k = pick_holder_line();
+          line = (k >= 0 && i % 2 == 0) ? shared_pool[k] : private_line(0);
+          send(1'b1, 1'b0, line, i % 8, 2);
+          if (u_rc.queue.size() > 2)
+            cycles(1);
+        end
+      end
+      begin
+        for (int i = 0; i < 300; i++) begin
+          void'(u_mesh.request_fill($urandom_range(CLUSTERS - 1), shared_pool[4 * $urandom_range(shared_pool.size() / 4 - 1)]));
+          void'(u_mesh.request_fill($urandom_range(CLUSTERS - 1), make_line(0, 200 + (i % 40), 700 + i)));
+          cycles(2);
+        end
+      end
+    join
+    drain("fill_stall", 20000);
+    $display("TB fill_stall: fill channel stalled in %0d cycles, %0d snoop responses sent meanwhile",
+             u_mesh.fill_stall_cycles, u_mesh.snoops_while_fill_stalled);
+    if (u_mesh.fill_stall_cycles == 0)
+      model.fail("the fill channel never stalled, so the run did not test its case");
+    else if (u_mesh.snoops_while_fill_stalled == 0)
+      model.fail("no snoop response was taken while the fill channel was stalled");
+  endtask
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("trace_from=%d", model.trace_from));
+    void'($value$plusargs("trace_to=%d", model.trace_to));
+    $display("TB test %s seed %0d period %.3f ns", test, seed, period_ns);
+    reset_all();
+    if (test != "scoring")
+      set_domain_modes('{2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd2, 2'd1});
+    case (test)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "coherence": test_coherence();
+      "bound": test_bound();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      "reset_link": test_reset_link();
+      "backpressure": test_backpressure();
+      "scoring": test_scoring();
+      "stations": test_stations();
+      "errors": test_errors();
+      "fill_stall": test_fill_stall();
+      default: model.fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
