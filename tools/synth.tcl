@@ -28,7 +28,7 @@ read_rtl -top $level {*}$blackboxes {*}$::env(RTL_FILES)
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+synthesize -stages $out_dir/stages
 
 # results
 report_results > $out_dir/synth.timing.rpt
