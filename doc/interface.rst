@@ -804,9 +804,15 @@ a+7 nominally and never later than a+9, when all of the following hold:
 * it has no dependency: for a strict write, every earlier relaxed request
   and every earlier strict request of its line was taken by the mesh in cycle
   a-1 or before; for a relaxed write, every earlier request of its line,
-  strict or relaxed, was taken by the mesh in cycle a-1 or before;
+  and every relaxed request accepted before the newest of them, was taken
+  by the mesh in cycle a-1 or before;
 * no other write to the same slice was accepted in cycle a-1;
 * its line has no pending row;
+* no older write of its slice is parked: no earlier write of the slice
+  reached the slice while its own line had a pending row and is still
+  without its invalidate or memory request in cycle a-1 (a parked write
+  holds the slice's dispatch input, as the plan's condition that the
+  slice's input holds no older request says);
 * a ``mesh_inv_`` credit is held in the cycles in which it is sent.
 
 The testbench checks the bound on every write that meets these conditions,

@@ -511,8 +511,9 @@ Invalidate bound
 A write accepted in cycle a issues its invalidate at the port in cycle a+7
 nominally and never later than a+9, under four conditions: it has no
 dependency (no pointer of any kind at allocation), no other write to its
-slice was accepted in cycle a-1, its line has no pending row, and a
-``mesh_inv_`` credit is free.
+slice was accepted in cycle a-1, its line has no pending row, no older
+write of its slice is parked (a parked write raises ``disp_hold``, which
+holds every dispatch to the slice), and a ``mesh_inv_`` credit is free.
 
 .. list-table::
    :header-rows: 1
