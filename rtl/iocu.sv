@@ -572,6 +572,7 @@ module iocu
   iocu_north u_north (
     .clk                (clk),
     .rst_n              (top_rst_n),
+    .early_rst_n        (early_rst_n),
     .active             (active),
     .test_enable        (scan_en),
     .stamp_now          (stamp_now),
@@ -613,6 +614,7 @@ module iocu
   iocu_steer u_steer (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .early_rst_n      (early_rst_n),
     .active           (active),
     .mesh_rsp_valid   (mesh_rsp_valid),
     .mesh_rsp_credit  (mesh_rsp_credit),
@@ -647,6 +649,7 @@ module iocu
   iocu_merge u_merge (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .early_rst_n     (early_rst_n),
     .active          (active),
     .test_enable     (scan_en),
     .read_write      (read_write),

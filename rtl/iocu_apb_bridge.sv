@@ -51,16 +51,19 @@ module iocu_apb_bridge (
   logic          result_error;
 
   // APB side
+  // The two synchronizers from the clk side are not reset by apb_rst_n. After an APB reset
+  // they must show the clk side as it is, or the first access would be answered with
+  // pslverr while the clk side is alive, or would take a stale acknowledge.
   iocu_sync u_acknowledge_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_apb)
   );
 
   iocu_sync u_alive_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (alive),
     .q     (alive_apb)
   );

@@ -7,6 +7,7 @@ module iocu_merge
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         early_rst_n,
   input  logic                         active,
   input  logic                         test_enable,
 
@@ -191,7 +192,7 @@ module iocu_merge
     if (!rst_n) begin
       rc_cpl_valid <= 1'b0;
       last <= 3'(SOURCES - 1);
-    end else if (!active) begin
+    end else if (!early_rst_n || !active) begin
       rc_cpl_valid <= 1'b0;
     end else if (load) begin
       rc_cpl_valid <= send;

@@ -10,6 +10,7 @@ module iocu_north
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            early_rst_n,
   input  logic                            active,
   input  logic                            test_enable,
   input  logic [STAMP_W-1:0]              stamp_now,
@@ -64,13 +65,15 @@ module iocu_north
   logic [RELEASE_PTR_W:0]             release_count;
   logic [1:0]                         release_head;
   logic                               release_go;
-  logic [SLICES-1:0]                  release_held;
 
-  // slices released and not yet taken, in release order
-  logic [SLICES-1:0][1:0]             taken_order;
-  logic [1:0]                         taken_write_ptr;
-  logic [1:0]                         taken_read_ptr;
-  logic [2:0]                         taken_count;
+  // Slices released and not yet taken, in release order. A slice can hold one released request
+  // in its mreq register and one more release, so two entries per slice.
+  localparam int TAKEN_DEPTH = 2 * SLICES;
+
+  logic [TAKEN_DEPTH-1:0][1:0]        taken_order;
+  logic [2:0]                         taken_write_ptr;
+  logic [2:0]                         taken_read_ptr;
+  logic [3:0]                         taken_count;
   logic [1:0]                         ordered_next;
 
   logic [SLICES-1:0]                  req_eligible;
@@ -102,10 +105,12 @@ module iocu_north
   logic [MESH_CREDIT_W-1:0]           inv_credits;
 
   // release FIFO
+  // The slice clears mreq_ord_ready one cycle after it sees a release, so in that cycle the
+  // release still on its pin stands in for it.
   assign release_head = release_fifo[release_read_ptr];
   assign release_go = (release_count != '0)
                       & mreq_ord_ready[release_head]
-                      & ~release_held[release_head];
+                      & ~mreq_release[release_head];
 
   always_ff @(posedge clk) begin
     if (release_push) begin
@@ -139,26 +144,22 @@ module iocu_north
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mreq_release <= '0;
-      release_held <= '0;
       taken_write_ptr <= '0;
       taken_read_ptr <= '0;
       taken_count <= '0;
     end else begin
       for (int k = 0; k < SLICES; k++) begin
         mreq_release[k] <= release_go & (release_head == k[1:0]);
-        if (release_go && release_head == k[1:0]) begin
-          release_held[k] <= 1'b1;
-        end else if (ordered_take && req_grant_index == k[1:0]) begin
-          release_held[k] <= 1'b0;
-        end
       end
-      taken_write_ptr <= taken_write_ptr + 2'(release_go);
-      taken_read_ptr <= taken_read_ptr + 2'(ordered_take);
-      taken_count <= taken_count + 3'(release_go) - 3'(ordered_take);
+      taken_write_ptr <= taken_write_ptr + 3'(release_go);
+      taken_read_ptr <= taken_read_ptr + 3'(ordered_take);
+      taken_count <= taken_count + 4'(release_go) - 4'(ordered_take);
     end
   end
 
   // memory request arbitration
+  // A credit captured from the port in the last cycle counts at once, before it reaches the
+  // counter, so that a returned credit is used one cycle after its pulse.
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
       req_eligible[k] = mreq_valid[k] & ~mreq_taken[k]
@@ -170,7 +171,7 @@ module iocu_north
   always_comb begin
     req_grant = '0;
     req_grant_index = '0;
-    if (active && req_credits != '0) begin
+    if (active && (req_credits != '0 || req_credit_seen)) begin
       for (int step = 1; step <= SLICES; step++) begin
         if (req_grant == '0 && req_eligible[2'(req_last + 2'(step))]) begin
           req_grant[2'(req_last + 2'(step))] = 1'b1;
@@ -184,7 +185,6 @@ module iocu_north
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_req_valid <= 1'b0;
       mreq_taken <= '0;
       req_last <= 2'd3;
       req_credit_seen <= 1'b0;
@@ -192,7 +192,6 @@ module iocu_north
       ret_valid <= 1'b0;
       ret_tag <= '0;
     end else begin
-      mesh_req_valid <= req_send;
       mreq_taken <= req_grant;
       if (req_send) begin
         req_last <= req_grant_index;
@@ -299,7 +298,7 @@ module iocu_north
     early_grant = '0;
     late_grant = '0;
     inv_grant_index = '0;
-    if (active && inv_credits != '0) begin
+    if (active && (inv_credits != '0 || inv_credit_seen)) begin
       if (inv_early != '0) begin
         early_grant = inv_oldest;
         for (int k = 0; k < SLICES; k++) begin
@@ -322,19 +321,28 @@ module iocu_north
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_inv_valid <= 1'b0;
       inv_taken <= '0;
       inv_last <= 2'd3;
       inv_credit_seen <= 1'b0;
       inv_credits <= '0;
     end else begin
-      mesh_inv_valid <= inv_send;
       inv_taken <= early_grant | inv_late;
       if (late_grant != '0) begin
         inv_last <= inv_grant_index;
       end
       inv_credit_seen <= active & mesh_inv_credit;
       inv_credits <= inv_credits + MESH_CREDIT_W'(inv_credit_seen) - MESH_CREDIT_W'(inv_send);
+    end
+  end
+
+  // Both port valids fall at the first edge of a reset, together with mesh_active.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n || !rst_n) begin
+      mesh_req_valid <= 1'b0;
+      mesh_inv_valid <= 1'b0;
+    end else begin
+      mesh_req_valid <= req_send;
+      mesh_inv_valid <= inv_send;
     end
   end
 

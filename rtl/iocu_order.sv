@@ -10,7 +10,7 @@
 module iocu_order
   import iocu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 36
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -267,6 +267,44 @@ module iocu_order
     end
   end
 
+  // Retirement settles for the whole run of retired entries from the head at once, one cycle
+  // after the last of them retired, while the entries themselves free one per cycle. Matches and
+  // pointers go by the settled entries, so a backlog of retired entries at the head never delays
+  // them.
+  logic [DEPTH-1:0]                bypass_waiting;
+  logic [DEPTH-1:0]                bypass_first_waiting;
+  logic                            bypass_waiting_found;
+  logic                            bypass_waiting_upper;
+  logic [DEPTH-1:0]                bypass_below_waiting;
+  logic [DEPTH-1:0]                bypass_settled;
+
+  assign bypass_waiting = bypass_valid & ~bypass_retired_now;
+
+  iocu_order_pick #(
+    .DEPTH  (DEPTH),
+    .NEWEST (1'b0)
+  ) u_bypass_waiting (
+    .candidates (bypass_waiting),
+    .region     (bypass_from_head),
+    .first      (bypass_first_waiting),
+    .found      (bypass_waiting_found)
+  );
+
+  assign bypass_waiting_upper = (bypass_first_waiting & bypass_from_head) != '0;
+  assign bypass_below_waiting = bypass_first_waiting - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_settled <= '0;
+    end else if (!bypass_waiting_found) begin
+      bypass_settled <= bypass_valid & ~bypass_visible;
+    end else if (bypass_waiting_upper) begin
+      bypass_settled <= bypass_valid & ~bypass_visible & bypass_from_head & bypass_below_waiting;
+    end else begin
+      bypass_settled <= bypass_valid & ~bypass_visible & (bypass_from_head | bypass_below_waiting);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_order_free <= 1'b0;
@@ -320,18 +358,24 @@ module iocu_order
   end
 
   // dispatch eligibility
-  // A slice takes at most one dispatch in two cycles, and none once its hold has been seen.
+  // A slice takes at most one dispatch in two cycles, and none once its hold has been seen. While a
+  // write for slice k sits in the input register, only the on-schedule write may go to slice k, so
+  // that the new write finds the slice open for its own on-schedule select in the next cycle.
   logic [3:0]                      slice_open;
+  logic [3:0]                      slice_reserved;
+  logic [3:0]                      slice_free;
   logic [DEPTH-1:0]                order_eligible;
   logic [DEPTH-1:0]                bypass_eligible;
 
   assign slice_open = ~hold_seen & ~disp_valid;
+  assign slice_reserved = {4{request_valid & request_write}} & (4'b0001 << request_line[1:0]);
+  assign slice_free = slice_open & ~slice_reserved;
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_eligible
     assign order_eligible[j] = order_valid[j] & ~order_dispatched[j] & ~order_dependency_valid[j] &
-                               ~order_line_pointer_valid[j] & slice_open[order_line[j][1:0]];
+                               ~order_line_pointer_valid[j] & slice_free[order_line[j][1:0]];
     assign bypass_eligible[j] = bypass_valid[j] & ~bypass_dispatched[j] & ~bypass_dependency_valid[j] &
-                                ~bypass_line_pointer_valid[j] & slice_open[bypass_line[j][1:0]];
+                                ~bypass_line_pointer_valid[j] & slice_free[bypass_line[j][1:0]];
   end
 
   // oldest eligible entry of each queue, then the older of the two
@@ -414,7 +458,7 @@ module iocu_order
   logic [INDEX_W-1:0]              bypass_newest_index;
 
   assign order_match = order_valid & ~order_visible & order_line_match;
-  assign bypass_match = bypass_valid & ~bypass_visible &
+  assign bypass_match = bypass_valid & ~bypass_visible & ~bypass_settled &
                         (bypass_line_match | (bypass_write & {DEPTH{~request_relaxed}}));
 
   iocu_order_pick #(
@@ -489,7 +533,7 @@ module iocu_order
           if (order_chosen[j]) begin
             order_dispatched[j] <= 1'b1;
           end
-          if (bypass_free_any && order_dependency[j] == bypass_head) begin
+          if (bypass_settled[order_dependency[j]] || (bypass_free_any && order_dependency[j] == bypass_head)) begin
             order_dependency_valid[j] <= 1'b0;
           end
           if (order_picked && order_line_pointer[j] == order_chosen_index) begin
@@ -529,7 +573,7 @@ module iocu_order
           if (order_free_any && bypass_dependency[j] == order_visible_index) begin
             bypass_dependency_valid[j] <= 1'b0;
           end
-          if (bypass_free_any && bypass_line_pointer[j] == bypass_head) begin
+          if (bypass_settled[bypass_line_pointer[j]] || (bypass_free_any && bypass_line_pointer[j] == bypass_head)) begin
             bypass_line_pointer_valid[j] <= 1'b0;
           end
         end

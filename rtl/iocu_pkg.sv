@@ -38,7 +38,7 @@ package iocu_pkg;
   // top sizes and credits
   // ORDER_QUEUE_DEPTH must equal the QUEUE_DEPTH default of iocu_order,
   // because the top does not override it.
-  localparam int ORDER_QUEUE_DEPTH = 32;
+  localparam int ORDER_QUEUE_DEPTH = 36;
   localparam int READY_MARGIN = 3;
   localparam int MESH_CREDIT_W = 6;
   localparam int RSP_CREDITS = 4;
@@ -47,10 +47,10 @@ package iocu_pkg;
   localparam int CPL_CREDITS = 2;
   localparam int RSP_FIFO_DEPTH = 4;
   localparam int LINE_COUNT_W = 7;
-  localparam int ENTRY_COUNT_W = 6;
+  localparam int ENTRY_COUNT_W = $clog2(ORDER_QUEUE_DEPTH + 1);
 
   // one release FIFO entry per order-queue entry, rounded up to a power of two
-  localparam int RELEASE_PTR_W = 5;
+  localparam int RELEASE_PTR_W = $clog2(ORDER_QUEUE_DEPTH);
   localparam int RELEASE_FIFO_DEPTH = 1 << RELEASE_PTR_W;
 
   // pass-through link flit

@@ -167,7 +167,6 @@ module iocu_slice
   logic                        complete_valid;
   logic [TAG_W-1:0]            complete_tag;
   logic                        park_hold;
-  logic                        read_hold;
 
   // scan chains are stitched in the layout
   logic                        scan_unused;
@@ -285,7 +284,7 @@ module iocu_slice
     if (!rst_n) begin
       disp_hold <= 1'b0;
     end else begin
-      disp_hold <= park_hold | read_hold;
+      disp_hold <= park_hold;
     end
   end
 
@@ -460,7 +459,6 @@ module iocu_slice
     .buffer_data      (buffer_data),
     .be_line          (be_line),
     .be               (be_read),
-    .read_hold        (read_hold),
     .mreq_valid       (mreq_valid),
     .mreq_ordered     (mreq_ordered),
     .mreq_tag         (mreq_tag),

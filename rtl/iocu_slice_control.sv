@@ -100,6 +100,11 @@ module iocu_slice_control
   localparam int EVICT_BASE = 64;
   localparam int QUEUE_DEPTH = 4;
 
+  // Dispatches selected before the engine sees disp_hold still arrive up to two cycles after the
+  // park that raised it, so two more writes can park behind the first one.
+  localparam int PARK_ENTRIES = 3;
+  localparam int PARK_W = $clog2(PARK_ENTRIES);
+
   typedef enum logic [2:0] {
     ROW_FREE,
     ROW_LOOKUP,
@@ -135,13 +140,13 @@ module iocu_slice_control
   logic [WB_LINES-1:0]                row_ordered;
   logic [ROWS-1:0]                    row_active;
 
-  // parked writes, oldest in entry 0
-  logic [1:0]                         park_valid;
-  logic [1:0][5:0]                    park_row;
-  logic [1:0][LINE_W-1:0]             park_line;
-  logic [1:0][2:0]                    park_domain;
-  logic [1:0]                         park_software;
-  logic [1:0]                         park_retry;
+  // parked writes, oldest in entry 0, packed from entry 0 up
+  logic [PARK_ENTRIES-1:0]              park_valid;
+  logic [PARK_ENTRIES-1:0][5:0]         park_row;
+  logic [PARK_ENTRIES-1:0][LINE_W-1:0]  park_line;
+  logic [PARK_ENTRIES-1:0][2:0]         park_domain;
+  logic [PARK_ENTRIES-1:0]              park_software;
+  logic [PARK_ENTRIES-1:0]              park_retry;
 
   // deferred fills waiting for their second lookup
   logic [QUEUE_DEPTH-1:0][LINE_W-1:0] regrant_line;
@@ -177,7 +182,7 @@ module iocu_slice_control
   logic                               op_ontime;
   logic                               op_regrant;
   logic                               op_software;
-  logic                               op_park_index;
+  logic [PARK_W-1:0]                  op_park_index;
 
   // operation in stage 2
   logic                               apply_valid;
@@ -273,7 +278,8 @@ module iocu_slice_control
   logic                               held_read;
   logic                               clear_read;
   logic                               replay_read;
-  logic                               replay_pick;
+  logic [PARK_W-1:0]                  replay_pick;
+  logic                               replay_ready;
   logic                               regrant_read;
   logic                               fill_read;
   logic                               flush_read;
@@ -290,8 +296,23 @@ module iocu_slice_control
   assign fill_in_flight = apply_valid & (apply_kind == OP_FILL);
   assign grant_room = grant_count <= 3'(QUEUE_DEPTH - 2);
 
-  // a parked write for which an older parked write to its line waits may not go first
-  assign replay_pick = !(park_valid[0] && park_retry[0]);
+  // the oldest parked write that may try again and has no older parked write to its line
+  logic [PARK_ENTRIES-1:0]            park_behind;
+
+  always_comb begin
+    replay_ready = 1'b0;
+    replay_pick = '0;
+    for (int i = PARK_ENTRIES - 1; i >= 0; i--) begin
+      park_behind[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        park_behind[i] = park_behind[i] | (park_valid[j] & (park_line[j] == park_line[i]));
+      end
+      if (park_valid[i] && park_retry[i] && !park_behind[i]) begin
+        replay_ready = 1'b1;
+        replay_pick = PARK_W'(i);
+      end
+    end
+  end
 
   // The other candidates are chosen without the dispatch pins, which arrive
   // late, and the pins only take the slot away from them.
@@ -314,9 +335,7 @@ module iocu_slice_control
         held_next = 1'b1;
       end else if (clear_any && !capture_any) begin
         clear_next = 1'b1;
-      end else if (((park_valid[0] && park_retry[0])
-                    || (park_valid[1] && park_retry[1] && park_line[1] != park_line[0]))
-                   && !stage_replay && !apply_replay) begin
+      end else if (replay_ready && !stage_replay && !apply_replay) begin
         replay_next = 1'b1;
       end else if (regrant_count != '0 && grant_room && !fill_in_flight) begin
         regrant_next = 1'b1;
@@ -448,8 +467,10 @@ module iocu_slice_control
       search_match[r] = row_active[r] & (row_line[r][LINE_W-1:2] == search_line[LINE_W-1:2]);
       stage_busy = stage_busy | search_match[r];
     end
-    stage_parked = (park_valid[0] & (park_line[0] == search_line))
-                   | (park_valid[1] & (park_line[1] == search_line));
+    stage_parked = 1'b0;
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      stage_parked = stage_parked | (park_valid[i] & (park_line[i] == search_line));
+    end
     stage_poisoned = 1'b0;
     stage_sharers = '0;
     for (int w = 0; w < 4; w++) begin
@@ -578,8 +599,10 @@ module iocu_slice_control
       busy_snoop = busy_snoop | (match_row[r] & (row_state[r] == ROW_SNOOP));
       deferred_none[r] = (row_deferred[r] == '0) & ~row_capture[r];
     end
-    parked_line = (park_valid[0] & (park_line[0] == eval_line))
-                  | (park_valid[1] & (park_line[1] == eval_line));
+    parked_line = 1'b0;
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      parked_line = parked_line | (park_valid[i] & (park_line[i] == eval_line));
+    end
   end
 
   // way to allocate, or to evict
@@ -655,6 +678,27 @@ module iocu_slice_control
   assign do_fill = eval_valid & (eval_kind == OP_FILL);
 
   assign op_replay_eval = apply_replay;
+
+  // park entry taken by a new parked write, and the entries that move down when a replayed
+  // write leaves
+  logic [PARK_ENTRIES-1:0]            park_slot;
+  logic [PARK_ENTRIES-1:0]            park_entering;
+  logic [PARK_ENTRIES-1:0]            park_keep;
+  logic [PARK_ENTRIES-1:0]            park_shift;
+  logic [PARK_ENTRIES-1:0]            park_remaining;
+  logic [PARK_ENTRIES-1:0]            park_retry_remaining;
+
+  always_comb begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      park_keep[i] = PARK_W'(i) < op_park_index;
+    end
+  end
+
+  assign park_slot = ~park_valid & {park_valid[PARK_ENTRIES-2:0], 1'b1};
+  assign park_entering = park_slot & {PARK_ENTRIES{do_park}};
+  assign park_shift = {PARK_ENTRIES{do_lookup & op_replay_eval}} & ~park_keep;
+  assign park_remaining = (park_valid & park_keep) | ((park_valid >> 1) & ~park_keep);
+  assign park_retry_remaining = (park_retry & park_keep) | ((park_retry >> 1) & ~park_keep);
 
   assign new_deferral = (match_row & deferred_none) != '0;
   assign fill_defer = do_fill & busy & ~(new_deferral & ~op_regrant & (deferral_commit == 3'(QUEUE_DEPTH)));
@@ -967,24 +1011,14 @@ module iocu_slice_control
         row_state[{1'b0, eval_row}] <= (sharers != '0) ? ROW_SNOOP : ROW_READY;
         row_owed[{1'b0, eval_row}] <= (sharers != '0) & ~apply_inv_sent & ~inv_load_ontime;
         if (op_replay_eval) begin
-          if (op_park_index) begin
-            park_valid[1] <= 1'b0;
-          end else begin
-            park_valid[0] <= park_valid[1];
-            park_valid[1] <= 1'b0;
-            park_retry[0] <= park_retry[1];
-          end
+          park_valid <= park_remaining;
+          park_retry <= park_retry_remaining;
         end
       end
       if (do_park) begin
         row_state[{1'b0, eval_row}] <= ROW_PARKED;
-        if (!park_valid[0]) begin
-          park_valid[0] <= 1'b1;
-          park_retry[0] <= 1'b0;
-        end else begin
-          park_valid[1] <= 1'b1;
-          park_retry[1] <= 1'b0;
-        end
+        park_valid <= park_valid | park_entering;
+        park_retry <= park_retry & ~park_entering;
       end
 
       // eviction row
@@ -1028,9 +1062,10 @@ module iocu_slice_control
         row_capture[capture_index] <= 1'b0;
       end
 
-      // parked writes try again once a row frees
+      // Parked writes try again once a row frees. A write parked in this cycle may have waited
+      // for that very row, so it tries again too.
       if (row_freed) begin
-        park_retry <= park_valid;
+        park_retry <= park_valid | park_entering;
       end
       if (replay_read) begin
         park_retry[replay_pick] <= 1'b0;
@@ -1063,24 +1098,21 @@ module iocu_slice_control
     if (capture_any) begin
       row_deferred[capture_index] <= '0;
     end
-    if (do_park) begin
-      if (!park_valid[0]) begin
-        park_row[0] <= eval_row;
-        park_line[0] <= eval_line;
-        park_domain[0] <= eval_domain;
-        park_software[0] <= apply_software;
-      end else begin
-        park_row[1] <= eval_row;
-        park_line[1] <= eval_line;
-        park_domain[1] <= eval_domain;
-        park_software[1] <= apply_software;
+    for (int i = 0; i < PARK_ENTRIES - 1; i++) begin
+      if (park_shift[i]) begin
+        park_row[i] <= park_row[i + 1];
+        park_line[i] <= park_line[i + 1];
+        park_domain[i] <= park_domain[i + 1];
+        park_software[i] <= park_software[i + 1];
       end
     end
-    if (do_lookup && op_replay_eval && !op_park_index) begin
-      park_row[0] <= park_row[1];
-      park_line[0] <= park_line[1];
-      park_domain[0] <= park_domain[1];
-      park_software[0] <= park_software[1];
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      if (park_entering[i]) begin
+        park_row[i] <= eval_row;
+        park_line[i] <= eval_line;
+        park_domain[i] <= eval_domain;
+        park_software[i] <= apply_software;
+      end
     end
   end
 
@@ -1115,7 +1147,7 @@ module iocu_slice_control
 
   assign row_line = {evict_row_line, write_row_line};
 
-  assign park_hold = do_park | (park_valid == 2'b11) | ((park_valid != '0) & ~(do_lookup & op_replay_eval));
+  assign park_hold = do_park | (park_valid[PARK_ENTRIES-1:1] != '0) | (park_valid[0] & ~(do_lookup & op_replay_eval));
 
   // rows as the memory request side sees them
   always_comb begin
@@ -1154,7 +1186,7 @@ module iocu_slice_control
     if (rst_n) begin
       assert (!(dispatch_valid && dispatch_write && !dispatch_row_hit));
       assert (!(dispatch_valid && dispatch_write && row_state[{1'b0, dispatch_row}] != ROW_FREE));
-      assert (!(do_park && park_valid == 2'b11));
+      assert (!(do_park && park_valid[PARK_ENTRIES-1]));
       assert (!(fill_evict && !evict_row_any));
       assert (!(regrant_push && regrant_count == 3'(QUEUE_DEPTH)));
       assert (!(fill_grant && grant_count == 3'(QUEUE_DEPTH)));

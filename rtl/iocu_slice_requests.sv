@@ -39,8 +39,6 @@ module iocu_slice_requests
   output logic [5:0]                      be_line,
   input  logic [63:0]                     be,
 
-  output logic                            read_hold,
-
   output logic                            mreq_valid,
   output logic                            mreq_ordered,
   output logic [TAG_W-1:0]                mreq_tag,
@@ -55,7 +53,12 @@ module iocu_slice_requests
 );
 
   localparam int LIST_W = $clog2(LIST_DEPTH);
-  localparam int READS = 4;
+  localparam logic [LIST_W-1:0] LIST_LAST = LIST_W'(LIST_DEPTH - 1);
+  // Every relaxed read waiting here also holds a bypass-queue entry, so a queue as deep as the
+  // bypass queue never fills and needs no hold towards the engine.
+  localparam int READS = LIST_DEPTH;
+  localparam int READ_W = $clog2(READS);
+  localparam logic [READ_W-1:0] READ_LAST = READ_W'(READS - 1);
 
   // ordered list
   logic [LIST_DEPTH-1:0][TAG_W-1:0]       list_tag;
@@ -71,13 +74,15 @@ module iocu_slice_requests
   logic [5:0]                             head_row;
   logic                                   head_ready;
   logic                                   release_held;
+  logic [LIST_W-1:0]                      list_next_ptr;
+  logic                                   following_ready;
 
   // relaxed reads
   logic [READS-1:0][TAG_W-1:0]            read_tag;
   logic [READS-1:0][LINE_W-1:0]           read_line;
-  logic [1:0]                             read_write_ptr;
-  logic [1:0]                             read_read_ptr;
-  logic [2:0]                             read_count;
+  logic [READ_W-1:0]                      read_write_ptr;
+  logic [READ_W-1:0]                      read_read_ptr;
+  logic [READ_W:0]                        read_count;
 
   logic                                   prefetch_valid;
   logic [5:0]                             prefetch_row;
@@ -88,6 +93,12 @@ module iocu_slice_requests
   assign head_write = list_write[list_read_ptr];
   assign head_row = list_row[list_read_ptr];
   assign head_ready = head_valid & (head_write ? row_ready[head_row] : list_dispatched[list_read_ptr]);
+
+  // the entry behind the head, so that a load can report the next head ready at once
+  assign list_next_ptr = list_read_ptr == LIST_LAST ? '0 : list_read_ptr + 1'b1;
+  assign following_ready = list_valid[list_next_ptr]
+                           & (list_write[list_next_ptr] ? row_ready[list_row[list_next_ptr]]
+                                                        : list_dispatched[list_next_ptr]);
 
   // relaxed writes, round robin from the row after the last one loaded
   logic [WB_LINES-1:0] relaxed_ready;
@@ -313,21 +324,21 @@ module iocu_slice_requests
       if (arrival_valid && arrival_ordered) begin
         list_valid[list_write_ptr] <= 1'b1;
         list_dispatched[list_write_ptr] <= 1'b0;
-        list_write_ptr <= list_write_ptr + 1'b1;
+        list_write_ptr <= list_write_ptr == LIST_LAST ? '0 : list_write_ptr + 1'b1;
       end
       if (dispatch_valid && dispatch_ordered && !dispatch_write && dispatch_read_hit) begin
         list_dispatched[dispatch_read_slot] <= 1'b1;
       end
       if (load_head) begin
         list_valid[list_read_ptr] <= 1'b0;
-        list_read_ptr <= list_read_ptr + 1'b1;
+        list_read_ptr <= list_next_ptr;
       end
       if (mreq_release) begin
         release_held <= 1'b1;
       end else if (load_head) begin
         release_held <= 1'b0;
       end
-      mreq_ord_ready <= head_ready & ~release_held & ~mreq_release & ~load_head;
+      mreq_ord_ready <= (load_head ? following_ready : head_ready & ~release_held) & ~mreq_release;
     end
   end
 
@@ -359,9 +370,20 @@ module iocu_slice_requests
   always_ff @(posedge clk) begin
     if (read_push) begin
       read_tag[read_write_ptr] <= dispatch_tag;
-      read_line[read_write_ptr] <= dispatch_line;
     end
   end
+
+  iocu_slice_array #(
+    .ENTRIES (READS),
+    .WIDTH   (LINE_W)
+  ) u_read_lines (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .write_valid (read_push),
+    .write_index (read_write_ptr),
+    .write_data  (dispatch_line),
+    .entry       (read_line)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,20 +391,21 @@ module iocu_slice_requests
       read_read_ptr <= '0;
       read_count <= '0;
     end else begin
-      read_write_ptr <= read_write_ptr + 2'(read_push);
-      read_read_ptr <= read_read_ptr + 2'(load_read);
-      read_count <= read_count + 3'(read_push) - 3'(load_read);
+      if (read_push) begin
+        read_write_ptr <= read_write_ptr == READ_LAST ? '0 : read_write_ptr + 1'b1;
+      end
+      if (load_read) begin
+        read_read_ptr <= read_read_ptr == READ_LAST ? '0 : read_read_ptr + 1'b1;
+      end
+      read_count <= read_count + (READ_W + 1)'(read_push) - (READ_W + 1)'(load_read);
     end
   end
-
-  // next value, for the hold register in the slice top
-  assign read_hold = (read_count + 3'(read_push) - 3'(load_read)) >= 3'd2;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(arrival_valid && arrival_ordered && list_valid[list_write_ptr]));
       assert (!(dispatch_valid && dispatch_ordered && !dispatch_write && !dispatch_read_hit));
-      assert (!(read_push && read_count == 3'(READS)));
+      assert (!(read_push && read_count == (READ_W + 1)'(READS)));
       assert (!(mreq_release && release_held));
     end
   end

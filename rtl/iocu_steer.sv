@@ -10,6 +10,7 @@ module iocu_steer
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    early_rst_n,
   input  logic                    active,
 
   // mesh ports
@@ -168,7 +169,7 @@ module iocu_steer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !active) begin
+    if (!early_rst_n || !rst_n || !active) begin
       rsp_owed <= '0;
       snp_owed <= '0;
       fill_owed <= '0;
