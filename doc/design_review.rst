@@ -5,10 +5,44 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Each row gives
 a case that failed, its severity, the fix now in the specification, and the
 test or run that covers it. Runs are named as the testbench and the flow name
-them. A row is closed only when its test or run exists and passes. The
-protocol models have since been run (``make model``, figures in
-model/README.rst), but no testbench or flow run exists yet, so every row is
-still open.
+them. A row is closed only when its test or run exists and passes, and the
+results are those of the current RTL and testbench.
+
+Runs
+----
+
+Testbench runs use the simulator with seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``make model`` (messages, pipeline, pipeline drain)
+     - pass, figures in model/README.rst
+   * - test=ordering, test=coherence, test=reset_clk, test=reset_link,
+       test=backpressure, test=scoring, test=stations, test=errors
+     - pass on every seed
+   * - test=workload
+     - passes its functional checks on every seed, and measures 41.9 GB/s
+       against its goal of at least 54.0 GB/s (specification, section
+       "Release limit")
+   * - test=reset_apb
+     - passes seeds 1 and 2, fails seed 3
+   * - test=bound, test=fill_stall
+     - fail on writes held behind a parked write. The bound's condition on
+       parked writes (interface, section "Fixed latencies") excludes these
+       writes, and the testbench's check does not apply that condition yet.
+   * - test=reset_apb, test=reset_clk and test=ordering on the four-state
+       simulator
+     - no control output is unknown after reset
+   * - CI floorplan check
+     - passes on the placed partitions
+   * - top global route
+     - still overflows (runs/top_congestion.rst)
+   * - flat timing script, hold
+     - no report yet
 
 First review
 ------------
@@ -33,7 +67,7 @@ First review
        acceptance. Each slice keeps an ordered list, and the top takes strict
        memory requests only in FIFO order. Invalidates still leave early.
      - test=ordering, cases "payload then flag" and "mode change on one
-       line"; open, not yet run
+       line"; passes
    * - R2
      - Relaxed writes P1 (line A, shared) and P2 (line B) wait in the bypass
        queue. A strict write D points only at P2, P2 retires first and D
@@ -42,7 +76,7 @@ First review
      - A bypass entry's retirement becomes visible only after every older
        bypass entry has retired. A strict read follows the strict write rule.
      - test=ordering, cases "strict write after relaxed writes" and "strict
-       read after relaxed write"; open, not yet run
+       read after relaxed write"; passes
    * - R3
      - Cluster 5 reads X from memory while a DMA write to X is buffered. Its
        fill waits behind busy, is applied after the write, and leaves cluster
@@ -52,8 +86,8 @@ First review
      - Fills have their own credited channel. A pending table in each slice
        holds writes and evictions until the acknowledgement. The fill scheme
        itself was replaced by grants (C1).
-     - test=coherence, cases "fill during write" and "fill with four busy
-       ways"; test=fill_stall; open, not yet run
+     - test=coherence, cases "fill during write" and "four busy ways",
+       passes; test=fill_stall fails; open
    * - R4
      - A write reads set S in cycle t and a fill to S in t+1. The write
        updates in t+2, the fill in t+3 from its stale copy, and busy is lost.
@@ -64,8 +98,8 @@ First review
        later in phase-1 cycles. A pending update is forwarded to a read of
        the same set. Dispatched requests go first. Busy lives in the pending
        table. The port budget per operation is in the specification.
-     - test=coherence, case "same-set back to back"; test=workload with
-       sharers and fills; open, not yet run
+     - test=coherence, case "same set back to back"; test=workload with
+       sharers and fills; both pass
    * - R5
      - An ECC correction plus one lost arbitration, or a fill holding the
        directory, pushes a non-dependent write's invalidate to cycle 10 or
@@ -76,7 +110,7 @@ First review
        dispatched requests go first at the directory. The specification shows
        why the worst case stays at 9.
      - test=bound, assertion on every qualifying write with ECC injection and
-       four slices busy; open, not yet run
+       four slices busy; fails; open
    * - R6
      - A reset by ``rst_n`` alone in mid-traffic. The mesh still holds
        credits and sends 8 snoop responses during reset, which are dropped,
@@ -89,8 +123,8 @@ First review
        ``mesh_active`` is low, initial credits come as pulses, stale returns
        are discarded. The stations see only ``link_rst_n``.
      - test=reset_clk (credits and responses in flight, link traffic across
-       the reset, first-cycle access after it); test=stations; open, not yet
-       run
+       the reset, first-cycle access after it); test=stations;
+       test=reset_link; all pass
    * - R7
      - A double-bit error in way 2's tag is treated as "all share", and a
        later write or fill reuses the way, so the line that way 2 tracked is
@@ -99,7 +133,7 @@ First review
      - The way is poisoned: kept valid, never cleared, evicted or reused, and
        matching every lookup of its set with all sharers. It is counted,
        raises ``err_irq`` and is cleared by a set flush.
-     - test=errors, injection through ``INJECT``; open, not yet run
+     - test=errors, injection through ``INJECT``; passes
    * - R8
      - The slice's buffer-full signal reaches the top two registers late, so
        up to three more requests are accepted without a line. A ready that
@@ -108,9 +142,9 @@ First review
      - ``rc_req_ready`` is a register driven from credit counters in the top,
        per slice for lines and per queue for entries, with a threshold that
        covers the pipeline.
-     - test=backpressure, case "one slice's buffer full"; flat timing script
-       shows ``rc_req_ready`` launched from a register; open, neither exists
-       yet
+     - test=backpressure, with slice 2 filled while the mesh takes nothing,
+       passes; flat timing script shows ``rc_req_ready`` launched from a
+       register, not yet run; open
    * - R9
      - In R90, needed to face one pin channel, the slice's memory row is 262
        um long in a 214 um slice, with its supply stripes parallel to the
@@ -118,8 +152,8 @@ First review
      - serious
      - R0 and MY pairs back to back around three vertical pin channels, a
        row of about 163 x 47 um.
-     - CI floorplan check (macro orientation, keep-outs); open, the
-       floorplan script is not written yet
+     - CI floorplan check (macro orientation, keep-outs); passes on the
+       placed slice
    * - R10
      - East of the centre, ``u_order`` leaves about 41 um of top area facing
        the east slices' inner corners, and the links and the east slices'
@@ -129,7 +163,7 @@ First review
        that ``u_order`` is shorter and at least 70 um of top area faces the
        east inner corners. Slice ports use two edges at the inner corner.
      - top global route congestion map under runs/, with no overflow; open,
-       no global route yet
+       the global route still overflows (runs/top_congestion.rst)
    * - R11
      - Every inter-partition hold miss is fixed in the top, whose 10%
        allowance (about 300 um2) is smaller than the estimated fix.
@@ -137,7 +171,7 @@ First review
      - Each partition fixes hold at its own inputs against a minimum input
        budget.
      - flat timing script (hold) and the hold-buffer share at every level;
-       open, no routed database yet
+       open, no flat hold report yet
    * - R12
      - With a snoop round trip of 30 cycles an invalidating write holds an
        order-queue entry for about 44 cycles, so 32 entries carry 0.73
@@ -146,7 +180,9 @@ First review
      - The specification states the mesh model's round trip (12 cycles), the
        workload's shared-line share (one write in eight) and the rate
        formula.
-     - test=workload, throughput figure; open, not yet run
+     - test=workload, throughput figure; open, 41.9 GB/s against a goal of
+       at least 54.0 GB/s, limited by the release protocol (specification,
+       section "Release limit")
    * - R13
      - ``apb_presetn`` in mid-handshake lets the ``clk`` side sample a
        changing address and data. An ``rst_n`` in mid-read returns zero with
@@ -155,14 +191,14 @@ First review
      - Holding registers on the APB side that no reset clears, and a read
        data register on the ``clk`` side that ``rst_n`` does not clear. An
        access during a ``clk`` reset ends with ``pslverr``.
-     - test=reset_apb; test=reset_clk (APB read across the reset); open, not
-       yet run
+     - test=reset_apb, fails seed 3; test=reset_clk (case "APB read across
+       rst_n"), passes; open
    * - R14
      - A domain in software-managed mode does no lookups, so its miss ratio is
        0/0 in every epoch and shifts its scores by a constant.
      - moderate
      - A ratio with a zero denominator keeps the domain's previous value.
-     - test=scoring, against the reference model; open, not yet run
+     - test=scoring, against the reference model; passes
    * - R15
      - The kit's memory models are single-port, OR the write data into the
        stored word or are empty, so clears and tag reuse keep old bits in
@@ -171,7 +207,7 @@ First review
      - Each memory wrapper carries its own model with the Liberty view's
        pins.
      - test=errors (a set flush followed by a lookup) on RTL and netlists;
-       open, not yet run
+       passes on the RTL, not yet run on netlists; open
 
 Second review
 -------------
@@ -198,8 +234,8 @@ rule and the dispatch order.
      - Fills become requests that need a grant. A cluster reads a tracked line
        only after the slice has recorded it and sent a grant, and a fill
        that matches a pending row is deferred until the acknowledgement.
-     - test=coherence, case "fill during write"; test=fill_stall; open, not
-       yet run
+     - test=coherence, case "fill during write", passes; test=fill_stall
+       fails; open
    * - C2
      - Strict write W1 to X and strict flag write W2 to F. A cluster's fill
        of X arrives late, W2 is released when W1 is taken, and the flag is
@@ -207,8 +243,8 @@ rule and the dispatch order.
      - serious
      - The grant scheme of C1. No cluster can hold a tracked line that the
        directory does not know about, so no late invalidate is needed.
-     - test=ordering, case "payload then flag" with a fill of the payload
-       line; test=coherence; open, not yet run
+     - test=ordering, case "payload then flag with a fill of the payload
+       line"; test=coherence; both pass
    * - C3
      - A reset of the block empties the directory while the cores keep their
        cached lines, so later DMA writes do not invalidate them.
@@ -216,15 +252,14 @@ rule and the dispatch order.
      - While ``mesh_active`` is low the mesh stop invalidates every cluster
        copy obtained by a grant of this block and holds back fill requests.
        The block grants initial credits only after that.
-     - test=reset_clk, case "reset with granted lines"; open, not yet run
+     - test=reset_clk, case "reset with granted lines"; passes
    * - C4
      - After a reset of the block alone the root complex waits forever for
        the completions of tags it sent before the reset.
      - serious
      - ``rc_active`` on the south port. Its fall cancels every tag in flight,
        and the tags may be reused once it rises again.
-     - test=reset_clk, case "tags across reset" with tag reuse; open, not yet
-       run
+     - test=reset_clk, case "tags across reset" with tag reuse; passes
    * - C5
      - O0 (strict write X) waits. R1 (relaxed read X) points at O0, W2
        (relaxed write Y) has no dependency, and O3 (strict write X) points at
@@ -232,8 +267,7 @@ rule and the dispatch order.
      - serious
      - A bypass entry's retirement becomes visible only once every older
        bypass entry has retired, reads included.
-     - test=ordering, case "strict write after relaxed read"; open, not yet
-       run
+     - test=ordering, case "strict write after relaxed read"; passes
    * - C6
      - Twenty strict writes become eligible at once ahead of a non-dependent
        write, which in-order dispatch then delays past the 9-cycle bound.
@@ -242,8 +276,8 @@ rule and the dispatch order.
        the on-schedule write. A line pointer keeps same-line strict requests
        in order. Memory requests stay in acceptance order through the slice's
        ordered list and the release FIFO written at acceptance.
-     - test=bound, case "backlog release"; test=ordering, case "same-line
-       strict writes"; open, not yet run
+     - test=bound, case "backlog release", fails; test=ordering, case
+       "same-line strict writes", passes; open
 
 Found while writing the specification
 -------------------------------------
@@ -270,7 +304,7 @@ reviewed.
        holds it one cycle in a register and reads it in the next slot, with
        the ways' set index taken from that register. This is the phase wait
        of the bound.
-     - test=workload; test=bound; open, not yet run. The pipeline model
+     - test=workload, passes; test=bound, fails; open. The pipeline model
        dispatches only into phase-0 cycles and does not cover the hold.
    * - S2
      - A grant or back-invalidate in a slice's ``inv_`` register loses to a
@@ -286,7 +320,7 @@ reviewed.
        its own would wait. The arbiter serves on-schedule registers first,
        then the FIFOs round robin.
      - test=bound with grants and eviction invalidates from every slice;
-       open, not yet run
+       fails; open
    * - S3
      - A cluster receives an invalidate for X while its granted read of X is
        still in flight, answers, and memory then takes its read before the
@@ -295,14 +329,14 @@ reviewed.
      - A cluster that receives an invalidate for a line whose read is
        outstanding uses the returned data once and keeps nothing. This is a
        rule of the mesh stop and the clusters, stated in the interface.
-     - test=coherence, mesh model; open, not yet run
+     - test=coherence, mesh model; passes
    * - S4
      - The first estimate of the slice outline allows about 2,700 flops, and
        the pending table alone needs about 5,600.
      - moderate
-     - none yet; the first synthesis sets the outline, which is fixed at RTL
-       freeze
-     - CI floorplan check; open, no synthesis yet
+     - The outline is derived from the synthesized area and the die's
+       proportions (runs/outline_by_design.rst).
+     - CI floorplan check; passes on the placed slice
    * - S5
      - A write's buffer line is freed when its memory write is taken, but its
        pending row, numbered by that line, lives until the acknowledgement.
@@ -312,8 +346,8 @@ reviewed.
        arrives, and ``done_line`` pulses then. A software-managed write also
        frees its line at the acknowledgement. At full rate a slice then
        holds about 9 of its 64 lines (estimate).
-     - test=backpressure, case "one slice's buffer full"; test=workload;
-       open, not yet run
+     - test=backpressure, with slice 2 filled while the mesh takes nothing;
+       test=workload; both pass
 
 Found by the protocol models
 ----------------------------
@@ -345,6 +379,5 @@ one of them is listed as a testbench case in the specification, section
        bypass entry with its line and waits until that entry's retirement is
        visible. The on-schedule priority requires that no pointer of any kind
        was set.
-     - make model (pipeline), which passes; test=ordering, cases "relaxed
-       read then relaxed write" and "relaxed write then relaxed read"; open,
-       the testbench run does not exist yet
+     - make model (pipeline); test=ordering, cases "relaxed read then
+       relaxed write" and "relaxed write then relaxed read"; both pass

@@ -427,10 +427,10 @@ Completion header (``rc_cpl_header``)
 Every accepted request gets exactly one completion while ``rc_active`` stays
 high.
 
-``rc_req_ready`` is high in a cycle only if, at the edge before, every
-queue's free entries and every slice's free write-buffer lines were at least
-3, the number of requests that the pipeline can still deliver before a
-counter sees them. A read completes with the data that the mesh returns for its tag. A
+``rc_req_ready`` is high in a cycle only if, at the edge before, every queue's
+free entries and every slice's free write-buffer lines were at least 3, the
+number of requests that the pipeline can still deliver before a counter sees
+them. A read completes with the data that the mesh returns for its tag. A
 write completes after the mesh has acknowledged its memory write and, for a
 write that sent invalidates, after every snoop response of those invalidates.
 
@@ -600,11 +600,14 @@ it has taken out of its buffer.
      - the fill request has left its slice's fill queue
 
 The block can hold up to 63 credits on each of ``mesh_req_`` and
-``mesh_inv_``. The testbench's mesh model grants 8 on each, and returns each
-credit one cycle after it takes the message. A message that arrives without
-a credit is a protocol error of the sender. A response, snoop response or
-acknowledgement that names no request or row outstanding in the block (for
-example one made before a reset) is discarded, and its credit is returned.
+``mesh_inv_``. A credit pulse on ``mesh_req_credit`` or ``mesh_inv_credit`` in
+cycle n counts from cycle n+1, so the message that it pays for can be valid
+at the port in cycle n+2 at the earliest. The testbench's mesh model grants
+8 on each, and returns each credit one cycle after it takes the message. A
+message that arrives without a credit is a protocol error of the sender. A
+response, snoop response or acknowledgement that names no request or row
+outstanding in the block (for example one made before a reset) is
+discarded, and its credit is returned.
 
 Mesh stop rules
 ---------------
@@ -840,27 +843,29 @@ Each of the three resets acts alone.
    * - reset
      - what is seen at the ports
    * - ``rst_n``
-     - ``rc_active``, ``mesh_active`` and ``rc_req_ready`` are low from the
-       first edge of ``clk`` that sees ``rst_n`` low. The rest of the ``clk``
-       domain enters reset within the next two cycles (two pipeline
-       registers behind the synchronizer).
-       ``rc_cpl_valid``, ``mesh_req_valid``, ``mesh_inv_valid`` and every
-       ``*_credit`` output are low from then on, and inputs on the ``rc_``
-       and ``mesh_`` ports are ignored. Every tag in flight is cancelled.
+     - ``rc_active``, ``mesh_active``, ``rc_req_ready``, ``rc_cpl_valid``,
+       ``mesh_req_valid``, ``mesh_inv_valid`` and every ``*_credit`` output
+       are low from the first edge of ``clk`` that sees ``rst_n`` low. The
+       rest of the ``clk`` domain enters reset within the next two cycles
+       (two pipeline registers behind the synchronizer), and from then on
+       inputs on the ``rc_`` and ``mesh_`` ports are ignored. Every tag in
+       flight is cancelled.
        After ``rst_n`` rises the directory is initialized (256 sets), and
        then ``rc_active`` and ``mesh_active`` rise together, and
        ``rc_req_ready`` rises in the next cycle. A request offered in the
        first cycle of ``rc_active`` is taken in that next cycle. The block
-       grants its
-       initial credits as pulses from the next cycle on, one per cycle on each
-       channel, and may send on a channel from the cycle after it receives
-       its first credit there. The link stations and the APB side are
-       not affected.
+       grants its initial credits as pulses from the next cycle on, one per
+       cycle on each channel, and may send on a channel once its first
+       credit there counts (section "Credits"). The link stations and the
+       APB side are not affected.
    * - ``apb_presetn``
      - Only the APB side of the CSR handshake is reset. ``apb_pready`` is low
        while it is asserted. An access in progress when it falls is
        abandoned: a write may or may not have taken effect, and a read
-       returns nothing. Every CSR keeps its value.
+       returns nothing. Every CSR keeps its value. The APB side's
+       synchronizers of the ``clk`` side's state are not reset, so the first
+       access after ``apb_presetn`` rises sees the ``clk`` side as it is and
+       completes normally when that side is out of reset.
    * - ``link_rst_n``
      - Both stations are emptied, and the flits in them are lost.
        ``link_*_in_ready`` and ``link_*_out_valid`` are low in every cycle
@@ -1155,7 +1160,8 @@ index from the slice's own register instead of the pins.
      - out
      - 1
      -
-     - high while any write is parked in the slice (two park entries)
+     - high while any write is parked in the slice (three park entries),
+       and for no other reason
    * - ``snp_valid``, ``snp_cluster``, ``snp_entry``
      - in
      - 1, 4, 7
@@ -1181,7 +1187,8 @@ index from the slice's own register instead of the pins.
      - out
      - 1
      -
-     - the head of the ordered list is ready and no release is held
+     - register: the head of the ordered list (in the cycle the head is
+       loaded, the entry behind it) is ready and no release is held
    * - ``mreq_release``
      - in
      - 1
@@ -1271,13 +1278,22 @@ one item every two cycles. The top never takes one register twice.
 
 Strict requests leave the slice in ``wd_`` arrival order. The slice raises
 ``mreq_ord_ready`` when the head of its ordered list is dispatched and, for a
-write, has all its snoop responses, and it holds no unused release. The top
-pulses ``mreq_release`` for the slice at the head of its release FIFO (written
-in cycle 0 with the slice of every strict request), and the slice loads that
-head into ``mreq_`` at the first edge at which the register is free. The top
-takes strict memory requests only in release order. When the register is
-free, a released ordered head is loaded before any relaxed request, and
-relaxed requests that are ready load oldest first.
+write, has all its snoop responses, and it holds no unused release. In the
+cycle in which it loads the head into ``mreq_``, the register reports the
+entry behind the head instead, so that a ready successor is announced
+without a gap. ``mreq_ord_ready`` is low in the cycle after each
+``mreq_release`` pulse.
+
+The top pulses ``mreq_release`` for the slice at the head of its release FIFO
+(written in cycle 0 with the slice of every strict request) when that slice's
+``mreq_ord_ready`` is high. It skips only the one cycle in which its previous
+release to that slice is still on the pin, because the slice clears
+``mreq_ord_ready`` one cycle after it sees a release. A slice therefore holds
+at most one unused release, and it loads the released head into ``mreq_`` at
+the first edge at which the register is free. The top takes strict memory
+requests only in release order. When the register is free, a released ordered
+head is loaded before any relaxed request, and relaxed requests that are
+ready load oldest first.
 
 The slice loads a message without ``inv_ontime`` (a grant, an eviction
 invalidate or a write invalidate that is not on schedule) into ``inv_`` only

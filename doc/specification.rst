@@ -161,6 +161,17 @@ to its slice only when that slice's list head is ready. Strict memory
 requests, reads included, are taken by the mesh in acceptance order.
 Invalidates leave as soon as they are ready.
 
+The release FIFO has one entry per order-queue entry, rounded up to a power
+of two, so it holds 64 entries at any depth from 33 to 48. A slice holds at
+most one release that it has not used yet. The top keeps the slices that it
+has released, in release order, in a taken-order FIFO of eight entries (two
+per slice, one for the request in the slice's ``mreq_`` register and one for
+an unused release), and takes strict requests from the slices only in that
+order. To keep releases close together, a slice that loads its list head
+into ``mreq_`` reports in the same cycle whether the entry behind the head is
+ready. The handshake is given in the interface document, section "Coherence
+slice".
+
 Bypass retirement
 ~~~~~~~~~~~~~~~~~
 
@@ -180,6 +191,18 @@ why they must be included:
 
 With the rule, W2's retirement stays invisible until R1 has retired, so O3
 waits for R1.
+
+The bypass head becomes visible in the cycle its ``ret_`` arrives and frees at
+once. The entries behind it may have retired long before, and if they became
+visible only one per cycle as each reached the head, a strict write waiting
+on the newest of them would wait for the whole backlog to drain. The engine
+therefore finds in every cycle the run of retired entries from the head up to
+the oldest entry that has not retired, and marks that run in the register
+``bypass_settled`` one cycle after the last of them retired. From then on the
+whole run counts as visible: pointers to any of its entries clear, and the
+allocation match ignores them. The entries themselves still free one per
+cycle, each with a pulse on ``done_bypass_free``, and the top's credit
+counter gets them back over the following cycles.
 
 A read entering the order queue follows the write rule, because no strict
 read may pass an earlier posted write.
@@ -448,11 +471,21 @@ waited for the newer write's row, which is a deadlock. Parked writes replay
 oldest first, so writes to one line reach memory one at a time and in
 dispatch order.
 
-The slice has two park entries and raises ``disp_hold`` while any write is
-parked. The engine sees the hold one cycle later and dispatches nothing more
-to that slice until it falls. The pipeline model found two entries enough at
-its size, with one cycle for each register stage, so the testbench must also
-flag a dispatched write that finds both entries full.
+The slice has three park entries and raises ``disp_hold`` while any write is
+parked. The hold is registered in the slice and again in the engine, so the
+engine's select first sees it two cycles after the park and dispatches
+nothing more to that slice until it falls. The dispatches selected before
+then still arrive, and because a slice gets at most one dispatch in two
+cycles, up to two more writes can park behind the first. The pipeline model
+takes one cycle for each register stage and never needed more than two
+entries. An assertion in the slice flags a write that parks while all three
+entries are full. A write that parks in the cycle in which a row frees is
+retried as well, because that row may be the one it waited for.
+
+``disp_hold`` has no other cause. A dispatched relaxed read waits for the
+``mreq_`` register in the slice's relaxed-read queue, which is as deep as the
+bypass queue (36 entries). Every read in it also holds a bypass-queue entry,
+so the queue cannot overflow and never needs to hold dispatch.
 
 A write completes south after its acknowledgement and after every snoop
 response to its invalidates. The slice sends the completion on ``done_cpl_``
@@ -543,19 +576,19 @@ allocated, it dispatches nothing else to slice k. Only a write to the same
 slice accepted in a-1, which is allocated and selected one cycle earlier,
 can still take the slot, and the condition excludes it.
 
-An invalidate is on schedule (``inv_ontime``) when its write was dispatched
-on schedule and reached its read slot with at most the phase wait. The
-arbiter serves on-schedule invalidates oldest stamp first, one per cycle, and
-every on-schedule invalidate reaches it within two cycles of its own nominal
-cycle. Stamps are 4 bits and compared modulo 16, which is enough because the
-on-schedule invalidates that can meet span three acceptance cycles. By induction over acceptance order, every older on-schedule
-invalidate has left by cycle a+7, because it was accepted in a-1 or earlier.
-So in cycle a+8 nothing older is left, and the write is captured then at the
-latest. Losses therefore never add to the write's own delays beyond a+8, and
-the port sees it by a+9. For example, a write with a phase wait and a
-correction arrives in a+8 and finds every older one gone, and a write that
-arrives on time in a+6 can lose to writes of a-1 and a-2 and still leave in
-a+8.
+An invalidate is on schedule (``inv_ontime``) when its write was dispatched on
+schedule and reached its read slot with at most the phase wait. The arbiter
+serves on-schedule invalidates oldest stamp first, one per cycle, and every
+on-schedule invalidate reaches it within two cycles of its own nominal cycle.
+Stamps are 4 bits and compared modulo 16, which is enough because the
+on-schedule invalidates that can meet span three acceptance cycles. By
+induction over acceptance order, every older on-schedule invalidate has left
+by cycle a+7, because it was accepted in a-1 or earlier. So in cycle a+8
+nothing older is left, and the write is captured then at the latest. Losses
+therefore never add to the write's own delays beyond a+8, and the port sees it
+by a+9. For example, a write with a phase wait and a correction arrives in a+8
+and finds every older one gone, and a write that arrives on time in a+6 can
+lose to writes of a-1 and a-2 and still leave in a+8.
 
 This argument needs the slice's ``inv_`` register to be free when an
 on-schedule invalidate is due. The register also carries grants, eviction
@@ -631,8 +664,9 @@ synthesized to 12,671 cells at depth 24, 17,027 at 32 and 26,015 at 48, about
 The whole block is far above its estimate of 113,000 cells for reasons that
 the depth does not touch (the slices' storage, see the size section), so the
 engine's own estimate decided. At 36 the rate at R = 12 is 1 with 38% to
-spare, and at R = 30 it is 0.82. Relaxed requests do not wait for each other, so the bypass queue
-holds them for about 12 cycles and only its shared writes for 26.
+spare, and at R = 30 it is 0.82. Relaxed requests do not wait for each other,
+so the bypass queue holds them for about 12 cycles and only its shared writes
+for 26.
 
 Write buffer and pending rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,11 +682,35 @@ Slice ports and mesh channels
 At one request per cycle over four slices, each slice sees at most 0.25
 dispatched writes per cycle and 1/32 fills per cycle, which is 0.28 directory
 operations per cycle against a capacity of 0.5, a utilization of 56%. Each
-``mreq_`` register carries 0.25 of its 0.5 per cycle. The ``mesh_req_`` port
-carries every request once and is fully used at the target. ``mesh_rsp_``
+``mreq_`` register carries 0.25 of its 0.5 per cycle on average, but strict
+requests cannot use that margin (section "Release limit"). The ``mesh_req_``
+port carries every request once and is fully used at the target. ``mesh_rsp_``
 carries one message per request (read data or acknowledgement), so its four
 credits must come back within four cycles. ``mesh_inv_`` carries about one
 message per eight requests for invalidates and one per eight for grants.
+
+Release limit
+~~~~~~~~~~~~~
+
+The workload run (test=workload) measures 41.9 GB/s, short of its goal of at
+least 54.0 GB/s, and this is an open limit of the current release protocol.
+In the run's steady window the release FIFO is never empty, yet it releases
+only 0.57 strict requests per cycle. With 75% of the requests strict, that is
+0.76 requests per cycle, or about 41 GB/s, close to what is measured.
+
+Consecutive strict requests to one slice leave the mesh port at best three
+cycles apart. A slice holds at most one unused release, ``mreq_release`` is a
+register, and the slice's ``mreq_`` register with its taken handshake carries
+at most one request in two cycles. With three strict requests in four going
+to random slices, the next strict request often waits for the same slice,
+and we estimate that this caps the workload near 48 GB/s. The queue depth is
+not the limit: the same run gives 40.8 GB/s at a depth of 24 and 41.8 GB/s at
+48.
+
+What would lift the limit is a slice output that can send ordered requests
+back to back, for example a two-entry buffer per slice in the top, filled
+against credits, together with two releases outstanding per slice. Neither is
+in the RTL yet.
 
 Resets
 ------
@@ -665,16 +723,20 @@ output is a register that reset clears.
 by two pipeline registers to every partition and to the top's own logic, so
 every level enters and leaves reset in the same cycle. ``rc_active``,
 ``mesh_active`` and ``rc_req_ready`` are low from the first cycle in reset
-until the directory has written all 256 sets invalid after reset. The fall of
+until the directory has written all 256 sets invalid after reset. The top's
+``rc_cpl_valid``, ``mesh_req_valid``, ``mesh_inv_valid`` and credit outputs
+fall in that same first cycle. They are cleared from the synchronizer's output
+and not from the pipeline registers behind it, so the block offers and grants
+nothing in the two cycles before the rest of the top enters reset. The fall of
 ``rc_active`` cancels every tag in flight, and the root complex may reuse
-every tag once it is high again. The mesh stop treats ``mesh_active`` low as
-a reset of the link. It discards messages addressed to the block, invalidates
+every tag once it is high again. The mesh stop treats ``mesh_active`` low as a
+reset of the link. It discards messages addressed to the block, invalidates
 every cluster copy that a grant of this block allowed, and holds back fill
 requests. Without that, the cores would keep lines that the emptied directory
 no longer tracks. Every credit counter starts at zero, and each side grants
-its initial credits after ``mesh_active`` rises. A return that names a
-request from before the reset is discarded. The link stations and the APB
-side do not see ``rst_n``.
+its initial credits after ``mesh_active`` rises. A return that names a request
+from before the reset is discarded. The link stations and the APB side do not
+see ``rst_n``.
 
 ``apb_presetn`` resets only the APB side of the CSR handshake. The APB side
 copies address, direction and write data into holding registers that no reset
@@ -682,7 +744,11 @@ clears, and the ``clk`` side returns read data in a register that ``rst_n``
 does not clear, so neither side samples a changing value when the other is
 reset mid-handshake. The ``clk`` side abandons a request whose acknowledge
 cannot return. An access during a ``clk`` reset completes with
-``apb_pslverr`` high.
+``apb_pslverr`` high. The APB side's two synchronizers of the ``clk`` side's
+state (alive and acknowledge) have no reset at all. After an APB reset they
+show the ``clk`` side as it is, so the first access neither ends with
+``apb_pslverr`` while the ``clk`` side is alive nor takes a stale
+acknowledge.
 
 ``link_rst_n`` resets the two link stations alone, so a reset of the block
 neither drops nor stalls the neighbour's traffic.
@@ -751,11 +817,13 @@ both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are high, and every
 clock gate is forced on through its test pin. The top has eight scan chains
 and each partition four. A chain stays within one clock domain and one level,
 and a lockup latch is placed where it crosses from one level into another.
-Every register has a synchronous reset except the reset synchronizers,
-because no ASAP7 scan flop has an asynchronous reset. An APB access crosses
-into ``clk`` by a four-phase request and acknowledge with two-flop
-synchronizers, so it completes about four ``apb_pclk`` cycles after its setup
-phase (estimate).
+Every register has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The exceptions are deliberate: the reset synchronizers,
+the holding registers of the CSR handshake on both sides, and the APB side's
+two synchronizers of the ``clk`` side's state (section "Resets"). An APB
+access crosses into ``clk`` by a four-phase request and acknowledge with
+two-flop synchronizers, so it completes about four ``apb_pclk`` cycles after
+its setup phase (estimate).
 
 Floorplan
 ---------
@@ -1066,7 +1134,8 @@ Testbench cases from the models
 
 Every counterexample that the models produced, from the fault above, from
 the seeded faults and from the faults tried by hand, becomes a case at the
-ports for the testbench run named beside it. None of these runs exists yet.
+ports for the testbench run named beside it. Both runs pass on seeds 1 to 3
+(design review, section "Runs").
 Lines A and B lie in different slices, every write uses write-invalidate
 mode, and "shared" means that a cluster was granted the line before the case
 starts.
