@@ -85,6 +85,7 @@ $(BUILD)/%/place.odb: FORCE | $(BUILD)/%/scan_stitch.odb
 
 include flow/iocu/iocu.mk
 include flow/scan.mk
+include tools/equiv.mk
 
 clean:
 	rm -rf $(foreach level,$(PARTITIONS),$(BUILD)/$(level))
@@ -100,3 +101,5 @@ check-floorplan-%: FORCE
 	LEVEL=$* FLOORPLAN_DB=$(BUILD)/$*/place.odb $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
 
 .PHONY: check-floorplan
+
+include scripts/ci.mk

@@ -1,0 +1,23 @@
+# Checks run by CI on every landing, from a clean checkout
+
+CI_OUT := $(BUILD)/ci
+
+ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
+
+ci-bench:
+	signoff run signoff/iocu.toml --only lock,design,bench -j 4 --out $(CI_OUT)/bench
+
+ci-flow: place-iocu_slice
+
+ci-equiv: ci-flow
+	$(MAKE) equiv-iocu_slice
+
+ci-early: ci-flow synth-iocu_order synth-iocu
+	signoff run signoff/iocu_slice.toml --early $(BUILD)/iocu_slice/place.def -j 4 --out $(CI_OUT)/early_iocu_slice
+	signoff run signoff/iocu_order.toml --early $(BUILD)/iocu_order/synth.v -j 4 --out $(CI_OUT)/early_iocu_order
+	signoff run signoff/iocu.toml --early $(BUILD)/iocu/synth.v -j 4 --out $(CI_OUT)/early_iocu
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan-iocu_slice
+
+.PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan
