@@ -83,6 +83,22 @@ $(BUILD)/%/place.odb: FORCE | $(BUILD)/%/scan_stitch.odb
 	$(call stage,$(BUILD)/$*/scan_stitch.odb.sum flow/place.tcl $(FLOW_COMMON),,\
 	  $(level_env) $(LAYOUT) flow/place.tcl 2>&1 | tee $(@D)/place.log)
 
+# congestion and a picture of each placed partition
+route-estimate-%: $(BUILD)/%/route_estimate.guide ;
+images-%: $(BUILD)/%/place.png ;
+
+$(BUILD)/%/route_estimate.guide: FORCE | $(BUILD)/%/place.odb
+	$(call stage,$(BUILD)/$*/place.odb.sum flow/route_estimate.tcl $(FLOW_COMMON),,\
+	  $(level_env) $(LAYOUT) flow/route_estimate.tcl 2>&1 | tee $(@D)/route_estimate.log)
+
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The picture is drawn from the DEF file, one square micron to 3 x 3 pixels.
+$(BUILD)/%/place.png: FORCE | $(BUILD)/%/place.odb
+	$(call stage,$(BUILD)/$*/place.odb.sum flow/placement_map.py,,\
+	  python3 flow/placement_map.py $(BUILD)/$*/place.def $@ 3 $(CELL_LEFS) \
+	  $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef))
+
 include flow/iocu/iocu.mk
 include flow/scan.mk
 include tools/equiv.mk

@@ -15,29 +15,52 @@ set site_width 0.054
 set row_height 0.27
 
 # outline
+# Flops count at the size of their scan twins, since the scan stage swaps
+# them after the core is sized and would otherwise push the utilization up
+# by several points.
 set cell_area 0.0
 set macro_area 0.0
+set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQN(x\d+)(_ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+    set twin [[ord::get_db] findMaster SDFH$drive$suffix]
+    if {$twin eq "NULL"} {
+      fail "no scan twin for [$master getName]"
+    }
+    set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    set scan_area [expr {$scan_area + $twin_area - $area}]
   }
 }
+set used_area [expr {($cell_area + $scan_area) * (1.0 + $placement_growth) + $macro_area}]
 
 # A zero width is derived from the netlist at the target utilization.
 if {$core_width == 0} {
-  set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+  set core_width [expr {$used_area / $utilization / $core_height}]
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set planned_utilization [expr {100.0 * $used_area / ($core_width * $core_height)}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
-puts [format "netlist: cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "netlist: cells %.1f um2, scan flops %.1f um2 more, macros %.1f um2" $cell_area $scan_area $macro_area]
+puts [format "utilization expected after placement (cells %.0f%% more): %.1f%%" \
+  [expr {100.0 * $placement_growth}] $planned_utilization]
+
+# A fixed outline holds only while the netlist stays near the area that sized
+# it. Beyond 4 points the placement check fails anyway, so stop here.
+set utilization_margin 4.0
+if {abs($planned_utilization - 100.0 * $utilization) > $utilization_margin} {
+  fail [format "expected utilization is %.1f%%, target %.0f%%: resize the outline" \
+    $planned_utilization [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

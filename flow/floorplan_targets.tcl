@@ -20,8 +20,7 @@ set floorplan_targets {
 
     pin_groups {
       {top    0.45 0.55 {clk}}
-      {top    0.00 1.00 {rst_n scan_* disp_* mreq_* wd_*}}
-      {right  0.50 1.00 {inv_* snp_* fill_* rret_* done_* cfg_* evt_*}}
+      {top    0.10 1.00 {rst_n scan_* disp_* mreq_* wd_* inv_* snp_* fill_* rret_* done_* cfg_* evt_*}}
     }
 
     scan_ports {scan_en scan_mode scan_in* scan_out*}

@@ -5,11 +5,15 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 
 # floorplan
+# The slices leave a spine 90.18 um tall. Channels of 5.13 um above and below
+# leave u_order a core 77.76 um tall (die 79.92). Synthesis gives 3,680 um2 of
+# cells, scan flops add 437 um2 (5,990 flops), and placement added 7% to
+# that, so with 562 um2 of memories u_order holds 4,967 um2, or 9,031 um2 of
+# core at 55%, and a core 116.15 um wide (die 118.31).
 set utilization 0.55
-# The spine is about 48 um tall, less the channels to the slices.
-set core_height 43.2
-# derived from the synthesized area until the outline is frozen
-set core_width 0
+set placement_growth 0.07
+set core_width 116.154
+set core_height 77.76
 set core_margin 1.08
 
 # Header and byte-enable memories at the east end, both with pins facing west.
@@ -26,10 +30,10 @@ set min_row_width 14.0
 # its north end.
 set port_origin {west north}
 set port_groups {
-  {left  0.5  4.5 {ret_* done_*}}
-  {left  4.5 21.5 {disp_*}}
-  {left 22.5 25.5 {rst_n scan_*}}
-  {left 26.5 44.5 {req_*}}
+  {left  0.5  5.0 {ret_* done_*}}
+  {left  5.0 35.0 {disp_*}}
+  {left 35.5 38.5 {rst_n scan_*}}
+  {left 39.0 78.0 {req_*}}
 }
 set clock_port {clk left 0.50}
 set port_layers_horizontal M4

@@ -5,10 +5,24 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 
 # floorplan
+# The outline is sized for the placed netlist. Synthesis gives 10,391 um2 of
+# cells, scan flops add 1,344 um2 (18,435 flops, 0.073 um2 each), and taps,
+# ties, the scan-enable tree and repair add 6% to that in placement, so with
+# 5,921 um2 of memories the slice holds 18,360 um2, or 35,310 um2 of core at
+# 52%. Two slices, the 12 um centre channel and two 6 um side strips make the
+# die width, which must be twice the die height, two slices plus the spine.
+# The spine is 90 um tall, because the top's traffic between its west and
+# east halves crosses the centre there, and a trial with 75.6 um had about
+# 5,300 wires crossing where some 3,500 tracks fit. A core 114.48 um tall
+# (die 116.64) then needs 308.4 um of width. The core is 309.26 um wide (die
+# 311.42), sized for an earlier netlist, and the die is 646.9 x 323.5 um.
+# u_order stands 79.9 um tall and 118.3 um wide, so 193 um of top area faces
+# the east slices' inner corners, more than the port groups below that feed
+# the spine centre take.
 set utilization 0.52
-set core_height 75.6
-# derived from the synthesized area until the outline is frozen
-set core_width 0
+set placement_growth 0.06
+set core_width 309.258
+set core_height 114.48
 set core_margin 1.08
 
 # Memories in one row on the south (outer) edge, west to east, flush with the
@@ -27,21 +41,27 @@ set macro_row {
 set macro_halo 1.0
 set min_row_width 14.0
 
-# Ports by interface, in um from the inner corner along each edge, so that
-# they stay at the corner whatever the width. The write data and the memory
-# requests sit over the write-buffer channel, the dispatch over the ways.
-# clk sits in the middle of the spine-facing edge.
+# Ports by interface, in um from the inner corner along the spine-facing
+# edge, on M5 alone, because a mirrored copy puts M3 and M5 pins on the top's
+# tracks only with different origins. The wide groups take every third track,
+# so that the top's wires reach them without crowding, and all groups that go
+# to the top's centre stay within the 193 um that face top area in the east
+# slices. The dispatch lies over the ways. The channel-edge group
+# (invalidates, snoop, fill and read returns, completions, CSRs and events)
+# is on this edge too, because on the centre-channel edge its wires met the
+# links and the H-tree trunk at the channel mouth, and the top's overflow
+# there nearly halved when it moved. clk sits in the middle of the edge.
 set port_origin {east north}
 set port_groups {
-  {top     0.5  48.0 {wd_*}}
-  {top    48.0 100.0 {mreq_*}}
-  {top   100.0 200.0 {disp_*}}
-  {top   200.0 215.0 {rst_n scan_*}}
-  {right   0.5  26.0 {inv_* snp_* fill_* rret_* done_* cfg_* evt_*}}
+  {top     0.5  20.0 {inv_* snp_* fill_* rret_* done_* cfg_* evt_*}}
+  {top    20.0 100.0 {wd_*}}
+  {top   100.0 190.0 {mreq_*}}
+  {top   190.0 193.0 {rst_n scan_*}}
+  {top   193.0 275.0 {disp_*}}
 }
 set clock_port {clk top 0.50}
 set port_layers_horizontal M4
-set port_layers_vertical {M3 M5}
+set port_layers_vertical M5
 
 # power grid
 set strap_pitch 5.4

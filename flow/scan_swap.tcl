@@ -65,8 +65,13 @@ foreach inst [$block getInsts] {
       lappend connections [[$term getMTerm] getName] $net
     }
   }
+  # A flop inside a fence (the top's link stations) must stay in its group.
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }

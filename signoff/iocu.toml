@@ -17,13 +17,13 @@ sdc = ["constraints/iocu_shift.sdc"]
 # hardened partitions
 [[macro]]
 name = "iocu_slice"
-lef = "build/iocu_slice/abstract.lef"
+lef = "build/iocu_slice/iocu_slice.lef"
 gds = "build/iocu_slice/final.gds"
 lib = { slow = "build/iocu_slice/view_slow.lib", typical = "build/iocu_slice/view_typical.lib", fast = "build/iocu_slice/view_fast.lib" }
 
 [[macro]]
 name = "iocu_order"
-lef = "build/iocu_order/abstract.lef"
+lef = "build/iocu_order/iocu_order.lef"
 gds = "build/iocu_order/final.gds"
 lib = { slow = "build/iocu_order/view_slow.lib", typical = "build/iocu_order/view_typical.lib", fast = "build/iocu_order/view_fast.lib" }
 

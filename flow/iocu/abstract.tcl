@@ -33,4 +33,7 @@ write_timing_model -library_name ${level}_$corner $build_dir/view_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef
+  # The top names a LEF library after its file, so two files called abstract.lef clash there.
+  # The top reads this copy, named by level, and sign-off reads abstract.lef.
+  file copy -force $build_dir/abstract.lef $build_dir/$level.lef
 }

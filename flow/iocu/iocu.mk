@@ -2,7 +2,7 @@
 
 IOCU_BUILD := $(BUILD)/iocu
 IOCU_NETLIST ?= $(IOCU_BUILD)/synth.v
-IOCU_BLOCK_LEFS ?= $(BUILD)/iocu_slice/abstract.lef $(BUILD)/iocu_order/abstract.lef
+IOCU_BLOCK_LEFS ?= $(BUILD)/iocu_slice/iocu_slice.lef $(BUILD)/iocu_order/iocu_order.lef
 IOCU_BLOCK_LIBS ?= $(BUILD)/iocu_slice/view_slow.lib $(BUILD)/iocu_order/view_slow.lib
 FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 TYPICAL_LIB_FILES ?= $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
@@ -45,13 +45,15 @@ images-iocu: place-iocu route-estimate-iocu
 	done
 	python3 flow/iocu/congestion_map.py $(IOCU_BUILD)/route_estimate.congestion.rpt $(IOCU_BUILD)/place.def \
 	  $(IOCU_BUILD)/route_estimate.png $(IOCU_BLOCK_LEFS)
+	python3 flow/placement_map.py $(IOCU_BUILD)/place.def $(IOCU_BUILD)/place_map.png 2 $(CELL_LEFS) $(IOCU_BLOCK_LEFS)
 
 # Partition views for the top: the abstract and each corner's timing view, written from the
 # placed partition in one session a corner.
 views-iocu_slice: $(foreach corner,slow typical fast,$(BUILD)/iocu_slice/view_$(corner).lib) ;
 views-iocu_order: $(foreach corner,slow typical fast,$(BUILD)/iocu_order/view_$(corner).lib) ;
 
-$(BUILD)/%/abstract.lef: $(BUILD)/%/view_slow.lib ;
+$(BUILD)/iocu_slice/iocu_slice.lef: $(BUILD)/iocu_slice/view_slow.lib ;
+$(BUILD)/iocu_order/iocu_order.lef: $(BUILD)/iocu_order/view_slow.lib ;
 
 $(BUILD)/%/view_slow.lib: FORCE | $(BUILD)/%/place.odb
 	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(SLOW_LIB_FILES),\

@@ -40,10 +40,12 @@ foreach link {link_w2e_ link_e2w_} {
     set box [[lindex [$term getBPins] 0] getBBox]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set edge [expr {[$box xMin] < $die_middle ? "west" : "east"}]
+    # insert_buffer leaves the named net on the new buffer's output, so the span between the
+    # two repeaters is read once both stand.
     if {[$term getIoType] eq "INPUT"} {
       set outer [add_repeater $name $link $edge $y]
-      set span [[$outer findITerm Y] getNet]
-      set inner [add_repeater [$span getName] $link centre $y]
+      set inner [add_repeater [[[$outer findITerm Y] getNet] getName] $link centre $y]
+      set span [[$inner findITerm A] getNet]
     } else {
       set inner [add_repeater $name $link centre $y]
       set outer [add_repeater $name $link $edge $y]

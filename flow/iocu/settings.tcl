@@ -20,10 +20,11 @@ set link_region_margin 2.0
 
 # pins
 set pin_pitch 0.128
+set bus_pin_pitch 0.192
 set pin_depth 0.4
-set north_groups {mesh_}
 set apb_groups {apb_ err_irq link_rst_n}
 set link_margin 2.0
+set link_track_step 3
 
 # power grid
 set rail_pitch 0.54

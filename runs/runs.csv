@@ -1,0 +1,26 @@
+run,level,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc,cell_area_um2
+slice-wbchan-24,iocu_slice,place,n/a,n/a,n/a,3501,n/a,n/a
+slice-wbchan-30,iocu_slice,place,n/a,n/a,n/a,17,n/a,n/a
+slice-wbchan-36,iocu_slice,place,n/a,n/a,n/a,9,n/a,n/a
+slice-scan-off,iocu_slice,place,49.1,0,n/a,n/a,n/a,16077
+slice-scan-on,iocu_slice,place,62.2,0,n/a,n/a,n/a,17489
+order-scan-off,iocu_order,place,56.7,0,n/a,n/a,n/a,3574
+order-scan-on,iocu_order,place,51.1,0,n/a,n/a,n/a,4015
+slice-outline-398,iocu_slice,place,40.2,0,n/a,1987,n/a,16244
+order-outline-179,iocu_order,place,61.7,0,n/a,35,n/a,4483
+slice-core-284,iocu_slice,place,65.8,0,n/a,85,n/a,18361
+slice-core-301,iocu_slice,place,85.2,0,n/a,11,n/a,18423
+order-core-143,iocu_order,place,56.0,0,n/a,72,n/a,4971
+slice-core-309,iocu_slice,place,60.6,0,n/a,101,n/a,18359
+order-core-116,iocu_order,place,57.4,0,n/a,5,n/a,4948
+slice-final,iocu_slice,place,60.6,0,n/a,101,n/a,18359
+top-standin-repair,iocu,place,-362,n/a,n/a,n/a,n/a,n/a
+top-standin-no-placer-buffers,iocu,place,11.8,0,n/a,11700,n/a,n/a
+top-standin,iocu,place,-55.9,-316,n/a,4050,n/a,n/a
+top-views-spine-76,iocu,place,-224.5,-4735,n/a,52583,n/a,6856
+top-views-spine-90,iocu,place,-373.6,-43560,n/a,7902,n/a,6967
+top-wire-rc-m45,iocu,place,-201.0,-19610,n/a,19282,n/a,7418
+top-span-fix,iocu,place,-459.7,-13457,n/a,6747,n/a,6740
+top-link-tracks,iocu,place,-419.1,-10743,n/a,6146,n/a,6738
+top-link-clear,iocu,place,-414.1,-10982,n/a,7103,n/a,6737
+top-final,iocu,place,-419.1,-10743,n/a,6146,n/a,6738
