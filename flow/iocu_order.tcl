@@ -49,3 +49,5 @@ set place_density 0.65
 # scan
 # chains for each clock domain
 set scan_chains {clk 4}
+# longest minus shortest chain of one clock, in flops
+set scan_length_spread 2

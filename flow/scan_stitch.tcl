@@ -286,6 +286,15 @@ proc pin_location {term} {
 # The chain file has a line for each chain (index, domain, ports, flop count)
 # followed by its elements in shift order.
 set clock_net [[$block findBTerm clk] getNet]
+set mode_term [$block findBTerm scan_mode]
+if {$mode_term eq "NULL"} {
+  scan_fail "no scan_mode port"
+}
+set mode_net [$mode_term getNet]
+if {$mode_net eq "NULL"} {
+  set mode_net [scan_net scan_mode]
+  $mode_term connect $mode_net
+}
 set chain_file [open $build_dir/scan_chains.txt w]
 set summary {}
 foreach chain $chains {
@@ -370,11 +379,21 @@ foreach chain $chains {
       $other disconnect
     }
   }
-  set end_cell [expr {$inverted ? "INVx1_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt"}]
-  set end [scan_cell $end_cell scan_end_$index $here]
+  if {$inverted} {
+    set flip [scan_cell INVx1_ASAP7_75t_$vt scan_flip_$index $here]
+    [$flip findITerm A] connect $previous
+    set previous [scan_net scan_flip_${index}_y]
+    [$flip findITerm Y] connect $previous
+    lappend lines "inverter [$flip getName]"
+  }
+
+  # The chain's end is gated by scan_mode, so that outside test the port stays
+  # low, as the RTL ties it, and no functional path reaches it.
+  set end [scan_cell AND2x2_ASAP7_75t_$vt scan_end_$index $here]
   [$end findITerm A] connect $previous
+  [$end findITerm B] connect $mode_net
   [$end findITerm Y] connect $port_net
-  lappend lines "[expr {$inverted ? "inverter" : "buffer"}] [$end getName]"
+  lappend lines "gate [$end getName]"
   drop_unloaded $tied
 
   puts $chain_file "chain $index $domain [$in_term getName] [$out_term getName] $length"

@@ -646,8 +646,66 @@ proc check_partitions {} {
 }
 
 # scan
-# Walks each chain from its scan_in port through buffers, inverters and the
-# scan inputs (SI) of flops to a scan_out port.
+# Walks each chain from its scan_in port through buffers, inverters, the
+# scan_mode gate at its end and the scan inputs (SI) of flops to a scan_out
+# port.
+# The next element of a chain lies behind a flop's output through the chain's
+# own cells and the buffers and inverter pairs that repair put on the net, so
+# each step searches through single-input cells for a scan input (SI), a
+# partition pin or a scan_out port. Only the scan path reaches an SI.
+proc next_on_chain {net} {
+  set frontier [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach here $frontier {
+      if {[dict exists $seen [$here getName]]} {
+        continue
+      }
+      dict set seen [$here getName] 1
+      foreach port [$here getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          return [list port [$port getName]]
+        }
+      }
+      foreach load [$here getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          if {[string match scan_in* [[$load getMTerm] getName]]} {
+            return [list block [$inst getName]]
+          }
+          continue
+        }
+        if {[$master isSequential]} {
+          if {[[$load getMTerm] getName] eq "SI"} {
+            return [list flop $inst]
+          }
+          continue
+        }
+        set inputs 0
+        set output "NULL"
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            incr inputs
+          }
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            set output [$other getNet]
+          }
+        }
+        if {$output ne "NULL" && ($inputs == 1 || [string match scan_* [$inst getName]])} {
+          lappend following $output
+        }
+      }
+    }
+    set frontier $following
+  }
+  return {}
+}
+
 proc trace_chains {} {
   set block [ord::get_db_block]
   set chains {}
@@ -658,37 +716,26 @@ proc trace_chains {} {
     set net [$term getNet]
     set flops {}
     set end ""
-    for {set step 0} {$net ne "NULL" && $end eq "" && $step < 100000} {incr step} {
-      set next "NULL"
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set inst [$load getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          set end "enters [$inst getName]"
-          break
-        }
-        set outputs {}
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-            lappend outputs [$other getNet]
-          }
-        }
-        if {[$master isSequential] && [[$load getMTerm] getName] eq "SI"} {
-          lappend flops $inst
-          set next [lindex $outputs 0]
-        } elseif {![$master isSequential] && [llength [$inst getITerms]] <= 4 && [llength $outputs] == 1} {
-          set next [lindex $outputs 0]
+    for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
+      lassign [next_on_chain $net] kind what
+      if {$kind eq "port"} {
+        set end $what
+        break
+      }
+      if {$kind eq "block"} {
+        set end "enters $what"
+        break
+      }
+      if {$kind ne "flop"} {
+        break
+      }
+      lappend flops $what
+      set net "NULL"
+      foreach other [$what getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set net [$other getNet]
         }
       }
-      foreach port [$net getBTerms] {
-        if {[string match scan_out* [$port getName]]} {
-          set end [$port getName]
-        }
-      }
-      set net $next
     }
     if {[llength $flops] > 0} {
       lappend chains [list [$term getName] $end $flops]
@@ -697,6 +744,8 @@ proc trace_chains {} {
   return $chains
 }
 
+# Follows a flop's clock back through buffers and clock gates (their CLK
+# input) to a port, or to the last cell that has neither.
 proc clock_root {flop} {
   set net "NULL"
   foreach term [$flop getITerms] {
@@ -718,10 +767,17 @@ proc clock_root {flop} {
       break
     }
     set next "NULL"
+    set inputs {}
     foreach term [$driver getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-        set next [$term getNet]
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs $term
+        if {[[$term getMTerm] getName] eq "CLK"} {
+          set next [$term getNet]
+        }
       }
+    }
+    if {$next eq "NULL" && [llength $inputs] == 1} {
+      set next [[lindex $inputs 0] getNet]
     }
     if {$next eq "NULL"} {
       return [$driver getName]
@@ -739,15 +795,20 @@ proc check_chains {chains} {
     foreach flop $flops {
       dict set roots [clock_root $flop] 1
     }
-    report [expr {[string match scan_out* $end] && [dict size $roots] == 1}] "scan chain $start" \
+    set ends_well [expr {[string match scan_out* $end] || [string match "enters *" $end]}]
+    report [expr {$ends_well && [dict size $roots] == 1}] "scan chain $start" \
       "[llength $flops] flops, ends at [expr {$end eq "" ? "nothing" : $end}], clocks [join [dict keys $roots] {, }]" \
-      "one clock, one level, ends at a scan_out port"
-    lappend lengths [llength $flops]
+      "one clock, one level, ends at a scan_out port or a partition's scan input"
+    dict lappend lengths [lindex [dict keys $roots] 0] [llength $flops]
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
+
+  # Balance is judged among the chains of one clock.
   set spread [number [setting scan_length_spread] "setting scan_length_spread"]
-  report [expr {$longest - $shortest <= $spread}] "scan chain balance" "$shortest-$longest flops" "spread at most $spread"
+  dict for {root counts} $lengths {
+    set longest [tcl::mathfunc::max {*}$counts]
+    set shortest [tcl::mathfunc::min {*}$counts]
+    report [expr {$longest - $shortest <= $spread}] "scan chain balance ($root)" "$shortest-$longest flops" "spread at most $spread"
+  }
 }
 
 proc check_scan {} {
@@ -768,11 +829,14 @@ proc check_scan {} {
   }
   report [expr {[llength $missing] == 0}] "scan ports" [join $found {, }] "each of [join [target scan_ports] {, }]"
 
-  if {![info exists ::settings::scan_chain_count]} {
-    skip "scan chains" "the flow settings ask for none (no scan_chain_count), as no stage stitches chains yet"
+  if {![info exists ::settings::scan_chains]} {
+    skip "scan chains" "the flow settings ask for none (no scan_chains)"
     return
   }
-  set wanted [number [setting scan_chain_count] "setting scan_chain_count"]
+  set wanted 0
+  foreach {domain count} [setting scan_chains] {
+    incr wanted [number $count "setting scan_chains of $domain"]
+  }
   set chains [trace_chains]
   if {[llength $chains] == 0} {
     report 0 "scan chains" "not stitched yet" "$wanted chains"

@@ -52,5 +52,7 @@ set layer_adjustment 0.25
 # scan
 # chains for each clock domain, numbered in this order from scan_in[0]
 set scan_chains {clk 7 apb_pclk 1}
+# longest minus shortest chain of one clock, in flops
+set scan_length_spread 2
 # The two-flop synchronizers stay plain flops outside the chains.
 set scan_excluded {*_sync.stage*}
