@@ -51,6 +51,7 @@ module iocu_mesh_model
     longint due;
     logic [12:0] header;
     logic [41:0] line;
+    bit eviction;
   } snp_msg_t;
 
   typedef struct {
@@ -193,6 +194,7 @@ module iocu_mesh_model
     snp_held = 0;
     fill_held = 0;
     model.copy_drop_all();
+    model.eviction_open.delete();
     foreach (fill_keep[key]) begin
       fill_t f;
       f.cluster = key[45:42];
@@ -238,6 +240,7 @@ module iocu_mesh_model
     logic [6:0] entry;
     logic [1:0] kind;
     logic [15:0] held;
+    bit eviction;
     int count;
     int position;
     line = mesh_inv_header[41:0];
@@ -260,7 +263,7 @@ module iocu_mesh_model
         held = model.holders(line);
         if ((held & ~mask) != '0)
           model.fail($sformatf("invalidate for line %h mask %h misses holders %h", line, mask, held & ~mask));
-        model.invalidate_seen(line, mask);
+        eviction = !model.invalidate_seen(line, mask, entry);
         last_mask = mask;
         count = $countones(mask);
         position = 0;
@@ -276,6 +279,7 @@ module iocu_mesh_model
               s.due = model.cycle + 1;
             s.header = {entry, slice, c[3:0]};
             s.line = line;
+            s.eviction = eviction;
             snp_queue.push_back(s);
             position++;
           end
@@ -284,9 +288,9 @@ module iocu_mesh_model
       2'd1, 2'd2: begin
         if (entry != '0)
           model.fail($sformatf("grant for line %h carries entry %0d", line, entry));
+        model.grant_seen(line, mask, kind);
         for (int c = 0; c < CLUSTERS; c++)
           if (mask[c]) begin
-            model.fill_activity(line);
             if (!fill_keep.exists({c[3:0], line})) begin
               model.fail($sformatf("grant kind %0d to cluster %0d for line %h with no fill request", kind, c, line));
             end else begin
@@ -336,6 +340,7 @@ module iocu_mesh_model
         if (active_seen)
           link_reset();
         active_seen = 1'b0;
+        model.inv_starved[model.cycle % 256] = 1'b1;
         if (mesh_rsp_credit || mesh_snp_credit || mesh_fill_credit)
           model.fail("block granted a credit while mesh_active was low");
         if (mesh_req_valid || mesh_inv_valid)
@@ -360,8 +365,7 @@ module iocu_mesh_model
           req_available++;
         if (mesh_inv_credit)
           inv_available++;
-        if (inv_available <= 0)
-          model.inv_starved_cycle = model.cycle;
+        model.inv_starved[model.cycle % 256] = inv_available <= 0;
 
         // credits from the block
         if (mesh_rsp_credit)
@@ -449,6 +453,8 @@ module iocu_mesh_model
         mesh_snp_header <= snp_queue[pick].header;
         model.trace($sformatf("mesh_snp cluster %0d slice %0d entry %0d", snp_queue[pick].header[3:0],
                               snp_queue[pick].header[5:4], snp_queue[pick].header[12:6]));
+        if (snp_queue[pick].eviction)
+          model.eviction_snoop_sent(snp_queue[pick].line);
         snp_queue.delete(pick);
         snp_held--;
         if (fill_stalled)
@@ -468,7 +474,6 @@ module iocu_mesh_model
           mesh_fill_header <= {f.line, f.cluster[3:0]};
           model.trace($sformatf("mesh_fill cluster %0d line %h", f.cluster, f.line));
           fill_keep[{f.cluster[3:0], f.line}] = 1'b1;
-          model.fill_activity(f.line);
           fill_held--;
         end
       end

@@ -147,6 +147,7 @@ package iocu_ref_pkg;
     logic [511:0] read_data;
     logic [1:0] read_status;
     bit bound_qualifies = 0;
+    bit bound_static_ok = 0;
     bit inv_seen = 0;
     longint inv_cycle = 0;
   endclass
@@ -188,6 +189,8 @@ package iocu_ref_pkg;
     bit err_counts_known = 1'b1;
 
     function new();
+      foreach (inv_starved[i])
+        inv_starved[i] = 1'b0;
       for (int d = 0; d < 8; d++) begin
         domain_mode[d] = 2'd1;
         domain_allowed[d] = 4'b0010;
@@ -309,6 +312,8 @@ package iocu_ref_pkg;
           count++;
         end
       waiting_memory.delete();
+      newest_relaxed_write = -1;
+      newest_relaxed_of_line.delete();
       note($sformatf("rc_active fell, %0d tags cancelled", count));
     endfunction
 
@@ -415,6 +420,9 @@ package iocu_ref_pkg;
         end else if (!older.relaxed && older.line == t.line) begin
           fail($sformatf("relaxed tag %0d (id %0d) passed older strict tag %0d of the same line",
                          t.tag, t.id, older.tag));
+        end else if (older.line == t.line) begin
+          fail($sformatf("relaxed tag %0d (id %0d) passed older relaxed tag %0d of the same line",
+                         t.tag, t.id, older.tag));
         end
       end
     endfunction
@@ -470,9 +478,16 @@ package iocu_ref_pkg;
     endfunction
 
     // a kind 0 invalidate reached the mesh stop
-    function void invalidate_seen(logic [41:0] line, logic [15:0] mask);
+    function bit invalidate_seen(logic [41:0] line, logic [15:0] mask, logic [6:0] entry);
       iocu_txn best;
       best = null;
+      if (entry >= 7'd64) begin
+        if (!eviction_open.exists(line))
+          eviction_open[line] = 0;
+        eviction_open[line] += $countones(mask);
+        eviction_started[line] = cycle;
+        return 1'b0;
+      end
       for (int i = 0; i < 128; i++) begin
         iocu_txn t;
         t = in_flight[i];
@@ -483,9 +498,8 @@ package iocu_ref_pkg;
       if (best != null) begin
         best.inv_seen = 1'b1;
         best.inv_cycle = cycle;
-      end else begin
-        line_evicted[line] = cycle;
       end
+      return 1'b1;
     endfunction
 
     // invalidate latency bound on qualifying writes
@@ -494,97 +508,149 @@ package iocu_ref_pkg;
     int bound_excluded = 0;
     int bound_worst = 0;
     longint last_write_accept[4] = '{-100, -100, -100, -100};
-    longint inv_starved_cycle = -1;
-    longint set_fill_activity[logic [9:0]];
-    longint line_evicted[logic [41:0]];
+    bit inv_starved[256];
 
-    function void fill_activity(logic [41:0] line);
-      set_fill_activity[line[9:0]] = cycle;
+    // eviction rows seen at the ports: snoop responses still owed, and the last one sent
+    int eviction_open[logic [41:0]];
+    longint eviction_started[logic [41:0]];
+    longint eviction_closed[logic [41:0]];
+
+    // newest relaxed requests, the targets of the dependency and bypass line pointers
+    int newest_relaxed_write = -1;
+    int newest_relaxed_of_line[logic [41:0]];
+
+    // grants seen on mesh_inv_, per line
+    longint grant_cycle[logic [41:0]];
+    logic [15:0] grant_mask[logic [41:0]];
+    logic [1:0] grant_kind[logic [41:0]];
+
+    function void grant_seen(logic [41:0] line, logic [15:0] mask, logic [1:0] kind);
+      grant_cycle[line] = cycle;
+      grant_mask[line] = mask;
+      grant_kind[line] = kind;
+    endfunction
+
+    function void eviction_snoop_sent(logic [41:0] line);
+      if (eviction_open.exists(line) && eviction_open[line] > 0)
+        eviction_open[line]--;
+      eviction_closed[line] = cycle;
+    endfunction
+
+    // A request sent by the mesh model in cycle c is on the port in cycle c+1, so "on the port in
+    // cycle a-1 or before" is c <= a-2 for responses, while mem_cycle is already the port cycle.
+    function bit taken_before(iocu_txn o, longint a);
+      return o.mem_done && o.mem_cycle <= a - 1;
+    endfunction
+
+    function bit row_freed_before(iocu_txn o, longint a);
+      if (!o.write || (o.mem_done && o.hint == 2'd0))
+        return 1'b1;
+      return o.response_sent && o.response_cycle <= a - 2;
     endfunction
 
     // the conditions of the invalidate bound that are known at acceptance
     function bit bound_static(iocu_txn t);
       logic [1:0] slice;
+      longint a;
+      int pointed;
       slice = t.line[1:0];
+      a = t.accept_cycle;
       if (!t.write || t.mode_allowed[0] || holders(t.line) == '0)
         return 1'b0;
-      if (last_write_accept[slice] >= t.accept_cycle - 2)
+
+      // another write to the slice in a-1
+      if (last_write_accept[slice] >= a - 1)
         return 1'b0;
-      if (line_evicted.exists(t.line) && line_evicted[t.line] >= t.accept_cycle - 100)
+
+      // an eviction row of the line
+      if (eviction_open.exists(t.line) && eviction_open[t.line] > 0)
         return 1'b0;
-      begin
-        int pointed;
-        pointed = -1;
-        foreach (accepted[i]) begin
-          iocu_txn o;
-          o = accepted[accepted.size() - 1 - i];
-          if (o == t)
-            continue;
-          if (o.accept_cycle < t.accept_cycle - 400)
-            break;
-          if (o.cancelled)
-            continue;
+      if (eviction_closed.exists(t.line) && eviction_closed[t.line] > a - 2)
+        return 1'b0;
 
-          // older requests of the line, and rows still pending
-          if (o.line == t.line) begin
-            if (!o.mem_done || o.mem_cycle > t.accept_cycle - 3)
-              return 1'b0;
-            if (o.write && (!o.response_sent || o.response_cycle > t.accept_cycle - 3))
-              return 1'b0;
-          end
+      // A strict write points at the newest relaxed write or relaxed request of its line, a relaxed
+      // write at the newest relaxed request of its line. The pointer clears only once that request and
+      // every older relaxed one have retired, so all of them must be taken by the mesh by a-1.
+      pointed = newest_relaxed_of_line.exists(t.line) ? newest_relaxed_of_line[t.line] : -1;
+      if (!t.relaxed && newest_relaxed_write > pointed)
+        pointed = newest_relaxed_write;
 
-          // the newest bypass entry that a strict request points at
-          if (!t.relaxed && o.relaxed && pointed < 0 && (o.write || o.line == t.line))
-            pointed = o.id;
+      // every request not yet completed is in flight
+      for (int i = 0; i < 128; i++) begin
+        iocu_txn o;
+        o = in_flight[i];
+        if (o == null || o == t || o.id > t.id)
+          continue;
+        if (o.relaxed && o.id <= pointed && !taken_before(o, a))
+          return 1'b0;
+        if (!o.relaxed && o.line == t.line && !taken_before(o, a))
+          return 1'b0;
 
-          // its retirement is visible once every older bypass entry has retired
-          if (pointed >= 0 && o.relaxed && o.id <= pointed && (!o.mem_done || o.mem_cycle > t.accept_cycle - 3))
-            return 1'b0;
-        end
+        // pending row of an earlier write to the line
+        if (o.line == t.line && !row_freed_before(o, a))
+          return 1'b0;
       end
       return 1'b1;
     endfunction
 
-    // the conditions that can only be judged afterwards
+    // conditions judged once the cycles have passed: a credit held in the cycles in which the
+    // invalidate is due, and no eviction row of the line made before the write's lookup (its eviction
+    // invalidate, entry 64 or above, reaches the port ahead of the write's own)
     function bit bound_dynamic(iocu_txn t);
-      if (inv_starved_cycle >= t.accept_cycle - 10)
-        return 1'b0;
-      if (set_fill_activity.exists(t.line[9:0]) && set_fill_activity[t.line[9:0]] >= t.accept_cycle - 10)
+      longint last_cycle;
+      for (longint c = t.accept_cycle + 6; c <= t.accept_cycle + 8; c++)
+        if (inv_starved[c % 256])
+          return 1'b0;
+      last_cycle = t.inv_seen ? t.inv_cycle : cycle;
+      if (eviction_started.exists(t.line) && eviction_started[t.line] >= t.accept_cycle
+          && eviction_started[t.line] < last_cycle)
         return 1'b0;
       return 1'b1;
     endfunction
 
     function void bound_accept(iocu_txn t);
       t.bound_qualifies = bound_static(t);
+      t.bound_static_ok = t.bound_qualifies;
       if (t.write)
         trace($sformatf("bound: tag %0d %s (holders %h)", t.tag, t.bound_qualifies ? "qualifies" : "does not qualify",
                         holders(t.line)));
       if (t.write)
         last_write_accept[t.line[1:0]] = t.accept_cycle;
+      if (t.relaxed) begin
+        newest_relaxed_of_line[t.line] = t.id;
+        if (t.write)
+          newest_relaxed_write = t.id;
+      end
     endfunction
+
+    // A late write stays open until its invalidate, its memory request or 200 cycles, because an
+    // eviction invalidate that excuses it can reach the port after a+9.
     function void check_bound();
       for (int i = 0; i < 128; i++) begin
         iocu_txn t;
+        longint waited;
         t = in_flight[i];
         if (t == null || !t.bound_qualifies)
           continue;
+        waited = cycle - t.accept_cycle;
         if (t.inv_seen) begin
           int latency;
           latency = int'(t.inv_cycle - t.accept_cycle);
+          t.bound_qualifies = 1'b0;
+          if (latency > bound_limit && !bound_dynamic(t)) begin
+            bound_excluded++;
+            continue;
+          end
           bound_checked++;
           if (latency > bound_worst)
             bound_worst = latency;
-          if (latency > bound_limit && !bound_dynamic(t)) begin
-            bound_excluded++;
-            bound_checked--;
-          end else if (latency > bound_limit)
+          if (latency > bound_limit)
             fail($sformatf("write tag %0d line %h accepted in cycle %0d: invalidate after %0d cycles",
                            t.tag, t.line, t.accept_cycle, latency));
-          t.bound_qualifies = 1'b0;
-        end else if (cycle - t.accept_cycle > bound_limit && !bound_dynamic(t)) begin
+        end else if (waited > bound_limit && !bound_dynamic(t)) begin
           bound_excluded++;
           t.bound_qualifies = 1'b0;
-        end else if (cycle - t.accept_cycle > bound_limit) begin
+        end else if (waited > bound_limit && (t.mem_done || waited > 200)) begin
           bound_checked++;
           bound_worst = bound_limit + 1;
           fail($sformatf("write tag %0d line %h accepted in cycle %0d: no invalidate within %0d cycles",

@@ -159,6 +159,7 @@ module iocu_tb;
   // port monitors
   bit started = 0;
   bit rc_active_before = 0;
+  bit rc_active_rose = 0;
   int rst_low_edges = 0;
   realtime rst_change_time = 0;
   bit count_window = 0;
@@ -185,6 +186,8 @@ module iocu_tb;
           model.fail("rc_active still high 5 cycles after rst_n fell");
         if (rc_req_ready && !rc_active_before)
           model.fail("rc_req_ready high in the cycle in which rc_active rose");
+        if (rc_active_rose && rc_active && !rc_req_ready)
+          model.fail("rc_req_ready low in the cycle after rc_active rose");
         if (!rc_active && (rc_cpl_valid || mesh_req_valid || mesh_inv_valid || mesh_rsp_credit
                            || mesh_snp_credit || mesh_fill_credit))
           model.fail("a valid or credit output is high while the block is in reset");
@@ -203,6 +206,7 @@ module iocu_tb;
         if ($isunknown(scan_out))
           model.fail("scan_out is unknown");
       end
+      rc_active_rose = rc_active && !rc_active_before;
       rc_active_before = rc_active;
 
       model.check_bound();
@@ -505,6 +509,98 @@ module iocu_tb;
     end
   endtask
 
+  // named cases with their own checks
+  string case_name = "";
+  int case_failures = 0;
+
+  task automatic case_begin(string name);
+    case_name = name;
+    case_failures = 0;
+  endtask
+
+  function automatic void case_fail(string message);
+    case_failures++;
+    model.fail($sformatf("case \"%s\": %s", case_name, message));
+  endfunction
+
+  function automatic void case_end();
+    if (case_failures == 0)
+      $display("TB case \"%s\" passed", case_name);
+    else
+      $display("TB case \"%s\" failed %0d checks", case_name, case_failures);
+  endfunction
+
+  // requests by acceptance id, counted from 0
+  function automatic iocu_txn request(int id);
+    if (id < 0 || id >= model.accepted.size())
+      return null;
+    return model.accepted[id];
+  endfunction
+
+  function automatic string describe(int id);
+    iocu_txn t;
+    string order;
+    string kind;
+    t = request(id);
+    if (t == null)
+      return $sformatf("id %0d (not accepted)", id);
+    order = "strict";
+    if (t.relaxed)
+      order = "relaxed";
+    kind = "read";
+    if (t.write)
+      kind = "write";
+    return $sformatf("%s %s id %0d tag %0d line %h", order, kind, id, t.tag, t.line);
+  endfunction
+
+  function automatic void expect_done(int id);
+    iocu_txn t;
+    t = request(id);
+    if (t == null || !t.mem_done || !t.done)
+      case_fail($sformatf("%s did not reach memory and complete", describe(id)));
+  endfunction
+
+  // memory takes the first request before the second
+  function automatic void expect_before(int first, int second);
+    iocu_txn x;
+    iocu_txn y;
+    x = request(first);
+    y = request(second);
+    expect_done(first);
+    expect_done(second);
+    if (x != null && y != null && x.mem_done && y.mem_done && x.mem_cycle >= y.mem_cycle)
+      case_fail($sformatf("%s reached memory in cycle %0d, not before %s in cycle %0d", describe(first),
+                          x.mem_cycle, describe(second), y.mem_cycle));
+  endfunction
+
+  function automatic void expect_read_data(int id, logic [511:0] expected, string which);
+    iocu_txn t;
+    t = request(id);
+    if (t != null && t.mem_done && t.read_data != expected)
+      case_fail($sformatf("%s returned other than the %s data", describe(id), which));
+  endfunction
+
+  task automatic wait_memory(int id, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (request(id) == null || !request(id).mem_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        case_fail($sformatf("%s did not reach memory within %0d cycles", describe(id), limit));
+        return;
+      end
+    end
+  endtask
+
+  // every cluster copy of the line is as new as the line in memory
+  function automatic void expect_copies_current(logic [41:0] line);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (model.holds(c, line) && model.copy_version[model.copy_key(c, line)] != model.line_version(line))
+        case_fail($sformatf("cluster %0d holds version %0d of line %h, memory has %0d", c,
+                            model.copy_version[model.copy_key(c, line)], line, model.line_version(line)));
+  endfunction
+
   // runs, one task per +test name
 
   logic [41:0] shared_pool[$];
@@ -641,32 +737,72 @@ module iocu_tb;
     logic [41:0] b;
     logic [41:0] c;
     logic [41:0] x;
+    logic [511:0] old_data;
+    int base;
 
     // payload then flag
     u_mesh.snoop_delay = 30;
     a = make_line(0, 40, 7);
     b = make_line(1, 41, 7);
     share(a, 2);
+    case_begin("payload then flag");
+    base = model.next_id;
     send(1'b1, 1'b0, a, 0, 2);
     send(1'b1, 1'b0, b, 0, 2);
     drain("payload then flag");
+    expect_before(base, base + 1);
+    case_end();
+
+    // the same with a fill of the payload line while its write is pending
+    a = make_line(0, 40, 8);
+    b = make_line(1, 41, 8);
+    share(a, 2);
+    case_begin("payload then flag with a fill of the payload line");
+    base = model.next_id;
+    send(1'b1, 1'b0, a, 0, 2);
+    send(1'b1, 1'b0, b, 0, 2);
+    wait_sent();
+    cycles(4);
+    void'(u_mesh.request_fill(5, a));
+    wait_memory(base + 1);
+    if (request(base) == null || !request(base).mem_done)
+      case_fail("the flag reached memory before the payload");
+    else
+      for (int k = 0; k < CLUSTERS; k++)
+        if (model.holds(k, a) && model.copy_version[model.copy_key(k, a)] < request(base).version)
+          case_fail($sformatf("cluster %0d holds the payload line from before the payload write when the flag lands", k));
+    drain("payload then flag with a fill");
+    expect_before(base, base + 1);
+    if (!model.holds(5, a))
+      case_fail("cluster 5 was never granted the payload line");
+    expect_copies_current(a);
+    case_end();
 
     // mode change on one line, by tt and by DOMAIN_MODE
     x = make_line(2, 42, 7);
     share(x, 3);
+    case_begin("mode change on one line");
+    base = model.next_id;
     send(1'b1, 1'b0, x, 1, 2);
     send(1'b1, 1'b0, x, 1, 1);
     drain("mode change by tt");
+    expect_before(base, base + 1);
     share(x, 4);
     csr_write(CSR_CTRL, 32'h0);
     csr_write(CSR_DOMAIN_MODE + 12'h8, 32'h1);
     u_mesh.snoop_delay = 200;
+    base = model.next_id;
     send(1'b1, 1'b0, x, 2, 0);
     wait_sent();
     csr_write(CSR_DOMAIN_MODE + 12'h8, 32'h0);
     send(1'b1, 1'b0, x, 2, 0);
     send(1'b0, 1'b0, x, 2, 0);
     drain("mode change by DOMAIN_MODE");
+    expect_before(base, base + 1);
+    expect_before(base + 1, base + 2);
+    if (request(base + 1) != null && request(base + 1).hint != 2'd0)
+      case_fail($sformatf("the write after the mode change carried hint %0d", request(base + 1).hint));
+    case_end();
     u_mesh.snoop_delay = 30;
 
     // strict write after relaxed writes
@@ -674,19 +810,34 @@ module iocu_tb;
     b = make_line(1, 43, 7);
     c = make_line(2, 43, 7);
     share(a, 5);
+    case_begin("strict write after relaxed writes");
+    base = model.next_id;
     send(1'b1, 1'b1, a, 3, 2);
     send(1'b1, 1'b1, b, 3, 2);
     send(1'b1, 1'b0, c, 3, 2);
     drain("strict write after relaxed writes");
+    expect_before(base, base + 2);
+    expect_before(base + 1, base + 2);
+    case_end();
 
-    // strict read after relaxed write, another line and the same line
+    // strict reads after a shared and an unshared relaxed write
     a = make_line(3, 44, 7);
     b = make_line(0, 44, 7);
+    c = make_line(1, 44, 7);
     share(a, 6);
+    case_begin("strict read after relaxed write");
+    base = model.next_id;
     send(1'b1, 1'b1, a, 4, 2);
+    send(1'b1, 1'b1, c, 4, 2);
     send(1'b0, 1'b0, b, 4, 0);
     send(1'b0, 1'b0, a, 4, 0);
     drain("strict read after relaxed write");
+    for (int w = 0; w < 2; w++)
+      for (int r = 2; r < 4; r++)
+        expect_before(base + w, base + r);
+    if (request(base + 1) != null && request(base) != null && request(base + 1).mem_cycle < request(base).mem_cycle)
+      model.note("strict read after relaxed write: the unshared write was taken first");
+    case_end();
 
     // bypass retirement in order, reads included
     a = make_line(1, 45, 7);
@@ -694,24 +845,105 @@ module iocu_tb;
     c = make_line(3, 45, 7);
     share(c, 7);
     share(a, 8);
+    case_begin("strict write after relaxed read");
+    base = model.next_id;
     send(1'b1, 1'b1, c, 5, 2);
     send(1'b1, 1'b0, a, 5, 2);
     send(1'b0, 1'b1, a, 5, 0);
     send(1'b1, 1'b1, b, 5, 2);
     send(1'b1, 1'b0, a, 5, 2);
-    drain("relaxed read before a strict write");
+    drain("strict write after relaxed read");
+    expect_before(base, base + 1);
+    expect_before(base + 1, base + 2);
+    expect_before(base + 2, base + 4);
+    expect_before(base + 3, base + 4);
+    case_end();
 
-    // the worked example of the specification
+    // the worked example of the specification, P D E Q F G
     a = make_line(0, 46, 7);
     b = make_line(1, 46, 7);
     c = make_line(2, 46, 7);
     share(a, 9);
+    case_begin("worked example");
+    base = model.next_id;
     send(1'b1, 1'b1, a, 6, 2);
     send(1'b1, 1'b0, b, 6, 2);
     send(1'b0, 1'b0, c, 6, 0);
     send(1'b0, 1'b1, b, 6, 0);
     send(1'b1, 1'b0, b, 6, 2);
+    send(1'b1, 1'b1, a, 6, 2);
     drain("worked example");
+    expect_before(base, base + 1);
+    expect_before(base + 1, base + 2);
+    expect_before(base + 1, base + 3);
+    expect_before(base + 3, base + 4);
+    expect_before(base + 2, base + 4);
+    expect_before(base, base + 5);
+    case_end();
+
+    // relaxed requests to one line keep acceptance order
+    a = make_line(0, 48, 7);
+    case_begin("relaxed read then relaxed write");
+    old_data = model.read_line(a);
+    base = model.next_id;
+    send(1'b0, 1'b1, a, 0, 0);
+    send(1'b1, 1'b1, a, 0, 2);
+    drain("relaxed read then relaxed write");
+    if (request(base) != null && request(base + 1) != null
+        && request(base + 1).accept_cycle != request(base).accept_cycle + 1)
+      case_fail($sformatf("the write was accepted %0d cycles after the read, the case needs 1",
+                          request(base + 1).accept_cycle - request(base).accept_cycle));
+    expect_before(base, base + 1);
+    expect_read_data(base, old_data, "old");
+    case_end();
+
+    a = make_line(1, 48, 7);
+    share(a, 10);
+    u_mesh.snoop_delay = 60;
+    case_begin("relaxed write then relaxed read");
+    base = model.next_id;
+    send(1'b1, 1'b1, a, 0, 2);
+    send(1'b0, 1'b1, a, 0, 0);
+    drain("relaxed write then relaxed read");
+    expect_before(base, base + 1);
+    expect_read_data(base + 1, model.read_line(a), "new");
+    if (request(base) == null || request(base + 1) == null || !request(base).inv_seen
+        || request(base + 1).accept_cycle > request(base).inv_cycle + 40)
+      case_fail("the read was not accepted while the write waited for its snoop response");
+    case_end();
+
+    a = make_line(2, 48, 7);
+    b = make_line(3, 48, 7);
+    case_begin("relaxed read behind shared write");
+    base = model.next_id;
+    send(1'b0, 1'b0, a, 0, 0);
+    share(b, 11);
+    send(1'b1, 1'b1, b, 0, 2);
+    wait_sent();
+    send(1'b0, 1'b1, b, 0, 0);
+    drain("relaxed read behind shared write");
+    expect_before(base + 1, base + 2);
+    expect_read_data(base + 2, model.read_line(b), "new");
+    if (request(base + 1) == null || !request(base + 1).inv_seen)
+      case_fail("the write to B sent no invalidate, so the fill was not granted before its lookup");
+    case_end();
+
+    a = make_line(0, 49, 7);
+    share(a, 12);
+    u_mesh.snoop_delay = 30;
+    u_mesh.response_delay = 40;
+    case_begin("same-line strict writes");
+    base = model.next_id;
+    send(1'b1, 1'b1, a, 0, 2);
+    send(1'b1, 1'b0, a, 0, 2);
+    send(1'b1, 1'b0, a, 0, 2);
+    drain("same-line strict writes");
+    expect_before(base, base + 1);
+    expect_before(base + 1, base + 2);
+    if (request(base) != null && request(base + 2) != null && request(base).response_cycle < request(base + 2).accept_cycle + 4)
+      case_fail("the first write's acknowledgement came before the second strict write could reach the slice");
+    case_end();
+    u_mesh.response_delay = 10;
 
     // random mix on a few lines
     u_mesh.snoop_delay = 12;
@@ -735,19 +967,59 @@ module iocu_tb;
     logic [41:0] x;
     logic [41:0] lines[5];
     longint grants_then;
+    int base;
 
-    // fill during a write: granted after the acknowledgement
+    // fill during the snoop round trip, granted after the acknowledgement
     u_mesh.snoop_delay = 40;
     x = make_line(1, 60, 3);
     share(x, 1);
+    case_begin("deferred fill granted");
+    base = model.next_id;
     send(1'b1, 1'b0, x, 0, 2);
     cycles(16);
+    if (request(base) == null || !request(base).inv_seen || request(base).mem_done)
+      case_fail("the fill was not requested during the write's snoop round trip");
     void'(u_mesh.request_fill(4, x));
-    drain("fill during write");
+    drain("deferred fill granted");
+    expect_done(base);
+    if (!model.grant_cycle.exists(x) || request(base) == null)
+      case_fail("no grant for the line");
+    else begin
+      if (model.grant_cycle[x] <= request(base).response_cycle + 1)
+        case_fail($sformatf("grant in cycle %0d, acknowledgement on the port in cycle %0d", model.grant_cycle[x],
+                            request(base).response_cycle + 1));
+      if (model.grant_kind[x] != 2'd1 || !model.grant_mask[x][4])
+        case_fail($sformatf("grant kind %0d mask %h, expected kind 1 naming cluster 4", model.grant_kind[x],
+                            model.grant_mask[x]));
+    end
     if (!model.holds(4, x))
-      model.fail("cluster 4 holds no copy after its deferred fill");
-    else if (model.copy_version[model.copy_key(4, x)] != model.line_version(x))
-      model.fail("cluster 4's deferred fill returned a copy older than the write");
+      case_fail("cluster 4 holds no copy after its deferred fill");
+    expect_copies_current(x);
+    case_end();
+
+    // fill between dispatch and acknowledgement of an unshared write
+    x = make_line(2, 60, 3);
+    u_mesh.response_delay = 30;
+    case_begin("fill during write");
+    base = model.next_id;
+    send(1'b1, 1'b0, x, 0, 2);
+    wait_sent();
+    cycles(7);
+    if (request(base) == null || request(base).response_sent)
+      case_fail("the write was acknowledged before the fill was requested");
+    void'(u_mesh.request_fill(0, x));
+    drain("fill during write");
+    u_mesh.response_delay = 10;
+    expect_done(base);
+    if (!model.grant_cycle.exists(x) || request(base) == null)
+      case_fail("no grant for the line");
+    else if (model.grant_cycle[x] <= request(base).response_cycle + 1)
+      case_fail($sformatf("grant in cycle %0d, before the acknowledgement on the port in cycle %0d",
+                          model.grant_cycle[x], request(base).response_cycle + 1));
+    if (!model.holds(0, x))
+      case_fail("cluster 0 holds no copy after its fill");
+    expect_copies_current(x);
+    case_end();
 
     // fill with four busy ways: uncached grant
     u_mesh.snoop_delay = 80;
@@ -837,10 +1109,17 @@ module iocu_tb;
       for (int round = 0; round < 3; round++)
         for (int s = 0; s < 4; s++)
           csr_write(CSR_INJECT, {27'h0, 1'b0, 2'(round), s[1:0]});
+
+      // grants and eviction invalidates from every slice meanwhile
+      for (int i = 0; i < 48; i++) begin
+        void'(u_mesh.request_fill((i + 3) % CLUSTERS, make_line(i % 4, 100 + (i / 4) % 6, 400 + i)));
+        cycles(5);
+      end
     join
     drain("bound writes");
     if (model.bound_checked < shared_pool.size() / 2)
       model.fail($sformatf("only %0d writes qualified for the invalidate bound", model.bound_checked));
+    test_backlog_release();
     csr_check(CSR_ERR_UNCORR);
     begin
       logic [31:0] count;
@@ -851,11 +1130,56 @@ module iocu_tb;
     end
   endtask
 
+  // twenty strict writes wait on one slow relaxed write, then a write with no dependency
+  task automatic test_backlog_release();
+    logic [41:0] slow;
+    logic [41:0] target;
+    int base;
+    slow = make_line(0, 120, 7000);
+    target = make_line(1, 121, 7000);
+    share(slow, 3);
+    share(target, 4);
+    drain("backlog shares");
+    u_mesh.snoop_delay = 80;
+    case_begin("backlog release");
+    base = model.next_id;
+    send(1'b1, 1'b1, slow, 0, 2);
+    for (int i = 0; i < 20; i++)
+      send(1'b1, 1'b0, private_line(i % 4), 0, 2);
+    wait_sent();
+    wait_memory(base);
+    send(1'b1, 1'b0, target, 0, 2);
+    drain("backlog release");
+    u_mesh.snoop_delay = 12;
+    for (int i = 1; i <= 20; i++) begin
+      expect_before(base, base + i);
+      expect_before(base + i, base + 21);
+    end
+    if (request(base + 21) == null)
+      case_fail("the write after the backlog was not accepted");
+    else begin
+      iocu_txn w;
+      w = request(base + 21);
+      if (request(base + 20).mem_cycle < w.accept_cycle)
+        case_fail("the backlog had drained before the write was accepted");
+      if (!w.bound_static_ok)
+        case_fail($sformatf("the write accepted in cycle %0d does not meet the bound's conditions", w.accept_cycle));
+      else if (!w.inv_seen || w.inv_cycle - w.accept_cycle > model.bound_limit)
+        case_fail($sformatf("the write accepted in cycle %0d got its invalidate %s", w.accept_cycle,
+                            w.inv_seen ? $sformatf("after %0d cycles", w.inv_cycle - w.accept_cycle) : "never"));
+    end
+    case_end();
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset_clk();
     logic [1:0] modes[8] = '{2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2};
     logic [31:0] data;
     longint flits_before;
+    bit cancelled_tag[128];
+    longint active_again;
+    logic [41:0] granted[4];
+    int base;
     set_domain_modes(modes);
     u_w2e.enable = 1'b1;
     u_e2w.enable = 1'b1;
@@ -872,9 +1196,36 @@ module iocu_tb;
           model.note($sformatf("rst_n falls with %0d tags in flight, %0d responses and %0d snoops queued",
                                model.outstanding(), u_mesh.rsp_queue.size(), u_mesh.snp_queue.size()));
           flits_before = u_w2e.received + u_e2w.received;
-          drive_rst(1'b0);
-          cycles(1);
-          model.csr_reset();
+          for (int i = 0; i < 128; i++)
+            cancelled_tag[i] = model.in_flight[i] != null;
+          if (round == 0) begin
+            drive_rst(1'b0);
+            cycles(1);
+            model.csr_reset();
+          end else begin
+            // a read that rst_n cuts returns its data or pslverr, never zero without an error
+            logic [31:0] read_value;
+            bit error;
+            bit aborted;
+            bit either;
+            case_begin("APB read across rst_n");
+            fork
+              csr_access(1'b0, CSR_WEIGHTS, '0, read_value, error, aborted, either);
+              begin
+                repeat (2) @(posedge apb_pclk);
+                drive_rst(1'b0);
+                cycles(1);
+                model.csr_reset();
+              end
+            join
+            if (!either)
+              case_fail("rst_n did not fall during the read");
+            if (aborted)
+              case_fail("the read was aborted although apb_presetn stayed high");
+            else if (!error && read_value != 32'h4040_4040)
+              case_fail($sformatf("WEIGHTS read %h without pslverr while rst_n fell", read_value));
+            case_end();
+          end
           cycles(40);
           csr_check(CSR_WEIGHTS);
           csr_write(CSR_OFFSETS, 32'h0011_2233);
@@ -886,13 +1237,65 @@ module iocu_tb;
           // first-cycle access after reset, APB and south port
           csr_check(CSR_ID);
           wait_active(3000);
+          active_again = model.cycle;
         end
       join
       drain("reset_clk traffic");
+
+      case_begin("tags across reset");
+      begin
+        int reused;
+        int cancelled;
+        reused = 0;
+        cancelled = 0;
+        for (int i = 0; i < 128; i++)
+          if (cancelled_tag[i])
+            cancelled++;
+        foreach (model.accepted[i])
+          if (model.accepted[i].accept_cycle > active_again && cancelled_tag[model.accepted[i].tag]) begin
+            if (!model.accepted[i].done)
+              case_fail($sformatf("reused tag %0d did not complete", model.accepted[i].tag));
+            reused++;
+          end
+        if (cancelled == 0 || reused == 0)
+          case_fail($sformatf("%0d tags cancelled, %0d of them reused after rc_active rose", cancelled, reused));
+        else
+          model.note($sformatf("tags across reset: %0d tags cancelled, %0d requests reused them", cancelled, reused));
+      end
+      case_end();
       csr_check(CSR_OFFSETS);
       csr_check(CSR_STATUS);
       set_domain_modes(modes);
     end
+
+    // clusters hold granted lines when rst_n falls; a fill is asked for during the reset
+    for (int i = 0; i < 4; i++) begin
+      granted[i] = make_line(i, 90, 6000);
+      share(granted[i], 2 + i);
+    end
+    drain("granted lines");
+    case_begin("reset with granted lines");
+    reset_clk(30);
+    void'(u_mesh.request_fill(12, granted[0]));
+    wait_active(3000);
+    drain("granted lines after reset");
+    set_domain_modes(modes);
+    share(granted[1], 13);
+    base = model.next_id;
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, granted[i], 0, 2);
+    drain("writes to granted lines");
+    for (int i = 0; i < 4; i++) begin
+      expect_done(base + i);
+      expect_copies_current(granted[i]);
+    end
+    for (int i = 0; i < 2; i++)
+      if (request(base + i) == null || !request(base + i).inv_seen)
+        case_fail($sformatf("the write to line %h, granted again after the reset, sent no invalidate", granted[i]));
+    for (int i = 2; i < 4; i++)
+      if (request(base + i) != null && request(base + i).inv_seen)
+        case_fail($sformatf("the write to line %h invalidated a copy that the reset removed", granted[i]));
+    case_end();
 
     // stale returns that name nothing in flight
     u_mesh.send_stale_response(7'd5, 2'd1, 1'b0);
@@ -1302,9 +1705,13 @@ module iocu_tb;
 
   // snoop responses keep flowing while fill requests back up
   task automatic test_fill_stall();
+    logic [41:0] x;
+    int queued_ahead;
     make_pool(12);
     prefill_pool();
     u_mesh.snoop_delay = 20;
+    x = make_line(0, 250, 5000);
+    queued_ahead = -1;
     fork
       begin
         for (int i = 0; i < 400; i++) begin
@@ -1324,8 +1731,36 @@ module iocu_tb;
           cycles(2);
         end
       end
+
+      // a fill for x waits behind others while a write to x completes
+      begin
+        while (!(u_mesh.fill_wanted.size() > 2 && u_mesh.fill_held == 0) && model.cycle < 6000)
+          @(posedge clk);
+        send(1'b1, 1'b0, x, 0, 2);
+        queued_ahead = u_mesh.fill_wanted.size();
+        void'(u_mesh.request_fill(6, x));
+      end
     join
     drain("fill_stall", 20000);
+
+    case_begin("fill stalled behind another during a write");
+    begin
+      iocu_txn w;
+      w = null;
+      foreach (model.accepted[i])
+        if (model.accepted[i].line == x && model.accepted[i].write)
+          w = model.accepted[i];
+      if (queued_ahead <= 0)
+        case_fail("the fill channel never stalled with fills queued, so the case did not run");
+      if (w == null || !w.done)
+        case_fail("the write to the line did not complete");
+      else if (!model.grant_cycle.exists(x) || model.grant_cycle[x] <= w.accept_cycle)
+        case_fail("the fill was granted before the write was accepted, so it did not wait across the write");
+      if (!model.holds(6, x))
+        case_fail("cluster 6 was never granted the line");
+      expect_copies_current(x);
+    end
+    case_end();
     $display("TB fill_stall: fill channel stalled in %0d cycles, %0d snoop responses sent meanwhile",
              u_mesh.fill_stall_cycles, u_mesh.snoops_while_fill_stalled);
     if (u_mesh.fill_stall_cycles == 0)
