@@ -656,7 +656,7 @@ proc check_partitions {} {
 proc next_on_chain {net} {
   set frontier [list $net]
   set seen {}
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set following {}
     foreach here $frontier {
       if {[dict exists $seen [$here getName]]} {
