@@ -77,7 +77,7 @@ set_input_delay {*}$core -min 10 $steered
 # memory requests and invalidates to the north arbiter
 # The arbiter sits at the spine centre, about 120 um away. Shared as for wd_.
 set north_out [get_ports {mreq_valid mreq_ordered mreq_tag* mreq_line* mreq_write mreq_hint*
-    mreq_be* mreq_data* mreq_ord_ready inv_valid inv_kind* inv_mask* inv_line* inv_entry*
+    mreq_be* mreq_data* mreq_ord_ready* inv_valid inv_kind* inv_mask* inv_line* inv_entry*
     inv_ontime inv_stamp*}]
 set north_in [get_ports {mreq_taken mreq_release inv_taken inv_credit}]
 set_output_delay {*}$core -max 650 $north_out

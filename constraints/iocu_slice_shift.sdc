@@ -54,7 +54,7 @@ set inputs [get_ports {rst_n wd_valid wd_tag* wd_write wd_ordered wd_domain* wd_
     cfg_inject_way*
     cfg_inject_double cfg_flush_valid cfg_flush_set*}]
 set outputs [get_ports {disp_hold mreq_valid mreq_ordered mreq_tag* mreq_line* mreq_write
-    mreq_hint* mreq_be* mreq_data* mreq_ord_ready inv_valid inv_kind* inv_mask* inv_line*
+    mreq_hint* mreq_be* mreq_data* mreq_ord_ready* inv_valid inv_kind* inv_mask* inv_line*
     inv_entry* inv_ontime inv_stamp* done_line done_line_domain* done_cpl_valid done_cpl_tag*
     done_fill evt_lookup evt_lookup_domain* evt_lookup_miss evt_corrected evt_uncorrectable
     evt_init_done}]

@@ -53,12 +53,19 @@ $(BUILD)/%.log: $(BUILD)/%
 	mv $@.tmp $@
 	grep -A2 "State Space Explored" $@
 
+# release again on mreq_ord_ready[0] while the last release is still on the pin
+$(BUILD)/seed_release.m: $(BUILD)/pipeline.m
+	sed 's/^    if (old_release_pin\[kk\] & old_ord_ready\[kk\]\[1\]) | (!old_release_pin\[kk\] & old_ord_ready\[kk\]\[0\]) then$$/    if old_ord_ready[kk][0] then/' $< > $@
+	! cmp -s $< $@
+
 # Each seeded fault must make its model fail with the expected message.
-seeded: $(BUILD)/seed_messages $(BUILD)/seed_pipeline
+seeded: $(BUILD)/seed_messages $(BUILD)/seed_pipeline $(BUILD)/seed_release
 	! timeout $(LIMIT) $(BUILD)/seed_messages > $(BUILD)/seed_messages.log 2>&1
 	grep -q 'invariant "ownership' $(BUILD)/seed_messages.log
 	! timeout $(LIMIT) $(BUILD)/seed_pipeline > $(BUILD)/seed_pipeline.log 2>&1
 	grep -q "same-line requests out of acceptance order" $(BUILD)/seed_pipeline.log
+	! timeout $(LIMIT) $(BUILD)/seed_release > $(BUILD)/seed_release.log 2>&1
+	grep -q "release of a request that is not ready" $(BUILD)/seed_release.log
 
 clean:
-	rm -f $(foreach r,$(RUNS) seed_messages seed_pipeline,$(BUILD)/$(r) $(BUILD)/$(r).c $(BUILD)/$(r).m $(BUILD)/$(r).log)
+	rm -f $(foreach r,$(RUNS) seed_messages seed_pipeline seed_release,$(BUILD)/$(r) $(BUILD)/$(r).c $(BUILD)/$(r).m $(BUILD)/$(r).log)

@@ -56,10 +56,10 @@ type
     deferred: boolean;
     park: array[0..PARK-1] of IdOrNone;
     hold: boolean;
-    ord_ready: boolean;
-    release_held: boolean;
+    ord_ready: array[0..1] of boolean;
+    releases: 0..2;
+    credits: 0..2;
     mreq: IdOrNone;
-    mreq_taken: boolean;
   end;
 
 var
@@ -81,9 +81,11 @@ var
   fills: 0..FILLS;
   granted: array[Line] of boolean;
 
-  -- top: release FIFO and outstanding releases
+  -- top: release FIFO, mreq_release, request buffers and their credits
   release_next: 0..REQUESTS;
-  release_out: array[Line] of IdOrNone;
+  release_pin: array[Line] of boolean;
+  buffer: array[Line] of array[0..1] of IdOrNone;
+  credit_pulse: array[Line] of boolean;
 
 function order_slot(i: Id): SlotOrNone;
 begin
@@ -106,6 +108,32 @@ begin
   for i: Id do
     if i < accepted & !request[i].relaxed & request[i].line = k &
        request[i].state != REQ_LOADED & request[i].state != REQ_ACCEPTED then
+      return i;
+    endif;
+  endfor;
+  return NONE;
+end;
+
+-- the n-th strict request of slice k that has not loaded mreq yet
+function ordered_nth(k: Line; n: 0..1): IdOrNone;
+var seen: 0..REQUESTS;
+begin
+  seen := 0;
+  for i: Id do
+    if i < accepted & !request[i].relaxed & request[i].line = k &
+       request[i].state != REQ_LOADED & request[i].state != REQ_ACCEPTED then
+      if seen = n then return i; endif;
+      seen := seen + 1;
+    endif;
+  endfor;
+  return NONE;
+end;
+
+-- the oldest released strict request that the mesh has not taken
+function released_oldest(): IdOrNone;
+begin
+  for i: Id do
+    if i < release_next & !request[i].relaxed & request[i].state != REQ_ACCEPTED then
       return i;
     endif;
   endfor;
@@ -197,14 +225,21 @@ var next_mreq: array[Line] of IdOrNone;
 var taker: 0..LINES;
 var kk: Line;
 var slot_used: boolean;
+var nth: IdOrNone;
 var old_hold: array[Line] of boolean;
-var old_ord_ready: array[Line] of boolean;
-var old_release_out: array[Line] of IdOrNone;
+var old_ord_ready: array[Line] of array[0..1] of boolean;
+var old_release_pin: array[Line] of boolean;
+var old_credit_pulse: array[Line] of boolean;
+var old_ready: array[Id] of boolean;
 begin
   for k: Line do
     old_hold[k] := slice[k].hold;
     old_ord_ready[k] := slice[k].ord_ready;
-    old_release_out[k] := release_out[k];
+    old_release_pin[k] := release_pin[k];
+    old_credit_pulse[k] := credit_pulse[k];
+  endfor;
+  for i: Id do
+    old_ready[i] := request[i].state = REQ_READY;
   endfor;
 
   -- retirement visibility
@@ -437,46 +472,48 @@ begin
     request[chosen].state := REQ_LOOKUP;
   endif;
 
-  -- north arbiter, from the registers before this edge
+  -- north arbiter, from the buffer heads before this edge
   ret := NONE;
   taker := LINES;
   if credit then
+    head := released_oldest();
     for n: Line do
       kk := (pick + n) % LINES;
-      if taker = LINES & slice[kk].mreq != NONE & !slice[kk].mreq_taken then
-        if request[slice[kk].mreq].relaxed then
-          taker := kk;
-        else
-          head := NONE;
-          for k: Line do
-            if old_release_out[k] != NONE & (head = NONE | old_release_out[k] < head) then head := old_release_out[k]; endif;
-          endfor;
-          if head = slice[kk].mreq then taker := kk; endif;
-        endif;
+      if taker = LINES & buffer[kk][0] != NONE then
+        if request[buffer[kk][0]].relaxed | buffer[kk][0] = head then taker := kk; endif;
       endif;
     endfor;
   endif;
   if taker != LINES then
-    memory_accept(slice[taker].mreq);
-    ret := slice[taker].mreq;
-    if !request[slice[taker].mreq].relaxed then release_out[taker] := NONE; endif;
-    if request[slice[taker].mreq].write then slice[taker].row := ROW_ACK; endif;
+    memory_accept(buffer[taker][0]);
+    ret := buffer[taker][0];
+    if request[buffer[taker][0]].write then slice[taker].row := ROW_ACK; endif;
+    buffer[taker][0] := buffer[taker][1];
+    buffer[taker][1] := NONE;
   endif;
 
-  -- mreq registers: the slice reloads at the edge that ends the mreq_taken cycle
+  -- each freed entry returns a credit one cycle later; every mreq beat is captured
   for k: Line do
-    if slice[k].mreq_taken then
+    credit_pulse[k] := taker = k;
+    if slice[k].mreq != NONE then
+      if buffer[k][1] != NONE then error "request buffer overflow"; endif;
+      if buffer[k][0] = NONE then
+        buffer[k][0] := slice[k].mreq;
+      else
+        buffer[k][1] := slice[k].mreq;
+      endif;
       slice[k].mreq := NONE;
-      slice[k].mreq_taken := false;
     endif;
   endfor;
-  if taker != LINES then slice[taker].mreq_taken := true; endif;
+
+  -- mreq registers: a load needs a credit, held or on the pin, and an ordered
+  -- head needs a release counted before this edge
   for k: Line do
     next_mreq[k] := NONE;
-    if slice[k].mreq = NONE then
+    if slice[k].credits != 0 | old_credit_pulse[k] then
       head := ordered_head(k);
-      if slice[k].release_held & head != NONE then
-        if request[head].state = REQ_READY then next_mreq[k] := head; slice[k].release_held := false; endif;
+      if slice[k].releases != 0 & head != NONE then
+        if request[head].state = REQ_READY then next_mreq[k] := head; endif;
       endif;
       if next_mreq[k] = NONE then
         for i: Id do
@@ -485,29 +522,47 @@ begin
           endif;
         endfor;
       endif;
-      if next_mreq[k] != NONE then
-        slice[k].mreq := next_mreq[k];
-        request[next_mreq[k]].state := REQ_LOADED;
-      endif;
+    endif;
+    if old_credit_pulse[k] & slice[k].credits = 2 & next_mreq[k] = NONE then
+      error "credit counter overflow";
+    endif;
+    if old_credit_pulse[k] then slice[k].credits := slice[k].credits + 1; endif;
+    if next_mreq[k] != NONE then
+      slice[k].credits := slice[k].credits - 1;
+      if !request[next_mreq[k]].relaxed then slice[k].releases := slice[k].releases - 1; endif;
+      slice[k].mreq := next_mreq[k];
+      request[next_mreq[k]].state := REQ_LOADED;
+    endif;
+    if old_release_pin[k] then
+      if slice[k].releases = 2 then error "slice holds more than two releases"; endif;
+      slice[k].releases := slice[k].releases + 1;
     endif;
   endfor;
 
-  -- release FIFO
+  -- release FIFO. The slice counts a release one cycle after it is on the
+  -- pin, so while our own release is still there a further one needs both
+  -- ready bits.
+  for k: Line do release_pin[k] := false; endfor;
   while release_next < accepted & request[release_next].relaxed do release_next := release_next + 1; endwhile;
   if release_next < accepted then
     kk := request[release_next].line;
-    if old_ord_ready[kk] & old_release_out[kk] = NONE & release_out[kk] = NONE then
-      release_out[kk] := release_next;
-      slice[kk].release_held := true;
+    if (old_release_pin[kk] & old_ord_ready[kk][1]) | (!old_release_pin[kk] & old_ord_ready[kk][0]) then
+      if !old_ready[release_next] then error "release of a request that is not ready"; endif;
+      release_pin[kk] := true;
       release_next := release_next + 1;
     endif;
   endif;
 
+  -- ready bits after this edge, from readiness before it: [0] one more
+  -- release can be taken, [1] two more
   for k: Line do
-    head := ordered_head(k);
-    slice[k].ord_ready := head != NONE & !slice[k].release_held & release_out[k] = NONE;
-    if head != NONE then
-      slice[k].ord_ready := slice[k].ord_ready & request[head].state = REQ_READY;
+    nth := NONE;
+    if slice[k].releases < 2 then nth := ordered_nth(k, slice[k].releases); endif;
+    slice[k].ord_ready[0] := nth != NONE;
+    if nth != NONE then slice[k].ord_ready[0] := old_ready[nth]; endif;
+    slice[k].ord_ready[1] := false;
+    if slice[k].releases = 0 & ordered_nth(k, 0) != NONE & ordered_nth(k, 1) != NONE then
+      slice[k].ord_ready[1] := old_ready[ordered_nth(k, 0)] & old_ready[ordered_nth(k, 1)];
     endif;
     slice[k].hold := parked_on(k);
     hold_seen[k] := old_hold[k];
@@ -574,7 +629,10 @@ begin
   for k: Line do
     hold_seen[k] := false;
     granted[k] := false;
-    release_out[k] := NONE;
+    release_pin[k] := false;
+    credit_pulse[k] := false;
+    buffer[k][0] := NONE;
+    buffer[k][1] := NONE;
     slice[k].capture := NONE;
     for p: 0..2 do
       slice[k].pipe[p].valid := false;
@@ -587,10 +645,11 @@ begin
     slice[k].deferred := false;
     for p: 0..PARK-1 do slice[k].park[p] := NONE; endfor;
     slice[k].hold := false;
-    slice[k].ord_ready := false;
-    slice[k].release_held := false;
+    slice[k].ord_ready[0] := false;
+    slice[k].ord_ready[1] := false;
+    slice[k].releases := 0;
+    slice[k].credits := 2;
     slice[k].mreq := NONE;
-    slice[k].mreq_taken := false;
   endfor;
 end;
 

@@ -144,7 +144,7 @@ module iocu
   logic [SLICES-1:0][1:0]            mreq_hint;
   logic [SLICES-1:0][63:0]           mreq_be;
   logic [SLICES-1:0][511:0]          mreq_data;
-  logic [SLICES-1:0]                 mreq_ord_ready;
+  logic [SLICES-1:0][1:0]            mreq_ord_ready;
   logic [SLICES-1:0]                 mreq_taken;
   logic [SLICES-1:0]                 mreq_release;
   logic [SLICES-1:0]                 inv_valid;

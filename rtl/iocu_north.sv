@@ -1,10 +1,11 @@
 // North arbiter. Memory requests of the four slices share the mesh_req_
-// port: ordered requests are released to their slices in acceptance order
-// from the release FIFO and taken only in release order, and unordered
-// requests join them round robin. Invalidates share mesh_inv_, where
-// on-schedule write invalidates go first, oldest stamp first, and all other
-// messages follow from small FIFOs. Both ports send only against credits
-// granted by the mesh stop.
+// port. Each slice sends its requests against credits into a two-entry buffer
+// here. Ordered requests are released to their slices in acceptance order
+// from the release FIFO and taken from the buffer heads only in release
+// order, and unordered requests join them round robin. Invalidates share
+// mesh_inv_, where on-schedule write invalidates go first, oldest stamp
+// first, and all other messages follow from small FIFOs. Both ports send only
+// against credits granted by the mesh stop.
 module iocu_north
   import iocu_pkg::*;
 (
@@ -28,7 +29,7 @@ module iocu_north
   input  logic [SLICES-1:0][1:0]          mreq_hint,
   input  logic [SLICES-1:0][63:0]         mreq_be,
   input  logic [SLICES-1:0][511:0]        mreq_data,
-  input  logic [SLICES-1:0]               mreq_ord_ready,
+  input  logic [SLICES-1:0][1:0]          mreq_ord_ready,
   output logic [SLICES-1:0]               mreq_taken,
   output logic [SLICES-1:0]               mreq_release,
 
@@ -66,15 +67,29 @@ module iocu_north
   logic [1:0]                         release_head;
   logic                               release_go;
 
-  // Slices released and not yet taken, in release order. A slice can hold one released request
-  // in its mreq register and one more release, so two entries per slice.
-  localparam int TAKEN_DEPTH = 2 * SLICES;
+  // Slices released and not yet taken, in release order. A slice can have two released requests
+  // in its mreq register and its request buffer (it has two credits) and hold two unused
+  // releases, so four entries per slice.
+  localparam int TAKEN_DEPTH = 4 * SLICES;
+  localparam int TAKEN_PTR_W = $clog2(TAKEN_DEPTH);
 
   logic [TAKEN_DEPTH-1:0][1:0]        taken_order;
-  logic [2:0]                         taken_write_ptr;
-  logic [2:0]                         taken_read_ptr;
-  logic [3:0]                         taken_count;
+  logic [TAKEN_PTR_W-1:0]             taken_write_ptr;
+  logic [TAKEN_PTR_W-1:0]             taken_read_ptr;
+  logic [TAKEN_PTR_W:0]               taken_count;
   logic [1:0]                         ordered_next;
+
+  // request buffers, two entries per slice
+  localparam int REQ_W = 2 + 1 + TAG_W + LINE_W + 64 + 512;
+  localparam int REQ_CREDITS = 2;
+
+  logic [SLICES-1:0][1:0][REQ_W-1:0]  buffer_entry;
+  logic [SLICES-1:0][1:0]             buffer_ordered;
+  logic [SLICES-1:0]                  buffer_read_ptr;
+  logic [SLICES-1:0]                  buffer_ready;
+  logic [SLICES-1:0]                  buffer_head_ordered;
+  logic                               credits_started;
+  logic [REQ_W-1:0]                   req_payload;
 
   logic [SLICES-1:0]                  req_eligible;
   logic [SLICES-1:0]                  req_grant;
@@ -105,12 +120,13 @@ module iocu_north
   logic [MESH_CREDIT_W-1:0]           inv_credits;
 
   // release FIFO
-  // The slice clears mreq_ord_ready one cycle after it sees a release, so in that cycle the
-  // release still on its pin stands in for it.
+  // mreq_ord_ready[0] tells that the slice can take one more release, [1] that it can take two.
+  // The slice counts a release one cycle after it is on the pin, so while our own release is
+  // still there a further one needs [1].
   assign release_head = release_fifo[release_read_ptr];
   assign release_go = (release_count != '0)
-                      & mreq_ord_ready[release_head]
-                      & ~mreq_release[release_head];
+                      & (mreq_release[release_head] ? mreq_ord_ready[release_head][1]
+                                                    : mreq_ord_ready[release_head][0]);
 
   always_ff @(posedge clk) begin
     if (release_push) begin
@@ -133,7 +149,7 @@ module iocu_north
 
   // releases and the order in which they must be taken
   assign ordered_next = taken_order[taken_read_ptr];
-  assign ordered_take = req_send & mreq_ordered[req_grant_index];
+  assign ordered_take = req_send & buffer_head_ordered[req_grant_index];
 
   always_ff @(posedge clk) begin
     if (release_go) begin
@@ -151,9 +167,10 @@ module iocu_north
       for (int k = 0; k < SLICES; k++) begin
         mreq_release[k] <= release_go & (release_head == k[1:0]);
       end
-      taken_write_ptr <= taken_write_ptr + 3'(release_go);
-      taken_read_ptr <= taken_read_ptr + 3'(ordered_take);
-      taken_count <= taken_count + 4'(release_go) - 4'(ordered_take);
+      taken_write_ptr <= taken_write_ptr + TAKEN_PTR_W'(release_go);
+      taken_read_ptr <= taken_read_ptr + TAKEN_PTR_W'(ordered_take);
+      taken_count <= taken_count + (TAKEN_PTR_W + 1)'(release_go)
+                     - (TAKEN_PTR_W + 1)'(ordered_take);
     end
   end
 
@@ -162,8 +179,8 @@ module iocu_north
   // counter, so that a returned credit is used one cycle after its pulse.
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      req_eligible[k] = mreq_valid[k] & ~mreq_taken[k]
-                        & (~mreq_ordered[k]
+      req_eligible[k] = buffer_ready[k]
+                        & (~buffer_head_ordered[k]
                            | ((taken_count != '0) & (ordered_next == k[1:0])));
     end
   end
@@ -185,14 +202,12 @@ module iocu_north
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mreq_taken <= '0;
       req_last <= 2'd3;
       req_credit_seen <= 1'b0;
       req_credits <= '0;
       ret_valid <= 1'b0;
       ret_tag <= '0;
     end else begin
-      mreq_taken <= req_grant;
       if (req_send) begin
         req_last <= req_grant_index;
       end
@@ -210,12 +225,89 @@ module iocu_north
     .gated_clk   (req_clk)
   );
 
+  // one-hot select over the eight buffer entries
+  always_comb begin
+    req_payload = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        req_payload = req_payload
+                      | ({REQ_W{req_grant[k] & (buffer_read_ptr[k] == i[0])}} & buffer_entry[k][i]);
+      end
+    end
+  end
+
   always_ff @(posedge req_clk) begin
-    mesh_req_header <= {mreq_hint[req_grant_index], mreq_write[req_grant_index],
-                        mreq_tag[req_grant_index], req_grant_index,
-                        mreq_line[req_grant_index]};
-    mesh_req_be <= mreq_write[req_grant_index] ? mreq_be[req_grant_index] : '0;
-    mesh_req_data <= mreq_write[req_grant_index] ? mreq_data[req_grant_index] : '0;
+    mesh_req_header <= {req_payload[REQ_W-1 -: 3 + TAG_W], req_grant_index,
+                        req_payload[576 +: LINE_W]};
+    mesh_req_be <= req_payload[512 +: 64];
+    mesh_req_data <= req_payload[511:0];
+  end
+
+  // Request buffers. Every valid beat from a slice is captured, and each entry freed returns a
+  // credit on mreq_taken. Two credits go out after reset, as on done_cpl_credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_started <= 1'b0;
+    end else begin
+      credits_started <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_request
+    logic       write_ptr;
+    logic [1:0] count;
+    logic [1:0] owed;
+    logic [1:0] total;
+
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic             entry_clk;
+      logic [REQ_W-1:0] value;
+      logic             ordered;
+
+      iocu_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (mreq_valid[k] & (write_ptr == i[0])),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= {mreq_hint[k], mreq_write[k], mreq_tag[k], mreq_line[k],
+                  mreq_write[k] ? mreq_be[k] : 64'd0,
+                  mreq_write[k] ? mreq_data[k] : 512'd0};
+        ordered <= mreq_ordered[k];
+      end
+
+      assign buffer_entry[k][i] = value;
+      assign buffer_ordered[k][i] = ordered;
+    end
+
+    assign total = owed + 2'(req_grant[k]) + (credits_started ? 2'd0 : 2'(REQ_CREDITS));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr <= 1'b0;
+        buffer_read_ptr[k] <= 1'b0;
+        count <= '0;
+        owed <= '0;
+        mreq_taken[k] <= 1'b0;
+      end else begin
+        write_ptr <= write_ptr ^ mreq_valid[k];
+        buffer_read_ptr[k] <= buffer_read_ptr[k] ^ req_grant[k];
+        count <= count + 2'(mreq_valid[k]) - 2'(req_grant[k]);
+        owed <= total - 2'(total != '0);
+        mreq_taken[k] <= total != '0;
+      end
+    end
+
+    assign buffer_ready[k] = count != '0;
+    assign buffer_head_ordered[k] = buffer_ordered[k][buffer_read_ptr[k]];
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(mreq_valid[k] && count == 2'd2 && !req_grant[k]));
+      end
+    end
   end
 
   // Every message that is not on schedule leaves the slice register at

@@ -53,7 +53,7 @@ module iocu_slice
   output logic [1:0]          mreq_hint,
   output logic [63:0]         mreq_be,
   output logic [511:0]        mreq_data,
-  output logic                mreq_ord_ready,
+  output logic [1:0]          mreq_ord_ready,
   input  logic                mreq_taken,
   input  logic                mreq_release,
 

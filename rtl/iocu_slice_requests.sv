@@ -1,8 +1,8 @@
 // Memory requests of the slice. Strict requests enter the ordered list in
 // wd_ arrival order and leave it only from its head, after a release from
 // the top; relaxed requests load whenever they are ready, round robin. The
-// buffer line of the next write to leave is read ahead, so that a write
-// loads the mreq register as soon as the register is free.
+// mreq register sends one request per cycle against credits for the top's
+// buffer, and the buffer line of the next write to leave is read ahead.
 module iocu_slice_requests
   import iocu_pkg::*;
 #(
@@ -47,7 +47,7 @@ module iocu_slice_requests
   output logic [1:0]                      mreq_hint,
   output logic [63:0]                     mreq_be,
   output logic [511:0]                    mreq_data,
-  output logic                            mreq_ord_ready,
+  output logic [1:0]                      mreq_ord_ready,
   input  logic                            mreq_taken,
   input  logic                            mreq_release
 );
@@ -73,9 +73,13 @@ module iocu_slice_requests
   logic                                   head_write;
   logic [5:0]                             head_row;
   logic                                   head_ready;
+  logic [1:0]                             releases;
   logic                                   release_held;
   logic [LIST_W-1:0]                      list_next_ptr;
+  logic [LIST_W-1:0]                      list_after_ptr;
   logic                                   following_ready;
+  logic                                   after_ready;
+  logic [1:0]                             credits;
 
   // relaxed reads
   logic [READS-1:0][TAG_W-1:0]            read_tag;
@@ -94,11 +98,15 @@ module iocu_slice_requests
   assign head_row = list_row[list_read_ptr];
   assign head_ready = head_valid & (head_write ? row_ready[head_row] : list_dispatched[list_read_ptr]);
 
-  // the entry behind the head, so that a load can report the next head ready at once
+  // the two entries behind the head, for the look-ahead on mreq_ord_ready
   assign list_next_ptr = list_read_ptr == LIST_LAST ? '0 : list_read_ptr + 1'b1;
+  assign list_after_ptr = list_next_ptr == LIST_LAST ? '0 : list_next_ptr + 1'b1;
   assign following_ready = list_valid[list_next_ptr]
                            & (list_write[list_next_ptr] ? row_ready[list_row[list_next_ptr]]
                                                         : list_dispatched[list_next_ptr]);
+  assign after_ready = list_valid[list_after_ptr]
+                       & (list_write[list_after_ptr] ? row_ready[list_row[list_after_ptr]]
+                                                     : list_dispatched[list_after_ptr]);
 
   // relaxed writes, round robin from the row after the last one loaded
   logic [WB_LINES-1:0] relaxed_ready;
@@ -135,7 +143,8 @@ module iocu_slice_requests
   assign relaxed_row = upper_any ? upper_row : lowest_row;
 
   // Next item for the mreq register. The choice is made from registers alone,
-  // and mreq_taken, which arrives late in the cycle, only enables the load.
+  // and a credit returned on mreq_taken, which arrives late in the cycle, only
+  // enables the load.
   logic       mreq_free;
   logic       next_head;
   logic       next_read;
@@ -149,7 +158,8 @@ module iocu_slice_requests
   logic       relaxed_prefetched;
   logic [5:0] want_row;
 
-  assign mreq_free = ~mreq_valid | mreq_taken;
+  assign mreq_free = (credits != '0) | mreq_taken;
+  assign release_held = releases != '0;
 
   // A write always leaves from the line that was read ahead, so the row of
   // the next write is a register.
@@ -209,8 +219,8 @@ module iocu_slice_requests
     end
   end
 
-  // mreq register. The payload is chosen without mreq_taken, which only
-  // enables its clock.
+  // mreq register, valid for one cycle per request. The payload is chosen
+  // without mreq_taken, which only enables its clock.
   logic [TAG_W-1:0]  next_tag;
   logic [LINE_W-1:0] next_line;
   logic [1:0]        next_hint;
@@ -237,12 +247,20 @@ module iocu_slice_requests
       mreq_valid <= 1'b0;
       mreq_ordered <= 1'b0;
       mreq_write <= 1'b0;
-    end else if (load_any) begin
-      mreq_valid <= 1'b1;
-      mreq_ordered <= next_head;
-      mreq_write <= (next_head & head_write) | next_write;
-    end else if (mreq_taken) begin
-      mreq_valid <= 1'b0;
+    end else begin
+      mreq_valid <= load_any;
+      if (load_any) begin
+        mreq_ordered <= next_head;
+        mreq_write <= (next_head & head_write) | next_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= '0;
+    end else begin
+      credits <= credits + 2'(mreq_taken) - 2'(load_any);
     end
   end
 
@@ -312,14 +330,33 @@ module iocu_slice_requests
     .index   (dispatch_read_slot)
   );
 
+  // Releases held after this edge, and readiness of the entries from the list head after this
+  // edge on. Both are worked out for a load and for none, so that the late load only selects.
+  logic [1:0] releases_kept;
+  logic [1:0] releases_loaded;
+  logic [1:0] ready_kept;
+  logic [1:0] ready_loaded;
+
+  assign releases_kept = releases + 2'(mreq_release);
+  assign releases_loaded = releases_kept - 2'd1;
+
+  always_comb begin
+    ready_kept[0] = releases_kept == 2'd0 ? head_ready
+                  : releases_kept == 2'd1 ? following_ready : 1'b0;
+    ready_kept[1] = releases_kept == 2'd0 & head_ready & following_ready;
+    ready_loaded[0] = releases_loaded == 2'd0 ? following_ready
+                    : releases_loaded == 2'd1 ? after_ready : 1'b0;
+    ready_loaded[1] = releases_loaded == 2'd0 & following_ready & after_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_valid <= '0;
       list_dispatched <= '0;
       list_write_ptr <= '0;
       list_read_ptr <= '0;
-      release_held <= 1'b0;
-      mreq_ord_ready <= 1'b0;
+      releases <= '0;
+      mreq_ord_ready <= '0;
     end else begin
       if (arrival_valid && arrival_ordered) begin
         list_valid[list_write_ptr] <= 1'b1;
@@ -333,12 +370,8 @@ module iocu_slice_requests
         list_valid[list_read_ptr] <= 1'b0;
         list_read_ptr <= list_next_ptr;
       end
-      if (mreq_release) begin
-        release_held <= 1'b1;
-      end else if (load_head) begin
-        release_held <= 1'b0;
-      end
-      mreq_ord_ready <= (load_head ? following_ready : head_ready & ~release_held) & ~mreq_release;
+      releases <= load_head ? releases_loaded : releases_kept;
+      mreq_ord_ready <= load_head ? ready_loaded : ready_kept;
     end
   end
 
@@ -406,7 +439,8 @@ module iocu_slice_requests
       assert (!(arrival_valid && arrival_ordered && list_valid[list_write_ptr]));
       assert (!(dispatch_valid && dispatch_ordered && !dispatch_write && !dispatch_read_hit));
       assert (!(read_push && read_count == (READ_W + 1)'(READS)));
-      assert (!(mreq_release && release_held));
+      assert (!(mreq_release && releases == 2'd2 && !load_head));
+      assert (!(mreq_taken && credits == 2'd2 && !load_any));
     end
   end
 
