@@ -25,9 +25,9 @@ Testbench runs use the simulator with seeds 1 to 3.
        test=backpressure, test=scoring, test=stations, test=errors
      - pass on every seed
    * - test=workload
-     - passes its functional checks on every seed, and measures 41.9 GB/s
-       against its goal of at least 54.0 GB/s (specification, section
-       "Release limit")
+     - passes its functional checks on every seed, and measures 49.50,
+       49.25 and 49.25 GB/s on commit 5b7fb0b against its goal of at least
+       54.0 GB/s (specification, section "Workload throughput")
    * - test=reset_apb
      - passes seeds 1 and 2, fails seed 3
    * - test=bound, test=fill_stall
@@ -64,8 +64,10 @@ First review
        second skip the directory and land first.
      - serious
      - The slice of every strict request goes into a release FIFO at
-       acceptance. Each slice keeps an ordered list, and the top takes strict
-       memory requests only in FIFO order. Invalidates still leave early.
+       acceptance. Each slice keeps an ordered list and sends its memory
+       requests into a two-entry buffer in the top, which takes strict
+       requests from the buffer heads only in FIFO order. Invalidates still
+       leave early.
      - test=ordering, cases "payload then flag" and "mode change on one
        line"; passes
    * - R2
@@ -180,9 +182,10 @@ First review
      - The specification states the mesh model's round trip (12 cycles), the
        workload's shared-line share (one write in eight) and the rate
        formula.
-     - test=workload, throughput figure; open, 41.9 GB/s against a goal of
-       at least 54.0 GB/s, limited by the release protocol (specification,
-       section "Release limit")
+     - test=workload, throughput figure; open, 49.50, 49.25 and 49.25 GB/s
+       (seeds 1 to 3, commit 5b7fb0b) against a goal of at least 54.0 GB/s,
+       now limited by the response and completion path (specification,
+       section "Workload throughput")
    * - R13
      - ``apb_presetn`` in mid-handshake lets the ``clk`` side sample a
        changing address and data. An ``rst_n`` in mid-read returns zero with

@@ -1182,23 +1182,26 @@ index from the slice's own register instead of the pins.
      - out
      - 1, 1, 7, 42, 1, 2, 64, 512
      -
-     - the memory request register, valid until taken
+     - the memory request register, valid for one cycle per request and
+       loaded only with a credit
    * - ``mreq_ord_ready``
      - out
-     - 1
+     - 2
      -
-     - register: the head of the ordered list (in the cycle the head is
-       loaded, the entry behind it) is ready and no release is held
+     - register: bit 0, the slice can take one more release; bit 1, it can
+       take two
    * - ``mreq_release``
      - in
      - 1
      -
-     - one release for the head of the ordered list
+     - one release for the next unreleased entry of the ordered list, also
+       while the slice holds one unused release
    * - ``mreq_taken``
      - in
      - 1
      - cycle after the take
-     - the top took the memory request register
+     - one request credit; the top grants 2 after reset and one each time
+       its buffer for this slice frees an entry
    * - ``inv_valid``, ``inv_kind``, ``inv_mask``, ``inv_line``,
        ``inv_entry``
      - out
@@ -1270,30 +1273,55 @@ index from the slice's own register instead of the pins.
      -
      - level, the initialization walk has finished
 
-The ``mreq_`` and ``inv_`` registers use the same handshake. The register is
-valid until the top's ``*_taken`` pulse, which comes in the cycle after the
-top took it, and the slice may load the next item at the edge that ends the
-cycle in which ``*_taken`` is high. Each register therefore carries at most
-one item every two cycles. The top never takes one register twice.
+The slice sends memory requests against credits into a two-entry buffer
+that the top keeps for it. Its credit count starts at zero in reset, and the
+top grants two credits on ``mreq_taken`` in the first two cycles after reset
+and one more in the cycle after each take from that buffer. The slice loads
+its ``mreq_`` register at an edge only while it holds a credit, and a credit
+whose pulse is on ``mreq_taken`` in that cycle counts. ``mreq_valid`` is high
+for one cycle per request, and the top captures every such beat, so with two
+credits a slice can send requests in consecutive cycles. A request loaded at
+the edge that ends cycle t is on the pins in cycle t+1, can be taken from the
+buffer in cycle t+2 at the earliest, and its credit is back on ``mreq_taken``
+in cycle t+3.
 
-Strict requests leave the slice in ``wd_`` arrival order. The slice raises
-``mreq_ord_ready`` when the head of its ordered list is dispatched and, for a
-write, has all its snoop responses, and it holds no unused release. In the
-cycle in which it loads the head into ``mreq_``, the register reports the
-entry behind the head instead, so that a ready successor is announced
-without a gap. ``mreq_ord_ready`` is low in the cycle after each
-``mreq_release`` pulse.
+Strict requests leave the slice in ``wd_`` arrival order. An entry of the
+ordered list is ready when it has been dispatched and, for a write, has all
+its snoop responses. Each release is for the next entry in list order that
+has none yet, and a slice can hold up to two releases that it has not used.
+The two bits of ``mreq_ord_ready`` are registers:
+
+* bit 0 is high when the slice holds fewer than two releases and its first
+  unreleased entry is ready;
+* bit 1 is high when it holds none and its first two unreleased entries are
+  ready.
+
+The slice counts a release at the edge that ends the cycle in which
+``mreq_release`` is high, so the bits in that cycle do not count it yet. In
+the cycle in which it loads a released head into ``mreq_``, the bits are
+worked out as after that load, so that a ready successor is announced
+without a gap.
 
 The top pulses ``mreq_release`` for the slice at the head of its release FIFO
-(written in cycle 0 with the slice of every strict request) when that slice's
-``mreq_ord_ready`` is high. It skips only the one cycle in which its previous
-release to that slice is still on the pin, because the slice clears
-``mreq_ord_ready`` one cycle after it sees a release. A slice therefore holds
-at most one unused release, and it loads the released head into ``mreq_`` at
-the first edge at which the register is free. The top takes strict memory
-requests only in release order. When the register is free, a released ordered
-head is loaded before any relaxed request, and relaxed requests that are
-ready load oldest first.
+(written in cycle 0 with the slice of every strict request). It needs
+``mreq_ord_ready[0]`` for that slice, or ``mreq_ord_ready[1]`` while its own
+previous release to that slice is still on ``mreq_release``. For example, a
+slice with no release held and two dispatched strict reads at the head of
+its list shows 2'b11. The top releases the first read in cycle t (pulse in
+t+1), sees 2'b11 again in t+1 with its release on the pin, and releases the
+second read (pulse in t+2). In t+2 the slice holds one release and shows
+bit 1 low, so a third release must wait. Releasing on bit 0 alone in t+1
+could give the release to an entry that is not ready.
+
+A slice loads a released head into ``mreq_`` ahead of any relaxed request,
+and relaxed requests that are ready load oldest first. The top takes strict
+memory requests only in release order.
+
+The ``inv_`` register keeps a valid/taken handshake. It is valid until the
+top's ``inv_taken`` pulse, which comes in the cycle after the top took it,
+and the slice may load the next item at the edge that ends the cycle in
+which ``inv_taken`` is high. The register therefore carries at most one item
+every two cycles, and the top never takes it twice.
 
 The slice loads a message without ``inv_ontime`` (a grant, an eviction
 invalidate or a write invalidate that is not on schedule) into ``inv_`` only
@@ -1304,9 +1332,20 @@ uses one credit.
 North arbiter
 ~~~~~~~~~~~~~
 
-The top sends one memory request per cycle on ``mesh_req_`` with a credit:
-the strict request next in release order or a relaxed one, round robin over
-the slices. For each take it sends ``ret_`` to the ordering engine and
+Each slice has a two-entry request buffer in the top. An entry holds 628
+bits (hint, kind, tag, line, byte enables and data, the last two zero for a
+read) and the ordered bit, and every valid beat of the slice's ``mreq_``
+register is written into the next entry. The buffer never overflows while
+the slice keeps to its credits, and an assertion checks this.
+
+The top sends one memory request per cycle on ``mesh_req_`` with a credit,
+from the heads of the four buffers, round robin over the slices from the one
+after the last served. A relaxed head can always be taken. A strict head can
+be taken only when its slice is next in the taken order, a FIFO of 16 slice
+numbers (four per slice) that the top writes with every release, so strict
+requests leave in release order. A one-hot select over the eight entries
+feeds the ``mesh_req_`` output registers. For each take the top sends
+``ret_`` to the ordering engine and, in the next cycle, a credit on
 ``mreq_taken`` to the slice.
 
 The top takes every message without ``inv_ontime`` out of a slice's ``inv_``

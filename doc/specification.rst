@@ -76,8 +76,9 @@ Units
        grants, ordered list, memory requests, write completions
    * - north arbiter and release FIFO
      - top
-     - memory requests onto ``mesh_req_`` in release order, invalidates and
-       grants onto ``mesh_inv_`` with a two-entry FIFO per slice for those
+     - a two-entry request buffer per slice, memory requests onto
+       ``mesh_req_`` in release order, invalidates and grants onto
+       ``mesh_inv_`` with a two-entry FIFO per slice for those
        not on schedule, steering of inbound messages
    * - response merge
      - top
@@ -157,20 +158,38 @@ snoop round trip in its slice, while a later write in another slice may not.
 The top therefore writes the slice number of every strict request into a
 release FIFO in its acceptance cycle. Each slice keeps its strict requests in
 an ordered list in ``wd_`` arrival order, and the top releases the FIFO's head
-to its slice only when that slice's list head is ready. Strict memory
-requests, reads included, are taken by the mesh in acceptance order.
+to its slice only when that slice's next unreleased list entry is ready.
+Strict memory requests, reads included, are taken by the mesh in acceptance
+order.
 Invalidates leave as soon as they are ready.
 
 The release FIFO has one entry per order-queue entry, rounded up to a power
-of two, so it holds 64 entries at any depth from 33 to 48. A slice holds at
-most one release that it has not used yet. The top keeps the slices that it
-has released, in release order, in a taken-order FIFO of eight entries (two
-per slice, one for the request in the slice's ``mreq_`` register and one for
-an unused release), and takes strict requests from the slices only in that
-order. To keep releases close together, a slice that loads its list head
-into ``mreq_`` reports in the same cycle whether the entry behind the head is
-ready. The handshake is given in the interface document, section "Coherence
-slice".
+of two, so it holds 64 entries at any depth from 33 to 48. Each slice sends
+its memory requests against two credits into a two-entry buffer of its own in
+the top, so it can send requests in consecutive cycles. To let strict
+requests to one slice follow each other as closely, a slice may hold two
+releases that it has not used yet, and ``mreq_ord_ready`` has two bits. Bit
+0 says that the slice can take one more release, bit 1 that it can take two.
+``mreq_release`` is a register and the slice counts a release one cycle after
+it is on the pin, so the top looks ahead. While its own release to a slice
+is still on ``mreq_release`` it releases to that slice again only on bit 1,
+and otherwise on bit 0. This way a release always finds a ready request.
+
+The top keeps the slices that it has released, in release order, in a
+taken-order FIFO of 16 entries. Each slice needs four: two for released
+requests in its ``mreq_`` register or its buffer, which its two credits
+bound, and two for unused releases. A strict request at a buffer head is
+taken only when its slice is next in that FIFO, and a relaxed head whenever
+the mesh has a credit, round robin over the slices. The handshake is given in
+the interface document, section "Coherence slice".
+
+The buffers do not add a deadlock. A released request is ready, and the
+slice loads it ahead of any relaxed request once it holds a credit. A slice's
+strict requests enter its buffer in list order, so each buffer head is
+either a relaxed request, which drains as long as the mesh returns credits,
+or the oldest released strict request of that slice. The oldest released
+strict request of all therefore always reaches its buffer head, is taken
+there, and frees the way for the next one.
 
 Bypass retirement
 ~~~~~~~~~~~~~~~~~
@@ -411,9 +430,10 @@ this order.
      -
 
 Every operation takes one read slot, and the slots come every second cycle,
-so a slice does at most one directory operation per two cycles. The ``mreq_``
-and ``inv_`` register handshakes give the same limit: each carries one item
-every two cycles. A stream whose every request maps to one slice is thus
+so a slice does at most one directory operation per two cycles. The ``inv_``
+register handshake gives the same limit, one item every two cycles, while
+the ``mreq_`` register sends against credits and can carry requests in
+consecutive cycles. A stream whose every request maps to one slice is thus
 limited to half rate (27.2 GB/s), and the block needs its requests spread over
 at least two slices to reach one request per cycle.
 
@@ -682,35 +702,49 @@ Slice ports and mesh channels
 At one request per cycle over four slices, each slice sees at most 0.25
 dispatched writes per cycle and 1/32 fills per cycle, which is 0.28 directory
 operations per cycle against a capacity of 0.5, a utilization of 56%. Each
-``mreq_`` register carries 0.25 of its 0.5 per cycle on average, but strict
-requests cannot use that margin (section "Release limit"). The ``mesh_req_``
-port carries every request once and is fully used at the target. ``mesh_rsp_``
-carries one message per request (read data or acknowledgement), so its four
-credits must come back within four cycles. ``mesh_inv_`` carries about one
+slice sends 0.25 memory requests per cycle on average into its request
+buffer, and its two credits and two releases let two strict requests to one
+slice leave in consecutive cycles. The ``mesh_req_`` port carries every
+request once and is fully used at the target. ``mesh_rsp_`` carries one
+message per request (read data or acknowledgement), so its four credits must
+come back within four cycles. ``mesh_inv_`` carries about one
 message per eight requests for invalidates and one per eight for grants.
 
-Release limit
-~~~~~~~~~~~~~
+Workload throughput
+~~~~~~~~~~~~~~~~~~~
 
-The workload run (test=workload) measures 41.9 GB/s, short of its goal of at
-least 54.0 GB/s, and this is an open limit of the current release protocol.
-In the run's steady window the release FIFO is never empty, yet it releases
-only 0.57 strict requests per cycle. With 75% of the requests strict, that is
-0.76 requests per cycle, or about 41 GB/s, close to what is measured.
+The workload run (test=workload) has a goal of at least 54.0 GB/s, one
+64-byte request per cycle. Before the request buffers, a slice held one
+unused release and its ``mreq_`` register carried one request in two cycles,
+so strict requests to one slice left the port at best three cycles apart and
+the run measured 41.2 to 41.9 GB/s. The buffers, credits and two releases of
+section "Release order" removed that limit. The table gives the workload
+run, seeds 1 to 3, on commit 5b7fb0b and on commit 9b91273 before it. The
+other testbench runs give the same results as before.
 
-Consecutive strict requests to one slice leave the mesh port at best three
-cycles apart. A slice holds at most one unused release, ``mreq_release`` is a
-register, and the slice's ``mreq_`` register with its taken handshake carries
-at most one request in two cycles. With three strict requests in four going
-to random slices, the next strict request often waits for the same slice,
-and we estimate that this caps the workload near 48 GB/s. The queue depth is
-not the limit: the same run gives 40.8 GB/s at a depth of 24 and 41.8 GB/s at
-48.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-What would lift the limit is a slice output that can send ordered requests
-back to back, for example a two-entry buffer per slice in the top, filled
-against credits, together with two releases outstanding per slice. Neither is
-in the RTL yet.
+   * - commit
+     - seed 1 (GB/s)
+     - seed 2 (GB/s)
+     - seed 3 (GB/s)
+   * - 9b91273
+     - 41.88
+     - 41.18
+     - 41.61
+   * - 5b7fb0b
+     - 49.50
+     - 49.25
+     - 49.25
+
+The goal is still missed, and the limit is now on the response side.
+``mesh_rsp_`` and ``rc_cpl_`` run at about 0.91 messages per cycle, and every
+message in their backlog keeps a tag in use. In a 3,300-cycle window the
+root-complex model has no free tag in 140 to 285 cycles, so it cannot send a
+request in those cycles. The cause and the figures are recorded in
+runs/throughput.rst.
 
 Resets
 ------
@@ -936,6 +970,13 @@ register, the stations, the response buffer and the output registers, take
 about 3,100 um2 in about 15,600 um2 of spine outside ``u_order``, so the top
 is lightly filled and its channels stay free for repeaters.
 
+Synthesis puts the top's own logic well above that estimate. It came to
+25,676 cells at the first synthesis (runs/first_synthesis.rst) and to 35,201
+cells on commit 5b7fb0b, where the eight request-buffer entries of 628 bits
+add about 5,000 flops. In the same commit the slice went from 66,114 to
+64,809 cells. The top has not been placed with the buffers yet, so the fill
+of the spine above is still an estimate.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
@@ -1064,11 +1105,14 @@ model/README.rst. The decisions are stated in the sections above.
        messages, completion only after the write is visible, liveness
    * - pipeline
      - ordering engine with both queues two entries deep, two slices with
-       one line each, the release FIFO and the north arbiter, cycle by
-       cycle, three requests and one fill
+       one line each, the release FIFO, two releases per slice, the request
+       buffers with their credits and the north arbiter, cycle by cycle,
+       three requests and one fill
      - strict order, no strict request passes an older write, same-line
        order when one request is a write, forwarding, no overflow or stale
-       pointer, parked writes wait only for older rows
+       pointer, parked writes wait only for older rows, a release only to a
+       ready request, at most two unused releases per slice, no request
+       buffer or credit count overflows
    * - pipeline (drain)
      - as the pipeline model with two requests
      - liveness: every accepted request reaches memory and every row frees
@@ -1087,19 +1131,26 @@ of the three:
    * - messages
      - 607,283
      - 2,773,777
-     - 15
+     - 18
    * - pipeline
-     - 608,678
-     - 17,639,384
-     - 125
+     - 726,886
+     - 20,828,664
+     - 186
    * - pipeline (drain)
-     - 27,306
-     - 716,088
-     - 13
+     - 31,624
+     - 816,720
+     - 24
 
 Liveness is proved only at two requests, because at three it takes far
 longer than the five minutes that each run is allowed. The order run at
 three requests has no liveness property.
+
+The look-ahead rule of section "Release order" is checked by a seeded fault
+in ``make -C model seeded``. With the top releasing on ``mreq_ord_ready[0]``
+while its previous release is still on the pin, the pipeline model reports
+a release of a request that is not ready in ten cycles (two strict reads to
+one line, the second released while still queued). The testbench has no
+case for it in the table below yet.
 
 Fault found
 ~~~~~~~~~~~
@@ -1121,8 +1172,12 @@ The models check the protocols, not the timing of the RTL. They leave out
 DMA reads and the software-managed and allocate modes in the message model,
 ECC, poisoned ways, flushes and the initialization walk, the fill queue,
 write-buffer and completion credits, two lines in one slice of the pipeline
-model, and the exact register stages between the partitions, which the
-pipeline model takes as one cycle each. The invalidate path through the top
+model, and most register stages between the partitions, which the
+pipeline model takes as one cycle each. The release path is the exception.
+Its registers (``mreq_release``, the slice's release count,
+``mreq_ord_ready``, the ``mreq_`` beat, the request buffer and the credit
+pulse) are modelled, but the slices start with their two credits instead of
+receiving them after reset. The invalidate path through the top
 is not modelled, so the 9-cycle bound, the non-schedule FIFO and
 ``inv_credit`` are checked only by the testbench. The pipeline model also
 dispatches only into phase-0 cycles, so the slice's one-cycle hold of a
