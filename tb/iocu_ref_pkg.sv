@@ -148,6 +148,7 @@ package iocu_ref_pkg;
     logic [1:0] read_status;
     bit bound_qualifies = 0;
     bit bound_static_ok = 0;
+    bit row_at_accept = 0;
     bit inv_seen = 0;
     longint inv_cycle = 0;
   endclass
@@ -314,6 +315,7 @@ package iocu_ref_pkg;
       waiting_memory.delete();
       newest_relaxed_write = -1;
       newest_relaxed_of_line.delete();
+      newest_of_line.delete();
       note($sformatf("rc_active fell, %0d tags cancelled", count));
     endfunction
 
@@ -518,6 +520,7 @@ package iocu_ref_pkg;
     // newest relaxed requests, the targets of the dependency and bypass line pointers
     int newest_relaxed_write = -1;
     int newest_relaxed_of_line[logic [41:0]];
+    int newest_of_line[logic [41:0]];
 
     // grants seen on mesh_inv_, per line
     longint grant_cycle[logic [41:0]];
@@ -562,18 +565,24 @@ package iocu_ref_pkg;
       if (last_write_accept[slice] >= a - 1)
         return 1'b0;
 
-      // an eviction row of the line
-      if (eviction_open.exists(t.line) && eviction_open[t.line] > 0)
-        return 1'b0;
-      if (eviction_closed.exists(t.line) && eviction_closed[t.line] > a - 2)
+      // pending row of the line
+      if (t.row_at_accept)
         return 1'b0;
 
-      // A strict write points at the newest relaxed write or relaxed request of its line, a relaxed
-      // write at the newest relaxed request of its line. The pointer clears only once that request and
-      // every older relaxed one have retired, so all of them must be taken by the mesh by a-1.
-      pointed = newest_relaxed_of_line.exists(t.line) ? newest_relaxed_of_line[t.line] : -1;
-      if (!t.relaxed && newest_relaxed_write > pointed)
-        pointed = newest_relaxed_write;
+      // an older write of the slice parked
+      if (parked_write(slice, t.id, a))
+        return 1'b0;
+
+      // A strict write points at the newest relaxed write or relaxed request of its line. A relaxed
+      // write must also wait for every relaxed request older than the newest request of its line, of
+      // either kind, so all of them must be taken by the mesh by a-1.
+      if (t.relaxed)
+        pointed = newest_of_line.exists(t.line) ? newest_of_line[t.line] : -1;
+      else begin
+        pointed = newest_relaxed_of_line.exists(t.line) ? newest_relaxed_of_line[t.line] : -1;
+        if (newest_relaxed_write > pointed)
+          pointed = newest_relaxed_write;
+      end
 
       // every request not yet completed is in flight
       for (int i = 0; i < 128; i++) begin
@@ -585,12 +594,50 @@ package iocu_ref_pkg;
           return 1'b0;
         if (!o.relaxed && o.line == t.line && !taken_before(o, a))
           return 1'b0;
-
-        // pending row of an earlier write to the line
-        if (o.line == t.line && !row_freed_before(o, a))
-          return 1'b0;
       end
       return 1'b1;
+    endfunction
+
+    // An eviction row of the line, or the row of an earlier write to it, as seen at the ports in a-1.
+    // Every write records this at acceptance, because its dispatch is not visible.
+    function bit row_pending(iocu_txn t);
+      longint a;
+      a = t.accept_cycle;
+      if (eviction_open.exists(t.line) && eviction_open[t.line] > 0)
+        return 1'b1;
+      if (eviction_closed.exists(t.line) && eviction_closed[t.line] > a - 2)
+        return 1'b1;
+      for (int i = 0; i < 128; i++) begin
+        iocu_txn o;
+        o = in_flight[i];
+        if (o != null && o != t && o.id < t.id && o.line == t.line && !row_freed_before(o, a))
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // A write parks when its line has a row at its dispatch, and the slice then holds every dispatch
+    // until it replays. The ports show neither, so an earlier write of the slice counts as parked when
+    // its line had a row at its own acceptance, or an eviction row of its line was open at the port
+    // since then, and it has sent neither its invalidate nor its memory request by a-1.
+    function bit parked_write(logic [1:0] slice, int id, longint a);
+      for (int i = 0; i < 128; i++) begin
+        iocu_txn w;
+        bit evicted;
+        w = in_flight[i];
+        if (w == null || !w.write || w.id >= id || w.line[1:0] != slice)
+          continue;
+        if ((w.inv_seen && w.inv_cycle <= a - 1) || (w.mem_done && w.mem_cycle <= a - 1))
+          continue;
+        evicted = (eviction_open.exists(w.line) && eviction_open[w.line] > 0
+                   && eviction_started[w.line] <= a - 1)
+                  || (eviction_closed.exists(w.line) && eviction_closed[w.line] > w.accept_cycle - 2);
+        if (w.row_at_accept || evicted) begin
+          trace($sformatf("bound: tag %0d (id %0d) line %h counts as parked", w.tag, w.id, w.line));
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // conditions judged once the cycles have passed: a credit held in the cycles in which the
@@ -609,6 +656,8 @@ package iocu_ref_pkg;
     endfunction
 
     function void bound_accept(iocu_txn t);
+      if (t.write)
+        t.row_at_accept = row_pending(t);
       t.bound_qualifies = bound_static(t);
       t.bound_static_ok = t.bound_qualifies;
       if (t.write)
@@ -616,6 +665,7 @@ package iocu_ref_pkg;
                         holders(t.line)));
       if (t.write)
         last_write_accept[t.line[1:0]] = t.accept_cycle;
+      newest_of_line[t.line] = t.id;
       if (t.relaxed) begin
         newest_relaxed_of_line[t.line] = t.id;
         if (t.write)
