@@ -24,3 +24,6 @@ top-span-fix,iocu,place,-459.7,-13457,n/a,6747,n/a,6740
 top-link-tracks,iocu,place,-419.1,-10743,n/a,6146,n/a,6738
 top-link-clear,iocu,place,-414.1,-10982,n/a,7103,n/a,6737
 top-final,iocu,place,-419.1,-10743,n/a,6146,n/a,6738
+slice-release-buffers,iocu_slice,place,80.4,0,n/a,n/a,n/a,18300
+order-release-buffers,iocu_order,place,59.2,0,n/a,n/a,n/a,4921
+top-release-buffers,iocu,place,-58.05,-303,n/a,9549,n/a,n/a

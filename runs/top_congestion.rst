@@ -172,3 +172,29 @@ No run was routed in detail. Slacks use placement parasitics and ideal
 clocks, at the slow corner only. The scan-out paths are not real in
 functional mode and need an exception in the functional constraints. The partitions' views
 are from placement, not from routed layouts.
+
+After the request buffers
+-------------------------
+
+Runs ``slice-release-buffers``, ``order-release-buffers`` and
+``top-release-buffers`` repeat the flow on commit 5b7fb0b, which adds a
+two-entry request buffer per slice to the top (about 5,000 flops) and gates
+each scan chain's end with ``scan_mode``. The lockup latch to ``scan_out``
+path is gone, and the top's worst placed path is now inside the mode
+scoring (``u_scoring.in_use[46]`` to ``u_scoring.occupancy[173]``,
+-58.05 ps, total -303 ps), within the trial target of -59 ps. The global
+route overflow rose from 6,146 to 9,549 tracks with the larger top, so R10
+stays open. The static drop is 1.07% on VDD and 0.98% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst setup slack (ps)
+     - overflow (tracks)
+   * - ``top-final``
+     - -419.1
+     - 6,146
+   * - ``top-release-buffers``
+     - -58.05
+     - 9,549
