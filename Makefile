@@ -119,3 +119,9 @@ check-floorplan-%: FORCE
 .PHONY: check-floorplan
 
 include scripts/ci.mk
+
+# protocol models, run outside CI (needs Debian's rumur)
+model:
+	$(MAKE) -C model
+
+.PHONY: model
