@@ -384,3 +384,22 @@ one of them is listed as a testbench case in the specification, section
        was set.
      - make model (pipeline); test=ordering, cases "relaxed read then
        relaxed write" and "relaxed write then relaxed read"; both pass
+   * - M2
+     - A parked write deadlocks its slice. Strict write S to slice k waits in
+       the order queue. Younger strict write Y1 to line L of slice k is on
+       schedule, overtakes S and takes a row on L, but its memory request
+       waits behind S in release order. Younger strict write Y2 to L parks
+       behind that row and raises ``disp_hold``, so S is never dispatched
+       and the row never frees. Seen in test=fill_stall with seed 2 on the
+       RTL before the request buffers; the models keep one line per slice
+       and do not reach it.
+     - serious
+     - Not fixed yet. Dispatching each slice's order-queue entries in
+       allocation order removes it (tried, and test=fill_stall seed 2
+       drains) but makes writes behind an older waiting strict write miss
+       the 9-cycle bound (21 of 48 runs), which no condition excuses. The
+       planned fix keeps the overtaking and lets a held slice take its
+       oldest waiting strict write into a reserved park entry, with a
+       pipeline model of two lines per slice.
+     - open: test=fill_stall seed 2 passes on the current RTL (seeds 1 to
+       5) only because the timing moved; the sequence is still possible
