@@ -234,6 +234,14 @@ module iocu_tb;
     rst_change_time = $realtime;
   endtask
 
+  // Change link_rst_n at the falling edge of clk. Changed at the rising edge,
+  // the simulator may let the link agents see the new value at that edge
+  // while the stations still see the old one.
+  task automatic drive_link_rst(logic value);
+    @(negedge clk);
+    link_rst_n = value;
+  endtask
+
   // credit limits seen from outside: queue entries and buffer lines
   function automatic void check_occupancy();
     int strict_count;
@@ -332,7 +340,7 @@ module iocu_tb;
     cycles(24);
     started = 1'b1;
     drive_rst(1'b1);
-    link_rst_n <= 1'b1;
+    drive_link_rst(1'b1);
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
     wait_active(3000);
@@ -1394,9 +1402,9 @@ module iocu_tb;
           cycles(3);
           completed = model.completed_count;
           model.note($sformatf("link_rst_n falls with %0d tags in flight", model.outstanding()));
-          link_rst_n <= 1'b0;
+          drive_link_rst(1'b0);
           cycles(3 + round);
-          link_rst_n <= 1'b1;
+          drive_link_rst(1'b1);
           sent_then = u_w2e.sent + u_e2w.sent;
           cycles(3);
           if (u_w2e.sent + u_e2w.sent < sent_then + 2)
