@@ -5,7 +5,7 @@ CI_OUT := $(BUILD)/ci
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
 ci-bench:
-	signoff run signoff/iocu.toml --only lock,design,bench -j 4 --out $(CI_OUT)/bench
+	signoff run signoff/iocu.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/bench
 
 ci-flow: place-iocu_slice
 
