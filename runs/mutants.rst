@@ -19,14 +19,15 @@ Survivors
 ---------
 
 Each survivor needs a better test; none was answered by changing the
-design.
+design. The gaps below are read from where each mutant sits and what the
+runs exercise; no new test has confirmed them yet.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no run sees it, and the test it needs
+     - likely gap, and the test to add
    * - 5
      - ``u_slice3.u_directory.g_way[0].poison`` stuck at 0 in the
        correctable check
