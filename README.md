@@ -14,8 +14,10 @@ placed as `u_order`), with 26 SRAMs.
 ## Status
 
 This is the trial netlist: every unit exists at full size in RTL, the
-protocol is model-checked, the testbench runs, and every level is
-synthesized and placed. Nothing is routed yet, so nothing is signed off.
+protocol is model-checked, every level is synthesized and placed, and the
+testbench's twelve runs pass and catch 26 of 30 mutants (16 of 20 in control
+logic, `runs/mutants.rst`). Nothing is routed yet, so nothing is signed
+off.
 The figures come from commit 5b7fb0b and the runs that followed it, each
 named in the table.
 
@@ -60,7 +62,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's `lock`, `design` and `bench` checks on the top,
+It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks
+on the top,
 the flow of `iocu_slice` through placement (synthesis, floorplan, scan swap,
 power grid, global placement, scan stitch, placement), the equivalence proof
 of its placed netlist against the RTL, `signoff run --early` on every level,
