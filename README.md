@@ -63,11 +63,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks
-on the top,
-the flow of `iocu_slice` through placement (synthesis, floorplan, scan swap,
-power grid, global placement, scan stitch, placement), the equivalence proof
-of its placed netlist against the RTL, `signoff run --early` on every level,
-and the floorplan check.
+on the top, the flow of `iocu_slice` through placement (synthesis,
+floorplan, scan swap, power grid, global placement, scan stitch,
+placement), the equivalence proof of its placed netlist against the RTL,
+`signoff run --early` on every level, and the floorplan and scan-chain
+check. It takes about 40 minutes on 15 cores.
 
 Other targets:
 
