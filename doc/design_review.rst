@@ -11,7 +11,8 @@ results are those of the current RTL and testbench.
 Runs
 ----
 
-Testbench runs use the simulator with seeds 1 to 3.
+Testbench runs use the simulator on commit 7339ddb, seeds 1 to 4 unless a
+row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -21,26 +22,31 @@ Testbench runs use the simulator with seeds 1 to 3.
      - result
    * - ``make model`` (messages, pipeline, pipeline drain)
      - pass, figures in model/README.rst
-   * - test=ordering, test=coherence, test=reset_clk, test=reset_link,
-       test=backpressure, test=scoring, test=stations, test=errors
-     - pass on every seed
+   * - all twelve runs (workload, ordering, coherence, bound, reset_clk,
+       reset_apb, reset_link, backpressure, scoring, stations, errors,
+       fill_stall)
+     - pass on every seed, and under the sign-off command's bench check
    * - test=workload
-     - passes its functional checks on every seed, and measures 49.50,
-       49.25 and 49.25 GB/s on commit 5b7fb0b against its goal of at least
-       54.0 GB/s (specification, section "Workload throughput")
-   * - test=reset_apb
-     - passes seeds 1 and 2, fails seed 3
-   * - test=bound, test=fill_stall
-     - fail on writes held behind a parked write. The bound's condition on
-       parked writes (interface, section "Fixed latencies") excludes these
-       writes, and the testbench's check does not apply that condition yet.
+     - measures 49.50, 49.25 and 49.25 GB/s (seeds 1 to 3) against its goal
+       of at least 54.0 GB/s (specification, section "Workload
+       throughput")
+   * - test=bound
+     - the bound holds with at most 8 cycles on the 53 writes that meet its
+       conditions, and on 154 to 175 writes of the workload run (seeds 1 to
+       3)
+   * - test=fill_stall, seed 2
+     - passes on the current RTL; before the request buffers it showed the
+       deadlock M2, which is still possible
+   * - mutants (sign-off command)
+     - 26 of 30 caught, 16 of 20 in control logic; the survivors are listed
+       in runs/mutants.rst
    * - test=reset_apb, test=reset_clk and test=ordering on the four-state
        simulator
      - no control output is unknown after reset
    * - CI floorplan check
-     - passes on the placed partitions
+     - passes on the placed levels, scan chains included
    * - top global route
-     - still overflows (runs/top_congestion.rst)
+     - still overflows, by 9,549 tracks (runs/top_congestion.rst)
    * - flat timing script, hold
      - no report yet
 
@@ -89,7 +95,7 @@ First review
        holds writes and evictions until the acknowledgement. The fill scheme
        itself was replaced by grants (C1).
      - test=coherence, cases "fill during write" and "four busy ways",
-       passes; test=fill_stall fails; open
+       and test=fill_stall pass
    * - R4
      - A write reads set S in cycle t and a fill to S in t+1. The write
        updates in t+2, the fill in t+3 from its stale copy, and busy is lost.
@@ -112,7 +118,7 @@ First review
        dispatched requests go first at the directory. The specification shows
        why the worst case stays at 9.
      - test=bound, assertion on every qualifying write with ECC injection and
-       four slices busy; fails; open
+       four slices busy; passes (at most 8 cycles)
    * - R6
      - A reset by ``rst_n`` alone in mid-traffic. The mesh still holds
        credits and sends 8 snoop responses during reset, which are dropped,
@@ -194,8 +200,8 @@ First review
      - Holding registers on the APB side that no reset clears, and a read
        data register on the ``clk`` side that ``rst_n`` does not clear. An
        access during a ``clk`` reset ends with ``pslverr``.
-     - test=reset_apb, fails seed 3; test=reset_clk (case "APB read across
-       rst_n"), passes; open
+     - test=reset_apb and test=reset_clk (case "APB read across rst_n")
+       pass
    * - R14
      - A domain in software-managed mode does no lookups, so its miss ratio is
        0/0 in every epoch and shifts its scores by a constant.
@@ -237,8 +243,8 @@ rule and the dispatch order.
      - Fills become requests that need a grant. A cluster reads a tracked line
        only after the slice has recorded it and sent a grant, and a fill
        that matches a pending row is deferred until the acknowledgement.
-     - test=coherence, case "fill during write", passes; test=fill_stall
-       fails; open
+     - test=coherence, case "fill during write", and test=fill_stall
+       pass
    * - C2
      - Strict write W1 to X and strict flag write W2 to F. A cluster's fill
        of X arrives late, W2 is released when W1 is taken, and the flag is
@@ -279,8 +285,9 @@ rule and the dispatch order.
        the on-schedule write. A line pointer keeps same-line strict requests
        in order. Memory requests stay in acceptance order through the slice's
        ordered list and the release FIFO written at acceptance.
-     - test=bound, case "backlog release", fails; test=ordering, case
-       "same-line strict writes", passes; open
+     - test=bound, case "backlog release", and test=ordering, case
+       "same-line strict writes", pass. Out-of-order dispatch together with
+       parking allows M2, which is open
 
 Found while writing the specification
 -------------------------------------
@@ -307,8 +314,8 @@ reviewed.
        holds it one cycle in a register and reads it in the next slot, with
        the ways' set index taken from that register. This is the phase wait
        of the bound.
-     - test=workload, passes; test=bound, fails; open. The pipeline model
-       dispatches only into phase-0 cycles and does not cover the hold.
+     - test=workload and test=bound pass. The pipeline model dispatches only
+       into phase-0 cycles and does not cover the hold.
    * - S2
      - A grant or back-invalidate in a slice's ``inv_`` register loses to a
        steady stream of on-schedule invalidates from the other slices, and a
@@ -323,7 +330,7 @@ reviewed.
        its own would wait. The arbiter serves on-schedule registers first,
        then the FIFOs round robin.
      - test=bound with grants and eviction invalidates from every slice;
-       fails; open
+       passes
    * - S3
      - A cluster receives an invalidate for X while its granted read of X is
        still in flight, answers, and memory then takes its read before the
