@@ -67,7 +67,7 @@ on the top, the flow of `iocu_slice` through placement (synthesis,
 floorplan, scan swap, power grid, global placement, scan stitch,
 placement), the equivalence proof of its placed netlist against the RTL,
 `signoff run --early` on every level, and the floorplan and scan-chain
-check. It takes about 40 minutes on 15 cores.
+check. It takes about 35 minutes on 15 cores.
 
 Other targets:
 
