@@ -42,21 +42,22 @@ level_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) \
 
 # A stage is redone only when the checksum of its inputs changes, not when
 # their dates do. Each product keeps the checksum it was made from in a .sum
-# file beside it, and each stage counts the .sum of the stage before.
+# file beside it, and each stage counts the .sum of the stage before. The
+# tools' command lines count among the settings, the rest of tools.mk doesn't.
 define stage
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo "settings $(strip $(2))" | sha256sum; } > $@.sum.new
+@{ sha256sum $(1); echo "settings $(strip $(2)) tools $(SYNTH) $(LAYOUT)" | sha256sum; } > $@.sum.new
 @if [ -f $@ ] && cmp -s $@.sum.new $@.sum; then rm $@.sum.new; echo "up to date: $@"; exit 0; fi; \
   echo "making $@"; rm -f $@.sum; $(3); mv $@.sum.new $@.sum
 endef
 
-FLOW_COMMON = flow/setup.tcl flow/$*.tcl tools/tools.mk
+FLOW_COMMON = flow/setup.tcl flow/$*.tcl tools/layout_steps.tcl
 
 # synthesis
 synth-%: $(BUILD)/%/synth.v ;
 
 $(BUILD)/%/synth.v: FORCE
-	$(call stage,$(RTL) $(SDC_$*) $(SYNTH_SCRIPT) tools/tools.mk,\
+	$(call stage,$(RTL) $(SDC_$*) $(SYNTH_SCRIPT),\
 	  $(SLOW_LIB_FILES) $(DONT_USE) $(MACROS_$*) $(BLACKBOXES_$*) $(BLOCK_LIBS_$*),\
 	  $(level_env) OUT_DIR=$(@D) RTL_FILES="$(RTL)" \
 	  MACRO_LIB_FILES="$(foreach macro,$(MACROS_$*),$(LIB_DIR)/$(macro).lib)" \
@@ -99,6 +100,7 @@ $(BUILD)/%/place.png: FORCE | $(BUILD)/%/place.odb
 	  python3 flow/placement_map.py $(BUILD)/$*/place.def $@ 3 $(CELL_LEFS) \
 	  $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef))
 
+include flow/partition.mk
 include flow/iocu/iocu.mk
 include flow/scan.mk
 include tools/equiv.mk

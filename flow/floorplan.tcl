@@ -137,7 +137,7 @@ foreach item $macro_row {
   }
   set name [macro_instance $kind $index]
   lassign [macro_size $kind] width height
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
   lappend planned_macros [list $name $orient]
   set x [expr {$x + [on_sites $width]}]
 }
@@ -196,6 +196,31 @@ foreach channel $channels {
     [expr {round($x1 * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round(($y + $row_height_max) * $dbu)}]]
   $blockage setSoft
+}
+
+# pin-edge blockages
+# Some memories' pins stand 24 nm from the ends of their supply bars, and a via
+# dropped onto such a pin from above needs a metal patch that reaches the bar.
+# Blocking the vertical layers along the pin edge makes the router enter these
+# pins sideways on M4, with wires long enough to need no patch.
+if {[info exists pin_edge_blockage]} {
+  lassign $pin_edge_blockage layers width
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set x1 [expr {[$box xMin] - round($width * $dbu)}]
+      set x2 [$box xMin]
+    } else {
+      set x1 [$box xMax]
+      set x2 [expr {[$box xMax] + round($width * $dbu)}]
+    }
+    foreach layer $layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 [$box yMin] $x2 [$box yMax]
+    }
+  }
 }
 
 # rows and taps

@@ -24,6 +24,7 @@ set macro_row {
   {fakeregfile_128x64 0 R0} {gap 16.2} {fakeregfile_128x64 1 R0}
 }
 set macro_halo 1.0
+set pin_edge_blockage {{M3 M5} 0.3}
 set min_row_width 14.0
 
 # Every port is on the west edge, which faces the spine centre, in um from
@@ -51,3 +52,14 @@ set place_density 0.65
 set scan_chains {clk 4}
 # longest minus shortest chain of one clock, in flops
 set scan_length_spread 2
+
+# clock tree
+set memory_clock_pins 4
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_target_latency 300
+set clock_latency_step 12
+set hold_margin 5
+
+# global route
+set route_layer_adjustment 0.25

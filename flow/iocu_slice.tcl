@@ -28,14 +28,16 @@ set core_margin 1.08
 # Memories in one row on the south (outer) edge, west to east, flush with the
 # east core edge so that the write-buffer pair sits nearest the inner corner.
 # Each pair faces a vertical pin channel; a gap is a channel width in um.
-# The way channels leave rows of 14 um inside the halos. The write-buffer
+# The way channels leave rows of 14 um inside the halos. Pairs that stand back
+# to back keep 0.54 um apart, because place_macro moves each onto the tracks
+# and their supply bars then broke the M4 spacing. The write-buffer
 # channel carries 1,042 memory pins, and global routing overflowed at its
 # mouth by 3,501 tracks at 24 um and by 17 at 30 um, so it is 32 um wide.
 set macro_row_edge bottom
 set macro_row_anchor east
 set macro_row {
-  {fakeram_256x64 0 MY} {gap 16.2} {fakeram_256x64 1 R0}
-  {fakeram_256x64 2 MY} {gap 16.2} {fakeram_256x64 3 R0}
+  {fakeram_256x64 0 MY} {gap 16.2} {fakeram_256x64 1 R0} {gap 0.54}
+  {fakeram_256x64 2 MY} {gap 16.2} {fakeram_256x64 3 R0} {gap 0.54}
   {fakeram7_64x256 0 MY} {gap 32.0} {fakeram7_64x256 1 R0}
 }
 set macro_halo 1.0
@@ -75,3 +77,16 @@ set place_density 0.62
 set scan_chains {clk 4}
 # longest minus shortest chain of one clock, in flops
 set scan_length_spread 2
+
+# clock tree
+# Both partitions are built to one latency at the slow corner, so that the
+# top's taps see equal insertion at every block.
+set memory_clock_pins 6
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_target_latency 300
+set clock_latency_step 12
+set hold_margin 5
+
+# global route
+set route_layer_adjustment 0.25

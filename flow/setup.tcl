@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source flow/$level.tcl
+source tools/layout_steps.tcl
 
 # limit of the requirements, at every level
 set max_slvt_percent 28

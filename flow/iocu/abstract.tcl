@@ -1,4 +1,4 @@
-# Abstract and timing view of one placed partition, one corner a session
+# Abstract and timing view of one routed partition, one corner a session
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -11,7 +11,7 @@ foreach lib $::env(LIB_FILES) {
 foreach macro $::env(MACROS) {
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
 }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # The view leaves out the input driving cell, since the top drives these pins with its own
 # cells and the driver's delay would otherwise sit in every arc.
@@ -24,11 +24,13 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $build_dir/view_$corner.sdc
+set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/view_$corner.lib
 
 if {$corner eq "slow"} {

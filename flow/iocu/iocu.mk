@@ -12,9 +12,9 @@ IOCU_ENV = LEVEL=iocu BUILD_DIR=$(IOCU_BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(
   CELL_LEFS="$(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE="$(DONT_USE)" SDC_FILE=$(SDC_iocu) \
   IOCU_NETLIST=$(IOCU_NETLIST) IOCU_BLOCK_LEFS="$(IOCU_BLOCK_LEFS)" IOCU_BLOCK_LIBS="$(IOCU_BLOCK_LIBS)"
-IOCU_COMMON = flow/iocu/settings.tcl flow/iocu/common.tcl tools/tools.mk
+IOCU_COMMON = flow/iocu/settings.tcl flow/iocu/common.tcl
 
-.PHONY: floorplan-iocu pdn-iocu place-iocu route-estimate-iocu images-iocu views-iocu_slice views-iocu_order
+.PHONY: floorplan-iocu pdn-iocu place-iocu route-estimate-iocu images-iocu
 
 floorplan-iocu: $(IOCU_BUILD)/floorplan.odb ;
 pdn-iocu: $(IOCU_BUILD)/pdn.odb ;
@@ -46,23 +46,3 @@ images-iocu: place-iocu route-estimate-iocu
 	python3 flow/iocu/congestion_map.py $(IOCU_BUILD)/route_estimate.congestion.rpt $(IOCU_BUILD)/place.def \
 	  $(IOCU_BUILD)/route_estimate.png $(IOCU_BLOCK_LEFS)
 	python3 flow/placement_map.py $(IOCU_BUILD)/place.def $(IOCU_BUILD)/place_map.png 2 $(CELL_LEFS) $(IOCU_BLOCK_LEFS)
-
-# Partition views for the top: the abstract and each corner's timing view, written from the
-# placed partition in one session a corner.
-views-iocu_slice: $(foreach corner,slow typical fast,$(BUILD)/iocu_slice/view_$(corner).lib) ;
-views-iocu_order: $(foreach corner,slow typical fast,$(BUILD)/iocu_order/view_$(corner).lib) ;
-
-$(BUILD)/iocu_slice/iocu_slice.lef: $(BUILD)/iocu_slice/view_slow.lib ;
-$(BUILD)/iocu_order/iocu_order.lef: $(BUILD)/iocu_order/view_slow.lib ;
-
-$(BUILD)/%/view_slow.lib: FORCE | $(BUILD)/%/place.odb
-	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(SLOW_LIB_FILES),\
-	  $(level_env) CORNER=slow $(LAYOUT) flow/iocu/abstract.tcl 2>&1 | tee $(@D)/view_slow.log)
-
-$(BUILD)/%/view_typical.lib: FORCE | $(BUILD)/%/place.odb
-	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(TYPICAL_LIB_FILES),\
-	  $(level_env) LIB_FILES="$(TYPICAL_LIB_FILES)" CORNER=typical $(LAYOUT) flow/iocu/abstract.tcl 2>&1 | tee $(@D)/view_typical.log)
-
-$(BUILD)/%/view_fast.lib: FORCE | $(BUILD)/%/place.odb
-	$(call stage,$(BUILD)/$*/place.odb.sum $(SDC_$*) flow/iocu/abstract.tcl tools/tools.mk,$(FAST_LIB_FILES),\
-	  $(level_env) LIB_FILES="$(FAST_LIB_FILES)" CORNER=fast $(LAYOUT) flow/iocu/abstract.tcl 2>&1 | tee $(@D)/view_fast.log)

@@ -1,0 +1,157 @@
+# Clock tree of a partition, with the memories' clocks on the register tree
+
+source flow/setup.tcl
+open_stage place
+check_constraints
+set block [ord::get_db_block]
+
+# memory clock pins off the tree
+# The tree builder would give the memories a macro tree of their own that
+# clocks them well ahead of the registers, so their pins wait until the
+# register tree stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend memory_clocks $iterm
+    $iterm disconnect
+  }
+}
+puts "memory clock pins held off the tree: [llength $memory_clocks]"
+if {[llength $memory_clocks] != $memory_clock_pins} {
+  fail "expected $memory_clock_pins memory clock pins, found [llength $memory_clocks]"
+}
+
+# tree
+set_wire_rc -clock -layer M5
+set clock_cells {}
+foreach size {4 8 12 16f} {
+  lappend clock_cells BUFx${size}_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
+}
+clock_tree_synthesis -root_buf [lindex $clock_cells end] -buf_list $clock_cells \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# memory clock pins onto the nearest leaf buffer
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set drives_register 0
+  foreach sink [[$output getNet] getITerms] {
+    if {[[$sink getMTerm] getSigType] eq "CLOCK" && ![[[$sink getInst] getMaster] isBlock]} {
+      set drives_register 1
+      break
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $output
+  }
+}
+puts "leaf buffers: [llength $leaves]"
+if {[llength $leaves] == 0} {
+  fail "no leaf buffers of the clock tree found"
+}
+foreach iterm $memory_clocks {
+  lassign [iterm_centre $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [iterm_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# latency
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc register_latency {} {
+  set total 0.0
+  set count 0
+  set latest 0.0
+  set earliest 1e9
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  if {$count == 0} {
+    fail "no register clock arrivals"
+  }
+  list [expr {$total / $count}] $earliest $latest $count
+}
+lassign [register_latency] mean earliest latest count
+puts [format "tree latency: mean %.1f ps, %.1f to %.1f ps over %d registers" $mean $earliest $latest $count]
+
+# root delay
+# Every partition is brought to one latency, so that the top's taps see the
+# same insertion at each block. A short tree gets a chain of buffers at its root.
+set clock_net [[[$block findBTerm clk] getNet] getName]
+set padding 0
+while {$mean < $clock_target_latency - $clock_latency_step} {
+  set cell [lindex $clock_cells 1]
+  set buffer [insert_buffer -net $clock_net -buffer_cell $cell -buffer_name clock_root_delay \
+    -net_name clock_root_delay]
+  incr padding
+  estimate_parasitics -placement
+  lassign [register_latency] mean earliest latest count
+  if {$padding > 20} {
+    fail "latency stays at $mean ps after 20 root buffers"
+  }
+}
+puts [format "root delay buffers %d, latency: mean %.1f ps, %.1f to %.1f ps, target %.0f ps" \
+  $padding $mean $earliest $latest $clock_target_latency]
+
+# Port delays follow the tree once it stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# repair with the tree in place
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+lassign [register_latency] mean earliest latest count
+puts [format "after repair, latency: mean %.1f ps, %.1f to %.1f ps over %d registers" \
+  $mean $earliest $latest $count]
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/cts.paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/cts.hold.rpt
+save_stage cts
