@@ -34,9 +34,9 @@ row says otherwise.
      - the bound holds with at most 8 cycles on the 53 writes that meet its
        conditions, and on 154 to 175 writes of the workload run (seeds 1 to
        3)
-   * - test=fill_stall, seed 2
-     - passes on the current RTL; before the request buffers it showed the
-       deadlock M2, which is still possible
+   * - test=fill_stall, seeds 1 to 10
+     - all drain with the fix of M2; before it, seeds 2, 3, 6 and 8 never
+       drained in the simulator
    * - mutants (sign-off command)
      - 26 of 30 caught, 16 of 20 in control logic; the survivors are listed
        in runs/mutants.rst
@@ -287,7 +287,7 @@ rule and the dispatch order.
        ordered list and the release FIFO written at acceptance.
      - test=bound, case "backlog release", and test=ordering, case
        "same-line strict writes", pass. Out-of-order dispatch together with
-       parking allows M2, which is open
+       parking allowed M2, fixed since
 
 Found while writing the specification
 -------------------------------------
@@ -401,12 +401,17 @@ one of them is listed as a testbench case in the specification, section
        RTL before the request buffers; the models keep one line per slice
        and do not reach it.
      - serious
-     - Not fixed yet. Dispatching each slice's order-queue entries in
-       allocation order removes it (tried, and test=fill_stall seed 2
-       drains) but makes writes behind an older waiting strict write miss
-       the 9-cycle bound (21 of 48 runs), which no condition excuses. The
-       planned fix keeps the overtaking and lets a held slice take its
-       oldest waiting strict write into a reserved park entry, with a
-       pipeline model of two lines per slice.
-     - open: test=fill_stall seed 2 passes on the current RTL (seeds 1 to
-       5) only because the timing moved; the sequence is still possible
+     - Fixed. ``disp_hold`` stops writes only. Reads, which never park,
+       and the order queue's head go to a held slice, which keeps a fourth
+       park entry for the head. Holding the head alone is not enough: the
+       head may wait for a relaxed read of its own line that sits in the
+       held slice. Dispatching in allocation order also removes the deadlock
+       but made writes behind an older waiting strict write miss the
+       9-cycle bound in 21 of 48 runs.
+     - make model, run pipeline_park (two lines in a slice, liveness): the
+       violation before the fix, none after (168,703 states, 417 s);
+       test=fill_stall seeds 1 to 10 drain (seeds 2, 3, 6 and 8 did not
+       before). The directed case of a held read is not yet a testbench
+       case.
+     - closed, with the held-read case still to be written as a
+       testbench case

@@ -1070,8 +1070,9 @@ Parameter ``QUEUE_DEPTH`` (36; legal 24 to 48) sets the entries of each queue.
      - in
      - 4
      -
-     - slice k has a parked write; the engine dispatches nothing to a slice
-       whose hold it has seen high (registered, one cycle late)
+     - slice k has a parked write; the engine sends no write to a slice
+       whose hold it has seen high (registered, one cycle late), except its
+       oldest order-queue entry, and reads go through
    * - ``ret_valid``, ``ret_tag``
      - in
      - 1, 7
@@ -1160,8 +1161,8 @@ index from the slice's own register instead of the pins.
      - out
      - 1
      -
-     - high while any write is parked in the slice (three park entries),
-       and for no other reason
+     - high while any write is parked in the slice (four park entries, one
+       of them for the engine's order head), and for no other reason
    * - ``snp_valid``, ``snp_cluster``, ``snp_entry``
      - in
      - 1, 4, 7

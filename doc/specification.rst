@@ -230,8 +230,9 @@ Out-of-order dispatch
 ~~~~~~~~~~~~~~~~~~~~~
 
 The engine dispatches at most one request per cycle onto one dispatch bus,
-in any cycle, but to any one slice at most once in two cycles and never to a
-slice whose ``disp_hold`` it has seen high. An entry is eligible when both
+in any cycle, but to any one slice at most once in two cycles. It sends no
+write to a slice whose ``disp_hold`` it has seen high, except the oldest
+order-queue entry (section "Pending table"). An entry is eligible when both
 its pointers are clear and it has not been dispatched. The select reads the
 registered pointers, so an entry whose target retires dispatches in the next
 cycle at the earliest. A write allocated in the previous cycle with no
@@ -491,16 +492,35 @@ waited for the newer write's row, which is a deadlock. Parked writes replay
 oldest first, so writes to one line reach memory one at a time and in
 dispatch order.
 
-The slice has three park entries and raises ``disp_hold`` while any write is
-parked. The hold is registered in the slice and again in the engine, so the
-engine's select first sees it two cycles after the park and dispatches
-nothing more to that slice until it falls. The dispatches selected before
-then still arrive, and because a slice gets at most one dispatch in two
-cycles, up to two more writes can park behind the first. The pipeline model
-takes one cycle for each register stage and never needed more than two
-entries. An assertion in the slice flags a write that parks while all three
-entries are full. A write that parks in the cycle in which a row frees is
-retried as well, because that row may be the one it waited for.
+The slice raises ``disp_hold`` while any write is parked. The hold is
+registered in the slice and again in the engine, so the engine's select first
+sees it two cycles after the park and sends no more writes to that slice
+until it falls. The dispatches selected before then still arrive, and
+because a slice gets at most one dispatch in two cycles, up to two more
+writes can park behind the first.
+
+The hold stops neither reads, which never park, nor the order queue's head,
+its oldest entry. Out-of-order dispatch lets younger strict writes overtake
+an older strict request of their slice, and holding that request could then
+deadlock the slice. For example, strict write S to line A of slice k waits in
+the order queue, here for a relaxed read of A. Strict write Y1 to line L of
+the same slice is on schedule, overtakes S and takes a row on L, but its
+memory request follows S in release order. Strict write Y2 to L is on
+schedule too, parks behind Y1's row and raises the hold. If the hold kept
+out S, or the read that S waits for, the row on L would never free.
+Dispatching each slice's order-queue entries in allocation order would also
+remove the cycle, but a write behind an older waiting strict write would then
+miss the invalidate bound.
+
+Order-queue entries retire in acceptance order, so the head is the oldest
+strict request that the mesh has not taken, and every chain of waits in the
+slice ends at it. The next entry becomes the head only after this one has
+left the park entries and gone to memory, so at most one write dispatched
+through the hold is parked at any time. The slice therefore has four park
+entries, three for the writes that arrive around a park and one for the
+head. An assertion in the slice flags a write that parks while all four are
+full. A write that parks in the cycle in which a row frees is retried as
+well, because that row may be the one it waited for.
 
 ``disp_hold`` has no other cause. A dispatched relaxed read waits for the
 ``mreq_`` register in the slice's relaxed-read queue, which is as deep as the
@@ -566,7 +586,8 @@ nominally and never later than a+9, under four conditions: it has no
 dependency (no pointer of any kind at allocation), no other write to its
 slice was accepted in cycle a-1, its line has no pending row, no older
 write of its slice is parked (a parked write raises ``disp_hold``, which
-holds every dispatch to the slice), and a ``mesh_inv_`` credit is free.
+holds every write to the slice but the order head), and a ``mesh_inv_``
+credit is free.
 
 .. list-table::
    :header-rows: 1
@@ -1114,11 +1135,16 @@ model/README.rst. The decisions are stated in the sections above.
        ready request, at most two unused releases per slice, no request
        buffer or credit count overflows
    * - pipeline (drain)
-     - as the pipeline model with two requests
+     - as the pipeline model with two requests and a second line in one
+       slice
      - liveness: every accepted request reaches memory and every row frees
+   * - pipeline (park)
+     - as the drain run with four strict writes, both queues four entries
+       deep and no fill
+     - liveness, and no park entry overflows
 
 The run of ``make model`` recorded in model/README.rst gave no error in any
-of the three:
+of the four:
 
 .. list-table::
    :header-rows: 1
@@ -1131,29 +1157,39 @@ of the three:
    * - messages
      - 607,283
      - 2,773,777
-     - 18
+     - 17
    * - pipeline
-     - 726,886
-     - 20,828,664
-     - 186
+     - 726,796
+     - 20,826,720
+     - 200
    * - pipeline (drain)
-     - 31,624
-     - 816,720
-     - 24
+     - 101,539
+     - 3,604,648
+     - 108
+   * - pipeline (park)
+     - 168,703
+     - 5,945,968
+     - 417
 
-Liveness is proved only at two requests, because at three it takes far
-longer than the five minutes that each run is allowed. The order run at
-three requests has no liveness property.
+Liveness is proved at two requests, and at four for strict writes alone.
+With relaxed requests and fills it takes far longer at three requests than
+the five minutes that a run is allowed (the park run is allowed 15), so the
+order run at three requests has no liveness property. It also keeps one
+line per slice, because with a second line in slice 0 it had passed 3.2
+million states after 25 minutes. Held like any other write, the order head
+deadlocks the park run as in section "Pending table" (four strict writes,
+168,617 states), and ``make -C model seeded`` checks that this fault is
+found.
 
 The look-ahead rule of section "Release order" is checked by a seeded fault
 in ``make -C model seeded``. With the top releasing on ``mreq_ord_ready[0]``
 while its previous release is still on the pin, the pipeline model reports
-a release of a request that is not ready in ten cycles (two strict reads to
+a release of a request that is not ready in eight cycles (two strict reads to
 one line, the second released while still queued). The testbench has no
 case for it in the table below yet.
 
-Fault found
-~~~~~~~~~~~
+Faults found
+~~~~~~~~~~~~
 
 Under the first version of the queue rules, relaxed requests to one line
 passed each other. With a relaxed read of line A accepted in cycle 0 and a
@@ -1163,7 +1199,14 @@ takes the write first, so the read returns the new data. In the second case
 a relaxed write to A waits for a snoop response, and a later relaxed read of
 A is ready at dispatch and returns the old data. The bypass line pointer
 (section "Same-line relaxed requests") removes both, and the pipeline model
-fails again in ten cycles when it is taken out.
+fails again in nine cycles when it is taken out.
+
+With a second line in a slice, the park run reaches the deadlock of section
+"Pending table" when the hold also stops the order head. Strict write 0 to
+line 2 waits while on-schedule strict writes 1 and 2 to line 0 of the same
+slice overtake it, write 2 parks behind write 1's row, and strict write 3 to
+the other slice takes the last dispatch cycle before the engine sees the
+hold. Dispatching the head through the hold removes it.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1171,8 +1214,10 @@ What the models leave out
 The models check the protocols, not the timing of the RTL. They leave out
 DMA reads and the software-managed and allocate modes in the message model,
 ECC, poisoned ways, flushes and the initialization walk, the fill queue,
-write-buffer and completion credits, two lines in one slice of the pipeline
-model, and most register stages between the partitions, which the
+write-buffer and completion credits, a second line in a slice in the
+pipeline model's order run, a relaxed read that the order head waits for
+(which needs five requests), and most register stages between the
+partitions, which the
 pipeline model takes as one cycle each. The release path is the exception.
 Its registers (``mreq_release``, the slice's release count,
 ``mreq_ord_ready``, the ``mreq_`` beat, the request buffer and the credit
@@ -1187,7 +1232,7 @@ list is in model/README.rst.
 Testbench cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every counterexample that the models produced, from the fault above, from
+Every counterexample that the models produced, from the faults above, from
 the seeded faults and from the faults tried by hand, becomes a case at the
 ports for the testbench run named beside it. Both runs pass on seeds 1 to 3
 (design review, section "Runs").
@@ -1238,3 +1283,10 @@ starts.
      - after the write's acknowledgement one grant (kind 1) names that
        cluster, and every request completes
      - test=coherence, case "deferred fill granted"
+   * - A and L in one slice, A shared, snoop responses held back: strict
+       write to A, relaxed read of A, strict write to A, strict write to L,
+       and a second strict write to L four cycles later
+     - every request completes, and memory takes the five in acceptance
+       order
+     - not in the testbench yet (without the dispatch of reads and of the
+       order head through ``disp_hold`` the block never drains)

@@ -3,9 +3,12 @@
 const
   REQUESTS: 3;
   DEPTH: 2;
-  LINES: 2;
+  SLICES: 2;
+  LINES: 3;
   FILLS: 1;
-  PARK: 2;
+  PARK: 3;
+  -- false: strict writes only
+  MIXED: true;
   NONE: REQUESTS;
 
 type
@@ -13,6 +16,7 @@ type
   IdOrNone: 0..REQUESTS;
   Slot: 0..DEPTH-1;
   SlotOrNone: 0..DEPTH;
+  SliceId: 0..SLICES-1;
   Line: 0..LINES-1;
 
   RequestState: enum { REQ_IDLE, REQ_INPUT, REQ_QUEUED, REQ_LOOKUP, REQ_PARKED, REQ_SNOOP, REQ_READY, REQ_LOADED, REQ_ACCEPTED };
@@ -47,13 +51,16 @@ type
   end;
 
   RowState: enum { ROW_FREE, ROW_SNOOP, ROW_READY, ROW_ACK };
-  Slice: record
-    capture: IdOrNone;
-    pipe: array[0..2] of Update;
+  LineState: record
     sharers: boolean;
     row: RowState;
     row_id: IdOrNone;
     deferred: boolean;
+  end;
+
+  Slice: record
+    capture: IdOrNone;
+    pipe: array[0..2] of Update;
     park: array[0..PARK-1] of IdOrNone;
     hold: boolean;
     ord_ready: array[0..1] of boolean;
@@ -73,19 +80,25 @@ var
   bypass: array[Slot] of BypassEntry;
   last_alloc: IdOrNone;
   on_schedule: boolean;
-  hold_seen: array[Line] of boolean;
+  hold_seen: array[SliceId] of boolean;
   ret: IdOrNone;
 
-  -- slices, one per line
-  slice: array[Line] of Slice;
+  -- slices, line l in slice l % SLICES, with the directory and pending row of each line
+  slice: array[SliceId] of Slice;
+  dir: array[Line] of LineState;
   fills: 0..FILLS;
   granted: array[Line] of boolean;
 
   -- top: release FIFO, mreq_release, request buffers and their credits
   release_next: 0..REQUESTS;
-  release_pin: array[Line] of boolean;
-  buffer: array[Line] of array[0..1] of IdOrNone;
-  credit_pulse: array[Line] of boolean;
+  release_pin: array[SliceId] of boolean;
+  buffer: array[SliceId] of array[0..1] of IdOrNone;
+  credit_pulse: array[SliceId] of boolean;
+
+function slice_of(l: Line): SliceId;
+begin
+  return l % SLICES;
+end;
 
 function order_slot(i: Id): SlotOrNone;
 begin
@@ -103,10 +116,10 @@ begin
   return DEPTH;
 end;
 
-function ordered_head(k: Line): IdOrNone;
+function ordered_head(k: SliceId): IdOrNone;
 begin
   for i: Id do
-    if i < accepted & !request[i].relaxed & request[i].line = k &
+    if i < accepted & !request[i].relaxed & slice_of(request[i].line) = k &
        request[i].state != REQ_LOADED & request[i].state != REQ_ACCEPTED then
       return i;
     endif;
@@ -115,12 +128,12 @@ begin
 end;
 
 -- the n-th strict request of slice k that has not loaded mreq yet
-function ordered_nth(k: Line; n: 0..1): IdOrNone;
+function ordered_nth(k: SliceId; n: 0..1): IdOrNone;
 var seen: 0..REQUESTS;
 begin
   seen := 0;
   for i: Id do
-    if i < accepted & !request[i].relaxed & request[i].line = k &
+    if i < accepted & !request[i].relaxed & slice_of(request[i].line) = k &
        request[i].state != REQ_LOADED & request[i].state != REQ_ACCEPTED then
       if seen = n then return i; endif;
       seen := seen + 1;
@@ -140,18 +153,41 @@ begin
   return NONE;
 end;
 
-function parked_on(k: Line): boolean;
+function parked_on(k: SliceId): boolean;
 begin
   return slice[k].park[0] != NONE;
 end;
 
-function forwarded_sharers(k: Line): boolean;
+function parked_line(l: Line): boolean;
 begin
-  -- newest pending update wins
-  for p: 0..2 do
-    if slice[k].pipe[p].valid then return slice[k].pipe[p].sharers; endif;
+  for p: 0..PARK-1 do
+    if slice[slice_of(l)].park[p] != NONE then
+      if request[slice[slice_of(l)].park[p]].line = l then return true; endif;
+    endif;
   endfor;
-  return slice[k].sharers;
+  return false;
+end;
+
+-- the oldest order-queue entry, which retires first
+function order_oldest(): IdOrNone;
+var oldest: IdOrNone;
+begin
+  oldest := NONE;
+  for s: Slot do
+    if order[s].valid & (oldest = NONE | order[s].id < oldest) then oldest := order[s].id; endif;
+  endfor;
+  return oldest;
+end;
+
+function forwarded_sharers(l: Line): boolean;
+begin
+  -- newest pending update of the line wins
+  for p: 0..2 do
+    if slice[slice_of(l)].pipe[p].valid & slice[slice_of(l)].pipe[p].line = l then
+      return slice[slice_of(l)].pipe[p].sharers;
+    endif;
+  endfor;
+  return dir[l].sharers;
 end;
 
 procedure memory_accept(i: Id);
@@ -172,44 +208,49 @@ begin
   request[i].state := REQ_ACCEPTED;
 end;
 
-procedure start_lookup(k: Line; i: Id);
+procedure start_lookup(l: Line; i: Id);
 var seen: boolean;
+var k: SliceId;
 begin
-  seen := forwarded_sharers(k);
-  if seen != granted[k] then
+  k := slice_of(l);
+  seen := forwarded_sharers(l);
+  if seen != granted[l] then
     error "lookup missed a grant";
   endif;
-  granted[k] := false;
+  granted[l] := false;
   slice[k].pipe[0].valid := true;
-  slice[k].pipe[0].line := k;
+  slice[k].pipe[0].line := l;
   slice[k].pipe[0].sharers := false;
-  slice[k].row_id := i;
+  dir[l].row_id := i;
   if seen then
-    slice[k].row := ROW_SNOOP;
+    dir[l].row := ROW_SNOOP;
     request[i].state := REQ_SNOOP;
   else
-    slice[k].row := ROW_READY;
+    dir[l].row := ROW_READY;
     request[i].state := REQ_READY;
   endif;
 end;
 
-procedure grant_lookup(k: Line);
+procedure grant_lookup(l: Line);
+var k: SliceId;
 begin
-  if slice[k].row != ROW_FREE then
-    slice[k].deferred := true;
+  k := slice_of(l);
+  if dir[l].row != ROW_FREE then
+    dir[l].deferred := true;
   else
-    granted[k] := true;
+    granted[l] := true;
     slice[k].pipe[0].valid := true;
-    slice[k].pipe[0].line := k;
+    slice[k].pipe[0].line := l;
     slice[k].pipe[0].sharers := true;
   endif;
 end;
 
--- One clock edge. arrival: 0 none, else 1 + write*4 + relaxed*2 + line.
--- event: 0 none, 1..2 snoop response at slice, 3..4 write acknowledgement, 5..6 fill request.
-ruleset arrival: 0..8; credit: boolean; pick: Line; event: 0..6 do
+-- One clock edge. arrival: 0 none, else 1 + write*2*LINES + relaxed*LINES + line.
+-- event: 0 none, then for each line a snoop response, a write acknowledgement and a fill request.
+ruleset arrival: 0..4*LINES; credit: boolean; pick: SliceId; event: 0..3*LINES do
 rule "clock"
-  (arrival = 0 | accepted < REQUESTS) & (event < 5 | fills < FILLS)
+  (arrival = 0 | accepted < REQUESTS) & (event <= 2*LINES | fills < FILLS) &
+  (MIXED | arrival = 0 | (arrival - 1) / LINES = 2)
 ==>
 var visible_order: SlotOrNone;
 var visible_bypass: SlotOrNone;
@@ -221,18 +262,20 @@ var newest: IdOrNone;
 var target: SlotOrNone;
 var head: IdOrNone;
 var oldest: IdOrNone;
-var next_mreq: array[Line] of IdOrNone;
-var taker: 0..LINES;
-var kk: Line;
+var next_mreq: array[SliceId] of IdOrNone;
+var taker: 0..SLICES;
+var kk: SliceId;
 var slot_used: boolean;
 var nth: IdOrNone;
-var old_hold: array[Line] of boolean;
-var old_ord_ready: array[Line] of array[0..1] of boolean;
-var old_release_pin: array[Line] of boolean;
-var old_credit_pulse: array[Line] of boolean;
+var replay: 0..PARK;
+var order_head: IdOrNone;
+var old_hold: array[SliceId] of boolean;
+var old_ord_ready: array[SliceId] of array[0..1] of boolean;
+var old_release_pin: array[SliceId] of boolean;
+var old_credit_pulse: array[SliceId] of boolean;
 var old_ready: array[Id] of boolean;
 begin
-  for k: Line do
+  for k: SliceId do
     old_hold[k] := slice[k].hold;
     old_ord_ready[k] := slice[k].ord_ready;
     old_release_pin[k] := release_pin[k];
@@ -266,12 +309,14 @@ begin
     endif;
   endif;
 
-  -- dispatch select, from the flops before this edge
+  -- dispatch select, from the flops before this edge. The hold stops writes other than the order head.
   chosen := NONE;
   chosen_on_schedule := false;
+  order_head := order_oldest();
   for s: Slot do
     if order[s].valid & !order[s].dispatched & order[s].dependency = DEPTH & order[s].line_pointer = DEPTH &
-       phase & !hold_seen[request[order[s].id].line] then
+       phase & (!hold_seen[slice_of(request[order[s].id].line)] | order[s].id = order_head |
+                !request[order[s].id].write) then
       if on_schedule & order[s].id = last_alloc then
         chosen := order[s].id;
         chosen_on_schedule := true;
@@ -280,7 +325,7 @@ begin
       endif;
     endif;
     if bypass[s].valid & !bypass[s].dispatched & bypass[s].dependency = DEPTH & bypass[s].line_pointer = DEPTH &
-       phase & !hold_seen[request[bypass[s].id].line] then
+       phase & (!hold_seen[slice_of(request[bypass[s].id].line)] | !request[bypass[s].id].write) then
       if on_schedule & bypass[s].id = last_alloc then
         chosen := bypass[s].id;
         chosen_on_schedule := true;
@@ -401,23 +446,25 @@ begin
     endif;
   endif;
 
-  -- slices
-  for k: Line do
-    slot_used := false;
+  -- snoop responses and acknowledgements
+  for l: Line do
+    if event = 1 + l & dir[l].row = ROW_SNOOP then
+      dir[l].row := ROW_READY;
+      request[dir[l].row_id].state := REQ_READY;
+    endif;
+    if event = 1 + LINES + l & dir[l].row = ROW_ACK then
+      dir[l].row := ROW_FREE;
+      undefine dir[l].row_id;
+    endif;
+  endfor;
 
-    -- snoop response and acknowledgement
-    if event = 1 + k & slice[k].row = ROW_SNOOP then
-      slice[k].row := ROW_READY;
-      request[slice[k].row_id].state := REQ_READY;
-    endif;
-    if event = 3 + k & slice[k].row = ROW_ACK then
-      slice[k].row := ROW_FREE;
-      undefine slice[k].row_id;
-    endif;
+  -- slices
+  for k: SliceId do
+    slot_used := false;
 
     -- directory update three cycles after its read
     if slice[k].pipe[2].valid then
-      slice[k].sharers := slice[k].pipe[2].sharers;
+      dir[slice[k].pipe[2].line].sharers := slice[k].pipe[2].sharers;
     endif;
     slice[k].pipe[2] := slice[k].pipe[1];
     slice[k].pipe[1] := slice[k].pipe[0];
@@ -429,7 +476,7 @@ begin
     if slice[k].capture != NONE then
       if request[slice[k].capture].write then
         slot_used := true;
-        if slice[k].row != ROW_FREE | parked_on(k) then
+        if dir[request[slice[k].capture].line].row != ROW_FREE | parked_line(request[slice[k].capture].line) then
           if slice[k].park[PARK-1] != NONE then error "park overflow"; endif;
           for p: 0..PARK-1 do
             if slice[k].park[p] = NONE & slice[k].capture != NONE then
@@ -439,61 +486,85 @@ begin
             endif;
           endfor;
         else
-          start_lookup(k, slice[k].capture);
+          start_lookup(request[slice[k].capture].line, slice[k].capture);
         endif;
       else
         request[slice[k].capture].state := REQ_READY;
       endif;
       slice[k].capture := NONE;
     endif;
-    if !phase & !slot_used & parked_on(k) & slice[k].row = ROW_FREE then
+
+    -- replay of the oldest parked write whose line has no row and no older parked write
+    replay := PARK;
+    if !phase & !slot_used then
+      for p: 0..PARK-1 do
+        if replay = PARK & slice[k].park[p] != NONE then
+          if dir[request[slice[k].park[p]].line].row = ROW_FREE then
+            replay := p;
+            for q: 0..PARK-1 do
+              if q < p & slice[k].park[q] != NONE then
+                if request[slice[k].park[q]].line = request[slice[k].park[p]].line then replay := PARK; endif;
+              endif;
+            endfor;
+          endif;
+        endif;
+      endfor;
+    endif;
+    if replay != PARK then
       slot_used := true;
-      start_lookup(k, slice[k].park[0]);
-      for p: 0..PARK-2 do slice[k].park[p] := slice[k].park[p+1]; endfor;
+      start_lookup(request[slice[k].park[replay]].line, slice[k].park[replay]);
+      for p: 0..PARK-2 do
+        if p >= replay then slice[k].park[p] := slice[k].park[p+1]; endif;
+      endfor;
       slice[k].park[PARK-1] := NONE;
     endif;
-    if !phase & !slot_used & slice[k].deferred & slice[k].row = ROW_FREE then
-      slot_used := true;
-      slice[k].deferred := false;
-      grant_lookup(k);
-    endif;
-    if event = 5 + k then
-      -- a fill without a free slot waits in its queue, which is not modelled
-      if !phase & !slot_used then
-        fills := fills + 1;
-        grant_lookup(k);
+
+    for l: Line do
+      if slice_of(l) = k & !phase & !slot_used & dir[l].deferred & dir[l].row = ROW_FREE then
+        slot_used := true;
+        dir[l].deferred := false;
+        grant_lookup(l);
       endif;
-    endif;
+    endfor;
+    for l: Line do
+      if slice_of(l) = k & event = 1 + 2*LINES + l then
+        -- a fill without a free slot waits in its queue, which is not modelled
+        if !phase & !slot_used then
+          fills := fills + 1;
+          grant_lookup(l);
+        endif;
+      endif;
+    endfor;
   endfor;
 
   -- dispatched request reaches its slice in the next cycle, a phase-0 cycle
   if chosen != NONE then
-    slice[request[chosen].line].capture := chosen;
+    slice[slice_of(request[chosen].line)].capture := chosen;
     request[chosen].state := REQ_LOOKUP;
   endif;
 
   -- north arbiter, from the buffer heads before this edge
   ret := NONE;
-  taker := LINES;
+  taker := SLICES;
   if credit then
     head := released_oldest();
-    for n: Line do
-      kk := (pick + n) % LINES;
-      if taker = LINES & buffer[kk][0] != NONE then
+    for n: SliceId do
+      kk := (pick + n) % SLICES;
+      if taker = SLICES & buffer[kk][0] != NONE then
         if request[buffer[kk][0]].relaxed | buffer[kk][0] = head then taker := kk; endif;
       endif;
     endfor;
   endif;
-  if taker != LINES then
+  if taker != SLICES then
     memory_accept(buffer[taker][0]);
     ret := buffer[taker][0];
-    if request[buffer[taker][0]].write then slice[taker].row := ROW_ACK; endif;
+    if request[buffer[taker][0]].write then dir[request[buffer[taker][0]].line].row := ROW_ACK; endif;
     buffer[taker][0] := buffer[taker][1];
     buffer[taker][1] := NONE;
   endif;
 
   -- each freed entry returns a credit one cycle later; every mreq beat is captured
-  for k: Line do
+  for k: SliceId do
     credit_pulse[k] := taker = k;
     if slice[k].mreq != NONE then
       if buffer[k][1] != NONE then error "request buffer overflow"; endif;
@@ -508,7 +579,7 @@ begin
 
   -- mreq registers: a load needs a credit, held or on the pin, and an ordered
   -- head needs a release counted before this edge
-  for k: Line do
+  for k: SliceId do
     next_mreq[k] := NONE;
     if slice[k].credits != 0 | old_credit_pulse[k] then
       head := ordered_head(k);
@@ -517,7 +588,7 @@ begin
       endif;
       if next_mreq[k] = NONE then
         for i: Id do
-          if next_mreq[k] = NONE & i < accepted & request[i].relaxed & request[i].line = k & request[i].state = REQ_READY then
+          if next_mreq[k] = NONE & i < accepted & request[i].relaxed & slice_of(request[i].line) = k & request[i].state = REQ_READY then
             next_mreq[k] := i;
           endif;
         endfor;
@@ -542,10 +613,10 @@ begin
   -- release FIFO. The slice counts a release one cycle after it is on the
   -- pin, so while our own release is still there a further one needs both
   -- ready bits.
-  for k: Line do release_pin[k] := false; endfor;
+  for k: SliceId do release_pin[k] := false; endfor;
   while release_next < accepted & request[release_next].relaxed do release_next := release_next + 1; endwhile;
   if release_next < accepted then
-    kk := request[release_next].line;
+    kk := slice_of(request[release_next].line);
     if (old_release_pin[kk] & old_ord_ready[kk][1]) | (!old_release_pin[kk] & old_ord_ready[kk][0]) then
       if !old_ready[release_next] then error "release of a request that is not ready"; endif;
       release_pin[kk] := true;
@@ -555,7 +626,7 @@ begin
 
   -- ready bits after this edge, from readiness before it: [0] one more
   -- release can be taken, [1] two more
-  for k: Line do
+  for k: SliceId do
     nth := NONE;
     if slice[k].releases < 2 then nth := ordered_nth(k, slice[k].releases); endif;
     slice[k].ord_ready[0] := nth != NONE;
@@ -571,9 +642,9 @@ begin
   -- acceptance, with ready from the queue credit counters
   input := NONE;
   if arrival != 0 then
-    request[accepted].write := (arrival - 1) >= 4;
-    request[accepted].relaxed := ((arrival - 1) / 2) % 2 = 1;
-    request[accepted].line := (arrival - 1) % 2;
+    request[accepted].write := (arrival - 1) >= 2*LINES;
+    request[accepted].relaxed := ((arrival - 1) / LINES) % 2 = 1;
+    request[accepted].line := (arrival - 1) % LINES;
     used := 0;
     for i: Id do
       if i < accepted & request[i].relaxed = request[accepted].relaxed & request[i].state != REQ_IDLE then
@@ -626,9 +697,15 @@ begin
   ret := NONE;
   fills := 0;
   release_next := 0;
-  for k: Line do
+  for l: Line do
+    granted[l] := false;
+    dir[l].sharers := false;
+    dir[l].row := ROW_FREE;
+    undefine dir[l].row_id;
+    dir[l].deferred := false;
+  endfor;
+  for k: SliceId do
     hold_seen[k] := false;
-    granted[k] := false;
     release_pin[k] := false;
     credit_pulse[k] := false;
     buffer[k][0] := NONE;
@@ -639,10 +716,6 @@ begin
       undefine slice[k].pipe[p].line;
       undefine slice[k].pipe[p].sharers;
     endfor;
-    slice[k].sharers := false;
-    slice[k].row := ROW_FREE;
-    undefine slice[k].row_id;
-    slice[k].deferred := false;
     for p: 0..PARK-1 do slice[k].park[p] := NONE; endfor;
     slice[k].hold := false;
     slice[k].ord_ready[0] := false;
@@ -655,10 +728,11 @@ end;
 
 -- Every wait points at an older request, so no wait can close a cycle.
 invariant "a parked write waits only for an older row"
-  forall k: Line do
-    slice[k].park[0] != NONE -> (slice[k].row = ROW_FREE | slice[k].row_id < slice[k].park[0])
-  endforall;
+  forall k: SliceId do forall p: 0..PARK-1 do
+    slice[k].park[p] != NONE ->
+      (dir[request[slice[k].park[p]].line].row = ROW_FREE | dir[request[slice[k].park[p]].line].row_id < slice[k].park[p])
+  endforall endforall;
 
 liveness "every accepted request reaches memory and every row frees"
   forall i: Id do request[i].state = REQ_IDLE | request[i].state = REQ_ACCEPTED endforall &
-  forall k: Line do slice[k].row = ROW_FREE & !slice[k].deferred endforall;
+  forall l: Line do dir[l].row = ROW_FREE & !dir[l].deferred endforall;

@@ -303,11 +303,22 @@ module iocu_north
     assign buffer_ready[k] = count != '0;
     assign buffer_head_ordered[k] = buffer_ordered[k][buffer_read_ptr[k]];
 
+    // synthesis translate_off
+    // Registers hold anything until the first reset reaches this level,
+    // so the checks start once it has been seen.
+    logic reset_seen = 1'b0;
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(mreq_valid[k] && count == 2'd2 && !req_grant[k]));
       end
     end
+    // synthesis translate_on
   end
 
   // Every message that is not on schedule leaves the slice register at

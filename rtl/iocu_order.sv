@@ -358,24 +358,37 @@ module iocu_order
   end
 
   // dispatch eligibility
-  // A slice takes at most one dispatch in two cycles, and none once its hold has been seen. While a
+  // A slice takes at most one dispatch in two cycles, and no write once its hold has been seen. While a
   // write for slice k sits in the input register, only the on-schedule write may go to slice k, so
   // that the new write finds the slice open for its own on-schedule select in the next cycle.
   logic [3:0]                      slice_open;
   logic [3:0]                      slice_reserved;
   logic [3:0]                      slice_free;
+  logic [DEPTH-1:0]                order_head_slot;
+  logic [DEPTH-1:0]                order_passes_hold;
+  logic [DEPTH-1:0]                bypass_passes_hold;
   logic [DEPTH-1:0]                order_eligible;
   logic [DEPTH-1:0]                bypass_eligible;
 
   assign slice_open = ~hold_seen & ~disp_valid;
   assign slice_reserved = {4{request_valid & request_write}} & (4'b0001 << request_line[1:0]);
-  assign slice_free = slice_open & ~slice_reserved;
+  assign slice_free = ~disp_valid & ~slice_reserved;
+  assign order_head_slot = DEPTH'(1) << order_head;
 
+  // The hold stops writes only, because reads never park. The order head goes to its slice even
+  // while the slice holds. A younger strict write that overtook it may own the row that a parked
+  // write waits for, and that row frees only after the head's release, so holding the head, or a
+  // relaxed read that the head waits for, would deadlock. Order entries retire in acceptance order,
+  // so one such write at a time is in the slice, and the slice keeps a park entry for it.
   for (genvar j = 0; j < DEPTH; j++) begin : g_eligible
+    assign order_passes_hold[j] = ~order_write[j] | order_head_slot[j] | ~hold_seen[order_line[j][1:0]];
+    assign bypass_passes_hold[j] = ~bypass_write[j] | ~hold_seen[bypass_line[j][1:0]];
     assign order_eligible[j] = order_valid[j] & ~order_dispatched[j] & ~order_dependency_valid[j] &
-                               ~order_line_pointer_valid[j] & slice_free[order_line[j][1:0]];
+                               ~order_line_pointer_valid[j] & order_passes_hold[j] &
+                               slice_free[order_line[j][1:0]];
     assign bypass_eligible[j] = bypass_valid[j] & ~bypass_dispatched[j] & ~bypass_dependency_valid[j] &
-                                ~bypass_line_pointer_valid[j] & slice_free[bypass_line[j][1:0]];
+                                ~bypass_line_pointer_valid[j] & bypass_passes_hold[j] &
+                                slice_free[bypass_line[j][1:0]];
   end
 
   // oldest eligible entry of each queue, then the older of the two
@@ -718,8 +731,18 @@ module iocu_order
   assign ret_owner = order_ret_hit | (bypass_ret_hit & ~bypass_retired);
   assign chosen_both = {order_chosen, bypass_chosen};
 
+  // synthesis translate_off
+  // Registers hold anything until the first reset reaches this level,
+  // so the checks start once it has been seen.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int j = 0; j < DEPTH; j++) begin
         if (order_valid[j] && order_dependency_valid[j]) begin
           assert (bypass_valid[order_dependency[j]] &&
@@ -747,5 +770,6 @@ module iocu_order
       assert ((chosen_both & (chosen_both - 1'b1)) == '0);
     end
   end
+  // synthesis translate_on
 
 endmodule

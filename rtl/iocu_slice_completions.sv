@@ -58,11 +58,22 @@ module iocu_slice_completions
     end
   end
 
+  // synthesis translate_off
+  // Registers hold anything until the first reset reaches this level,
+  // so the checks start once it has been seen.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == 7'(DEPTH)));
       assert (!(done_cpl_credit && credits == 2'(CPL_CREDITS)));
     end
   end
+  // synthesis translate_on
 
 endmodule

@@ -101,8 +101,9 @@ module iocu_slice_control
   localparam int QUEUE_DEPTH = 4;
 
   // Dispatches selected before the engine sees disp_hold still arrive up to two cycles after the
-  // park that raised it, so two more writes can park behind the first one.
-  localparam int PARK_ENTRIES = 3;
+  // park that raised it, so two more writes can park behind the first one. The fourth entry is for
+  // the engine's order head, which it dispatches through the hold.
+  localparam int PARK_ENTRIES = 4;
   localparam int PARK_W = $clog2(PARK_ENTRIES);
 
   typedef enum logic [2:0] {
@@ -1182,8 +1183,18 @@ module iocu_slice_control
   end
 
   // table invariants
+  // synthesis translate_off
+  // Registers hold anything until the first reset reaches this level,
+  // so the checks start once it has been seen.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(dispatch_valid && dispatch_write && !dispatch_row_hit));
       assert (!(dispatch_valid && dispatch_write && row_state[{1'b0, dispatch_row}] != ROW_FREE));
       assert (!(do_park && park_valid[PARK_ENTRIES-1]));
@@ -1197,5 +1208,6 @@ module iocu_slice_control
       assert (!(apply_inv_sent && !(do_lookup && sharers != '0)));
     end
   end
+  // synthesis translate_on
 
 endmodule

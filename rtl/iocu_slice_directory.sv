@@ -168,11 +168,22 @@ module iocu_slice_directory
       end
     end
 
+    // synthesis translate_off
+    // Registers hold anything until the first reset reaches this level,
+    // so the checks start once it has been seen.
+    logic reset_seen = 1'b0;
     always_ff @(posedge clk) begin
-      if (rst_n && !walking) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen && !walking) begin
         assert (!(write_ways[w] && read_valid));
       end
     end
+    // synthesis translate_on
   end
 
 endmodule

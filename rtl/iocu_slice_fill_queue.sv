@@ -51,11 +51,22 @@ module iocu_slice_fill_queue
   assign head_line = entry_line[read_ptr];
 
   // the sender holds one credit per entry
+  // synthesis translate_off
+  // Registers hold anything until the first reset reaches this level,
+  // so the checks start once it has been seen.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 3'(DEPTH)));
       assert (!(pop && count == '0));
     end
   end
+  // synthesis translate_on
 
 endmodule

@@ -434,8 +434,18 @@ module iocu_slice_requests
     end
   end
 
+  // synthesis translate_off
+  // Registers hold anything until the first reset reaches this level,
+  // so the checks start once it has been seen.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(arrival_valid && arrival_ordered && list_valid[list_write_ptr]));
       assert (!(dispatch_valid && dispatch_ordered && !dispatch_write && !dispatch_read_hit));
       assert (!(read_push && read_count == (READ_W + 1)'(READS)));
@@ -443,5 +453,6 @@ module iocu_slice_requests
       assert (!(mreq_taken && credits == 2'd2 && !load_any));
     end
   end
+  // synthesis translate_on
 
 endmodule
