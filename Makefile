@@ -23,6 +23,7 @@ SLOW_LIB_FILES := $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 # sources and constraints of each level
@@ -37,7 +38,7 @@ BLOCK_LIBS_iocu ?=
 
 level_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) VT_TAGS="$(VT_TAGS)" \
-  LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE="$(DONT_USE)" \
+  LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" DONT_USE="$(DONT_USE)" \
   MACROS="$(MACROS_$*)" SDC_FILE=$(SDC_$*)
 
 # A stage is redone only when the checksum of its inputs changes, not when
@@ -121,6 +122,8 @@ check-floorplan-%: FORCE
 .PHONY: check-floorplan
 
 include scripts/ci.mk
+include scripts/checks.mk
+include scripts/signoff.mk
 
 # protocol models, run outside CI (needs Debian's rumur)
 model:

@@ -1,6 +1,7 @@
 # Clock tree of a partition, with the memories' clocks on the register tree
 
 source flow/setup.tcl
+set repair_corners {slow fast}
 open_stage place
 check_constraints
 set block [ord::get_db_block]
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
       continue
     }
-    lappend memory_clocks $iterm
+    lappend memory_clocks [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
@@ -30,7 +31,10 @@ if {[llength $memory_clocks] != $memory_clock_pins} {
 }
 
 # tree
+# Leaves aim well under the 60 ps limit at the registers, because routed
+# leaf nets came out up to twice as slow as their estimates.
 set_wire_rc -clock -layer M5
+set_max_transition $clock_leaf_slew -clock_path [all_clocks]
 set clock_cells {}
 foreach size {4 8 12 16f} {
   lappend clock_cells BUFx${size}_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
@@ -39,55 +43,9 @@ clock_tree_synthesis -root_buf [lindex $clock_cells end] -buf_list $clock_cells 
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # memory clock pins onto the nearest leaf buffer
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set drives_register 0
-  foreach sink [[$output getNet] getITerms] {
-    if {[[$sink getMTerm] getSigType] eq "CLOCK" && ![[[$sink getInst] getMaster] isBlock]} {
-      set drives_register 1
-      break
-    }
-  }
-  if {$drives_register} {
-    lappend leaves $output
-  }
-}
-puts "leaf buffers: [llength $leaves]"
-if {[llength $leaves] == 0} {
-  fail "no leaf buffers of the clock tree found"
-}
-foreach iterm $memory_clocks {
-  lassign [iterm_centre $iterm] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [iterm_centre $leaf] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect [$best getNet]
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
-}
-
-# latency
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The leaf must lie below the pin's own clock net, which may be a gated one,
+# and must be a last level of the tree: a net higher up that also drives a
+# register clocked a memory 80 ps early in a trial.
 proc register_latency {} {
   set total 0.0
   set count 0
@@ -108,6 +66,96 @@ proc register_latency {} {
   }
   list [expr {$total / $count}] $earliest $latest $count
 }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [lindex [register_latency] 0]
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc drives_registers {net} {
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {[$sink isInputSignal] && [[$sink getMTerm] getSigType] eq "CLOCK" && ![$master isBlock] &&
+        ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leaf_nets {net} {
+  set leaves {}
+  if {[drives_registers $net]} {
+    lappend leaves $net
+  }
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend leaves {*}[leaf_nets $output]
+    }
+  }
+  return $leaves
+}
+
+proc net_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_centre $iterm]
+    }
+  }
+  return [iterm_centre [lindex [$net getITerms] 0]]
+}
+
+foreach memory_clock $memory_clocks {
+  lassign $memory_clock iterm net_name
+  set leaves [leaf_nets [$block findNet $net_name]]
+  if {[llength $leaves] == 0} {
+    fail "no register tree below $net_name for [[$iterm getInst] getName]"
+  }
+  set late_leaves {}
+  foreach leaf $leaves {
+    if {[net_arrival $leaf] >= $register_mean - $memory_leaf_window} {
+      lappend late_leaves $leaf
+    }
+  }
+  if {[llength $late_leaves] > 0} {
+    set leaves $late_leaves
+  }
+  lassign [iterm_centre $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [net_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s below %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] $net_name [ord::dbu_to_microns $best_distance]]
+}
+
+# latency
+estimate_parasitics -placement
 lassign [register_latency] mean earliest latest count
 puts [format "tree latency: mean %.1f ps, %.1f to %.1f ps over %d registers" $mean $earliest $latest $count]
 
@@ -153,5 +201,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/cts.paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/cts.hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/cts.hold.rpt
 save_stage cts

@@ -50,10 +50,14 @@ def main():
     for path in args.gds:
         layout.read(path, merge)
 
+    # The kit's memories have no layout. Their cells stay empty, as in the
+    # stock flow, rather than holding the pin shapes of their LEF abstracts.
     missing = []
     for name in sorted(wanted):
         cell = layout.cell(name)
-        if cell.is_empty() and not any(fnmatch.fnmatch(name, pattern) for pattern in args.empty):
+        if any(fnmatch.fnmatch(name, pattern) for pattern in args.empty):
+            cell.clear()
+        elif cell.is_empty():
             missing.append(name)
     if missing:
         sys.exit(f"gds_merge: no layout for {len(missing)} cells: {' '.join(missing[:20])}")

@@ -1,6 +1,7 @@
 # Global route, with repair on the routed estimate
 
 source flow/setup.tcl
+set repair_corners {slow fast}
 set ::clock_tree_built 1
 open_stage cts
 set_propagated_clock [all_clocks]
@@ -23,6 +24,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/groute.paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/groute.hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build_dir/groute.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/groute.electrical.rpt
 save_stage groute

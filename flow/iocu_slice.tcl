@@ -86,6 +86,9 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_target_latency 300
 set clock_latency_step 12
+set clock_leaf_slew 35
+# leaves for memory clocks arrive at most this much before the registers' mean (ps)
+set memory_leaf_window 25
 set hold_margin 5
 
 # global route

@@ -24,7 +24,7 @@ $(BUILD)/%/view_fast.lib: FORCE | $(BUILD)/%/final.odb
 cts-%: $(BUILD)/%/cts.odb ;
 
 $(BUILD)/%/cts.odb: FORCE | $(BUILD)/%/place.odb
-	$(call stage,$(BUILD)/$*/place.odb.sum flow/cts.tcl $(FLOW_COMMON),$(DONT_USE),\
+	$(call stage,$(BUILD)/$*/place.odb.sum flow/cts.tcl $(FLOW_COMMON),$(DONT_USE) $(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log)
 
 # routing
@@ -32,11 +32,11 @@ groute-%: $(BUILD)/%/groute.odb ;
 route-%: $(BUILD)/%/final.odb ;
 
 $(BUILD)/%/groute.odb: FORCE | $(BUILD)/%/cts.odb
-	$(call stage,$(BUILD)/$*/cts.odb.sum flow/groute.tcl $(FLOW_COMMON),$(DONT_USE),\
+	$(call stage,$(BUILD)/$*/cts.odb.sum flow/groute.tcl $(FLOW_COMMON),$(DONT_USE) $(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/groute.tcl 2>&1 | tee $(@D)/groute.log)
 
 $(BUILD)/%/final.odb: FORCE | $(BUILD)/%/groute.odb
-	$(call stage,$(BUILD)/$*/groute.odb.sum flow/route.tcl $(FLOW_COMMON),,\
+	$(call stage,$(BUILD)/$*/groute.odb.sum flow/route.tcl $(FLOW_COMMON),$(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log)
 
 # GDS

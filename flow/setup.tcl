@@ -14,7 +14,21 @@ proc fail {message} {
   exit 1
 }
 
+# From the clock tree on, stages that repair hold load the fast corner too,
+# because a repair at the slow corner alone left hold misses at the fast one.
 proc read_libraries {} {
+  if {[info exists ::repair_corners] && [llength $::repair_corners] > 1} {
+    define_corners {*}$::repair_corners
+    foreach corner $::repair_corners lib_files [list $::env(LIB_FILES) $::env(FAST_LIB_FILES)] {
+      foreach lib $lib_files {
+        read_liberty -corner $corner $lib
+      }
+      foreach macro $::env(MACROS) {
+        read_liberty -corner $corner $::platform_dir/lib/NLDM/$macro.lib
+      }
+    }
+    return
+  }
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib
   }
@@ -35,6 +49,8 @@ proc read_layouts {} {
 
 # Every warning that the SDC raises fails the stage, because a constraint that
 # matches nothing only warns and would silently leave paths unconstrained.
+# The fast corner's libraries lack a few arcs of the slow ones (STA-1122),
+# which says nothing about the constraints and is let through.
 proc read_constraints {} {
   utl::redirectStringBegin
   set status [catch {read_sdc $::env(SDC_FILE)} result]
@@ -43,7 +59,12 @@ proc read_constraints {} {
   if {$status} {
     fail "constraints: $result"
   }
-  set warnings [regexp -all -line {^\[?(WARNING|ERROR|Warning|Error)} $log]
+  set warnings 0
+  foreach line [split $log \n] {
+    if {[regexp {^\[?(WARNING|ERROR|Warning|Error)} $line] && ![string match "*STA-1122*" $line]} {
+      incr warnings
+    }
+  }
   puts "constraints: $::env(SDC_FILE), $warnings warnings"
   if {$warnings > 0} {
     fail "$warnings warnings while reading $::env(SDC_FILE)"
@@ -55,7 +76,12 @@ proc check_constraints {} {
   check_setup -verbose
   set log [utl::redirectStringEnd]
   puts -nonewline $log
-  set warnings [regexp -all -line {^\[?(WARNING|Warning)} $log]
+  set warnings 0
+  foreach line [split $log \n] {
+    if {[regexp {^\[?(WARNING|Warning)} $line] && ![string match "*STA-1122*" $line]} {
+      incr warnings
+    }
+  }
   if {$warnings > 0} {
     fail "check_setup found $warnings kinds of gaps in the constraints"
   }

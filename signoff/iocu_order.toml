@@ -99,3 +99,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement, so the synthesized netlist has none"
+
+# reserved header bits
+[[allow]]
+what = "unread_input"
+names = ["req_header[56]", "req_header[57]", "req_header[58]", "req_header[59]", "req_header[60]", "req_header[61]", "req_header[62]", "req_header[63]"]
+reason = "bits 63 to 56 of the request header are reserved and carry nothing that the ordering engine uses"
