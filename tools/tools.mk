@@ -6,5 +6,5 @@ THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH := gatesyn $(SYNTH_SCRIPT)
 LAYOUT := laypnr -exit -no_splash -threads $(THREADS)
-SIM := poppy sim
+SIM := $(abspath tools/sim.sh)
 EQUIV := eqcheck --config
