@@ -34,7 +34,7 @@ endif
 scan_netlists = $(BUILD)/$(1)/scan_stitch.v $(if $(filter iocu,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/scan_stitch.v))
 
 $(BUILD)/%/scan_check.log: FORCE | $(BUILD)/%/scan_stitch.odb
-	$(call stage,$(call scan_netlists,$*) $(BUILD)/$*/scan_chains.txt scripts/scan_shift_check.sh scripts/scan_shift_check.sv tools/tools.mk,,\
+	$(call stage,$(call scan_netlists,$*) $(BUILD)/$*/scan_chains.txt scripts/scan_shift_check.sh scripts/scan_shift_check.sv tools/sim.sh,,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) SIM="$(SIM)" scripts/scan_shift_check.sh $* $(BUILD)/$*/scan_chains.txt \
 	  $(BUILD)/$*/scan_check $(call scan_netlists,$*) 2>&1 | tee $@)
 

@@ -59,5 +59,5 @@ SETUP
 printf '%s\n' "${models[@]}" $memories "${netlists[@]}" "$repository/scripts/scan_shift_check.sv" > "$work_dir/files.f"
 # A run that ends without the testbench's verdict fails too.
 cd "$work_dir"
-$SIM -f files.f +incdir+. --top scan_shift_check | tee simulation.log
+$SIM files.f scan_shift_check simulation.log
 grep -q '^scan shift passed' simulation.log

@@ -1,7 +1,18 @@
 # Libraries and constraints, read by every top-level stage
 
-foreach lib [concat $::env(LIB_FILES) $::env(IOCU_BLOCK_LIBS)] {
-  read_liberty $lib
+# Stages from the clock tree on time the fast corner as well, when its libraries are named.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(IOCU_BLOCK_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(IOCU_FAST_BLOCK_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(IOCU_BLOCK_LIBS)] {
+    read_liberty $lib
+  }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,6 +1,7 @@
 # Top-level placement of the top's own cells
 
 source flow/iocu/settings.tcl
+source tools/layout_hooks.tcl
 set out_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 read_db $out_dir/scan_stitch.odb
@@ -56,14 +57,43 @@ foreach link {link_w2e_ link_e2w_} {
   }
 }
 set_dont_touch [get_nets $spans]
-set_net_routing -layers $link_layer [get_nets $spans]
+route_nets_on_layers [get_nets $spans] $link_layers
 puts "link repeaters: [expr {2 * [llength $spans]}]"
 
-global_placement -timing_driven -density $place_density
+# channel mouths
+# Where the centre channel opens into the spine, the placer's buffers crowd together and their
+# pins take the tracks that the channel's wires need to turn. A partial blockage on each side
+# of both mouths thins them out.
+proc box_of {name} {
+  return [[[ord::get_db_block] findInst $name] getBBox]
+}
+set channel_x1 [expr {[ord::dbu_to_microns [[box_of u_slice0] xMax]] - $mouth_margin}]
+set channel_x2 [expr {[ord::dbu_to_microns [[box_of u_slice1] xMin]] + $mouth_margin}]
+set south_mouth [ord::dbu_to_microns [[box_of u_slice0] yMax]]
+set north_mouth [ord::dbu_to_microns [[box_of u_slice2] yMin]]
+set mouth_blockages {}
+foreach {y1 y2} [list $south_mouth [expr {$south_mouth + $mouth_depth}] \
+    [expr {$north_mouth - $mouth_depth}] $north_mouth] {
+  lappend mouth_blockages [create_blockage -region [list $channel_x1 $y1 $channel_x2 $y2] \
+    -max_density $mouth_density]
+}
+
+# The placer spreads cells where its own global routes crowd, judged with the capacities that
+# the routing stage will use.
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The mouth blockages only steer the placer. Taps stand under them, which the placement check
+# refuses, so they go once the cells are legal.
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 global_connect
 check_placement -verbose
 

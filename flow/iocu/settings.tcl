@@ -42,12 +42,44 @@ set bump_size 16
 
 # placement
 set place_density 0.35
-set link_layer M6
+# spine area at each mouth of the centre channel, and its cell density in percent
+set mouth_depth 5.4
+set mouth_margin 6.0
+set mouth_density 30
+# The link spans run on M6, with M7 for the jogs where their two repeaters sit on different rows.
+# Kept to M6 alone, a jog over a slice found only the partitions' obstructed layers.
+set link_layers M6-M7
 set tap_distance 25
 set signal_layers M2-M7
 
+# clock tree
+# Cells are named without their Vt, which comes from the first of VT_TAGS.
+set htree_buffer BUFx16f
+set htree_layer_first M6
+set htree_layer_last M7
+set clock_tree_buffers {BUFx4 BUFx8 BUFx12f BUFx16f}
+set clock_max_skew 30
+set tap_spread_limit 20
+set insertion_limit 600
+set flat_skew_limit 100
+# register clock slew for partitions whose views have no tree yet (ps)
+set placed_view_clock_slew 40
+# one latency buffer, about its delay at the slow corner (ps)
+set latency_step 20
+set hold_margin 2
+
 # route estimate
 set layer_adjustment 0.25
+
+# routing
+# Global routing keeps less in hand than the kit's 0.25 where detailed routing needs less, and
+# gcells of 0.57 um lose whole tracks to any cut. Over the partitions M6 and M7 carry only
+# straight top wires on their own tracks. In the spine each M5 strap takes M2 and M4 tracks with
+# its via stack at every rail, and with a reserve on top the crossings of the strap columns
+# overflowed although the router still found free tracks there. The vertical layers M3 and M5
+# keep part of the kit's reserve.
+set route_layer_adjustments {M2 0.0 M3 0.15 M4 0.0 M5 0.1 M6-M7 0.0}
+set filler_cells {FILLER FILLERxp5}
 
 # scan
 # chains for each clock domain, numbered in this order from scan_in[0]

@@ -1,0 +1,248 @@
+# Top-level clock tree: scripted H-tree to the partitions, built tree for the top's own registers
+
+source flow/iocu/settings.tcl
+source tools/layout_hooks.tcl
+set out_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+read_db $out_dir/place.odb
+source flow/iocu/common.tcl
+read_constraints
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+source flow/iocu/clock_checks.tcl
+source $out_dir/floorplan.htree.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set vt [lindex $::env(VT_TAGS) 0]
+set htree_master [$db findMaster ${htree_buffer}_ASAP7_75t_$vt]
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# H-tree buffers
+# Each buffer takes the middle of its site, on a row inside the die. The site's blockage goes
+# first, since it is there only to keep placement out.
+proc site_box {name} {
+  global htree_site clock_site_size site_width row_height
+  lassign $htree_site($name) x y
+  lassign $clock_site_size w h
+  set x1 [expr {floor(($x - $w / 2.0) / $site_width + 1e-6) * $site_width}]
+  set y1 [expr {floor(($y - $h / 2.0) / $row_height + 1e-6) * $row_height}]
+  return [list $x1 $y1 [expr {$x1 + $w}] [expr {$y1 + $h}]]
+}
+
+proc clear_site {name} {
+  set block [ord::get_db_block]
+  lassign [site_box $name] x1 y1 x2 y2
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] == [dbu $x1] && [$box yMin] == [dbu $y1] \
+        && [$box xMax] == [dbu $x2] && [$box yMax] == [dbu $y2]} {
+      odb::dbBlockage_destroy $blockage
+      return
+    }
+  }
+  error "no blockage holds the H-tree site $name"
+}
+
+proc place_in_site {inst name} {
+  global site_width row_height
+  set block [ord::get_db_block]
+  lassign [site_box $name] x1 y1 x2 y2
+  set die [$block getDieArea]
+  set y1 [expr {max($y1, [um [$die yMin]])}]
+  set y2 [expr {min($y2, [um [$die yMax]])}]
+  set master [$inst getMaster]
+  set x [expr {round(($x1 + $x2 - [um [$master getWidth]]) / 2.0 / $site_width) * $site_width}]
+  set y [expr {round(($y1 + $y2 - $row_height) / 2.0 / $row_height) * $row_height}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [dbu $y] && [$box xMin] <= [dbu $x] && [$box xMax] >= [dbu $x]} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+set htree_names {root trunk split arm_west arm_east
+  leaf_u_slice0 leaf_u_slice1 leaf_u_slice2 leaf_u_slice3 tap_u_order tap_top}
+foreach name $htree_names {
+  clear_site $name
+  set inst [odb::dbInst_create $block $htree_master htree_$name]
+  place_in_site $inst $name
+}
+
+# H-tree nets
+# Each net takes its driver's name. The arm buffers drive the leaves of their half, the east
+# arm also u_order's tap and the west arm the top's own tap, so that every tap sits behind the
+# same five buffers.
+set clock_net [$block findNet clk]
+set sinks {}
+foreach term [$clock_net getITerms] {
+  lappend sinks $term
+}
+foreach term $sinks {
+  $term disconnect
+}
+
+proc connect {inst_name pin net} {
+  set term [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  $term connect $net
+}
+
+connect htree_root A $clock_net
+set fanout {
+  root {trunk}
+  trunk {split}
+  split {arm_west arm_east}
+  arm_west {leaf_u_slice0 leaf_u_slice2 tap_top}
+  arm_east {leaf_u_slice1 leaf_u_slice3 tap_u_order}
+}
+set htree_nets {}
+dict for {driver loads} $fanout {
+  set net [odb::dbNet_create $block htree_$driver]
+  $net setSigType CLOCK
+  connect htree_$driver Y $net
+  foreach load $loads {
+    connect htree_$load A $net
+  }
+  lappend htree_nets htree_$driver
+}
+
+# Partition clock pins hang on their taps, every other sink of clk on the top's own tap.
+set tap_nets {}
+dict for {name tap} $partition_taps {
+  set net [odb::dbNet_create $block clk_$name]
+  $net setSigType CLOCK
+  connect htree_$tap Y $net
+  lappend tap_nets clk_$name
+}
+set top_net [odb::dbNet_create $block clk_top]
+$top_net setSigType CLOCK
+connect htree_tap_top Y $top_net
+foreach term $sinks {
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} {
+    $term connect [$block findNet clk_[$inst getName]]
+  } else {
+    $term connect $top_net
+  }
+}
+puts "H-tree: [llength $htree_names] buffers, [expr {[llength $sinks] - 5}] sinks of the top's own tap"
+
+# H-tree wires
+create_ndr -name htree_double -width "$htree_layer_first:$htree_layer_last *2" \
+  -spacing "$htree_layer_first:$htree_layer_last *2"
+foreach net $htree_nets {
+  assign_ndr -ndr htree_double -net $net
+}
+route_nets_on_layers [get_nets $htree_nets] $htree_layer_first-$htree_layer_last
+set_dont_touch [get_nets [concat clk $htree_nets]]
+
+# register trees
+# The top's tree starts at its tap, and apb_pclk gets one from its port. A clock gate's output
+# gets a tree only when it is named, so the gates' outputs are named with their roots.
+proc gated_nets {net_name} {
+  set nets {}
+  foreach term [[[ord::get_db_block] findNet $net_name] getITerms] {
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+      lappend nets [$out getName] {*}[gated_nets [$out getName]]
+    }
+  }
+  return $nets
+}
+# The gates' trees are built first, so that the trees above them count their delay and
+# balance gated against free registers.
+set gated [concat [gated_nets clk_top] [gated_nets apb_pclk]]
+puts "register trees on [expr {[llength $gated] + 2}] nets"
+
+# The tree's wires are estimated as M5, which is what most of them are routed on.
+set_wire_rc -clock -layer M5
+set tree_buffers [lmap cell $clock_tree_buffers {string cat $cell _ASAP7_75t_ $vt}]
+build_register_trees $gated $clock_max_skew -buf_list $tree_buffers
+build_register_trees {clk_top apb_pclk} $clock_max_skew -buf_list $tree_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# latency balance
+# The top's registers should see the same insertion as the partitions' registers, each being the
+# arrival at the partition pin plus its view's own tree. Whichever side is early gets a chain of
+# H-tree buffers behind its tap, in the tap's site, so the taps themselves stay balanced.
+set partitions [dict keys $partition_taps]
+proc add_latency {net site wanted reference} {
+  global htree_site htree_buffer latency_step
+  set vt [lindex $::env(VT_TAGS) 0]
+  set start [arrival $reference slow]
+  set added 0.0
+  set count 0
+  while {$wanted - $added > $latency_step / 2.0} {
+    insert_buffer -net $net -buffer_cell ${htree_buffer}_ASAP7_75t_$vt -location $htree_site($site) \
+      -buffer_name latency_$site -net_name latency_$site
+    estimate_parasitics -placement
+    set added [expr {[arrival $reference slow] - $start}]
+    incr count
+    if {$count > 40} {
+      error "latency of $net still $added short of $wanted"
+    }
+  }
+  puts [format "latency behind %s: %d buffers, %.1f of %.1f ps" $site $count $added $wanted]
+}
+
+set balanced [partitions_with_trees $partitions]
+lassign [top_insertion slow] top_mean
+set target $top_mean
+foreach name $balanced {
+  set target [expr {max($target, [partition_insertion $name slow])}]
+}
+set reference [lindex [top_registers] 0]
+add_latency clk_top tap_top [expr {$target - $top_mean}] $reference
+foreach name $balanced {
+  set wanted [expr {$target - [partition_insertion $name slow]}]
+  add_latency clk_$name [dict get $partition_taps $name] $wanted [get_pins $name/clk]
+}
+set_dont_touch [get_cells [concat htree_* latency_*]]
+set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
+
+# tap report
+stand_in_placed_views $partitions $balanced
+check_clock_tree $partitions $balanced
+
+# timing repair
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# Setup repair only sizes cells and changes their Vt, and no cell is placed again. In trials its
+# buffering added some 20,000 cells, and placing again moved over 2,000 of them into the mouths
+# of the centre channel, after which the global route overflowed by 20,603 tracks.
+repair_setup_by_sizing
+# Hold repair may use the kit's delay cells, which the flow's dont-use list keeps out with *xp*.
+# With plain buffers alone it needed 8,080 cells for 3,073 ends, most of them scan inputs.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_hold_in_place $hold_margin
+set_dont_use $::env(DONT_USE)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -format full_clock_expanded > $out_dir/cts.paths.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded >> $out_dir/cts.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts.drv.rpt
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
