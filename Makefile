@@ -124,6 +124,7 @@ check-floorplan-%: FORCE
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/xcheck.mk
 
 # protocol models, run outside CI (needs Debian's rumur)
 model:

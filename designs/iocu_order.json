@@ -1,6 +1,7 @@
 {
   "top": "iocu_order",
-  "files": ["rtl/iocu_pkg.sv", "rtl/iocu_order.sv", "rtl/iocu_ram_tag.sv"],
+  "files": ["rtl/iocu_pkg.sv", "rtl/iocu_order.sv", "rtl/iocu_order_pick.sv", "rtl/iocu_order_first.sv",
+            "rtl/iocu_ram_tag.sv", "rtl/iocu_clock_gate.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
@@ -13,7 +14,6 @@
     "files": [
       "rtl/iocu_sync.sv",
       "rtl/iocu_reset_sync.sv",
-      "rtl/iocu_clock_gate.sv",
       "rtl/iocu_reset.sv",
       "rtl/iocu_apb_bridge.sv",
       "rtl/iocu_csr.sv",

@@ -1,6 +1,10 @@
 {
   "top": "iocu_slice",
-  "files": ["rtl/iocu_pkg.sv", "rtl/iocu_slice.sv", "rtl/iocu_ram_dir.sv", "rtl/iocu_ram_wb.sv"],
+  "files": ["rtl/iocu_pkg.sv", "rtl/iocu_slice.sv", "rtl/iocu_slice_buffer.sv", "rtl/iocu_slice_enables.sv",
+            "rtl/iocu_slice_fill_queue.sv", "rtl/iocu_slice_directory.sv", "rtl/iocu_slice_control.sv",
+            "rtl/iocu_slice_requests.sv", "rtl/iocu_slice_completions.sv", "rtl/iocu_slice_array.sv",
+            "rtl/iocu_slice_first.sv", "rtl/iocu_secded_encode.sv", "rtl/iocu_secded_decode.sv",
+            "rtl/iocu_ram_dir.sv", "rtl/iocu_ram_wb.sv", "rtl/iocu_clock_gate.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
@@ -13,7 +17,6 @@
     "files": [
       "rtl/iocu_sync.sv",
       "rtl/iocu_reset_sync.sv",
-      "rtl/iocu_clock_gate.sv",
       "rtl/iocu_reset.sv",
       "rtl/iocu_apb_bridge.sv",
       "rtl/iocu_csr.sv",

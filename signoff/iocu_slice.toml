@@ -144,3 +144,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement, so the synthesized netlist has none"
+
+# coverage
+[[coverage.exclude]]
+module = "iocu_slice_control"
+text = ["row_state[{1'b0, dispatch_row}] <= dispatch_lookup ? ROW_LOOKUP : ROW_READY;"]
+reason = "dispatch_lookup is dispatch_write, and the enclosing if already requires dispatch_write, so the ROW_READY arm can never be taken"

@@ -36,6 +36,7 @@ module iocu_rc_model
   longint ready_low_cycles = 0;
   longint ready_checks = 0;
   iocu_txn last_accepted;
+  longint edges = 0;
 
   logic valid_q;
   logic [63:0] header_q;
@@ -94,7 +95,9 @@ module iocu_rc_model
         model.bound_accept(last_accepted);
         presenting = 1'b0;
       end
-      if (rc_req_ready && !rc_active)
+      // Registers take their reset values at the first edge, which a
+      // gate-level run starts from random values.
+      if (rc_req_ready && !rc_active && edges > 0)
         model.fail("rc_req_ready high while rc_active was low");
       if (!rc_req_ready)
         ready_low_cycles++;
@@ -149,6 +152,7 @@ module iocu_rc_model
         rc_req_data <= current.write ? current.data : '0;
       end
     end
+    edges++;
   end
 
   // rc_req_ready must not follow the inputs within a cycle

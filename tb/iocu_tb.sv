@@ -458,14 +458,16 @@ module iocu_tb;
     endcase
   endfunction
 
-  task automatic send(bit write, bit relaxed, logic [41:0] line, int domain, int tt);
+  // A scattered write enables a random half of its bytes, so that no two
+  // writes are likely to share byte enables.
+  task automatic send(bit write, bit relaxed, logic [41:0] line, int domain, int tt, bit scattered = 1'b0);
     rc_request_t r;
     r.write = write;
     r.relaxed = relaxed;
     r.line = line;
     r.domain = domain[2:0];
     r.tt = tt[1:0];
-    r.be = write ? random_be() : '0;
+    r.be = write ? (scattered ? {$urandom, $urandom} : random_be()) : '0;
     r.data = write ? random_line() : '0;
     u_rc.push(r);
   endtask
@@ -1087,6 +1089,89 @@ module iocu_tb;
     for (int round = 0; round < 24; round++)
       send(1'b1, 1'b0, make_line(round % 4, 70 + round / 4, 61 + round), 0, 2);
     drain("same set cleanup");
+
+    test_wide_tags();
+    test_eviction_rows();
+  endtask
+
+  // Fills and writes whose tags use all 32 bits, bit 28 alternating from one
+  // fill of a slice to the next, so that every fill queue entry sees its
+  // neighbours differ in the high line bits.
+  task automatic test_wide_tags();
+    logic [41:0] lines[4][8];
+    int base;
+    case_begin("fills and writes with full-width tags");
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] tag;
+        tag = ($urandom & 32'hEFFF_FFFF) | (32'(i % 2) << 28) | 32'h8000_0000;
+        lines[s][i] = make_line(s, 140 + i, tag);
+      end
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < 4; s++)
+        void'(u_mesh.request_fill((4 * s + i) % CLUSTERS, lines[s][i]));
+    drain("full-width fills");
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 8; i++)
+        if (!model.holds((4 * s + i) % CLUSTERS, lines[s][i]))
+          case_fail($sformatf("cluster %0d was not granted line %h", (4 * s + i) % CLUSTERS, lines[s][i]));
+    base = model.next_id;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 8; i++)
+        send(1'b1, i % 2, lines[s][i], i, 2);
+    drain("full-width writes");
+    for (int k = 0; k < 32; k++) begin
+      expect_done(base + k);
+      if (request(base + k) != null && !request(base + k).inv_seen)
+        case_fail($sformatf("%s sent no invalidate to the cluster that holds it", describe(base + k)));
+    end
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 8; i++)
+        expect_copies_current(lines[s][i]);
+    case_end();
+  endtask
+
+  // Eight evictions with sharers at once in every slice take all eight
+  // eviction rows, so a ninth fill into another full set gets an uncached
+  // grant. Once the rows have freed, eight more evictions are granted again.
+  task automatic test_eviction_rows();
+    longint uncached_then;
+    longint grants_then;
+    int tag;
+    u_mesh.snoop_delay = 200;
+    case_begin("eight eviction rows in use");
+    for (int set = 0; set < 9; set++)
+      for (int w = 0; w < 4; w++)
+        for (int s = 0; s < 4; s++)
+          void'(u_mesh.request_fill((set + 4 * w + s) % CLUSTERS, make_line(s, 150 + set, 3000 + w)));
+    drain("eviction prefill", 8000);
+
+    tag = 3100;
+    for (int round = 0; round < 2; round++) begin
+      uncached_then = model.uncached_grants;
+      grants_then = model.grants;
+      for (int set = 0; set < 8; set++)
+        for (int s = 0; s < 4; s++)
+          void'(u_mesh.request_fill((set + s + 5) % CLUSTERS, make_line(s, 150 + set, tag + set)));
+      if (round == 0)
+        for (int s = 0; s < 4; s++)
+          void'(u_mesh.request_fill((s + 9) % CLUSTERS, make_line(s, 158, tag + 8)));
+      drain($sformatf("eviction round %0d", round), 8000);
+      if (model.uncached_grants - uncached_then != (round == 0 ? 4 : 0))
+        case_fail($sformatf("round %0d: %0d uncached grants, expected %0d", round,
+                            model.uncached_grants - uncached_then, round == 0 ? 4 : 0));
+      if (model.grants - grants_then != 32)
+        case_fail($sformatf("round %0d: %0d grants of evicting fills, expected 32", round,
+                            model.grants - grants_then));
+      for (int set = 0; set < 8; set++)
+        for (int s = 0; s < 4; s++)
+          if (!model.holds((set + s + 5) % CLUSTERS, make_line(s, 150 + set, tag + set)))
+            case_fail($sformatf("cluster %0d does not hold line %h after its evicting fill",
+                                (set + s + 5) % CLUSTERS, make_line(s, 150 + set, tag + set)));
+      tag += 100;
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
   endtask
 
   // invalidate within 9 cycles, four slices busy, corrections injected
@@ -1425,6 +1510,7 @@ module iocu_tb;
 
   // every port backpressured; one slice's buffer full
   task automatic test_backpressure();
+    int full_slices[2] = '{2, 0};
     check_buffers = 1'b1;
     u_rc.check_ready_registered = 1'b1;
     u_rc.half_period = period_ns / 2.0;
@@ -1433,22 +1519,33 @@ module iocu_tb;
     u_w2e.ready_percent = 35;
     u_e2w.ready_percent = 50;
 
-    // slice 2 fills up while the mesh takes nothing
-    u_mesh.set_credits(2, 2);
-    u_mesh.credit_delay_max = 2000;
-    for (int i = 0; i < 80; i++)
-      send(1'b1, i % 2, private_line(2), i % 8, 1);
-    for (int i = 0; i < 4; i++)
-      send(1'b0, 1'b1, private_line(1), 0, 0);
-    cycles(400);
-    $display("TB backpressure: %0d strict and %0d relaxed waiting, %0d writes in one slice",
-             worst_strict, worst_relaxed, worst_slice_lines);
-    if (u_rc.queue.size() == 0)
-      model.fail("the south port took every request although slice 2 is full");
-    if (rc_req_ready)
-      model.fail("rc_req_ready high while the queues and slice 2 are full");
-    u_mesh.credit_delay_max = 6;
-    drain("slice 2 full", 8000);
+    // Slice 2, then slice 0, fills up while the mesh takes nothing. The
+    // reads go first and use the credits that the block still holds. In
+    // slice 0 the first 33 writes are strict, so they all dispatch while
+    // the first of them still waits for memory, and every byte-enable row
+    // must keep its own write's enables.
+    foreach (full_slices[k]) begin
+      int slice;
+      slice = full_slices[k];
+      worst_slice_lines = 0;
+      u_mesh.set_credits(0, 2);
+      u_mesh.credit_delay_max = 6;
+      for (int i = 0; i < 4; i++)
+        send(1'b0, 1'b1, private_line(1), 0, 0);
+      for (int i = 0; i < 80; i++)
+        send(1'b1, (slice == 0) ? i >= 33 : i % 2, private_line(slice), i % 8, 1, 1'b1);
+      cycles(400);
+      $display("TB backpressure: %0d strict and %0d relaxed waiting, %0d writes in slice %0d",
+               worst_strict, worst_relaxed, worst_slice_lines, slice);
+      if (worst_slice_lines < WB_LINES)
+        model.fail($sformatf("slice %0d held %0d writes, its buffer never filled", slice, worst_slice_lines));
+      if (u_rc.queue.size() == 0)
+        model.fail($sformatf("the south port took every request although slice %0d is full", slice));
+      if (rc_req_ready)
+        model.fail($sformatf("rc_req_ready high while the queues and slice %0d are full", slice));
+      u_mesh.set_credits(2, 2);
+      drain($sformatf("slice %0d full", slice), 8000);
+    end
 
     // random backpressure everywhere
     u_rc.valid_percent = 60;
@@ -1591,6 +1688,110 @@ module iocu_tb;
     csr_check(CSR_ID);
     csr_check(12'h0FC);
     csr_write(12'h0A0, 32'h5);
+
+    scoring_saturation();
+    scoring_threshold();
+  endtask
+
+  // writes of one domain accepted and not yet taken by the mesh
+  function automatic int writes_waiting(int domain);
+    int count;
+    count = 0;
+    for (int i = 0; i < 128; i++)
+      if (model.in_flight[i] != null && model.in_flight[i].write && model.in_flight[i].domain == domain
+          && !model.in_flight[i].mem_done)
+        count++;
+    return count;
+  endfunction
+
+  // An epoch cut short by a smaller EPOCH ends with more writes and line-cycles
+  // than 2^E allows, so U and B take their limit of 256. The mesh takes
+  // requests slowly meanwhile, so the write buffers stay full.
+  task automatic scoring_saturation();
+    logic [31:0] weights;
+    logic [31:0] data;
+    longint occupancy_floor;
+    longint window;
+    int expected;
+    bit stop;
+    case_begin("scoring with U and B at their limit");
+    weights = 32'h0080_FF00;
+    csr_write(CSR_WEIGHTS, weights);
+    csr_write(CSR_OFFSETS, 32'h0);
+    csr_write(CSR_EPOCH, 32'd20);
+    csr_write(CSR_CTRL, 32'h1);
+    u_mesh.set_credits(2, 8);
+    u_mesh.credit_delay_max = 20;
+    occupancy_floor = 0;
+    window = 0;
+    stop = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          while (u_rc.queue.size() >= 2)
+            @(posedge clk);
+          send(1'b1, i % 2, private_line(i % 4), 6, 2);
+        end
+        wait_sent();
+        stop = 1'b1;
+      end
+      while (!stop) begin
+        @(posedge clk);
+        occupancy_floor += writes_waiting(6);
+        window++;
+      end
+    join
+    u_mesh.credit_delay_max = 0;
+    u_mesh.set_credits(8, 8);
+    drain("saturation", 8000);
+    // The epoch after the cut one is made long again at once, so that its
+    // own result does not replace the one read below.
+    csr_write(CSR_EPOCH, 32'd8);
+    csr_write(CSR_EPOCH, 32'd20);
+    cycles(400);
+    csr_read(CSR_DOMAIN_MODE + 12'h18, data);
+    expected = score_select(0, 256, 256, 0, weights, 32'h0);
+    model.note($sformatf("saturation: %0d line-cycles at least in %0d cycles, domain 6 reads mode %0d",
+                         occupancy_floor, window, data));
+    // A write leaves its buffer line up to one cycle after acceptance and
+    // before the mesh takes it from the top's two-entry buffers, so up to
+    // nine writes a cycle may be counted here and not in U.
+    if (occupancy_floor - 9 * window < 65536)
+      case_fail($sformatf("only %0d line-cycles were held, so U did not reach its limit", occupancy_floor));
+    else if (data != expected)
+      case_fail($sformatf("domain 6 in mode %0d after the cut epoch, reference gives %0d", data, expected));
+    case_end();
+    csr_write(CSR_CTRL, 32'h0);
+  endtask
+
+  // B alone decides between modes 0 and 2, one write short of the tie.
+  // With g_b = 128, a_a = 73 and E = 8, mode 0 needs B of 201 or more, and
+  // the cut epoch holds exactly 200 writes of domain 6, so B is 200.
+  task automatic scoring_threshold();
+    logic [31:0] weights;
+    logic [31:0] offsets;
+    logic [31:0] data;
+    int expected;
+    case_begin("scoring one write below a mode threshold");
+    weights = 32'h0080_0000;
+    offsets = 32'h0049_0000;
+    csr_write(CSR_WEIGHTS, weights);
+    csr_write(CSR_OFFSETS, offsets);
+    csr_write(CSR_CTRL, 32'h1);
+    csr_write(CSR_EPOCH, 32'd8);
+    csr_write(CSR_EPOCH, 32'd20);
+    for (int i = 0; i < 200; i++)
+      send(1'b1, 1'b0, private_line(i % 4), 6, 2);
+    drain("threshold writes");
+    csr_write(CSR_EPOCH, 32'd8);
+    csr_write(CSR_EPOCH, 32'd20);
+    cycles(400);
+    csr_read(CSR_DOMAIN_MODE + 12'h18, data);
+    expected = score_select(0, 0, 200, 0, weights, offsets);
+    if (data != expected)
+      case_fail($sformatf("domain 6 in mode %0d after 200 writes, reference gives %0d", data, expected));
+    case_end();
+    csr_write(CSR_CTRL, 32'h0);
   endtask
 
   // link stations: one cycle, full rate, random backpressure
@@ -1709,6 +1910,53 @@ module iocu_tb;
       model.fail($sformatf("after the flush a write invalidated %h, expected cluster 13 alone", u_mesh.last_mask));
     csr_check(CSR_INJECT);
     csr_check(CSR_FLUSH);
+
+    test_injection_pairs();
+  endtask
+
+  // An injection armed in one slice keeps its kind while another slice is armed.
+  // Slice 3 way 3 waits with a single-bit injection while slice 0 way 0 gets a
+  // double one, so each must count once in its own counter.
+  task automatic test_injection_pairs();
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrectable_before;
+    logic [31:0] corrected_after;
+    logic [31:0] uncorrectable_after;
+    int base;
+    case_begin("injections armed in two slices");
+    csr_read(CSR_ERR_CORR, corrected_before);
+    csr_read(CSR_ERR_UNCORR, uncorrectable_before);
+    csr_write(CSR_INJECT, {27'h0, 1'b0, 2'd3, 2'd3});
+    csr_write(CSR_INJECT, {27'h0, 1'b1, 2'd0, 2'd0});
+    for (int i = 0; i < 4; i++) begin
+      share(make_line(3, 11, 500 + i), 1 + i);
+      share(make_line(0, 11, 500 + i), 5 + i);
+    end
+
+    // The slice 3 write finds the corrected error at its lookup, so its
+    // invalidate cannot leave on the early path and must still meet the bound.
+    base = model.next_id;
+    send(1'b1, 1'b0, make_line(3, 11, 503), 1, 2);
+    drain("injection in slice 3");
+    if (request(base) == null || !request(base).inv_seen)
+      case_fail("the write to a shared line of the corrected set sent no invalidate");
+    else if (u_mesh.last_mask != 16'h0010)
+      case_fail($sformatf("the write to line %h invalidated %h, expected cluster 4", make_line(3, 11, 503),
+                          u_mesh.last_mask));
+    send(1'b1, 1'b0, make_line(0, 11, 599), 1, 2);
+    drain("injection in slice 0");
+    csr_read(CSR_ERR_CORR, corrected_after);
+    csr_read(CSR_ERR_UNCORR, uncorrectable_after);
+    if (corrected_after - corrected_before != 1)
+      case_fail($sformatf("ERR_CORR_COUNT rose by %0d, expected 1 for the single-bit injection in slice 3",
+                          corrected_after - corrected_before));
+    if (uncorrectable_after - uncorrectable_before != 1)
+      case_fail($sformatf("ERR_UNCORR_COUNT rose by %0d, expected 1 for the double-bit injection in slice 0",
+                          uncorrectable_after - uncorrectable_before));
+    if (u_mesh.last_mask != 16'hFFFF)
+      case_fail($sformatf("write to slice 0's set with a poisoned way invalidated %h, expected every cluster",
+                          u_mesh.last_mask));
+    case_end();
   endtask
 
   // snoop responses keep flowing while fill requests back up

@@ -78,6 +78,7 @@ Other targets:
 | `make equiv-LEVEL` | the placed netlist of a level against its RTL |
 | `make check-floorplan-LEVEL` | the placed level against its floorplan targets |
 | `make scan-check` | a shift through every scan chain of every level |
+| `make xcheck` | a four-state simulation of the top from an unknown start; no control output may be unknown after reset (`runs/xcheck.rst`) |
 | `make views-iocu_slice views-iocu_order` | partition abstracts and one Liberty view per corner |
 
 Results go to `build/`, which may be a link to a cache folder.
