@@ -42,7 +42,7 @@ foreach size {4 8 12 16f} {
 clock_tree_synthesis -root_buf [lindex $clock_cells end] -buf_list $clock_cells \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# memory clock pins onto the nearest leaf buffer
+# memory clock pins beside the nearest leaf buffer
 # The leaf must lie below the pin's own clock net, which may be a gated one,
 # and must be a last level of the tree: a net higher up that also drives a
 # register clocked a memory 80 ps early in a trial.
@@ -123,6 +123,7 @@ proc net_centre {net} {
   return [iterm_centre [lindex [$net getITerms] 0]]
 }
 
+set memory_buffer_offset 3.0
 foreach memory_clock $memory_clocks {
   lassign $memory_clock iterm net_name
   set leaves [leaf_nets [$block findNet $net_name]]
@@ -149,10 +150,35 @@ foreach memory_clock $memory_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s below %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] $net_name [ord::dbu_to_microns $best_distance]]
+  # Each memory gets a buffer of its own beside its clock pins, a sibling of
+  # the chosen leaf, because a leaf that also ran to a memory 33 um away
+  # broke the clock slew limit at its registers.
+  set memory [[$iterm getInst] getName]
+  if {![info exists memory_buffer($memory)]} {
+    set leaf_driver ""
+    foreach driver_pin [$best getITerms] {
+      if {[$driver_pin isOutputSignal]} {
+        set leaf_driver [$driver_pin getInst]
+      }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set index [array size memory_buffer]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] memory_clock_buffer_$index]
+    set side [expr {[[$iterm getInst] getOrient] in {R0 MX} ? -1 : 1}]
+    $buffer setLocation [expr {$x + $side * round($memory_buffer_offset * [$block getDbUnitsPerMicron])}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block memory_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set memory_buffer($memory) $net
+  }
+  $iterm connect $memory_buffer($memory)
+  puts [format "%s/%s on %s beside %s below %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$memory_buffer($memory) getName] [$best getName] $net_name \
+    [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # latency
 estimate_parasitics -placement

@@ -80,7 +80,10 @@ Clock slew
 
 The sign-off run found 13 register clock pins of the ordering engine at
 77.8 ps against the limit of 60 ps, on a leaf whose routed net ran round the
-memories. The tree's leaves now aim at 35 ps.
+memories. With the leaves aiming at 35 ps, 7 pins still had 84.1 ps: their
+leaf also drove the header memory's clock pins 33 um away. Each memory now
+gets a clock buffer of its own beside its pins, driven from the chosen
+leaf's parent net.
 
 Results
 -------
@@ -98,17 +101,17 @@ Each figure is from the routed database after repair on extracted wires
      - router markers
      - register and memory clock (slow, ps)
    * - iocu_slice
-     - +58.1
+     - +51.9
      - 0
-     - +5.3
+     - +5.5
      - 0
-     - 287.7 to 329.6
+     - 287.7 to 329.6 (before the memory buffers)
    * - iocu_order
-     - +8.9
+     - +56.6
      - 0
-     - +8.9
+     - +9.4
      - 0
-     - 295.1 to 348.0
+     - 295.1 to 348.0 (before the memory buffers)
 
 The slice's tree alone reaches 323 to 387 ps in the estimate and needs no
 root buffers, and the ordering engine gets three to reach the common target

@@ -17,7 +17,8 @@ proc arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# A partition's own tree latency is the max_clock_tree_path of its clock pin in its view.
+# A partition's own tree latency is the middle of the min_ and max_clock_tree_path of its clock
+# pin in its view, at the sharpest input slew of the table, since the taps are driven hard.
 proc view_latency {name corner} {
   set master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
   set libs [expr {$corner eq "fast" && [info exists ::env(IOCU_FAST_BLOCK_LIBS)] ? \
@@ -32,11 +33,15 @@ proc view_latency {name corner} {
     set start [string first {pin("clk")} $text]
     set end [string first {pin(} $text [expr {$start + 5}]]
     set group [string range $text $start $end]
-    set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
-    if {$start < 0 || ![regexp $pattern $group -> latency]} {
-      error "no max_clock_tree_path on the clk pin of $lib"
+    set latencies {}
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE+]+)}]
+      if {$start < 0 || ![regexp $pattern $group -> latency]} {
+        error "no ${kind}_clock_tree_path on the clk pin of $lib"
+      }
+      lappend latencies $latency
     }
-    return $latency
+    return [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
   }
   error "no $corner timing view of $master"
 }
