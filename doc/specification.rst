@@ -1290,3 +1290,44 @@ starts.
        order
      - not in the testbench yet (without the dispatch of reads and of the
        order head through ``disp_hold`` the block never drains)
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c58066f, the fix of the parked-write deadlock
+M2 and the start of the invariant checks at the first reset. It was frozen
+once every level had been routed to GDS and run through the sign-off
+command, coverage stood above 90% of lines and branches at every level, and
+the review's cases were closed or listed. From here on an RTL change needs a
+reason from a report, a review or a failing test, and each such change names
+it in its commit. Changes asked for as ECOs go into ``eco/`` as patches that
+make applies to a copy, so that the frozen RTL still rebuilds its database.
+
+The routed outlines that the utilization targets give are these (cells,
+taps and memories over the core, from ``make layout-report`` on the routed
+databases of commit a340174):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - routed die (um)
+     - routed core (um)
+     - measured utilization
+     - core at the target
+   * - ``iocu_slice``
+     - 311.42 x 116.64
+     - 309.26 x 114.48
+     - 55.0%
+     - 37,460 um2 at 52%, or 327.2 x 114.48
+   * - ``iocu_order``
+     - 118.31 x 79.92
+     - 116.15 x 77.76
+     - 62.5%
+     - 10,262 um2 at 55%, or 132.0 x 77.76
+   * - ``iocu``
+     - 646.9 x 323.5
+     - 646.9 x 323.2 (rows from y 0.27 to 323.46)
+     - no target
+     - two slices of the new width make the die 682.7 um wide, and a 2:1
+       outline then needs 341.4 um of height
