@@ -2,10 +2,14 @@
 
 CI_OUT := $(BUILD)/ci
 
-ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan
 
+# Coverage joins the bench from RTL freeze on.
 ci-bench:
-	signoff run signoff/iocu.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/bench
+	signoff run signoff/iocu.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/bench
+
+ci-xcheck:
+	$(MAKE) xcheck
 
 ci-flow: place-iocu_slice
 
@@ -20,4 +24,4 @@ ci-early: ci-flow synth-iocu_order synth-iocu
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-iocu_slice
 
-.PHONY: ci ci-bench ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan
