@@ -1,15 +1,12 @@
 # Clock arrivals of the whole hierarchy at one corner: H-tree taps, insertion delay and skew
 
 # H-tree taps
-# Each partition tap is the partition's clock pin. The top's own tree is
-# tapped at top_tree_root, an input pin that the top's clock tree script
-# names (TOP_TREE_ROOT in the environment overrides it). Left empty, it is
-# taken as the cell inputs just behind the last H-tree cell (htree_cells) on
-# the clock paths to the top's registers.
-set tree_taps {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk u_order/clk}
-set top_tree_root ""
+# A tap is the input of the last H-tree buffer of each branch: one for each
+# partition and one for the top's own tree. Balance chains behind a tap
+# belong to its branch, not to the H-tree.
+set tree_taps {htree_leaf_u_slice0/A htree_leaf_u_slice1/A htree_leaf_u_slice2/A htree_leaf_u_slice3/A
+  htree_tap_u_order/A htree_tap_top/A}
 set tree_clock clk
-set htree_cells {htree_* latency_*}
 
 set max_tap_spread 20.0
 set max_insertion 600.0
@@ -53,96 +50,6 @@ proc arrival {pin} {
     error "no clock arrival at [get_full_name $pin]"
   }
   return $time
-}
-
-# Cell inputs that a partition's clock pin feeds, on the port's net inside.
-proc inner_loads {tap} {
-  set net [get_nets -quiet $tap]
-  if {$net eq ""} {
-    error "no net $tap inside the partition of tap $tap"
-  }
-  return [get_pins -quiet -of_objects $net -filter "direction == input"]
-}
-
-# Input pins on the clock path from a pin back to the clock port, root first.
-# Buffers and inverters are followed through their one input, clock gates
-# through their clock pin.
-proc clock_chain {pin} {
-  set chain {}
-  for {set depth 0} {1} {incr depth} {
-    if {$depth > 256} {
-      error "the clock path of [get_full_name $pin] runs through more than 256 cells"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      break
-    }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      break
-    }
-    set cell [get_cells -of_objects [lindex $drivers 0]]
-    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-    set next {}
-    foreach input $inputs {
-      if {[get_property $input lib_pin_name] eq "CLK"} {
-        set next $input
-      }
-    }
-    if {$next eq "" && [llength $inputs] == 1} {
-      set next [lindex $inputs 0]
-    }
-    if {$next eq ""} {
-      break
-    }
-    set chain [linsert $chain 0 $next]
-    set pin $next
-  }
-  return $chain
-}
-
-# Root inputs of the top's own tree, as {last H-tree pin, root inputs}: the
-# pins behind the last H-tree cell that every clock path to a top register
-# passes, or, with no H-tree cell on them, the pins where those paths part.
-proc tree_root {pins} {
-  set steps {}
-  set chains {}
-  foreach pin $pins {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {![dict exists $steps $net]} {
-      dict set steps $net [lmap step [clock_chain $pin] {get_full_name $step}]
-    }
-    dict set chains [get_full_name $pin] [concat [dict get $steps $net] [list [get_full_name $pin]]]
-  }
-  set common {}
-  set first 1
-  dict for {key chain} $chains {
-    if {$first} {
-      set common $chain
-      set first 0
-      continue
-    }
-    set length 0
-    while {$length < [llength $common] && $length < [llength $chain] \
-        && [lindex $common $length] eq [lindex $chain $length]} {
-      incr length
-    }
-    set common [lrange $common 0 [expr {$length - 1}]]
-  }
-  set last [llength $common]
-  for {set index 0} {$index < [llength $common]} {incr index} {
-    set cell [file dirname [lindex $common $index]]
-    foreach pattern $::htree_cells {
-      if {[string match $pattern $cell]} {
-        set last [expr {$index + 1}]
-      }
-    }
-  }
-  set roots {}
-  dict for {key chain} $chains {
-    dict set roots [lindex $chain $last] 1
-  }
-  return [list [lindex $common [expr {$last - 1}]] [dict keys $roots]]
 }
 
 # The top's SPEF and each partition's below its instance. A net of the file
@@ -228,9 +135,6 @@ set status [catch {
   }
   set platform_dir [setting PLATFORM_DIR]
   set no_spef [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
-  if {[info exists ::env(TOP_TREE_ROOT)] && $::env(TOP_TREE_ROOT) ne ""} {
-    set top_tree_root $::env(TOP_TREE_ROOT)
-  }
 
   # libraries
   # The cell libraries go first, because the first Liberty read sets the time
@@ -277,57 +181,14 @@ set status [catch {
   # H-tree taps
   set taps {}
   foreach name $tree_taps {
-    if {[get_pins -quiet $name] eq ""} {
-      error "no tap pin $name"
-    }
-    set loads [inner_loads $name]
-    if {[llength $loads] == 0} {
-      error "tap $name feeds no cell inside its partition"
-    }
-    set times [lmap pin $loads {arrival $pin}]
-    set time [tcl::mathfunc::max {*}$times]
-    dict set taps $name $time
-    result "" [format "tap %s: %.1f ps, latest of %d cell inputs on its net inside (%s%s)" $name $time \
-      [llength $loads] [get_full_name [lindex $loads 0]] [expr {[llength $loads] > 1 ? ", ..." : ""}]]
-  }
-
-  set top_registers {}
-  foreach pin [all_registers -clock $tree_clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set inside 0
-    foreach {instance level} $partitions {
-      if {[string match $instance/* $name]} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      lappend top_registers $pin
-    }
-  }
-  if {[llength $top_registers] == 0} {
-    error "no top register on clock $tree_clock"
-  }
-  if {$top_tree_root eq ""} {
-    lassign [tree_root $top_registers] common roots
-    set how [format "behind %s on the paths to %d top registers" \
-      [expr {$common eq "" ? "the clock port" : $common}] [llength $top_registers]]
-  } else {
-    set roots [list $top_tree_root]
-    set how "as named"
-  }
-  set times {}
-  foreach name $roots {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      error "no pin $name at the root of the top's own tree"
+      error "no tap pin $name"
     }
-    lappend times [arrival $pin]
+    set time [arrival $pin]
+    dict set taps $name $time
+    result "" [format "tap %s: %.1f ps" $name $time]
   }
-  set time [tcl::mathfunc::max {*}$times]
-  dict set taps top $time
-  result "" [format "tap of the top's own tree: %.1f ps, latest of %d cell inputs (%s%s), %s" $time \
-    [llength $roots] [lindex $roots 0] [expr {[llength $roots] > 1 ? ", ..." : ""}] $how]
 
   set times [dict values $taps]
   set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]

@@ -1,5 +1,8 @@
 include = "signoff/iocu.limits.toml"
 design = "design.json"
+# The top's GDS holds four slices and the ordering engine, and its deck and
+# trace take several times a partition's.
+patience = 3
 
 [files]
 synth = "build/iocu/synth.v"
