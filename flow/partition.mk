@@ -51,3 +51,9 @@ $(BUILD)/%/final.gds: FORCE | $(BUILD)/%/final.odb
 	  $(PYTHON) flow/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$*/final.def $@ \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	    --gds $(CELL_GDS) --empty 'fakeram*' 'fakeregfile*' 2>&1 | tee $(@D)/gds.log)
+
+# picture of a routed level, drawn from its final DEF
+images-final-%: FORCE
+	BUILD_DIR=$(BUILD)/$* IOCU_STAGE=final TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  IOCU_BLOCK_LEFS="$(if $(filter iocu,$*),$(IOCU_BLOCK_LEFS),$(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef))" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/iocu/images.tcl

@@ -27,3 +27,6 @@ top-final,iocu,place,-419.1,-10743,n/a,6146,n/a,6738
 slice-release-buffers,iocu_slice,place,80.4,0,n/a,n/a,n/a,18300
 order-release-buffers,iocu_order,place,59.2,0,n/a,n/a,n/a,4921
 top-release-buffers,iocu,place,-58.05,-303,n/a,9549,n/a,n/a
+slice-route-a340174,iocu_slice,route,51.9,0,5.5,0,0,n/a
+order-route-a340174,iocu_order,route,56.6,0,9.4,0,0,n/a
+top-route-a340174,iocu,route,-82.7,-1364.9,2.7,0,0,n/a

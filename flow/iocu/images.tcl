@@ -1,4 +1,4 @@
-# Picture of one top-level stage, drawn from its DEF file
+# Picture of one stage of a level, drawn from its DEF file
 
 set out_dir $::env(BUILD_DIR)
 set stage $::env(IOCU_STAGE)
@@ -11,6 +11,10 @@ read_def $out_dir/$stage.def
 # Supply wires hide the cells, so the placement picture leaves out the metal.
 if {$stage eq "place"} {
   save_image -resolution 0.25 -display_option {Layers/* false} $out_dir/$stage.png
+} elseif {$stage eq "final"} {
+  # The supply mesh on the top layers hides the rest.
+  gui::set_display_controls "Layers/M8" visible false
+  save_image -resolution 0.25 -display_option {Layers/M9 false} $out_dir/$stage.png
 } else {
   save_image -resolution 0.25 $out_dir/$stage.png
 }
