@@ -411,7 +411,6 @@ one of them is listed as a testbench case in the specification, section
      - make model, run pipeline_park (two lines in a slice, liveness): the
        violation before the fix, none after (168,703 states, 417 s);
        test=fill_stall seeds 1 to 10 drain (seeds 2, 3, 6 and 8 did not
-       before). The directed case of a held read is not yet a testbench
-       case.
-     - closed, with the held-read case still to be written as a
-       testbench case
+       before); test=ordering, cases "writes behind a held slice" and
+       "held order head", pass.
+     - closed

@@ -1288,8 +1288,9 @@ starts.
        and a second strict write to L four cycles later
      - every request completes, and memory takes the five in acceptance
        order
-     - not in the testbench yet (without the dispatch of reads and of the
-       order head through ``disp_hold`` the block never drains)
+     - test=ordering, case "writes behind a held slice" (without the
+       dispatch of reads and of the order head through ``disp_hold`` the
+       block never drains)
 
 RTL freeze
 ==========

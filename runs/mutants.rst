@@ -152,3 +152,111 @@ Each new case was also seen to fail on a copy of the changed module in the
 build folder, in the four-state simulator: mutants 20, 91, 96 and 103 as
 module copies, and mutant 12 as the same run with 201 writes, where the RTL
 gives mode 0 against the reference's 2.
+
+Ordering engine
+---------------
+
+Run: ``signoff run signoff/iocu_order.toml --only mutants -j 3 --out
+build/h6/mut``, 3 cores, 502 s. The mutants are drawn in
+``iocu_order`` alone, and the whole testbench runs against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 23 of 30 (76.7%)
+     - 27 of 30 (90%)
+     - 85%
+   * - control logic
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+     - 70%
+
+Four survivors were gaps in the testbench, and each now has a case that
+was first seen to fail on a copy of the changed module in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run and case
+   * - 1
+     - one stage of the newest-match search misses slots 14 and 15, so
+       matches in slots 13 and 14 give two hits and the pointer names
+       slot 15
+     - ordering, "newest matching order entry in every slot": three strict
+       writes to a shared line in adjacent order slots and a relaxed read
+       of the line, stepped through all 36 slots. The read waits for an
+       empty slot and the run does not drain.
+   * - 8
+     - a relaxed request dispatched from bypass slot 15 loses bit 2 of its
+       domain
+     - scoring, "lookups counted by dispatch domain": 72 relaxed writes of
+       domain 6 in allocate mode pass every bypass slot twice while domain
+       2 makes four lookups that hit. One miss counted for domain 2 moves it
+       from mode 0 to mode 2.
+   * - 10
+     - a strict write in order slot 25 passes the dispatch select only as
+       the order head
+     - bound, "backlog dispatch rate": twenty strict writes to shared lines
+       wait on one slow relaxed write and must send their invalidates
+       within 30 cycles of each other (19 at the full rate). The three
+       rounds start in order slots 24, 8 and 28, so every slot holds a
+       write behind the head once. The mutant spreads them over 100 cycles.
+   * - 16
+     - the line pointer of bypass slot 6 loses bit 1
+     - ordering, "bypass line pointer in every slot": a relaxed read in
+       each bypass slot follows a shared relaxed write to its line three
+       slots back, with fast reads between. The read in slot 6 waits for
+       slot 1 instead and the run does not drain.
+
+The two dispatch-hold cases of the specification's table are in the
+ordering run. "Writes behind a held slice" is the case of lines A and L,
+with the second write to L accepted four cycles after the first, and
+memory must take the five requests in acceptance order. "Held order head"
+gives write 0 a write accepted one cycle before it in its slice, so that it
+loses its on-schedule slot, and keeps every dispatch cycle busy with
+on-schedule writes to other slices until the engine sees the hold. It runs
+twice, one cycle apart, so that the park falls into both phases. With the
+order head held like any other write, both cases stop with requests in
+flight.
+
+Three survivors remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it stays
+   * - 2
+     - Header bit 44 is stored but never read back. The engine reads the
+       header memory only for the slot and the relaxed bit of a retiring
+       tag, and the other bits go to an unused reduction, so no test can
+       see it. The equivalence proof does not close it because the memory
+       is a black box there.
+   * - 9
+     - It changes the age of bypass slot 15 against the order queue by one,
+       which only swaps which of two eligible entries dispatches first. The
+       ports see this only as timing that every check allows.
+   * - 27
+     - With the order head above slot 20, slot 20 counts as old in the
+       oldest-eligible select. As for 9, only the dispatch order changes,
+       and the line pointers and the release order keep every outcome that
+       the ports show.
+
+In the control draw, 109 (the free condition of the bypass line pointer
+inverted) is now caught by the bypass line pointer case. 93 and 94 (the
+same age count as 9) and 105 (bit 5 of order slot 25's dependency flipped
+where it looks up the settled run) stay. For 105 the flipped slot must be
+in a settled run, behind a head that retired late, while the write still
+waits, and the write must then reach the port visibly early. We did not
+find stimulus that does this within the time box.
+
+All twelve runs pass on seeds 1 to 4 in the simulator, and the sign-off
+bench check passes 16 of 16 items.

@@ -78,6 +78,7 @@ module iocu_mesh_model
   int snp_held = 0;
   int fill_held = 0;
   bit active_seen = 0;
+  longint edges = 0;
 
   // statistics
   longint snoops_while_fill_stalled = 0;
@@ -334,7 +335,7 @@ module iocu_mesh_model
     bit fill_stalled;
     bit stale_snoop_now;
 
-    if (model != null) begin
+    if (model != null && edges >= RESET_EDGES) begin
       // link reset and start
       if (!mesh_active) begin
         if (active_seen)
@@ -478,6 +479,7 @@ module iocu_mesh_model
         end
       end
     end
+    edges++;
   end
 
 endmodule

@@ -86,7 +86,7 @@ module iocu_rc_model
   always @(posedge clk) begin
     iocu_txn done;
 
-    if (model != null) begin
+    if (model != null && edges >= RESET_EDGES) begin
       // acceptance
       if (rc_req_valid && rc_req_ready) begin
         if (!rc_active)
@@ -95,9 +95,7 @@ module iocu_rc_model
         model.bound_accept(last_accepted);
         presenting = 1'b0;
       end
-      // Registers take their reset values at the first edge, which a
-      // gate-level run starts from random values.
-      if (rc_req_ready && !rc_active && edges > 0)
+      if (rc_req_ready && !rc_active)
         model.fail("rc_req_ready high while rc_active was low");
       if (!rc_req_ready)
         ready_low_cycles++;

@@ -11,6 +11,12 @@ package iocu_ref_pkg;
   localparam int BLOCK_SNP_CREDITS = 4;
   localparam int BLOCK_FILL_CREDITS = 4;
 
+  // Rising edges before the ports carry their reset values. rst_n is low from
+  // time 0, so the reset synchronizer first asserts at edge 0 and the port
+  // flags clear at edge 1. A run that starts every flop at random holds
+  // junk on the ports until then.
+  localparam int RESET_EDGES = 2;
+
   // CSR addresses
   localparam logic [11:0] CSR_ID = 12'h000;
   localparam logic [11:0] CSR_EPOCH = 12'h004;
@@ -184,7 +190,7 @@ package iocu_ref_pkg;
     logic [3:0] domain_allowed[8];
     logic [1:0] domain_mode[8];
     logic irq_enable = 1'b1;
-    logic [1:0] err_status;
+    logic [1:0] err_status = '0;
     int err_uncorr_count = 0;
     int err_corr_count = 0;
     bit err_counts_known = 1'b1;

@@ -970,6 +970,178 @@ module iocu_tb;
         cycles($urandom_range(1, 6));
     end
     drain("ordering mix", 20000);
+
+    held_slice_drains();
+    held_head(0);
+    held_head(1);
+    newest_order_match();
+    bypass_line_pointers();
+  endtask
+
+  // Queue slots follow acceptance, because each queue fills at its tail and
+  // frees from its head. The count starts at the run's only reset.
+  function automatic int next_slot(bit relaxed);
+    int count;
+    count = 0;
+    foreach (model.accepted[i])
+      if (model.accepted[i].relaxed == relaxed)
+        count++;
+    return count % QUEUE_DEPTH;
+  endfunction
+
+  // reads of private lines until the queue's next request lands in the slot
+  task automatic pad_to_slot(bit relaxed, int slot);
+    int count;
+    wait_sent();
+    count = (slot - next_slot(relaxed) + QUEUE_DEPTH) % QUEUE_DEPTH;
+    for (int i = 0; i < count; i++)
+      send(1'b0, relaxed, private_line(i % 4), 0, 0);
+    drain("queue padding");
+  endtask
+
+  // next request accepted exactly gap cycles after the previous one
+  task automatic send_after(int gap, bit write, bit relaxed, logic [41:0] line, int domain, int tt);
+    int id;
+    while (!u_rc.idle())
+      @(posedge clk);
+    id = model.next_id - 1;
+    while (model.cycle < request(id).accept_cycle + gap - 1)
+      @(posedge clk);
+    send(write, relaxed, line, domain, tt);
+  endtask
+
+  function automatic void expect_gap(int first, int second, int gap);
+    if (request(first) != null && request(second) != null
+        && request(second).accept_cycle != request(first).accept_cycle + gap)
+      case_fail($sformatf("%s was accepted %0d cycles after %s, the case needs %0d", describe(second),
+                          request(second).accept_cycle - request(first).accept_cycle, describe(first), gap));
+  endfunction
+
+  function automatic logic [41:0] wide_line(int slice, int set);
+    return make_line(slice, set, $urandom | 32'h8000_0000);
+  endfunction
+
+  // The relaxed read that a waiting strict write depends on, and that write
+  // itself, must pass the hold that a younger parked write raises in their
+  // slice. Y1 overtakes S and owns the row on L, Y2 parks behind it, and the
+  // row frees only after S has gone to memory.
+  task automatic held_slice_drains();
+    logic [41:0] a;
+    logic [41:0] l;
+    int base;
+    a = make_line(1, 52, 9100);
+    l = make_line(1, 53, 9100);
+    share(a, 3);
+    drain("held slice shares");
+    u_mesh.snoop_delay = 200;
+    u_mesh.snoop_extra_max = 0;
+    case_begin("writes behind a held slice");
+    base = model.next_id;
+    send(1'b1, 1'b0, a, 0, 2);
+    send(1'b0, 1'b1, a, 0, 0);
+    send(1'b1, 1'b0, a, 0, 2);
+    send(1'b1, 1'b0, l, 0, 2);
+    send_after(4, 1'b1, 1'b0, l, 0, 2);
+    drain("writes behind a held slice", 3000);
+    u_mesh.snoop_delay = 12;
+    expect_gap(base + 3, base + 4, 4);
+    for (int i = 0; i < 4; i++)
+      expect_before(base + i, base + i + 1);
+    case_end();
+  endtask
+
+  // Write 0 loses its on-schedule slot to a write accepted one cycle earlier
+  // in its slice. Writes 1 and 2 to line 0 overtake it on schedule, write 2
+  // parks behind write 1's row, and writes to the other slices, on schedule
+  // one cycle apart, take every dispatch cycle until the engine sees the
+  // hold. Write 0 must then go through the hold once it is the order head.
+  // The start moves by one cycle between rounds, so that the park falls into
+  // both slice phases.
+  task automatic held_head(int round);
+    logic [41:0] line0;
+    logic [41:0] line2;
+    logic [41:0] early;
+    logic [41:0] other[4];
+    int other_slice[4] = '{3, 0, 1, 3};
+    int base;
+    line0 = make_line(2, 54, 9200 + round);
+    line2 = make_line(2, 55, 9200 + round);
+    early = make_line(2, 56, 9200 + round);
+    foreach (other[i])
+      other[i] = make_line(other_slice[i], 54 + i, 9200 + round);
+    cycles(round);
+    case_begin($sformatf("held order head, round %0d", round));
+    base = model.next_id;
+    send(1'b1, 1'b0, early, 0, 2);
+    send(1'b1, 1'b0, line2, 0, 2);
+    send(1'b1, 1'b0, line0, 0, 2);
+    send_after(2, 1'b1, 1'b0, line0, 0, 2);
+    send_after(2, 1'b1, 1'b0, other[0], 0, 2);
+    for (int i = 1; i < 4; i++)
+      send(1'b1, 1'b0, other[i], 0, 2);
+    drain("held order head", 3000);
+    expect_gap(base, base + 1, 1);
+    expect_gap(base + 1, base + 2, 1);
+    expect_gap(base + 2, base + 3, 2);
+    expect_gap(base + 3, base + 4, 2);
+    for (int i = 4; i < 7; i++)
+      expect_gap(base + i, base + i + 1, 1);
+    for (int i = 0; i < 7; i++)
+      expect_before(base + i, base + i + 1);
+    case_end();
+  endtask
+
+  // Three strict writes to one shared line take adjacent order slots, and a
+  // relaxed read of the line must wait for the newest of them. The slots
+  // step by three, with a shift of one after each pass, so that every pair
+  // of adjacent slots holds two matching entries once.
+  task automatic newest_order_match();
+    logic [41:0] x;
+    int base;
+    u_mesh.snoop_delay = 30;
+    u_mesh.snoop_extra_max = 0;
+    case_begin("newest matching order entry in every slot");
+    for (int round = 0; round < 36; round++) begin
+      pad_to_slot(1'b0, (3 * round + round / 12) % QUEUE_DEPTH);
+      x = wide_line(round % 4, 160 + round);
+      share(x, round % CLUSTERS);
+      base = model.next_id;
+      for (int i = 0; i < 3; i++)
+        send(1'b1, 1'b0, x, round % 8, 1 + i % 2);
+      send(1'b0, 1'b1, x, (round + 3) % 8, 0);
+      drain($sformatf("newest match round %0d", round));
+      expect_before(base + 2, base + 3);
+      expect_read_data(base + 3, model.read_line(x), "newest");
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
+  endtask
+
+  // A relaxed read in every bypass slot points at a shared relaxed write to
+  // its line three slots older. Everything else in the queue is a fast read,
+  // so a line pointer that names the wrong slot lets the read through early
+  // or never.
+  task automatic bypass_line_pointers();
+    logic [41:0] x;
+    int base;
+    u_mesh.snoop_delay = 40;
+    u_mesh.snoop_extra_max = 0;
+    case_begin("bypass line pointer in every slot");
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      pad_to_slot(1'b1, (slot + QUEUE_DEPTH - 3) % QUEUE_DEPTH);
+      x = wide_line(slot % 4, 200 + slot);
+      share(x, (slot + 7) % CLUSTERS);
+      base = model.next_id;
+      send(1'b1, 1'b1, x, slot % 8, 2);
+      send(1'b0, 1'b1, private_line((slot + 1) % 4), (slot + 1) % 8, 0);
+      send(1'b0, 1'b1, private_line((slot + 2) % 4), (slot + 2) % 8, 0);
+      send(1'b0, 1'b1, x, (slot + 5) % 8, 0);
+      drain($sformatf("bypass line pointer slot %0d", slot));
+      expect_before(base, base + 3);
+      expect_read_data(base + 3, model.read_line(x), "new");
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
   endtask
 
   // fills against writes in one slice
@@ -1213,6 +1385,7 @@ module iocu_tb;
     if (model.bound_checked < shared_pool.size() / 2)
       model.fail($sformatf("only %0d writes qualified for the invalidate bound", model.bound_checked));
     test_backlog_release();
+    test_backlog_dispatch();
     csr_check(CSR_ERR_UNCORR);
     begin
       logic [31:0] count;
@@ -1260,6 +1433,66 @@ module iocu_tb;
       else if (!w.inv_seen || w.inv_cycle - w.accept_cycle > model.bound_limit)
         case_fail($sformatf("the write accepted in cycle %0d got its invalidate %s", w.accept_cycle,
                             w.inv_seen ? $sformatf("after %0d cycles", w.inv_cycle - w.accept_cycle) : "never"));
+    end
+    case_end();
+  endtask
+
+  // Twenty strict writes to shared lines wait on one slow relaxed write and
+  // become eligible together once its retirement is visible. The engine then
+  // sends them at one per cycle, two cycles apart in each slice, so the last
+  // invalidate leaves about 20 cycles after the first. Sent only as each
+  // reached the order head, they would leave one snoop round trip apart.
+  // The three rounds start in order slots 24, 8 and 28, so that every slot
+  // holds a write behind the head once.
+  task automatic test_backlog_dispatch();
+    logic [41:0] slow;
+    logic [41:0] lines[20];
+    longint first_inv;
+    longint last_inv;
+    int spread_limit;
+    int base;
+    // 19 cycles at the full rate, with room for phase waits and lost arbitration
+    spread_limit = 30;
+    case_begin("backlog dispatch rate");
+    for (int round = 0; round < 3; round++) begin
+      slow = make_line(2, 122, 7100 + round);
+      share(slow, 5);
+      for (int i = 0; i < 20; i++) begin
+        lines[i] = make_line(i % 4, 123 + i / 4, 7100 + round);
+        share(lines[i], (6 + i) % CLUSTERS);
+      end
+      drain("backlog dispatch shares");
+      pad_to_slot(1'b0, (24 + 20 * round) % QUEUE_DEPTH);
+      u_mesh.snoop_delay = 80;
+      base = model.next_id;
+      send(1'b1, 1'b1, slow, 0, 2);
+      for (int i = 0; i < 20; i++)
+        send(1'b1, 1'b0, lines[i], 0, 2);
+      drain("backlog dispatch");
+      u_mesh.snoop_delay = 12;
+      first_inv = 0;
+      last_inv = 0;
+      for (int i = 1; i <= 20; i++) begin
+        iocu_txn w;
+        expect_before(base, base + i);
+        w = request(base + i);
+        if (w == null || !w.inv_seen) begin
+          case_fail($sformatf("%s sent no invalidate to the cluster that holds it", describe(base + i)));
+          continue;
+        end
+        if (request(base) != null && w.inv_cycle <= request(base).mem_cycle)
+          case_fail($sformatf("%s sent its invalidate before the relaxed write it waits for reached memory",
+                              describe(base + i)));
+        if (first_inv == 0 || w.inv_cycle < first_inv)
+          first_inv = w.inv_cycle;
+        if (w.inv_cycle > last_inv)
+          last_inv = w.inv_cycle;
+      end
+      model.note($sformatf("backlog dispatch round %0d: invalidates from cycle %0d to %0d", round, first_inv,
+                           last_inv));
+      if (last_inv - first_inv > spread_limit)
+        case_fail($sformatf("round %0d: the twenty invalidates took %0d cycles, more than %0d", round,
+                            last_inv - first_inv, spread_limit));
     end
     case_end();
   endtask
@@ -1691,6 +1924,7 @@ module iocu_tb;
 
     scoring_saturation();
     scoring_threshold();
+    scoring_lookup_domains();
   endtask
 
   // writes of one domain accepted and not yet taken by the mesh
@@ -1790,6 +2024,44 @@ module iocu_tb;
     expected = score_select(0, 0, 200, 0, weights, offsets);
     if (data != expected)
       case_fail($sformatf("domain 6 in mode %0d after 200 writes, reference gives %0d", data, expected));
+    case_end();
+    csr_write(CSR_CTRL, 32'h0);
+  endtask
+
+  // Lookups count for the domain that dispatch carries. Relaxed writes of
+  // domain 6 in allocate mode miss and pass every bypass slot twice, while
+  // domain 2 makes a few lookups that hit. With g_m = 255 and a_a = 240,
+  // domain 2 stays in mode 0 only while its miss ratio is below 8/256, so a
+  // single lookup of domain 6 counted as domain 2 moves it to mode 2.
+  task automatic scoring_lookup_domains();
+    logic [31:0] weights;
+    logic [31:0] offsets;
+    logic [31:0] data;
+    int expected;
+    case_begin("lookups counted by dispatch domain");
+    weights = 32'h0000_00FF;
+    offsets = 32'h00F0_0000;
+    csr_write(CSR_WEIGHTS, weights);
+    csr_write(CSR_OFFSETS, offsets);
+    csr_write(CSR_CTRL, 32'h1);
+    csr_write(CSR_EPOCH, 32'd8);
+    csr_write(CSR_EPOCH, 32'd20);
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, private_line(i), 2, 1);
+    for (int i = 0; i < 2 * QUEUE_DEPTH; i++)
+      send(1'b1, 1'b1, private_line(i % 4), 6, 2);
+    drain("lookup domains");
+    csr_write(CSR_EPOCH, 32'd8);
+    csr_write(CSR_EPOCH, 32'd20);
+    cycles(400);
+    csr_read(CSR_DOMAIN_MODE + 12'h8, data);
+    expected = score_select(0, 0, 0, 0, weights, offsets);
+    if (data != expected)
+      case_fail($sformatf("domain 2 in mode %0d, reference gives %0d for lookups that all hit", data, expected));
+    csr_read(CSR_DOMAIN_MODE + 12'h18, data);
+    expected = score_select(256, 0, 0, 0, weights, offsets);
+    if (data != expected)
+      case_fail($sformatf("domain 6 in mode %0d, reference gives %0d for lookups that all miss", data, expected));
     case_end();
     csr_write(CSR_CTRL, 32'h0);
   endtask
