@@ -59,11 +59,14 @@ module iocu_slice_completions
   end
 
   // synthesis translate_off
-  // Registers hold anything until the first reset reaches this level,
-  // so the checks start once it has been seen.
+  // Registers hold anything until a reset reaches this level, and from a
+  // random start the reset pipeline can show a low of a cycle or two before
+  // the real one, so the checks start after three low cycles in a row.
+  logic [1:0] reset_low = '0;
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= rst_n ? 2'd0 : reset_low + 2'(reset_low != 2'd3);
+    if (!rst_n && reset_low == 2'd2) begin
       reset_seen <= 1'b1;
     end
   end
