@@ -12,7 +12,9 @@ H-tree
 ------
 
 Every H-tree buffer is a ``BUFx16f_ASAP7_75t_L`` in the middle of its site,
-placed after the site's blockage is removed. Each net takes its driver's name.
+placed after the site's blockage is removed. Each net takes its driver's name
+with the prefix ``clk_``, because a netlist reader refused a wire and a cell
+of one name.
 
 .. list-table::
    :header-rows: 1

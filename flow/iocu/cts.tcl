@@ -105,15 +105,17 @@ set fanout {
   arm_west {leaf_u_slice0 leaf_u_slice2 tap_top}
   arm_east {leaf_u_slice1 leaf_u_slice3 tap_u_order}
 }
+# A net takes its driver's name with a prefix, since a netlist reader refuses a
+# wire and a cell of one name.
 set htree_nets {}
 dict for {driver loads} $fanout {
-  set net [odb::dbNet_create $block htree_$driver]
+  set net [odb::dbNet_create $block clk_htree_$driver]
   $net setSigType CLOCK
   connect htree_$driver Y $net
   foreach load $loads {
     connect htree_$load A $net
   }
-  lappend htree_nets htree_$driver
+  lappend htree_nets clk_htree_$driver
 }
 
 # Partition clock pins hang on their taps, every other sink of clk on the top's own tap.
