@@ -1,8 +1,5 @@
 include = "signoff/iocu.limits.toml"
 design = "design.json"
-# The top's GDS holds four slices and the ordering engine, and its deck and
-# trace take several times a partition's.
-patience = 3
 
 [files]
 synth = "build/iocu/synth.v"
@@ -76,3 +73,9 @@ reason = "scan flops are swapped in and chains stitched after placement, so the 
 module = "iocu_slice_control"
 text = ["row_state[{1'b0, dispatch_row}] <= dispatch_lookup ? ROW_LOOKUP : ROW_READY;"]
 reason = "dispatch_lookup is dispatch_write, and the enclosing if already requires dispatch_write, so the ROW_READY arm can never be taken"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain crosses from the top into a partition or back, so that shift data survives the clock skew between levels; it is transparent while the clock is low and holds nothing in functional mode"
