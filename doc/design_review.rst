@@ -170,16 +170,18 @@ First review
      - The links run on M6 over the slices. The spine is about 48 um tall, so
        that ``u_order`` is shorter and at least 70 um of top area faces the
        east inner corners. Slice ports use two edges at the inner corner.
-     - top global route congestion map under runs/, with no overflow; open,
-       the global route still overflows (runs/top_congestion.rst)
+     - the top's global route has no overflow, and detailed routing ends
+       with no violation (runs/top_route.rst); closed
    * - R11
      - Every inter-partition hold miss is fixed in the top, whose 10%
        allowance (about 300 um2) is smaller than the estimated fix.
      - moderate
      - Each partition fixes hold at its own inputs against a minimum input
        budget.
-     - flat timing script (hold) and the hold-buffer share at every level;
-       open, no flat hold report yet
+     - make flat-timing: every partition-to-partition and
+       partition-to-top path meets hold at the fast corner (worst +35.2 ps),
+       and hold buffers take 3.3%, 3.1% and 7.0% of cell area in the slice,
+       the ordering engine and the top (make layout-report); closed
    * - R12
      - With a snoop round trip of 30 cycles an invalidating write holds an
        order-queue entry for about 44 cycles, so 32 entries carry 0.73
@@ -216,7 +218,9 @@ First review
      - Each memory wrapper carries its own model with the Liberty view's
        pins.
      - test=errors (a set flush followed by a lookup) on RTL and netlists;
-       passes on the RTL, not yet run on netlists; open
+       passes on the RTL and in the gate-level check with the ordering
+       engine's synthesized and routed netlists; with the slice's netlists
+       not yet; open
 
 Second review
 -------------
