@@ -9,52 +9,69 @@ an H-tree clock, four hardened coherence slices (`iocu_slice`, placed as
 `u_slice0` to `u_slice3`) and one hardened ordering engine (`iocu_order`,
 placed as `u_order`), with 26 SRAMs.
 
-![Placed top level](runs/iocu_place.png)
+![Routed top level](runs/iocu_final.png)
 
 ## Status
 
-This is the trial netlist: every unit exists at full size in RTL, the
-protocol is model-checked, every level is synthesized and placed, and the
-testbench's twelve runs pass and catch 26 of 30 mutants (16 of 20 in control
-logic, `runs/mutants.rst`). Nothing is routed yet, so nothing is signed
-off.
-The figures come from commit 5b7fb0b and the runs that followed it, each
-named in the table.
+This is the first full pass. Every level is routed to GDS and has been run
+through the sign-off command in both modes (`func` and `shift`), the RTL is
+frozen (specification, section "RTL freeze"), and coverage is over its bars
+at every level. Nothing is signed off: no level gives SIGNOFF PASS yet, and
+each miss stands in `signoff/pending` with its figure.
+
+The layouts come from commit a340174 (partitions) and 46e82fc (top); the RTL
+changed after a340174 only in simulation checks between `translate_off` and
+`translate_on`. The sign-off runs are these, their logs under
+`build/signoff/LEVEL/`:
+
+| level | run | verdict | real misses (all else passes) |
+|---|---|---|---|
+| `iocu_order` | whole, layout of commit 4927484 (before the memory clock buffers) | FAIL | mutants 76.7% (bar 85%), gate-level runs failed in cycle 0, clock slew 84.1 ps at 7 pins (limit 60), no `--record` row |
+| `iocu_order` | `--only gatesim,clocks` on a340174 | | clocks pass; gate-level runs as above |
+| `iocu_order` | `--only mutants`, `--only gatesim` after the new tests and model fixes (85e51ba) | | mutants 90% (27 of 30); gate-level 48 of 48 runs on each netlist |
+| `iocu_slice` | whole, a340174 | FAIL | size 65,935 cells (limit 60,000), 4 clock-gate test-enable pins at 257 ps of slew (limit 250), mutants 73.3%, gate-level runs failed in cycle 0 (testbench, fixed since, not rerun), the command's audit of the constraints outlasted its 60 minutes (clocks, sdc, constrained, exceptions), no `--record` row |
+| `iocu` | whole, ce1a242 (layout of 46e82fc), `--record` | still running when this was written; misses so far: | setup -181.2 ps at the slow corner (406 endpoints, on the link stations' paths), the `scan_en` tree's slew (1,319 pins, worst 946 ps) and 104 unbuffered input ports, 20 unlisted crossings from the partitions' scan outputs into lockup latches, equivalence differs at the partitions' `scan_in` pins; bench, coverage, mutants, gate-level runs, size, design and LVS pass |
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz at the slow corner (trial target after placement: worst setup slack of -59 ps or better, ideal clocks) | slice +80.4 ps, ordering engine +59.2 ps, top -58.05 ps | `*-release-buffers` in `runs/runs.csv` |
-| one 64-byte request per cycle, at least 54.0 GB/s | 49.5 GB/s (workload, seeds 1 to 3) | `runs/throughput.rst` |
-| non-dependent write's invalidate within 9 cycles | worst 8 cycles: 53 qualifying writes in the bound run and 154 to 175 in the workload run, seeds 1 to 3 | testbench on commit 3cb1d40 |
-| 26 SRAMs | 26 (six in each slice, two in the ordering engine) | |
-| slice about 20,000 cells | 64,809 cells (synthesis) | `runs/first_synthesis.rst` |
-| ordering engine about 19,000 cells, queue depth 24 to 48 | 23,314 cells at depth 36 | `runs/first_synthesis.rst` |
-| top about 14,000 cells of its own | 35,201 cells (synthesis estimate) | `runs/throughput.rst` |
-| utilization 52% slice, 55% ordering engine | 52%, 54% | `runs/outline_by_design.rst` |
-| 2:1 outline, channels at most 12 um | die 646.9 x 323.5 um, centre channel 11.99 um | floorplan check, `top-release-buffers` |
-| layers: partitions M1-M5, top M1-M7, power M8-M9 | as required | floorplan check |
-| SLVT at most 28% per level | slice 6.5%, ordering engine 9.1%, top 1.5% | placement and synthesis reports |
-| static IR drop within 3% (2% top, 1% partition) | top 1.07% VDD, 0.98% VSS, an estimate with assumed partition powers; partitions not measured on their real placement | `top-release-buffers` |
-| top global route without overflow | 9,549 tracks over | `runs/top_congestion.rst` |
-| H-tree tap spread 20 ps, insertion 600 ps, skew 100 ps | not built yet | |
-| hold at the fast corner, hold buffers under 10% | not run yet | |
-| flat extracted timing across the levels | not run yet | |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +64.2 ps, hold +5.6 ps; ordering engine: setup +18.1 ps, hold +8.3 ps; top: setup -181.2 ps, hold met (sign-off, whole runs; the top on the partitions' views); top in the flow, extracted: setup -82.7 ps, hold +2.7 ps | `runs/partition_route.rst`, `runs/top_route.rst` |
+| flat timing across the levels | func, slow: worst setup -102.2 ps (top's link input to a station's clock gate); every partition-to-partition and partition-to-top path meets setup (worst +31.5 ps) and hold (worst +35.2 ps fast); hold everywhere +5.0 ps or better | `make flat-timing` |
+| H-tree tap spread at most 20 ps | 12.7 ps slow, 13.0 ps fast | `make clock-report` |
+| insertion at most 600 ps, flat skew at most 100 ps | 532.2 ps and 71.4 ps slow, 350.3 ps and 61.7 ps fast, over 93,893 registers of all levels | `make clock-report` |
+| one 64-byte request per cycle, at least 54.0 GB/s | 49.5 GB/s (workload) | sign-off bench check |
+| non-dependent write's invalidate within 9 cycles | worst 8 cycles | test=bound |
+| coverage 90% of lines and branches | top 99.68% / 99.58%, slice 99.77% / 99.72%, ordering engine 100% / 100% | `runs/coverage.rst` |
+| mutants 85% (control 70%) | top 28 of 30, ordering engine 27 of 30 | `runs/mutants.rst` |
+| utilization 52% slice, 55% ordering engine | 55.0% and 62.5% routed; the targets give cores of 37,460 and 10,262 um2 (specification, section "RTL freeze") | `make layout-report` |
+| channels at most 12 um | 11.99 um (centre), 5.09 and 5.16 um (spine) | `make layout-report-iocu` |
+| SLVT at most 28% per level | slice 2.5%, ordering engine 4.9%, top 8.7% | `make layout-report` |
+| hold buffers under 10% of cell area | slice 3.29%, ordering engine 3.05%, top 6.96% | `make layout-report` |
+| static IR drop (1% a partition) | ordering engine 0.41%, slice 0.30% | sign-off ir check |
+| scan chains through every level | 8 chains at the top, shift and compare pass | `make scan-check` |
+| no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
+| slice about 20,000 cells | 65,935 (limit 60,000) | sign-off size check |
+| ordering engine about 19,000 cells | 26,751 | sign-off size check |
 
-Open, with their reasons in `signoff/pending` and `doc/design_review.rst`:
+Open, with their reasons in `signoff/pending`, `doc/design_review.rst` and
+`runs/`:
 
-- Throughput is 49.5 GB/s against 54.0. The release path was widened
-  (`runs/throughput.rst`); the limit is now the response and completion path.
-- A deadlock was seen in the fill_stall run with seed 2 before the request
-  buffers went in: a parked write holds its slice while the row it waits for
-  needs an older strict write of the same slice that cannot be dispatched.
-  The run passes on the current RTL (seeds 1 to 5), but the sequence is
-  still possible; the protocol models, which keep one line per slice, do
-  not reach it.
-- The slice is more than three times its estimated size, and above the
-  locked size limit (`runs/first_synthesis.rst`); the top's global route
-  overflows.
-- No clock tree, routing, GDS or whole sign-off run exists yet, so every
-  layout, timing and deck check of `signoff run` is still open.
+- Top setup misses: by 181.2 ps in the sign-off run on the partitions'
+  views, by 82.7 ps in the flow's extraction and by 102.2 ps flat. The worst
+  paths are the links across the die, whose spans between repeaters also
+  break the slew limit, the clock gates' enables, which the tree builder
+  places about 180 ps ahead of their registers, and the long `mesh_` and
+  `rc_` port paths (`runs/top_route.rst`).
+- At the top, the `scan_en` tree breaks the slew limit, 104 input ports have
+  no buffer, the partitions' scan outputs into the lockup latches need a
+  `[[crossing]]` entry, and equivalence differs at the partitions' `scan_in`
+  pins, which the chains drive only after layout.
+- Throughput is 49.5 GB/s against 54.0; the limit is the response and
+  completion path (`runs/throughput.rst`).
+- The slice is over its locked size limit (`runs/first_synthesis.rst`).
+- The whole runs of the partitions were made without `--record`, so
+  `runs/signoff.csv` lacks their rows.
+- Three mutants of the ordering engine and two of the top survive, each
+  with its reason in `runs/mutants.rst`.
 
 ## Building and testing
 
@@ -62,12 +79,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks
-on the top, the flow of `iocu_slice` through placement (synthesis,
-floorplan, scan swap, power grid, global placement, scan stitch,
-placement), the equivalence proof of its placed netlist against the RTL,
-`signoff run --early` on every level, and the floorplan and scan-chain
-check. It takes about 35 minutes on 15 cores.
+It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
+`coverage` checks on the top, the four-state check, the flow of
+`iocu_slice` through placement (synthesis, floorplan, scan swap, power
+grid, global placement, scan stitch, placement), the equivalence proof of
+its placed netlist against the RTL, `signoff run --early` on every level,
+and the floorplan and scan-chain check. It took about 30 minutes on 15
+cores before coverage and the four-state check joined it.
 
 Other targets:
 
@@ -79,7 +97,10 @@ Other targets:
 | `make check-floorplan-LEVEL` | the placed level against its floorplan targets |
 | `make scan-check` | a shift through every scan chain of every level |
 | `make xcheck` | a four-state simulation of the top from an unknown start; no control output may be unknown after reset (`runs/xcheck.rst`) |
-| `make views-iocu_slice views-iocu_order` | partition abstracts and one Liberty view per corner |
+| `make gds-LEVEL` | a level from RTL to its routed GDS; the partitions' timing views with `views-iocu_slice views-iocu_order` |
+| `make layout-report clock-report flat-timing` | our own checks of the routed levels: utilization, SLVT, hold buffers, channels; tap spread, insertion and skew; flat timing with every level's parasitics |
+| `make images-final-LEVEL` | a picture of a routed level |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then our own checks; passes only on SIGNOFF PASS everywhere |
 
 Results go to `build/`, which may be a link to a cache folder.
 
