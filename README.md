@@ -13,10 +13,12 @@ placed as `u_order`), with 26 SRAMs.
 
 ## Status
 
-This is the first full pass. Every level is routed to GDS and has been run
-through the sign-off command in both modes (`func` and `shift`), the RTL is
-frozen (specification, section "RTL freeze"), and coverage is over its bars
-at every level. Nothing is signed off: no level gives SIGNOFF PASS yet, and
+This is the first full pass. Every level is routed to GDS. Both partitions
+have had whole runs of the sign-off command in both modes (`func` and
+`shift`); the top's whole run had finished most of its checks, but not its
+DRC windows and constraint audit, when it was stopped with the session. The
+RTL is frozen (specification, section "RTL freeze"), and coverage is over
+its bars at every level. Nothing is signed off: no level gives SIGNOFF PASS yet, and
 each miss stands in `signoff/pending` with its figure.
 
 The layouts come from commit a340174 (partitions) and 46e82fc (top); the RTL
@@ -30,7 +32,7 @@ changed after a340174 only in simulation checks between `translate_off` and
 | `iocu_order` | `--only gatesim,clocks` on a340174 | | clocks pass; gate-level runs as above |
 | `iocu_order` | `--only mutants`, `--only gatesim` after the new tests and model fixes (85e51ba) | | mutants 90% (27 of 30); gate-level 48 of 48 runs on each netlist |
 | `iocu_slice` | whole, a340174 | FAIL | size 65,935 cells (limit 60,000), 4 clock-gate test-enable pins at 257 ps of slew (limit 250), mutants 73.3%, gate-level runs failed in cycle 0 (testbench, fixed since, not rerun), the command's audit of the constraints outlasted its 60 minutes (clocks, sdc, constrained, exceptions), no `--record` row |
-| `iocu` | whole, ce1a242 (layout of 46e82fc), `--record` | still running when this was written; misses so far: | setup -181.2 ps at the slow corner (406 endpoints, on the link stations' paths), the `scan_en` tree's slew (1,319 pins, worst 946 ps) and 104 unbuffered input ports, 20 unlisted crossings from the partitions' scan outputs into lockup latches, equivalence differs at the partitions' `scan_in` pins; bench, coverage, mutants, gate-level runs, size, design and LVS pass |
+| `iocu` | whole, ce1a242 (layout of 46e82fc), `--record` | stopped with the session before DRC and the constraint audit ended; misses until then: | setup -181.2 ps at the slow corner (406 endpoints, on the link stations' paths), the `scan_en` tree's slew (1,319 pins, worst 946 ps) and 104 unbuffered input ports, 20 unlisted crossings from the partitions' scan outputs into lockup latches, equivalence differs at the partitions' `scan_in` pins; bench, coverage, mutants, gate-level runs, size, design and LVS pass |
 
 | target (requirements) | measured | run |
 |---|---|---|
