@@ -127,11 +127,9 @@ if {$macro_row_edge eq "bottom"} {
 }
 
 set planned_macros {}
-set channels {}
 foreach item $macro_row {
   lassign $item kind index orient
   if {$kind eq "gap"} {
-    lappend channels [list $x [expr {$x + [on_sites $index]}]]
     set x [expr {$x + [on_sites $index]}]
     continue
   }
@@ -189,12 +187,21 @@ foreach inst [$block getInsts] {
 }
 
 # Pin channels get soft blockages, so that only buffers and resized cells
-# land there and the memories' wires keep their way out.
-foreach channel $channels {
-  lassign $channel x1 x2
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x1 * $dbu)}] [expr {round($y * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round(($y + $row_height_max) * $dbu)}]]
+# land there and the memories' wires keep their way out. place_macro moves
+# each memory onto the tracks, so the blockages follow where they stand.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set placed [lsort -integer -index 0 $placed]
+for {set i 1} {$i < [llength $placed]} {incr i} {
+  lassign [lindex $placed [expr {$i - 1}]] west_x1 west_y1 west_x2 west_y2
+  lassign [lindex $placed $i] east_x1 east_y1 east_x2 east_y2
+  set blockage [odb::dbBlockage_create $block $west_x2 [expr {min($west_y1, $east_y1)}] \
+    $east_x1 [expr {max($west_y2, $east_y2)}]]
   $blockage setSoft
 }
 

@@ -352,8 +352,17 @@ foreach chain $chains {
       }
       $in_pin disconnect
     }
-    $in_pin connect $entry
     lappend lines "latch [$latch getName]"
+
+    # The RTL ties the partition's scan_in low, so outside test the gate
+    # holds it there and the functional netlist keeps matching the RTL.
+    set gate [scan_cell AND2x2_ASAP7_75t_$vt scan_entry_${index}_$latches [pin_location $in_pin]]
+    [$gate findITerm A] connect $entry
+    [$gate findITerm B] connect $mode_net
+    set entry [scan_net scan_entry_${index}_${latches}_y]
+    [$gate findITerm Y] connect $entry
+    $in_pin connect $entry
+    lappend lines "gate [$gate getName]"
 
     set previous [output_net $out_pin scan_segment_${index}_$latches]
     set here [pin_location $out_pin]
@@ -458,6 +467,13 @@ while {1} {
   }
 }
 set_dont_touch $tree_buffers
+
+# The chains' own gates, inverters and latches keep their names and cells, so
+# that repair cannot merge them into the logic around them.
+set chain_cells [get_cells -quiet {scan_end_* scan_flip_* scan_entry_* scan_lockup_*}]
+if {[llength $chain_cells] > 0} {
+  set_dont_touch $chain_cells
+}
 puts "scan_en tree: [llength $tree_buffers] buffers, [llength $loads] loads on the port"
 
 if {$::env(LEVEL) eq "iocu"} {

@@ -113,6 +113,24 @@ proc pin_side {inst} {
   return $side
 }
 
+# Track pitch of the layer that a macro's first signal pin is drawn on (um)
+proc pin_layer_pitch {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          return [um [$layer getPitch]]
+        }
+      }
+    }
+  }
+  error "macro [$inst getName] has no signal pin on a routing layer"
+}
+
 # Edge of the die that a port's pin touches, and its share along that edge.
 proc port_place {term} {
   set die [[ord::get_db_block] getDieArea]
@@ -327,8 +345,13 @@ proc check_macros {} {
     if {$outer ne "bottom"} {
       error "macro_outer_edge $outer is not handled, only bottom"
     }
-    report [expr {[lindex $bottoms 0] == [um [$core yMin]]}] "memory row edge" \
-      [format "row at %.3f um, core edge at %.3f um" [lindex $bottoms 0] [um [$core yMin]]] "on the $outer core edge"
+    # The memories stand on their pin layer's tracks, so the row may sit up
+    # to one track above the core edge, where no cell row fits.
+    set pitch [pin_layer_pitch [lindex $macros 0]]
+    set offset [expr {[lindex $bottoms 0] - [um [$core yMin]]}]
+    report [expr {$offset >= 0 && $offset < $pitch}] "memory row edge" \
+      [format "row at %.3f um, core edge at %.3f um" [lindex $bottoms 0] [um [$core yMin]]] \
+      "on the $outer core edge, less than the $pitch um track pitch above it"
   }
 
   # inner end of the row
@@ -392,14 +415,15 @@ proc check_keepouts {} {
     "[llength $cells][expr {[llength $cells] ? ", first [lindex $cells 0]" : ""}]" "0 within $halo um of a macro"
 
   # pin channels
+  # Gaps under the minimum channel width part memories that stand back to back.
+  set min_channel [expr {round([number [target min_channel] min_channel] * $::dbu)}]
   set planned 0
   foreach item [setting macro_row] {
-    if {[lindex $item 0] eq "gap"} {
+    if {[lindex $item 0] eq "gap" && round([lindex $item 1] * $::dbu) >= $min_channel} {
       incr planned
     }
   }
   set channels 0
-  set min_channel [expr {round([number [target min_channel] min_channel] * $::dbu)}]
   for {set i 1} {$i < [llength $macros]} {incr i} {
     set west [[lindex $macros [expr {$i - 1}]] getBBox]
     set east [[lindex $macros $i] getBBox]

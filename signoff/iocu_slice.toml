@@ -1,5 +1,6 @@
 include = "signoff/iocu_slice.limits.toml"
 design = "designs/iocu_slice.json"
+patience = 2
 
 [files]
 synth = "build/iocu_slice/synth.v"

@@ -30,4 +30,16 @@ proc read_constraints {} {
   if {$warnings > 0} {
     error "$warnings warnings while reading $::env(SDC_FILE)"
   }
+  free_scan_ports
+}
+
+# The functional constraints hold scan_en and scan_mode by case analysis, and
+# repair leaves a constant net alone, so their trees and the clock gates' test
+# pins would keep any slew. The flow frees them. Sign-off holds them in every
+# mode, so the flow lets them change at the clock edge, and their trees only
+# need to settle within the cycle.
+proc free_scan_ports {} {
+  set ports [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $ports
+  set_input_delay 0 -clock [get_clocks clk] $ports
 }

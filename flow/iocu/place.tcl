@@ -16,15 +16,15 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # between them are kept from later steps, because buffers that repair puts over the
 # slices are legalised far from their wire, which cost the links several hundred ps in trials.
 set block [ord::get_db_block]
-set repeater BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
+set vt [lindex $::env(VT_TAGS) 0]
 set die_middle [expr {[[$block getDieArea] xMax] / 2}]
 
-proc add_repeater {net link strip y} {
-  upvar repeater repeater
+proc add_repeater {net link strip y cell} {
+  global vt
   set block [ord::get_db_block]
   set box [lindex [[$block findRegion ${link}$strip] getBoundaries] 0]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set buffer [insert_buffer -net $net -buffer_cell $repeater -location [list $x $y] \
+  set buffer [insert_buffer -net $net -buffer_cell ${cell}_ASAP7_75t_$vt -location [list $x $y] \
     -buffer_name link_repeater -net_name link_repeater]
   set inst [$block findInst [get_full_name $buffer]]
   [$block findGroup ${link}$strip] addInst $inst
@@ -44,12 +44,12 @@ foreach link {link_w2e_ link_e2w_} {
     # insert_buffer leaves the named net on the new buffer's output, so the span between the
     # two repeaters is read once both stand.
     if {[$term getIoType] eq "INPUT"} {
-      set outer [add_repeater $name $link $edge $y]
-      set inner [add_repeater [[[$outer findITerm Y] getNet] getName] $link centre $y]
+      set outer [add_repeater $name $link $edge $y $span_driver]
+      set inner [add_repeater [[[$outer findITerm Y] getNet] getName] $link centre $y $span_receiver]
       set span [[$inner findITerm A] getNet]
     } else {
-      set inner [add_repeater $name $link centre $y]
-      set outer [add_repeater $name $link $edge $y]
+      set inner [add_repeater $name $link centre $y $span_driver]
+      set outer [add_repeater $name $link $edge $y $span_receiver]
       set span [[$outer findITerm A] getNet]
     }
     set_dont_touch [get_cells [list [$outer getName] [$inner getName]]]
@@ -58,7 +58,51 @@ foreach link {link_w2e_ link_e2w_} {
 }
 set_dont_touch [get_nets $spans]
 route_nets_on_layers [get_nets $spans] $link_layers
+
+# Sign-off's extraction lumps a span's coupling at its far end, so the spans
+# take double width against resistance and wide spacing against coupling.
+lassign [split $link_layers -] first_layer last_layer
+create_ndr -name link_span -width "$first_layer:$last_layer $link_width" \
+  -spacing "$first_layer:$last_layer $link_spacing"
+foreach span $spans {
+  assign_ndr -ndr link_span -net $span
+}
 puts "link repeaters: [expr {2 * [llength $spans]}]"
+
+# input port buffers
+# Inputs whose first load is logic get a buffer at the pin. Clock, link and
+# scan enable ports already have their repeaters or trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]] \
+        && ![string match HB* [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -net [$net getName] -buffer_cell ${port_buffer}_ASAP7_75t_$vt -location $location \
+    -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+puts "input port buffers: $port_buffers"
 
 # channel mouths
 # Where the centre channel opens into the spine, the placer's buffers crowd together and their

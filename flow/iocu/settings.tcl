@@ -49,6 +49,11 @@ set mouth_density 30
 # The link spans run on M6, with M7 for the jogs where their two repeaters sit on different rows.
 # Kept to M6 alone, a jog over a slice found only the partitions' obstructed layers.
 set link_layers M6-M7
+set link_width *2
+set link_spacing *3
+set span_driver BUFx12f
+set span_receiver BUFx4
+set port_buffer BUFx4
 set tap_distance 25
 set signal_layers M2-M7
 
