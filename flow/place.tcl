@@ -8,17 +8,12 @@ global_placement -timing_driven -density $place_density
 
 # repair
 estimate_parasitics -placement
+# The chain ends' gates are kept from repair, yet their scan outputs get
+# buffers like every other port.
+set chain_ends [get_cells scan_end_*]
+unset_dont_touch $chain_ends
 buffer_ports
-
-# Scan outputs are constant under the functional mode's case analysis, so
-# buffer_ports passes them by. Each gets a buffer of its own.
-foreach term [[ord::get_db_block] getBTerms] {
-  if {[string match scan_out* [$term getName]]} {
-    set buffer [insert_buffer -net [[$term getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name scan_out_buffer -net_name scan_out_buffer]
-    set_dont_touch $buffer
-  }
-}
+set_dont_touch $chain_ends
 repair_design
 repair_timing -setup
 detailed_placement

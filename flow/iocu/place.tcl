@@ -104,6 +104,18 @@ foreach term [$block getBTerms] {
 }
 puts "input port buffers: $port_buffers"
 
+# output port buffers
+# The scan chains' end gates drive their ports directly.
+set chain_ends [get_cells scan_end_*]
+unset_dont_touch $chain_ends
+foreach term [$block getBTerms] {
+  if {[string match scan_out* [$term getName]]} {
+    insert_buffer -net [[$term getNet] getName] -buffer_cell ${port_buffer}_ASAP7_75t_$vt \
+      -buffer_name port_buffer -net_name port_buffer
+  }
+}
+set_dont_touch $chain_ends
+
 # channel mouths
 # Where the centre channel opens into the spine, the placer's buffers crowd together and their
 # pins take the tracks that the channel's wires need to turn. A partial blockage on each side
