@@ -260,3 +260,161 @@ find stimulus that does this within the time box.
 
 All twelve runs pass on seeds 1 to 4 in the simulator, and the sign-off
 bench check passes 16 of 16 items.
+
+Slice
+-----
+
+Run: ``signoff run signoff/iocu_slice.toml --only mutants -j 4 --out
+build/h7/mut``, 4 cores, 1,079 s, and after the cases below the same command
+with ``--out build/h7/mut2``, 663 s. The mutants are drawn in
+``iocu_slice``, so all four slices of the top carry each one, and the whole
+testbench runs against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 21 of 30 (70%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - control logic
+     - 13 of 20 (65%)
+     - 20 of 20 (100%)
+     - 70%
+
+Fourteen survivors were gaps in the testbench. Most of them sit where the
+runs never went: rows and list slots above the low ones, a full ordered
+list, completions queued in the slice, and an injection written during the
+directory walk. Each now has a case, and each case was first seen to fail
+on a copy of the changed module in the build folder, in the four-state
+simulator. The copies for 18, 90, 92, 93, 96, 98 and 101 ran with the
+control module in the simulator's two-state mode, because row lines that
+were never written start unknown in four states, and a changed search then
+fails earlier runs for that reason alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run and case
+   * - 1
+     - a deferred grant that moves to the row of a newer write still counts
+       down the rows with deferred fills
+     - coherence, "fill deferred across five writes" and "two fills
+       deferred on one write": five strict writes to one line park behind
+       each other, so a fill deferred on the first moves four times. The
+       count then stands at 4 with no deferral left, and of two fills that
+       wait on one write the first is refused. They get a grant each
+       instead of one grant naming both.
+   * - 2
+     - line bit 31 of ordered list slot 19 stuck at 0
+     - ordering, "strict reads with full-width lines in every list slot":
+       two rounds of 36 strict reads per slice, the second with the tags of
+       the first inverted. No earlier strict read set line bits above 30.
+   * - 4
+     - completion queue entry 41 reloads the newest completion tag in every
+       cycle
+     - backpressure, "completions held in the slice": slice 3's queue is
+       brought to entry 38, and eight writes complete while
+       ``rc_cpl_ready`` stays low. Entry 41 then holds the newest tag, which
+       goes south twice, and its own write never completes.
+   * - 18
+     - row 32 never clears cluster 4 from the clusters still to answer
+     - bound, "fills while every row is held": 64 writes to lines that
+       cluster 4 holds take rows 0 to 63 while the mesh takes no memory
+       request. Row 32 never leaves its snoop state and the run does not
+       drain.
+   * - 23
+     - an arrival sets ordered list slot 15 valid unless it goes into slot 15
+     - ordering, "ordered list full": slice 2's list is filled from slot 15
+       with 36 strict reads while two relaxed reads hold its request
+       credits and the mesh takes nothing. The 37th read arrives only after
+       slot 15 has left, takes that slot without a valid bit, and never
+       leaves.
+   * - 24
+     - way 2 reports a correctable error whenever its update is forwarded
+       to the next read of the set
+     - coherence, ``ERR_CORR_COUNT`` and ``ERR_STATUS`` must read zero at
+       the end of a run that injects nothing. Fills and writes to one set
+       a few cycles apart forward updates often.
+   * - 29
+     - way 3's armed injection also flips the writes of the directory walk
+     - errors, "injection armed during the directory walk": after a clk
+       reset an injection for slice 0 way 3 is written while the walk runs,
+       and writes to the sets walked last must count at most one corrected
+       error. The mutant counts 32.
+   * - 90
+     - eviction row 67 counts as answered whenever no cluster but the one
+       of the newest snoop response is still to answer
+     - fill_stall and coherence, with a new check in the reference model:
+       an eviction invalidate may not name an entry whose earlier line
+       still has snoop responses to come. Once row 67 has freed it frees
+       again as it is taken, and the next eviction takes it at once. In
+       coherence this happens in the second round of "eight eviction rows
+       in use".
+   * - 92, 96
+     - rows 37 and 34 match their old line in the first search while free
+     - bound, "lines that freed rows held": a write to the old line of a
+       freed row, alone in the block, must send its invalidate 7 cycles
+       after acceptance, or 8 with the phase wait. Two writes accepted an
+       odd number of cycles apart see both phases. The mutants lose the
+       early path and give 8 and 9.
+   * - 93
+     - row 52 counts as active in every state once it has held a write
+     - bound, "fills while every row is held": the write that takes row 52
+       finds its own row busy at its lookup and parks behind itself. The
+       slice then holds its writes, and the writes dispatched after it send
+       no invalidate while the rows are held. Should the row be taken
+       earlier in a run, "lines that freed rows held" has its old line
+       filled, and that fill would wait for ever.
+   * - 98
+     - row 37's busy test inverted in the second stage
+     - bound, "fills while every row is held": fills of the lines in rows
+       34 and 37 must wait for their writes. The mutant grants row 37's at
+       once, and memory then takes the write while the cluster holds the
+       line.
+   * - 101
+     - row 54 matches every line while it is active
+     - bound, "fills while every row is held": with row 54 taken every
+       lookup finds its line busy, so the writes after it park without
+       invalidates, and the fill of a line with no row, which must be
+       granted while the rows are held, is deferred.
+   * - 107
+     - way 1's armed injection takes its kind from the newest ``INJECT``
+       write of any slice
+     - errors, "injections armed in two slices", now one round per way of
+       slice 3. The single-bit injection of way 1 turns double when slice 0
+       is armed, and ``ERR_UNCORR_COUNT`` rises by 2.
+
+Two survivors remain, and neither changes what the ports can see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it stays
+   * - 7
+     - The poison marker is stored in three copies (word bits 57 to 59)
+       that are always written together from one bit, and an injection
+       flips only bits 2 and 3. Every word that a way returns therefore has
+       three equal copies, and the inverted input changes the majority only
+       for unequal ones. The proof does not close it because the ways'
+       memories are cut out.
+   * - 19
+     - The clock of row 11's gate in the byte-enable store is inverted, so
+       the row is loaded on the falling edge inside the cycle in which its
+       enable is high, with the value that the next rising edge would load.
+       The row is read only when its write is loaded into the ``mreq_``
+       register, which needs the write's row to be ready, at least two
+       cycles after the row is loaded. No read sees the half cycle.
+
+All twelve runs pass on the unchanged RTL with seeds 1 to 4 in the
+simulator, and the sign-off bench check passes 16 of 16 items. The new
+cases add about a second to the twelve runs in the mutant check's build.
+Both draws now pass, and the mutants check reports a failure only because
+the slice's row on the pending list has nothing left under it.

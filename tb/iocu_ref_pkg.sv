@@ -490,10 +490,16 @@ package iocu_ref_pkg;
       iocu_txn best;
       best = null;
       if (entry >= 7'd64) begin
+        // an eviction row holds one line until its last snoop response
+        foreach (eviction_open[other])
+          if (eviction_open[other] > 0 && other != line && other[1:0] == line[1:0] && eviction_row[other] == entry)
+            fail($sformatf("eviction invalidate for line %h names entry %0d, which line %h holds until its snoop responses",
+                           line, entry, other));
         if (!eviction_open.exists(line))
           eviction_open[line] = 0;
         eviction_open[line] += $countones(mask);
         eviction_started[line] = cycle;
+        eviction_row[line] = entry;
         return 1'b0;
       end
       for (int i = 0; i < 128; i++) begin
@@ -522,6 +528,7 @@ package iocu_ref_pkg;
     int eviction_open[logic [41:0]];
     longint eviction_started[logic [41:0]];
     longint eviction_closed[logic [41:0]];
+    logic [6:0] eviction_row[logic [41:0]];
 
     // newest relaxed requests, the targets of the dependency and bypass line pointers
     int newest_relaxed_write = -1;

@@ -976,6 +976,8 @@ module iocu_tb;
     held_head(1);
     newest_order_match();
     bypass_line_pointers();
+    list_lines_wide();
+    full_ordered_list();
   endtask
 
   // Queue slots follow acceptance, because each queue fills at its tail and
@@ -1144,12 +1146,154 @@ module iocu_tb;
     u_mesh.snoop_delay = 12;
   endtask
 
+  // A strict read keeps its line in the slice's ordered list from dispatch
+  // until memory takes it. Each slice gets two rounds of strict reads that
+  // pass every list slot, with tags of random full-width bits in the first
+  // round and the same tags inverted in the second, so that every stored
+  // line bit of every slot is seen both high and low.
+  task automatic list_lines_wide();
+    logic [31:0] tags[QUEUE_DEPTH];
+    int base;
+    case_begin("strict reads with full-width lines in every list slot");
+    for (int s = 0; s < 4; s++) begin
+      foreach (tags[i])
+        tags[i] = $urandom;
+      for (int round = 0; round < 2; round++) begin
+        base = model.next_id;
+        for (int i = 0; i < QUEUE_DEPTH; i++)
+          send(1'b0, 1'b0, make_line(s, i, round == 0 ? tags[i] : ~tags[i]), i % 8, 0);
+        drain($sformatf("strict reads to slice %0d", s));
+        for (int i = 0; i < QUEUE_DEPTH; i++)
+          expect_done(base + i);
+      end
+    end
+    case_end();
+  endtask
+
+  // Every strict request of a slice takes the next slot of its ordered list,
+  // which is as deep as the order queue. The count starts at the run's only
+  // reset.
+  function automatic int list_slot(int slice);
+    int count;
+    count = 0;
+    foreach (model.accepted[i])
+      if (!model.accepted[i].relaxed && model.accepted[i].line[1:0] == slice)
+        count++;
+    return count % QUEUE_DEPTH;
+  endfunction
+
+  // The mesh takes nothing once eight relaxed reads have used the block's
+  // request credits, and two relaxed reads of slice 2 then hold that slice's
+  // own credits. Thirty-six strict reads fill its ordered list from slot 15,
+  // and the order queue with it. A thirty-seventh strict read is accepted
+  // only after the first has left, and takes its slot again.
+  task automatic full_ordered_list();
+    int slice;
+    int count;
+    int base;
+    slice = 2;
+    wait_sent();
+    count = (15 - list_slot(slice) + QUEUE_DEPTH) % QUEUE_DEPTH;
+    for (int i = 0; i < count; i++)
+      send(1'b0, 1'b0, private_line(slice), 0, 0);
+    drain("ordered list padding");
+    case_begin("ordered list full");
+    u_mesh.set_credits(0, 8);
+    base = model.next_id;
+    for (int i = 0; i < 8; i++)
+      send(1'b0, 1'b1, private_line(0), 0, 0);
+    for (int i = 0; i < 8; i++)
+      wait_memory(base + i);
+    for (int i = 0; i < 2; i++)
+      send(1'b0, 1'b1, private_line(slice), 0, 0);
+    wait_sent();
+    base = model.next_id;
+    for (int i = 0; i <= QUEUE_DEPTH; i++)
+      send(1'b0, 1'b0, private_line(slice), i % 8, 0);
+    cycles(100);
+    if (request(base + QUEUE_DEPTH - 1) == null || request(base + QUEUE_DEPTH) != null)
+      case_fail("the order queue did not fill with the slice's strict reads, so the case did not run");
+    u_mesh.set_credits(8, 8);
+    drain("ordered list full");
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      expect_before(base + i, base + i + 1);
+    case_end();
+  endtask
+
+  task automatic wait_invalidate(int id, int limit = 600);
+    int waited;
+    waited = 0;
+    while (request(id) == null || !request(id).inv_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        case_fail($sformatf("%s sent no invalidate within %0d cycles", describe(id), limit));
+        return;
+      end
+    end
+  endtask
+
+  // A fill deferred on a write's row moves to the row of the next write to
+  // the line when that write replays ahead of the fill's second lookup. The
+  // slice counts the rows holding deferred fills against its regrant queue,
+  // and a count that the moves left wrong would refuse the next deferral, so
+  // two fills waiting on one write would then get a grant each. This runs
+  // first after reset, where the count is known to be zero.
+  task automatic deferral_moves();
+    logic [41:0] x;
+    logic [41:0] y;
+    int base;
+    x = make_line(1, 66, 9300);
+    y = make_line(1, 67, 9300);
+    share(x, 2);
+    share(y, 3);
+    drain("deferral move shares");
+    u_mesh.snoop_delay = 40;
+    u_mesh.response_delay = 40;
+    case_begin("fill deferred across five writes");
+    base = model.next_id;
+    for (int i = 0; i < 5; i++)
+      send(1'b1, 1'b0, x, 0, 2);
+    wait_invalidate(base);
+    void'(u_mesh.request_fill(6, x));
+    drain("fill deferred across five writes");
+    for (int i = 0; i < 4; i++)
+      expect_before(base + i, base + i + 1);
+    if (!model.holds(6, x))
+      case_fail("cluster 6 was never granted the line");
+    else if (request(base + 4) != null && model.grant_cycle[x] <= request(base + 4).response_cycle + 1)
+      case_fail($sformatf("grant in cycle %0d, before the last write's acknowledgement on the port in cycle %0d",
+                          model.grant_cycle[x], request(base + 4).response_cycle + 1));
+    expect_copies_current(x);
+    case_end();
+
+    u_mesh.snoop_delay = 60;
+    u_mesh.response_delay = 10;
+    case_begin("two fills deferred on one write");
+    base = model.next_id;
+    send(1'b1, 1'b0, y, 0, 2);
+    wait_invalidate(base);
+    void'(u_mesh.request_fill(7, y));
+    void'(u_mesh.request_fill(8, y));
+    drain("two fills deferred on one write");
+    if (!model.grant_cycle.exists(y))
+      case_fail("no grant for the line");
+    else if (model.grant_kind[y] != 2'd1 || model.grant_mask[y] != 16'h0180)
+      case_fail($sformatf("last grant kind %0d mask %h, expected one grant of kind 1 naming clusters 7 and 8",
+                          model.grant_kind[y], model.grant_mask[y]));
+    expect_copies_current(y);
+    case_end();
+    u_mesh.snoop_delay = 12;
+  endtask
+
   // fills against writes in one slice
   task automatic test_coherence();
     logic [41:0] x;
     logic [41:0] lines[5];
     longint grants_then;
     int base;
+
+    deferral_moves();
 
     // fill during the snoop round trip, granted after the acknowledgement
     u_mesh.snoop_delay = 40;
@@ -1264,6 +1408,11 @@ module iocu_tb;
 
     test_wide_tags();
     test_eviction_rows();
+
+    // Nothing was injected, so no lookup may count an error, also where an
+    // update of its set was still waiting for the write slot.
+    csr_check(CSR_ERR_CORR);
+    csr_check(CSR_ERR_STATUS);
   endtask
 
   // Fills and writes whose tags use all 32 bits, bit 28 alternating from one
@@ -1386,6 +1535,7 @@ module iocu_tb;
       model.fail($sformatf("only %0d writes qualified for the invalidate bound", model.bound_checked));
     test_backlog_release();
     test_backlog_dispatch();
+    held_rows();
     csr_check(CSR_ERR_UNCORR);
     begin
       logic [31:0] count;
@@ -1394,6 +1544,102 @@ module iocu_tb;
       if (count == 0)
         model.fail("no corrected error was counted, so the bound ran without ECC corrections");
     end
+  endtask
+
+  // Sixty-four writes to lines of slice 1 that cluster 4 holds take every
+  // buffer line and pending row, row i for write i, while the mesh takes no
+  // memory request. Each row must see cluster 4's snoop response. Fills of
+  // the lines in rows 34 and 37 must then wait for their writes, and a fill
+  // of a line with no row is granted at once. Once freed, the rows keep their
+  // old lines, which no search may match: fills of those lines are granted,
+  // and a write to one of them, alone in the block, must send its invalidate
+  // 7 cycles after acceptance, or 8 with the phase wait. Two writes accepted
+  // an odd number of cycles apart see both phases.
+  task automatic held_rows();
+    logic [41:0] lines[WB_LINES];
+    logic [41:0] other;
+    int held[2] = '{34, 37};
+    int latency[2];
+    int base;
+    for (int i = 0; i < WB_LINES; i++) begin
+      lines[i] = make_line(1, i, 9600);
+      void'(u_mesh.request_fill(4, lines[i]));
+    end
+    drain("held row shares");
+
+    case_begin("fills while every row is held");
+    u_mesh.set_credits(0, 15);
+    for (int i = 0; i < 8; i++)
+      send(1'b0, 1'b1, private_line(0), 0, 0);
+    wait_sent();
+    base = model.next_id;
+    for (int i = 0; i < WB_LINES; i++)
+      send(1'b1, i >= WB_LINES / 2, lines[i], i % 8, 2);
+    wait_sent();
+    cycles(250);
+    for (int i = 0; i < WB_LINES; i++)
+      if (request(base + i) == null || !request(base + i).inv_seen)
+        case_fail($sformatf("%s sent no invalidate while the rows were held", describe(base + i)));
+    foreach (held[k])
+      void'(u_mesh.request_fill(2 + k, lines[held[k]]));
+    other = private_line(1);
+    void'(u_mesh.request_fill(9, other));
+    cycles(80);
+    if (!model.holds(9, other))
+      case_fail("a fill of a line with no row was not granted while the rows were held");
+    foreach (held[k])
+      if (model.holds(2 + k, lines[held[k]]))
+        case_fail($sformatf("the fill of line %h was granted before its write reached memory", lines[held[k]]));
+    u_mesh.set_credits(8, 15);
+    drain("held rows");
+    foreach (held[k]) begin
+      if (!model.holds(2 + k, lines[held[k]]))
+        case_fail($sformatf("cluster %0d was never granted line %h", 2 + k, lines[held[k]]));
+      expect_copies_current(lines[held[k]]);
+    end
+    case_end();
+
+    case_begin("lines that freed rows held");
+    for (int i = 0; i < WB_LINES; i++)
+      if (i != held[0] && i != held[1])
+        void'(u_mesh.request_fill(5, lines[i]));
+    drain("fills of freed row lines");
+    for (int i = 0; i < WB_LINES; i++)
+      if (i != held[0] && i != held[1] && !model.holds(5, lines[i]))
+        case_fail($sformatf("cluster 5 was not granted line %h of freed row %0d", lines[i], i));
+    foreach (held[k]) begin
+      longint first_accept;
+      for (int round = 0; round < 2; round++) begin
+        logic [41:0] line;
+        longint filler;
+        line = lines[held[k]];
+        share(line, 5 + round);
+        drain("freed row shares");
+        send(1'b0, 1'b1, private_line(0), 0, 0);
+        wait_sent();
+        filler = request(model.next_id - 1).accept_cycle;
+        base = model.next_id;
+        if (round == 1 && (filler + 2) % 2 == first_accept % 2)
+          send_after(3, 1'b1, 1'b0, line, 0, 2);
+        else
+          send_after(2, 1'b1, 1'b0, line, 0, 2);
+        wait_sent();
+        if (round == 0)
+          first_accept = request(base).accept_cycle;
+        drain("freed row writes");
+        if (request(base) == null || !request(base).inv_seen) begin
+          case_fail($sformatf("the write to line %h sent no invalidate", line));
+          latency[round] = 0;
+        end else
+          latency[round] = request(base).inv_cycle - request(base).accept_cycle;
+      end
+      model.note($sformatf("freed row %0d: invalidates %0d and %0d cycles after acceptance", held[k],
+                           latency[0], latency[1]));
+      if (latency[0] + latency[1] != 15)
+        case_fail($sformatf("writes to the line of freed row %0d sent their invalidates after %0d and %0d cycles, expected 7 and 8",
+                            held[k], latency[0], latency[1]));
+    end
+    case_end();
   endtask
 
   // twenty strict writes wait on one slow relaxed write, then a write with no dependency
@@ -1741,6 +1987,40 @@ module iocu_tb;
     drain("reset_link");
   endtask
 
+  // A slice queues the completions of its writes, one entry for each, in
+  // acknowledgement order. Slice 3's queue is brought to entry 38, and eight
+  // writes then complete while the south port takes no completion, so that
+  // entries 40 to 45 wait in the queue together. The count starts at the
+  // run's only reset.
+  task automatic held_completions();
+    int slice;
+    int count;
+    int base;
+    slice = 3;
+    wait_sent();
+    count = 0;
+    foreach (model.accepted[i])
+      if (model.accepted[i].write && model.accepted[i].line[1:0] == slice)
+        count++;
+    for (int i = 0; i < (38 - count % WB_LINES + WB_LINES) % WB_LINES; i++)
+      send(1'b1, 1'b1, private_line(slice), i % 8, 1);
+    drain("completion queue padding");
+    case_begin("completions held in the slice");
+    u_rc.ready_percent = 0;
+    base = model.next_id;
+    for (int i = 0; i < 8; i++)
+      send(1'b1, 1'b0, private_line(slice), i % 8, 2);
+    wait_sent();
+    for (int i = 0; i < 8; i++)
+      wait_memory(base + i);
+    cycles(60);
+    u_rc.ready_percent = 100;
+    drain("held completions");
+    for (int i = 0; i < 8; i++)
+      expect_done(base + i);
+    case_end();
+  endtask
+
   // every port backpressured; one slice's buffer full
   task automatic test_backpressure();
     int full_slices[2] = '{2, 0};
@@ -1779,6 +2059,8 @@ module iocu_tb;
       u_mesh.set_credits(2, 2);
       drain($sformatf("slice %0d full", slice), 8000);
     end
+
+    held_completions();
 
     // random backpressure everywhere
     u_rc.valid_percent = 60;
@@ -2184,11 +2466,41 @@ module iocu_tb;
     csr_check(CSR_FLUSH);
 
     test_injection_pairs();
+    injection_during_walk();
+  endtask
+
+  // An injection written while the directory walks its sets after reset
+  // arms the next write of its way, so it flips one word at most, and the
+  // walk's own writes must not take it. Writes that look up the sets walked
+  // last then count at most one corrected error.
+  task automatic injection_during_walk();
+    logic [31:0] count;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit either;
+    bit early;
+    case_begin("injection armed during the directory walk");
+    reset_clk(20);
+    cycles(40);
+    csr_access(1'b1, CSR_INJECT, {27'h0, 1'b0, 2'd3, 2'd0}, data, error, aborted, either);
+    early = !rc_active;
+    wait_active(3000);
+    if (error || aborted || !early)
+      case_fail("the injection was not written during the walk, so the case did not run");
+    for (int i = 0; i < 32; i++)
+      send(1'b1, 1'b0, make_line(0, 255 - i, 9400 + i), 0, 2);
+    drain("writes after the walk");
+    csr_read(CSR_ERR_CORR, count);
+    if (count > 1)
+      case_fail($sformatf("ERR_CORR_COUNT reads %0d after one single-bit injection", count));
+    case_end();
   endtask
 
   // An injection armed in one slice keeps its kind while another slice is armed.
-  // Slice 3 way 3 waits with a single-bit injection while slice 0 way 0 gets a
-  // double one, so each must count once in its own counter.
+  // Slice 3 way w waits with a single-bit injection while slice 0 way 0 gets a
+  // double one, so each must count once in its own counter. Each way of slice 3
+  // takes one round, in a set of its own.
   task automatic test_injection_pairs();
     logic [31:0] corrected_before;
     logic [31:0] uncorrectable_before;
@@ -2196,38 +2508,42 @@ module iocu_tb;
     logic [31:0] uncorrectable_after;
     int base;
     case_begin("injections armed in two slices");
-    csr_read(CSR_ERR_CORR, corrected_before);
-    csr_read(CSR_ERR_UNCORR, uncorrectable_before);
-    csr_write(CSR_INJECT, {27'h0, 1'b0, 2'd3, 2'd3});
-    csr_write(CSR_INJECT, {27'h0, 1'b1, 2'd0, 2'd0});
-    for (int i = 0; i < 4; i++) begin
-      share(make_line(3, 11, 500 + i), 1 + i);
-      share(make_line(0, 11, 500 + i), 5 + i);
-    end
+    for (int w = 0; w < 4; w++) begin
+      int set;
+      set = 11 + w;
+      csr_read(CSR_ERR_CORR, corrected_before);
+      csr_read(CSR_ERR_UNCORR, uncorrectable_before);
+      csr_write(CSR_INJECT, {27'h0, 1'b0, 2'(w), 2'd3});
+      csr_write(CSR_INJECT, {27'h0, 1'b1, 2'd0, 2'd0});
+      for (int i = 0; i < 4; i++) begin
+        share(make_line(3, set, 500 + i), 1 + i);
+        share(make_line(0, set, 500 + i), 5 + i);
+      end
 
-    // The slice 3 write finds the corrected error at its lookup, so its
-    // invalidate cannot leave on the early path and must still meet the bound.
-    base = model.next_id;
-    send(1'b1, 1'b0, make_line(3, 11, 503), 1, 2);
-    drain("injection in slice 3");
-    if (request(base) == null || !request(base).inv_seen)
-      case_fail("the write to a shared line of the corrected set sent no invalidate");
-    else if (u_mesh.last_mask != 16'h0010)
-      case_fail($sformatf("the write to line %h invalidated %h, expected cluster 4", make_line(3, 11, 503),
-                          u_mesh.last_mask));
-    send(1'b1, 1'b0, make_line(0, 11, 599), 1, 2);
-    drain("injection in slice 0");
-    csr_read(CSR_ERR_CORR, corrected_after);
-    csr_read(CSR_ERR_UNCORR, uncorrectable_after);
-    if (corrected_after - corrected_before != 1)
-      case_fail($sformatf("ERR_CORR_COUNT rose by %0d, expected 1 for the single-bit injection in slice 3",
-                          corrected_after - corrected_before));
-    if (uncorrectable_after - uncorrectable_before != 1)
-      case_fail($sformatf("ERR_UNCORR_COUNT rose by %0d, expected 1 for the double-bit injection in slice 0",
-                          uncorrectable_after - uncorrectable_before));
-    if (u_mesh.last_mask != 16'hFFFF)
-      case_fail($sformatf("write to slice 0's set with a poisoned way invalidated %h, expected every cluster",
-                          u_mesh.last_mask));
+      // The slice 3 write finds the corrected error at its lookup, so its
+      // invalidate cannot leave on the early path and must still meet the bound.
+      base = model.next_id;
+      send(1'b1, 1'b0, make_line(3, set, 500 + w), 1, 2);
+      drain("injection in slice 3");
+      if (request(base) == null || !request(base).inv_seen)
+        case_fail("the write to a shared line of the corrected set sent no invalidate");
+      else if (u_mesh.last_mask != 16'(1) << (1 + w))
+        case_fail($sformatf("the write to line %h invalidated %h, expected cluster %0d", make_line(3, set, 500 + w),
+                            u_mesh.last_mask, 1 + w));
+      send(1'b1, 1'b0, make_line(0, set, 599), 1, 2);
+      drain("injection in slice 0");
+      csr_read(CSR_ERR_CORR, corrected_after);
+      csr_read(CSR_ERR_UNCORR, uncorrectable_after);
+      if (corrected_after - corrected_before != 1)
+        case_fail($sformatf("ERR_CORR_COUNT rose by %0d, expected 1 for the single-bit injection in slice 3 way %0d",
+                            corrected_after - corrected_before, w));
+      if (uncorrectable_after - uncorrectable_before != 1)
+        case_fail($sformatf("ERR_UNCORR_COUNT rose by %0d, expected 1 for the double-bit injection in slice 0",
+                            uncorrectable_after - uncorrectable_before));
+      if (u_mesh.last_mask != 16'hFFFF)
+        case_fail($sformatf("write to slice 0's set with a poisoned way invalidated %h, expected every cluster",
+                            u_mesh.last_mask));
+    end
     case_end();
   endtask
 
