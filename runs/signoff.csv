@@ -1,0 +1,15 @@
+name,figure,value
+iocu_order,bench_cycles,6105
+iocu_order,bench_throughput_gbytes_per_s,49.27
+iocu_order,cell_area_um2,4990.52
+iocu_order,core_area_um2,9032.14
+iocu_order,die_area_um2,9455.65
+iocu_order,excepted_endpoints,0
+iocu_order,exceptions,4
+iocu_order,hold_slack_ns,0.007393
+iocu_order,period_ns,1.176
+iocu_order,power_mw,20.0133
+iocu_order,setup_slack_ns,0.035756
+iocu_order,synth_cells,26779
+iocu_order,timed_endpoints,24686
+iocu_order,wire_length_um,210582
