@@ -26,7 +26,13 @@ proc read_constraints {} {
   if {$status} {
     error "constraints: $result"
   }
-  set warnings [regexp -all -line {^\[?(WARNING|ERROR|Warning|Error)} $log]
+  # STA-3793 notes that case analysis ties the partitions' scan inputs low.
+  set warnings 0
+  foreach line [split $log \n] {
+    if {[regexp {^\[?(WARNING|ERROR|Warning|Error)} $line] && ![string match "*STA-3793*" $line]} {
+      incr warnings
+    }
+  }
   if {$warnings > 0} {
     error "$warnings warnings while reading $::env(SDC_FILE)"
   }
@@ -42,4 +48,7 @@ proc free_scan_ports {} {
   set ports [get_ports -quiet {scan_en scan_mode}]
   unset_case_analysis $ports
   set_input_delay 0 -clock [get_clocks clk] $ports
+  # The scan outputs move only in shift, at a tenth of the clock rate, and the
+  # shift mode's constraints time them there.
+  set_false_path -to [get_ports scan_out*]
 }

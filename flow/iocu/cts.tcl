@@ -83,6 +83,9 @@ foreach name $htree_names {
 # Each net takes its driver's name. The arm buffers drive the leaves of their half, the east
 # arm also u_order's tap and the west arm the top's own tap, so that every tap sits behind the
 # same five buffers.
+# The scan lockup latches are kept from repair, but their clock pins move to the tree.
+set lockups [get_cells -quiet scan_lockup_*]
+unset_dont_touch $lockups
 set clock_net [$block findNet clk]
 set sinks {}
 foreach term [$clock_net getITerms] {
@@ -212,6 +215,7 @@ foreach name $balanced {
   add_latency clk_$name [dict get $partition_taps $name] $wanted [get_pins $name/clk]
 }
 set_dont_touch [get_cells [concat htree_* latency_*]]
+set_dont_touch $lockups
 set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
 
 # tap report

@@ -59,19 +59,12 @@ foreach link {link_w2e_ link_e2w_} {
 set_dont_touch [get_nets $spans]
 route_nets_on_layers [get_nets $spans] $link_layers
 
-# Sign-off's extraction lumps a span's coupling at its far end, so the spans
-# take double width against resistance and wide spacing against coupling.
-lassign [split $link_layers -] first_layer last_layer
-create_ndr -name link_span -width "$first_layer:$last_layer $link_width" \
-  -spacing "$first_layer:$last_layer $link_spacing"
-foreach span $spans {
-  assign_ndr -ndr link_span -net $span
-}
 puts "link repeaters: [expr {2 * [llength $spans]}]"
 
 # input port buffers
-# Inputs whose first load is logic get a buffer at the pin. Clock, link and
-# scan enable ports already have their repeaters or trees.
+# Inputs that meet gates get a buffer at the pin. Those that only reach
+# registers, partitions, repeaters or the scan enable tree keep their wires,
+# since 1,289 buffers at the pins overflowed the centre channel's mouths.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -87,7 +80,7 @@ foreach term [$block getBTerms] {
   set logic 0
   foreach load [$net getITerms] {
     set master [[$load getInst] getMaster]
-    if {![$master isBlock] && ![string match BUF* [$master getName]] \
+    if {![$master isBlock] && ![$master isSequential] && ![string match BUF* [$master getName]] \
         && ![string match HB* [$master getName]]} {
       set logic 1
     }

@@ -49,8 +49,6 @@ set mouth_density 30
 # The link spans run on M6, with M7 for the jogs where their two repeaters sit on different rows.
 # Kept to M6 alone, a jog over a slice found only the partitions' obstructed layers.
 set link_layers M6-M7
-set link_width *2
-set link_spacing *3
 set span_driver BUFx12f
 set span_receiver BUFx4
 set port_buffer BUFx4
@@ -82,8 +80,9 @@ set layer_adjustment 0.25
 # straight top wires on their own tracks. In the spine each M5 strap takes M2 and M4 tracks with
 # its via stack at every rail, and with a reserve on top the crossings of the strap columns
 # overflowed although the router still found free tracks there. The vertical layers M3 and M5
-# keep part of the kit's reserve.
-set route_layer_adjustments {M2 0.0 M3 0.15 M4 0.0 M5 0.1 M6-M7 0.0}
+# keep part of the kit's reserve, and less of it since the south mouth of the centre channel,
+# where 564 link wires pass into the spine, was left one track over on three gcells in trials.
+set route_layer_adjustments {M2 0.0 M3 0.1 M4 0.0 M5 0.05 M6-M7 0.0}
 set filler_cells {FILLER FILLERxp5}
 
 # scan
