@@ -179,9 +179,10 @@ First review
      - Each partition fixes hold at its own inputs against a minimum input
        budget.
      - make flat-timing: every partition-to-partition and
-       partition-to-top path meets hold at the fast corner (worst +35.2 ps),
-       and hold buffers take 3.3%, 3.1% and 7.0% of cell area in the slice,
-       the ordering engine and the top (make layout-report); closed
+       partition-to-top path meets hold at the fast corner (worst +29.1 ps
+       on the layouts of 7f4b414 and 49e6246), and hold buffers take 4.5%,
+       2.8% and 6.9% of cell area in the slice, the ordering engine and the
+       top (make layout-report); closed
    * - R12
      - With a snoop round trip of 30 cycles an invalidating write holds an
        order-queue entry for about 44 cycles, so 32 entries carry 0.73
@@ -218,9 +219,9 @@ First review
      - Each memory wrapper carries its own model with the Liberty view's
        pins.
      - test=errors (a set flush followed by a lookup) on RTL and netlists;
-       passes on the RTL and in the gate-level check with the ordering
-       engine's synthesized and routed netlists; with the slice's netlists
-       not yet; open
+       passes on the RTL and in the gate-level check with the synthesized
+       and routed netlists of the ordering engine and of the slice
+       (runs/signoff_second_pass.rst); closed
 
 Second review
 -------------

@@ -30,3 +30,8 @@ top-release-buffers,iocu,place,-58.05,-303,n/a,9549,n/a,n/a
 slice-route-a340174,iocu_slice,route,51.9,0,5.5,0,0,n/a
 order-route-a340174,iocu_order,route,56.6,0,9.4,0,0,n/a
 top-route-a340174,iocu,route,-82.7,-1364.9,2.7,0,0,n/a
+slice-route-7f4b414,iocu_slice,route,15.4,0,10.7,0,0,n/a
+order-route-7f4b414,iocu_order,route,25.4,0,7.9,0,0,n/a
+top-link-wide-m6,iocu,groute,-244.4,n/a,n/a,0,n/a,n/a
+top-link-plain-bufx12f,iocu,groute,-46.0,-179.9,7.9,0,n/a,n/a
+top-route-49e6246,iocu,route,-54.6,-1038.4,3.1,0,0,n/a
