@@ -179,3 +179,48 @@ layout, and the mutants on b6d193b:
      - pass; 99.77% of lines and 99.72% of branches
    * - mutants
      - 28 of 30 and 20 of 20 (``runs/mutants.rst``)
+
+Top
+---
+
+The whole run with ``--record`` on 10002df (the layout of 49e6246, built
+on the partitions' views of 7f4b414) passed, in order: lock, size,
+structure, design, equivalence, rtl, bench, coverage, crossings, gate-level
+runs, LVS, placement, power, grid, parasitics, corners and mutants. Two
+checks miss, both already on the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - report line
+     - cause
+   * - slack
+     - ``setup/func/SS: -0.091006 ns (at least 0), link_w2e_in_data[59] to
+       u_station_w2e.out_data[59]$_DFF_P_/D; 77 of 31087 endpoints miss``,
+       and ``setup/func/TT: -0.000443 ns``, 1 endpoint
+     - 21 endpoints on the link spans, 44 from ``rc_cpl_ready`` into the
+       response merge (worst -23.7 ps), 6 from the ``mesh_rsp_header``
+       decode (worst -40.0 ps), 1 from ``rc_req_header``; hold passes at
+       every corner (worst +4.1 ps, fast)
+   * - electrical
+     - ``slew/func/SS: 1041 pins over; worst link_repeater2166/A 0.7246
+       ns``, and ``port_buffers: 1 ports meet logic with no buffer or pad
+       between: rc_req_valid``
+     - 994 of the pins are the spans' far ends; the other 47 reach
+       321.8 ps. Repair put a gate on ``rc_req_valid``'s net after its pin
+       buffer was placed.
+
+Against the first pass, setup went from -181.2 ps (406 endpoints) to
+-91.0 ps (77), the ``scan_en`` tree and 103 of the 104 unbuffered inputs
+left the electrical report, and the crossings, equivalence and rtl checks
+pass.
+
+The run was stopped 2 h 46 min in, so that the session could land, with
+292 of the 429 DRC windows checked and the functional mode's constraint
+audit running; the shift mode's audit had finished in about 50 minutes.
+Macros, routing, IR, DRC, the audit's four checks, levels, goals and the
+record have no result, and the run has no verdict and no row in
+``runs/signoff.csv``. The top's configuration now gives its tools three
+times the time-outs, since the functional audit of its 3,700 ports is
+unlikely to end within the default hour.

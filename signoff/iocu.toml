@@ -1,5 +1,6 @@
 include = "signoff/iocu.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/iocu/synth.v"

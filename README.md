@@ -16,8 +16,11 @@ placed as `u_order`), with 26 SRAMs.
 This is the second full pass. Every level is routed to GDS again, on the
 frozen RTL (specification, section "RTL freeze"). The ordering engine is
 signed off: its whole run of the sign-off command in both modes says
-SIGNOFF PASS. The slice and the top are not, and each of their misses
-stands in `signoff/pending` with its figure.
+SIGNOFF PASS. The slice passes every check but its size in `--only` runs,
+and has had no whole run on its new layout. The top's whole run was
+stopped, so that the session could land, before its DRC windows and constraint audit
+ended; until then it missed only setup and slew, on the link spans above
+all. Each miss stands in `signoff/pending` with its figure.
 
 The layouts come from commit 7f4b414 (partitions) and 49e6246 (top). The
 runs of this pass are recorded in `runs/signoff_second_pass.rst`, their
@@ -26,12 +29,12 @@ logs under `build/signoff/`:
 | level | run | verdict | misses (all else passes) |
 |---|---|---|---|
 | `iocu_order` | whole, e3aaf66 | SIGNOFF PASS | none; the row in `runs/signoff.csv` comes from the whole run with `--record` on 7f4b414 |
-| `iocu_slice` | `--only` runs of every check on the layout of 7f4b414, the mutants on b6d193b | no whole run on this layout | size 65,935 cells (limit 60,000), no `--record` row; the constraint audit (clocks, sdc, constrained, exceptions) was still running |
-| `iocu` | whole, 10002df (layout of 49e6246), `--record` | running when this was written | so far size, structure, design, equivalence, rtl, bench, coverage, crossings, gate-level runs, LVS, placement, power and grid pass |
+| `iocu_slice` | `--only` runs of every check on the layout of 7f4b414, the mutants on b6d193b | no whole run on this layout | size 65,935 cells (limit 60,000), no `--record` row |
+| `iocu` | whole, 10002df (layout of 49e6246), `--record` | stopped before its DRC windows, constraint audit, routing, macros and IR checks ended (no verdict, no `runs/signoff.csv` row) | setup -91.0 ps at the slow corner (77 endpoints: link spans, `rc_cpl_ready` and `mesh_rsp_header` paths), 1,041 pins over the slew limit (994 at the link spans' ends) and `rc_req_valid` without a pin buffer; size, structure, design, equivalence, rtl, bench, coverage, crossings, gate-level runs, LVS, placement, power, grid, parasitics, corners and mutants pass |
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps; top: sign-off run in progress; top in the flow, extracted: setup -54.6 ps, hold +3.1 ps | sign-off runs above, `runs/signoff_second_pass.rst` |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps; top: setup -91.0 ps, hold +4.1 ps (sign-off, on the partitions' views); top in the flow, extracted: setup -54.6 ps, hold +3.1 ps | sign-off runs above, `runs/signoff_second_pass.rst` |
 | flat timing across the levels | func, slow: worst setup -59.9 ps (a link span into the e2w station); every partition-to-partition and partition-to-top path meets setup (worst +40.4 ps) and hold (worst +29.1 ps fast); hold everywhere +6.6 ps or better | `make flat-timing` |
 | H-tree tap spread at most 20 ps | 12.1 ps slow, 12.4 ps fast | `make clock-report` |
 | insertion at most 600 ps, flat skew at most 100 ps | 537.3 ps and 52.6 ps slow, 345.0 ps and 45.4 ps fast, over 93,893 registers of all levels | `make clock-report` |
@@ -62,6 +65,13 @@ Open, with their reasons in `signoff/pending`, `doc/design_review.rst` and
   completion path (`runs/throughput.rst`).
 - The slice is over its locked size limit (`runs/first_synthesis.rst`), and
   has no whole run with `--record` on its current layout.
+- The top's whole run did not finish (DRC windows, constraint audit,
+  routing, macros, IR), and `make signoff` has not been run end to end from
+  a clean checkout: at the pace of its DRC windows (about 3 a minute, 429
+  in all), the top's run alone needs about four hours. The top's constraint
+  audit now has three times the time-outs.
+- `rc_cpl_ready` into the response merge misses by 23.7 ps, and
+  `rc_req_valid` lacks a pin buffer.
 - Two mutants of the slice, three of the ordering engine and two of the top
   survive, each with its reason in `runs/mutants.rst`.
 
