@@ -2,7 +2,8 @@
 # command in both modes, and our own checks. Included by the Makefile.
 
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+# Cores for each sign-off run: all but three, so that a layout stage can run beside it.
+SIGNOFF_JOBS ?= $(shell n=$$(nproc); echo $$(( n > 7 ? n - 3 : 4 )))
 SIGNOFF_LOG := $(BUILD)/signoff-logs
 
 # The partitions come first, because the top's levels check reads their runs.
@@ -10,6 +11,8 @@ SIGNOFF_LOG := $(BUILD)/signoff-logs
 signoff-iocu_slice: gds-iocu_slice views-iocu_slice
 signoff-iocu_order: gds-iocu_order views-iocu_order
 signoff-iocu: gds-iocu signoff-iocu_slice signoff-iocu_order
+# Under make -j the layouts build side by side, but the runs stay one at a time.
+signoff-iocu_order: | signoff-iocu_slice
 
 signoff-%: FORCE
 	@mkdir -p $(SIGNOFF_LOG)
@@ -30,7 +33,9 @@ own-checks: FORCE
 	done
 
 # Only SIGNOFF PASS at every level and a pass of every own check pass here.
-signoff: signoff-iocu own-checks
+# The own checks follow the top's run, so that under make -j they build nothing beside it.
+signoff: signoff-iocu
+	@$(MAKE) --no-print-directory own-checks
 	@status=0; \
 	for level in iocu_slice iocu_order iocu; do \
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOG)/$$level.log); \
