@@ -1332,3 +1332,33 @@ databases of commit a340174):
      - no target
      - two slices of the new width make the die 682.7 um wide, and a 2:1
        outline then needs 341.4 um of height
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Each change below was asked for by a report and is named in its commit. By
+the reasoning given with each, none of them changes what a port shows in any
+cycle, and the testbench's runs and coverage pass unchanged on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - module
+     - change
+     - report
+   * - ``iocu_merge``
+     - The completion output register takes the round-robin choice, which
+       does not wait for ``rc_cpl_ready``, in place of the grant. The
+       register loads only on a grant, and the two are then equal. The read
+       FIFO's count selects between the count plus one and minus one,
+       computed ahead of ``read_push`` and the grant.
+     - top sign-off run at 10002df, slow corner: 44 endpoints from
+       ``rc_cpl_ready`` into ``u_merge`` (worst -23.7 ps) and the
+       ``mesh_rsp_header`` decode into ``u_merge.fifo_count`` (worst
+       -40.0 ps)
+   * - ``iocu_steer``
+     - A response clears its tag's outstanding bit without waiting for the
+       128-way lookup of that bit, since clearing a clear bit changes
+       nothing.
+     - the same run: the ``mesh_rsp_header`` decode into ``u_steer``

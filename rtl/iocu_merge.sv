@@ -42,6 +42,8 @@ module iocu_merge
   logic [1:0]                             fifo_write_ptr;
   logic [1:0]                             fifo_read_ptr;
   logic [2:0]                             fifo_count;
+  logic [2:0]                             fifo_count_up;
+  logic [2:0]                             fifo_count_down;
 
   // completion queues, two entries per slice
   logic [SLICES-1:0][1:0][TAG_W-1:0]      queue_tag;
@@ -53,6 +55,7 @@ module iocu_merge
   logic                                   started;
 
   logic [SOURCES-1:0]                     request;
+  logic [SOURCES-1:0]                     choice;
   logic [SOURCES-1:0]                     grant;
   logic [2:0]                             last;
   logic                                   load;
@@ -90,6 +93,9 @@ module iocu_merge
     assign fifo_status[i] = entry_status;
   end
 
+  assign fifo_count_up = fifo_count + 3'd1;
+  assign fifo_count_down = fifo_count - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write_ptr <= '0;
@@ -98,7 +104,13 @@ module iocu_merge
     end else begin
       fifo_write_ptr <= fifo_write_ptr + 2'(read_push);
       fifo_read_ptr <= fifo_read_ptr + 2'(grant[0]);
-      fifo_count <= fifo_count + 3'(read_push) - 3'(grant[0]);
+      // read_push and grant[0] both come late in the cycle, so they only
+      // select between counts computed ahead of them.
+      if (read_push && !grant[0]) begin
+        fifo_count <= fifo_count_up;
+      end else if (!read_push && grant[0]) begin
+        fifo_count <= fifo_count_down;
+      end
     end
   end
 
@@ -155,18 +167,22 @@ module iocu_merge
     end
   end
 
+  // The choice does not wait for the port's ready: only the grant does.
+  // The output register loads only on a grant, and then the two are equal,
+  // so the register's inputs take the choice and rc_cpl_ready stays off
+  // their 528 select lines.
   always_comb begin
-    grant = '0;
-    if (load && active) begin
-      for (int step = 1; step <= SOURCES; step++) begin
-        for (int s = 0; s < SOURCES; s++) begin
-          if (grant == '0 && request[s] && (int'(last) + step) % SOURCES == s) begin
-            grant[s] = 1'b1;
-          end
+    choice = '0;
+    for (int step = 1; step <= SOURCES; step++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (choice == '0 && request[s] && (int'(last) + step) % SOURCES == s) begin
+          choice[s] = 1'b1;
         end
       end
     end
   end
+
+  assign grant = (load && active) ? choice : '0;
 
   assign send = grant != '0;
 
@@ -176,7 +192,7 @@ module iocu_merge
   always_comb begin
     write_tag = '0;
     for (int k = 0; k < SLICES; k++) begin
-      if (grant[k + 1]) begin
+      if (choice[k + 1]) begin
         write_tag = queue_tag[k][queue_read_ptr[k]];
       end
     end
@@ -212,7 +228,7 @@ module iocu_merge
   );
 
   always_ff @(posedge out_clk) begin
-    if (grant[0]) begin
+    if (choice[0]) begin
       rc_cpl_header <= {6'd0, head_status, 1'b0, head_tag};
       rc_cpl_data <= head_data;
     end else begin

@@ -144,7 +144,9 @@ module iocu_steer
       for (int t = 0; t < (1 << TAG_W); t++) begin
         if (issue_valid && issue_tag == t[TAG_W-1:0]) begin
           outstanding[t] <= 1'b1;
-        end else if (rsp_known && rsp_tag == t[TAG_W-1:0]) begin
+        end else if (active && mesh_rsp_valid && rsp_tag == t[TAG_W-1:0]) begin
+          // Clearing a tag that is not outstanding changes nothing, so the
+          // clear does not wait for the 128-way lookup behind rsp_known.
           outstanding[t] <= 1'b0;
         end
       end
