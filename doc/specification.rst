@@ -1351,8 +1351,8 @@ cycle, and the testbench's runs and coverage pass unchanged on them.
      - The completion output register takes the round-robin choice, which
        does not wait for ``rc_cpl_ready``, in place of the grant. The
        register loads only on a grant, and the two are then equal. The read
-       FIFO's count selects between the count plus one and minus one,
-       computed ahead of ``read_push`` and the grant.
+       FIFO's count gives way to pointers with a wrap bit, so that
+       ``read_push`` and the grant each only step a pointer.
      - top sign-off run at 10002df, slow corner: 44 endpoints from
        ``rc_cpl_ready`` into ``u_merge`` (worst -23.7 ps) and the
        ``mesh_rsp_header`` decode into ``u_merge.fifo_count`` (worst

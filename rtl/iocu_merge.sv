@@ -39,11 +39,8 @@ module iocu_merge
   logic [FIFO_DEPTH-1:0][TAG_W-1:0]       fifo_tag;
   logic [FIFO_DEPTH-1:0][1:0]             fifo_status;
   logic [FIFO_DEPTH-1:0]                  fifo_clk;
-  logic [1:0]                             fifo_write_ptr;
-  logic [1:0]                             fifo_read_ptr;
-  logic [2:0]                             fifo_count;
-  logic [2:0]                             fifo_count_up;
-  logic [2:0]                             fifo_count_down;
+  logic [2:0]                             fifo_write_ptr;
+  logic [2:0]                             fifo_read_ptr;
 
   // completion queues, two entries per slice
   logic [SLICES-1:0][1:0][TAG_W-1:0]      queue_tag;
@@ -77,7 +74,7 @@ module iocu_merge
 
     iocu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (read_write & (fifo_write_ptr == 2'(i))),
+      .enable      (read_write & (fifo_write_ptr[1:0] == 2'(i))),
       .test_enable (test_enable),
       .gated_clk   (fifo_clk[i])
     );
@@ -93,24 +90,16 @@ module iocu_merge
     assign fifo_status[i] = entry_status;
   end
 
-  assign fifo_count_up = fifo_count + 3'd1;
-  assign fifo_count_down = fifo_count - 3'd1;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write_ptr <= '0;
       fifo_read_ptr <= '0;
-      fifo_count <= '0;
     end else begin
-      fifo_write_ptr <= fifo_write_ptr + 2'(read_push);
-      fifo_read_ptr <= fifo_read_ptr + 2'(grant[0]);
-      // read_push and grant[0] both come late in the cycle, so they only
-      // select between counts computed ahead of them.
-      if (read_push && !grant[0]) begin
-        fifo_count <= fifo_count_up;
-      end else if (!read_push && grant[0]) begin
-        fifo_count <= fifo_count_down;
-      end
+      // The pointers carry a wrap bit, so the FIFO holds data whenever they
+      // differ. A count would add read_push and the grant in one adder,
+      // behind the response's 128-way tag lookup.
+      fifo_write_ptr <= fifo_write_ptr + 3'(read_push);
+      fifo_read_ptr <= fifo_read_ptr + 3'(grant[0]);
     end
   end
 
@@ -161,7 +150,7 @@ module iocu_merge
 
   // source selection, round robin
   always_comb begin
-    request[0] = fifo_count != '0;
+    request[0] = fifo_write_ptr != fifo_read_ptr;
     for (int k = 0; k < SLICES; k++) begin
       request[k + 1] = queue_count[k] != '0;
     end
@@ -198,9 +187,9 @@ module iocu_merge
     end
   end
 
-  assign head_data = fifo_data[fifo_read_ptr];
-  assign head_tag = fifo_tag[fifo_read_ptr];
-  assign head_status = fifo_status[fifo_read_ptr];
+  assign head_data = fifo_data[fifo_read_ptr[1:0]];
+  assign head_tag = fifo_tag[fifo_read_ptr[1:0]];
+  assign head_status = fifo_status[fifo_read_ptr[1:0]];
 
   // Completions stop as soon as rc_active falls, because that fall
   // cancels every tag in flight.
