@@ -731,6 +731,19 @@ message per request (read data or acknowledgement), so its four credits must
 come back within four cycles. ``mesh_inv_`` carries about one
 message per eight requests for invalidates and one per eight for grants.
 
+A ``mesh_rsp_`` credit goes round in three cycles: the message is at the port
+in cycle n, the merge FIFO or the acknowledgement register holds it in cycle
+n+1, the credit pulse is on the pin in cycle n+2 and the mesh stop can send
+the next message in cycle n+3. Four credits therefore carry one message per
+cycle only while read data waits in the merge FIFO for less than one extra
+cycle on average, because a read's credit returns only when it moves to the
+``rc_cpl_`` register. The response merge thus gives read data the
+``rc_cpl_`` register whenever the FIFO holds any, and the four slices' write
+completions share the remaining cycles round robin. A write completion that
+loses waits in the merge's two-entry queue and then in its slice's
+completion queue (64 entries). It cannot be held back for long, because
+every acknowledgement takes a ``mesh_rsp_`` cycle that brings no read data.
+
 Workload throughput
 ~~~~~~~~~~~~~~~~~~~
 
@@ -760,12 +773,46 @@ other testbench runs give the same results as before.
      - 49.25
      - 49.25
 
-The goal is still missed, and the limit is now on the response side.
-``mesh_rsp_`` and ``rc_cpl_`` run at about 0.91 messages per cycle, and every
-message in their backlog keeps a tag in use. In a 3,300-cycle window the
-root-complex model has no free tag in 140 to 285 cycles, so it cannot send a
-request in those cycles. The cause and the figures are recorded in
-runs/throughput.rst.
+With the buffers in place the limit moved to the response side.
+``mesh_rsp_`` and ``rc_cpl_`` ran at about 0.90 messages per cycle, and every
+message in their backlog kept a tag in use. The mesh stop had a response due
+and no credit in 3,274 of the 3,314 cycles of the seed 1 window, and read data
+took 83 cycles on average from the memory request to ``mesh_rsp_`` instead of
+10. The merge FIFO held 1.23 reads on average because the round robin over
+five sources gave read data one turn in five while write completions were
+queued, and those waiting reads held the credits. Once the merge gives read
+data the ``rc_cpl_`` register first (section "Slice ports and mesh
+channels"), the mesh stop never waits for a response credit, read data
+arrives 10 cycles after its request and the root complex always has a free
+tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - response merge
+     - seed 1 (GB/s)
+     - seed 2 (GB/s)
+     - seed 3 (GB/s)
+   * - round robin over five sources
+     - 49.27
+     - 49.19
+     - 49.40
+   * - read data first
+     - 52.65
+     - 52.67
+     - 52.46
+
+The goal is still missed by about 1.4 GB/s. The remaining 100 to 112 lost
+cycles of the window are all cycles in which ``rc_req_ready`` is low because
+the order queue has fewer than three free entries. The queue is not too
+small, though. When the top counts acceptances exactly and lets all 36
+entries fill, strict requests wait longer (38.2 instead of 36.9 cycles from
+acceptance to memory) and the run measures 52.13 to 52.50 GB/s. We expect
+the limit to be the strict release order, in which a write to a shared line
+holds every later strict request for its snoop round trip, while
+``mesh_req_`` is busy in all but about 100 cycles of the window and has
+little room to catch up. This has not been measured further.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 // Response merge. Read data from the mesh and each slice's write
 // completions wait in queues with one entry per credit, and one of them per
-// cycle moves into the completion output register, round robin. Its credit
-// returns as it leaves its queue.
+// cycle moves into the completion output register: read data first, then the
+// slices round robin. Its credit returns as it leaves its queue.
 module iocu_merge
   import iocu_pkg::*;
 (
@@ -148,7 +148,7 @@ module iocu_merge
     end
   end
 
-  // source selection, round robin
+  // source requests
   always_comb begin
     request[0] = fifo_write_ptr != fifo_read_ptr;
     for (int k = 0; k < SLICES; k++) begin
@@ -156,21 +156,25 @@ module iocu_merge
     end
   end
 
-  // The choice does not wait for the port's ready: only the grant does.
-  // The output register loads only on a grant, and then the two are equal,
-  // so the register's inputs take the choice and rc_cpl_ready stays off
-  // their 528 select lines.
+  // Read data goes first. A waiting read holds one of the four mesh_rsp_
+  // credits, which go round in three cycles, so a read held for write
+  // completions soon stalls the acknowledgements on mesh_rsp_ as well.
   always_comb begin
     choice = '0;
-    for (int step = 1; step <= SOURCES; step++) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        if (choice == '0 && request[s] && (int'(last) + step) % SOURCES == s) begin
+    choice[0] = request[0];
+    for (int step = 1; step <= SLICES; step++) begin
+      for (int s = 1; s < SOURCES; s++) begin
+        if (choice == '0 && request[s] && (int'(last) + step - 1) % SLICES + 1 == s) begin
           choice[s] = 1'b1;
         end
       end
     end
   end
 
+  // The choice does not wait for the port's ready: only the grant does.
+  // The output register loads only on a grant, and then the two are equal,
+  // so the register's inputs take the choice and rc_cpl_ready stays off
+  // their 528 select lines.
   assign grant = (load && active) ? choice : '0;
 
   assign send = grant != '0;
@@ -201,7 +205,7 @@ module iocu_merge
       rc_cpl_valid <= 1'b0;
     end else if (load) begin
       rc_cpl_valid <= send;
-      for (int s = 0; s < SOURCES; s++) begin
+      for (int s = 1; s < SOURCES; s++) begin
         if (grant[s]) begin
           last <= 3'(s);
         end

@@ -63,3 +63,52 @@ a cycle, and their backlog holds tags, so the root-complex model has no
 free tag in 140 to 285 cycles of the window. The next step is on that path
 (completion latency and the merge's buffering). The top's growth of about
 9,500 cells is a synthesis estimate and has not been placed yet.
+
+Read data first in the merge
+----------------------------
+
+Runs: the workload run, seeds 1 to 3, on commit 79d11d5 (before) and the
+commit that adds this section (after), in the simulator that the sign-off
+command's bench check uses, with counters added to a copy of the testbench
+for the measurements below (the testbench itself is unchanged).
+
+In the seed 1 window of 3,314 cycles the mesh model had a response due and
+no ``mesh_rsp_`` credit in 3,274 cycles, and read data took 83 cycles on
+average from its memory request to ``mesh_rsp_``, against the model's 10. A
+``mesh_rsp_`` credit goes round in three cycles, and a read's credit returns
+only when the read moves to the ``rc_cpl_`` register. The merge's round robin
+over five sources gave read data one turn in five while write completions
+waited, the read head lost arbitration in 1,063 cycles, and the FIFO held 1.23
+reads on average, so the waiting reads held the credits. Seeds 2 and 3 show
+3,286 and 3,305 stalled cycles.
+
+The merge now gives read data the ``rc_cpl_`` register whenever its FIFO
+holds any, and the slices share the other cycles round robin. The mesh model
+then never waits for a response credit, and read data arrives 10 cycles after
+its request. Write completions wait about 13 cycles from acknowledgement to
+``rc_cpl_``, up from 8.5. All twelve bench runs pass before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - merge
+     - seed 1
+     - seed 2
+     - seed 3
+   * - round robin over five sources
+     - 49.27 GB/s
+     - 49.19 GB/s
+     - 49.40 GB/s
+   * - read data first
+     - 52.65 GB/s
+     - 52.67 GB/s
+     - 52.46 GB/s
+
+The goal of 54.0 GB/s is still missed by about 1.4 GB/s. The lost cycles of
+the window (100 to 112) are now all cycles in which ``rc_req_ready`` is low
+because the order queue has fewer than three free entries. Letting all 36
+entries fill, in a copy of the RTL, made strict requests wait longer (38.2
+instead of 36.9 cycles to memory) and measured 52.13 to 52.50 GB/s. The strict
+release order, in which a write to a shared line holds every later strict
+request for its snoop round trip, is the likely limit; it has not been
+measured.
