@@ -40,6 +40,7 @@ module iocu_merge
   logic [FIFO_DEPTH-1:0][1:0]             fifo_status;
   logic [FIFO_DEPTH-1:0]                  fifo_clk;
   logic [2:0]                             fifo_write_ptr;
+  logic [2:0]                             fifo_write_next;
   logic [2:0]                             fifo_read_ptr;
 
   // completion queues, two entries per slice
@@ -90,6 +91,8 @@ module iocu_merge
     assign fifo_status[i] = entry_status;
   end
 
+  assign fifo_write_next = fifo_write_ptr + 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write_ptr <= '0;
@@ -97,8 +100,11 @@ module iocu_merge
     end else begin
       // The pointers carry a wrap bit, so the FIFO holds data whenever they
       // differ. A count would add read_push and the grant in one adder,
-      // behind the response's 128-way tag lookup.
-      fifo_write_ptr <= fifo_write_ptr + 3'(read_push);
+      // behind the response's 128-way tag lookup, and read_push only loads
+      // the write pointer's next value.
+      if (read_push) begin
+        fifo_write_ptr <= fifo_write_next;
+      end
       fifo_read_ptr <= fifo_read_ptr + 3'(grant[0]);
     end
   end
