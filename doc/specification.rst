@@ -1383,9 +1383,9 @@ databases of commit a340174):
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Each change below was asked for by a report and is named in its commit. By
-the reasoning given with each, none of them changes what a port shows in any
-cycle, and the testbench's runs and coverage pass unchanged on them.
+Each change below was asked for by a report and is named in its commit. The
+testbench's runs and coverage pass on each. All but the merge's read
+priority leave every port's behaviour as it was, by the reasoning given.
 
 .. list-table::
    :header-rows: 1
@@ -1409,3 +1409,15 @@ cycle, and the testbench's runs and coverage pass unchanged on them.
        128-way lookup of that bit, since clearing a clear bit changes
        nothing.
      - the same run: the ``mesh_rsp_header`` decode into ``u_steer``
+   * - ``iocu_merge``
+     - The write pointer of the read FIFO loads its next value, computed
+       ahead, when ``read_push`` is asserted.
+     - trial route of the top on 79d11d5: ``mesh_rsp_header`` into
+       ``u_merge.fifo_write_ptr`` (-30.7 ps, flow extraction)
+   * - ``iocu_merge``
+     - Read data takes the ``rc_cpl_`` register whenever the read FIFO holds
+       any, and the slices share the other cycles round robin (section
+       "Slice ports and mesh channels"). This changes the order of
+       completions, which the interface leaves free.
+     - sign-off goal ``bench_throughput_gbytes_per_s``: 49.27 against 54.0,
+       now 52.65 (runs/throughput.rst)
