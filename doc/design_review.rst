@@ -167,9 +167,11 @@ First review
        the east slices' inner corners, and the links and the east slices'
        buses need about 2,560 horizontal wires where about 2,130 tracks exist.
      - serious
-     - The links run on M6 over the slices. The spine is about 48 um tall, so
-       that ``u_order`` is shorter and at least 70 um of top area faces the
-       east inner corners. Slice ports use two edges at the inner corner.
+     - The links ran on M6 over the slices, and since the second sign-off
+       pass they run through the spine, which the routed layout made 90 um
+       tall (specification, section "Pins and layers"). At least 70 um of
+       top area faces the east inner corners. Slice ports use two edges at
+       the inner corner.
      - the top's global route has no overflow, and detailed routing ends
        with no violation (runs/top_route.rst); closed
    * - R11

@@ -1058,10 +1058,24 @@ partition.
 Horizontal capacity across the spine is the scarce resource. Over
 ``u_order`` only M6 is free, about 625 tracks in 40 um, and the two 12 um
 channels add M2, M4 and M6. The two links need 564 horizontal wires and the
-H-tree arms need double-width tracks, so the links run on M6 over the slices:
-west to east over the north pair and east to west over the south pair, with
-repeaters at the die edges and in the central channel, and their stations at
-the die centre.
+H-tree arms need double-width tracks, so the plan ran the links on M6 over
+the slices: west to east over the north pair and east to west over the south
+pair, with repeaters at the die edges and in the central channel, and their
+stations at the die centre.
+
+Change after the second sign-off pass: the links run through the spine.
+Over the slices a link wire ran about 315 um between its two repeaters with
+no top row under it, and the sign-off runs of the top found those spans 91 ps
+short of setup and their far ends up to 725 ps in slew against the limit of
+250 ps (runs/signoff_second_pass.rst). The routed spine is 90 um tall, not
+the 48 um of the first estimate, so it has room for both links: ``w2e``
+takes consecutive free M6 tracks along the spine's north side and ``e2w``
+along its south side, with the APB pins between them on the west edge. Each
+wire has a repeater in the side strip beside its pin and further repeaters
+in columns on top rows, at most 110 um apart, up to a column against its
+station's fence. East of the centre the outermost column stands 12 um west
+of ``u_order``, and the span from there to the east strip crosses
+``u_order`` on M6, about 137 um with no cell under it.
 
 Power
 ~~~~~

@@ -261,13 +261,39 @@ foreach {station side} $stations {
 }
 
 # link repeater places
-# Each link's repeaters sit in the side strips beside its pins and in the centre channel, at
-# the height of the pins. Exclusive regions keep other cells out until placement fills them.
+# Each link runs through the spine, with its repeaters in columns across its band of tracks:
+# one in each side strip beside the pins, others on top rows at most link_span_max apart
+# between the strip and the station fences, and on the east, one column just west of u_order,
+# from which a span crosses u_order on M6 to the east strip. Exclusive regions keep other cells
+# out until placement fills them. Columns are named by half and number, from the die edge in.
 set die [$block getDieArea]
-set strips [dict create \
-  west [list [$die xMin] [[box_of u_slice0] xMin]] \
-  centre [list [[box_of u_slice0] xMax] [[box_of u_slice1] xMin]] \
-  east [list [[box_of u_slice1] xMax] [$die xMax]]]
+set station_x1 [snap_down [expr {$centre_x - $station_width / 2.0}] $site_width]
+set station_x2 [expr {$station_x1 + $station_width}]
+set west_strip [um [[box_of u_slice0] xMin]]
+set east_strip [um [[box_of u_slice1] xMax]]
+set order_west [um [[box_of $order_instance] xMin]]
+
+# column centres from one point to another, the last at the other end
+proc spaced {from to span_max} {
+  set length [expr {$to - $from}]
+  set count [expr {int(ceil(abs($length) / $span_max))}]
+  set centres {}
+  for {set k 1} {$k <= $count} {incr k} {
+    lappend centres [expr {$from + $k * $length / $count}]
+  }
+  return $centres
+}
+
+# The innermost column stands against the station fence, since repair buffered the last
+# 100 um to the station with small cells and hold delay cells in the first trial.
+set half_column [expr {$link_column_width / 2.0}]
+set order_column [expr {$order_west - $link_order_gap - $half_column}]
+set columns [dict create \
+  west [concat [list [list [um [$die xMin]] $west_strip]] \
+    [spaced $west_strip [expr {$station_x1 - $half_column}] $link_span_max]] \
+  east [concat [list [list $east_strip [um [$die xMax]]] $order_column] \
+    [spaced $order_column [expr {$station_x2 + $half_column}] $link_span_max]]]
+
 set margin [dbu $link_region_margin]
 foreach link {link_w2e_ link_e2w_} {
   set low {}
@@ -279,28 +305,67 @@ foreach link {link_w2e_ link_e2w_} {
       set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
     }
   }
-  dict for {strip span} $strips {
-    lassign $span x1 x2
-    set region [odb::dbRegion_create $block ${link}$strip]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x1 [expr {$low - $margin}] $x2 [expr {$high + $margin}]
-    odb::dbGroup_create $region ${link}$strip
+  set y1 [expr {max($low - $margin, [[box_of u_slice0] yMax])}]
+  set y2 [expr {min($high + $margin, [[box_of u_slice2] yMin])}]
+  dict for {half centres} $columns {
+    set k 0
+    foreach centre $centres {
+      if {[llength $centre] == 2} {
+        lassign $centre x1 x2
+      } else {
+        set x1 [snap_down [expr {$centre - $link_column_width / 2.0}] $site_width]
+        set x2 [expr {$x1 + $link_column_width}]
+      }
+      foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [dbu $x2] > [$area xMin] && [dbu $x1] < [$area xMax] \
+            && $y2 > [$area yMin] && $y1 < [$area yMax]} {
+          error "repeater column ${link}$half$k overlaps the blockage at [um [$area xMin]] [um [$area yMin]]"
+        }
+      }
+      set region [odb::dbRegion_create $block ${link}$half$k]
+      $region setRegionType EXCLUSIVE
+      odb::dbBox_create $region [dbu $x1] $y1 [dbu $x2] $y2
+      odb::dbGroup_create $region ${link}$half$k
+      puts [format "%s%s%d: x %.2f to %.2f, y %.2f to %.2f" $link $half $k $x1 $x2 [um $y1] [um $y2]]
+      incr k
+    }
   }
 }
 
-# The rest of the centre channel is kept free of cells, so that its mouths at the spine keep
-# their tracks for the wires that turn there. Empty exclusive regions do that and leave the
-# rows their taps.
-foreach {slice link} {u_slice0 link_e2w_ u_slice2 link_w2e_} {
-  set repeaters [lindex [[$block findRegion ${link}centre] getBoundaries] 0]
-  set x1 [[box_of u_slice0] xMax]
-  set x2 [[box_of u_slice1] xMin]
+# The centre channel is kept free of cells beside the slices, so that its mouths at the spine
+# keep their tracks for the wires that turn there. Empty exclusive regions do that and leave the
+# rows their taps; the clock sites in the channel stay out of them.
+set channel_x1 [[box_of u_slice0] xMax]
+set channel_x2 [[box_of u_slice1] xMin]
+foreach slice {u_slice0 u_slice2} {
+  set intervals [list [list [[box_of $slice] yMin] [[box_of $slice] yMax]]]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] || [$area xMax] <= $channel_x1 || [$area xMin] >= $channel_x2} {
+      continue
+    }
+    set cut {}
+    foreach interval $intervals {
+      lassign $interval low high
+      if {[$area yMax] <= $low || [$area yMin] >= $high} {
+        lappend cut $interval
+        continue
+      }
+      if {[$area yMin] > $low} {
+        lappend cut [list $low [$area yMin]]
+      }
+      if {[$area yMax] < $high} {
+        lappend cut [list [$area yMax] $high]
+      }
+    }
+    set intervals $cut
+  }
   set region [odb::dbRegion_create $block closed_$slice]
   $region setRegionType EXCLUSIVE
-  foreach {y1 y2} [list [[box_of $slice] yMin] [$repeaters yMin] [$repeaters yMax] [[box_of $slice] yMax]] {
-    if {$y2 > $y1} {
-      odb::dbBox_create $region $x1 $y1 $x2 $y2
-    }
+  foreach interval $intervals {
+    lassign $interval low high
+    odb::dbBox_create $region $channel_x1 $low $channel_x2 $high
   }
   odb::dbGroup_create $region closed_$slice
 }

@@ -25,8 +25,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The stock via arrays above M5 break the kit's cut spacing, so every stack and array up to
-# the mesh gets an explicit cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# the mesh gets an explicit cut pitch. A stack under a full-width M8 strap left M6 pads 0.99 um
+# tall, over the kit's 0.64 um for M6 across its direction (M6.W.2 in sign-off's DRC), so the
+# stacks keep to six rows of cuts.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $mesh_via_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
@@ -38,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $mesh_via_rows
 
 pdngen
 check_power_grid -net VDD

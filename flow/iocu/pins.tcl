@@ -88,12 +88,11 @@ set inbound [ports_in_order {mesh_active mesh_rsp_valid mesh_rsp_credit mesh_rsp
 edge_row $outbound north [expr {$centre_x - [llength $outbound] * $bus_pin_pitch}] $bus_pin_pitch
 edge_row $inbound north $centre_x $bus_pin_pitch
 
-# west: APB and interrupt at the spine, links over the slices
+# west: APB and interrupt at the middle of the spine, the links' ends along its north and south sides
 centred_row [ports_named $apb_groups] west [expr {$die_h / 2.0}]
-# Each link crosses its slice pair on M6 close to the spine, so its drop to the station is short.
+# Each link runs through the spine on M6, so that its repeaters can stand on top rows along it.
 # The stacked vias from the mesh down to the partitions' M5 straps block the M6 tracks under
-# every M8 strap over the slices, so the links keep to the tracks between straps, and from the
-# spine outwards take every third of those.
+# every M8 strap, so the links keep to the tracks between straps, from the spine's edge inwards.
 proc link_tracks {count from direction} {
   global mesh_pitch mesh_width link_track_step
   lassign [track_grid M6 y] offset pitch
@@ -123,9 +122,14 @@ proc link_row {names side tracks} {
 }
 
 set north_tracks [link_tracks [llength [ports_named link_w2e_in_]] \
-  [expr {[um [[box_of u_slice2] yMin]] + $link_margin}] 1]
+  [expr {[um [[box_of u_slice2] yMin]] - $link_margin}] -1]
 set south_tracks [link_tracks [llength [ports_named link_e2w_out_]] \
-  [expr {[um [[box_of u_slice0] yMax]] - $link_margin}] -1]
+  [expr {[um [[box_of u_slice0] yMax]] + $link_margin}] 1]
+set apb_low [expr {$die_h / 2.0 - [llength [ports_named $apb_groups]] * $pin_pitch / 2.0}]
+set apb_high [expr {$die_h / 2.0 + [llength [ports_named $apb_groups]] * $pin_pitch / 2.0}]
+if {[lindex $north_tracks end] <= $apb_high || [lindex $south_tracks end] >= $apb_low} {
+  error "the links' pins reach the APB pins in the middle of the west edge"
+}
 link_row [ports_named link_w2e_in_] west $north_tracks
 link_row [ports_named link_e2w_out_] west $south_tracks
 

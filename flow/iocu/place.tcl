@@ -11,27 +11,40 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # link repeaters
-# Every link wire gets one repeater in the side strip beside its pin and one in the centre
-# channel, in the regions that the floorplan left for them. Repeaters and the long wire
-# between them are kept from later steps, because buffers that repair puts over the
-# slices are legalised far from their wire, which cost the links several hundred ps in trials.
+# Every link wire gets one repeater in each column of its half, from the floorplan's regions
+# (${link}west0 in the west strip, then inwards). Repeaters and the spans between them are
+# kept from later steps, because buffers that repair puts on a long span are legalised away
+# from its wire.
 set block [ord::get_db_block]
 set vt [lindex $::env(VT_TAGS) 0]
 set die_middle [expr {[[$block getDieArea] xMax] / 2}]
 
-proc add_repeater {net link strip y cell} {
+proc add_repeater {net region y cell} {
   global vt
   set block [ord::get_db_block]
-  set box [lindex [[$block findRegion ${link}$strip] getBoundaries] 0]
+  set box [lindex [[$block findRegion $region] getBoundaries] 0]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set buffer [insert_buffer -net $net -buffer_cell ${cell}_ASAP7_75t_$vt -location [list $x $y] \
     -buffer_name link_repeater -net_name link_repeater]
   set inst [$block findInst [get_full_name $buffer]]
-  [$block findGroup ${link}$strip] addInst $inst
+  [$block findGroup $region] addInst $inst
   return $inst
 }
 
+proc columns_of {link half} {
+  set block [ord::get_db_block]
+  set names {}
+  for {set k 0} {[$block findRegion ${link}$half$k] ne "NULL"} {incr k} {
+    lappend names ${link}$half$k
+  }
+  if {[llength $names] < 2} {
+    error "the floorplan left ${link}$half fewer than two repeater columns"
+  }
+  return $names
+}
+
 set spans {}
+set repeaters {}
 foreach link {link_w2e_ link_e2w_} {
   foreach term [$block getBTerms] {
     set name [$term getName]
@@ -40,26 +53,46 @@ foreach link {link_w2e_ link_e2w_} {
     }
     set box [[lindex [$term getBPins] 0] getBBox]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set edge [expr {[$box xMin] < $die_middle ? "west" : "east"}]
-    # insert_buffer leaves the named net on the new buffer's output, so the span between the
-    # two repeaters is read once both stand.
-    if {[$term getIoType] eq "INPUT"} {
-      set outer [add_repeater $name $link $edge $y $span_driver]
-      set inner [add_repeater [[[$outer findITerm Y] getNet] getName] $link centre $y $span_receiver]
-      set span [[$inner findITerm A] getNet]
-    } else {
-      set inner [add_repeater $name $link centre $y $span_driver]
-      set outer [add_repeater $name $link $edge $y $span_receiver]
-      set span [[$outer findITerm A] getNet]
+    set half [expr {[$box xMin] < $die_middle ? "west" : "east"}]
+    # A port's net keeps its name at the port, so a buffer put on it lands next to the port,
+    # while on an inner net insert_buffer leaves the net's name on the new buffer's output. An
+    # input's repeaters therefore go in from the pin inwards, each on the net that the last one
+    # drives, and an output's go on its port net from the station outwards. Each span is the
+    # input net of every repeater but the first.
+    set columns [columns_of $link $half]
+    set input [expr {[$term getIoType] eq "INPUT"}]
+    set order [expr {$input ? $columns : [lreverse $columns]}]
+    set net $name
+    set first 1
+    foreach region $order {
+      set cell $span_driver
+      if {!$input && $region eq [lindex $order end]} {
+        set cell $span_receiver
+      }
+      set inst [add_repeater $net $region $y $cell]
+      lappend repeaters [$inst getName]
+      if {!$first} {
+        lappend spans [[[$inst findITerm A] getNet] getName]
+      }
+      if {$input} {
+        set net [[[$inst findITerm Y] getNet] getName]
+      }
+      set first 0
     }
-    set_dont_touch [get_cells [list [$outer getName] [$inner getName]]]
-    lappend spans [$span getName]
   }
 }
+foreach span $spans {
+  set pins [[[ord::get_db_block] findNet $span] getITerms]
+  if {[llength $pins] != 2 || [llength [lsearch -all -inline -not -regexp \
+      [lmap pin $pins {[$pin getInst] getName}] {^link_repeater}]] > 0} {
+    error "link span $span does not join two repeaters alone"
+  }
+}
+set_dont_touch [get_cells $repeaters]
 set_dont_touch [get_nets $spans]
 route_nets_on_layers [get_nets $spans] $link_layers
 
-puts "link repeaters: [expr {2 * [llength $spans]}]"
+puts "link repeaters: [llength $repeaters], spans: [llength $spans]"
 
 # input port buffers
 # Inputs that meet gates get a buffer at the pin. Those that only reach
@@ -72,6 +105,7 @@ foreach clock [all_clocks] {
   }
 }
 set port_buffers 0
+set port_buffer_cells {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} {
@@ -91,11 +125,14 @@ foreach term [$block getBTerms] {
   set box [[lindex [$term getBPins] 0] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -net [$net getName] -buffer_cell ${port_buffer}_ASAP7_75t_$vt -location $location \
-    -buffer_name port_buffer -net_name port_buffer
+  lappend port_buffer_cells [insert_buffer -net [$net getName] -buffer_cell ${port_buffer}_ASAP7_75t_$vt \
+    -location $location -buffer_name port_buffer -net_name port_buffer]
   incr port_buffers
 }
 puts "input port buffers: $port_buffers"
+# In the routed runs so far rc_req_valid ended on a gate, although this pass had given it a
+# buffer: a later repair step took the buffer out. The pin buffers are kept from repair.
+set_dont_touch $port_buffer_cells
 
 # output port buffers
 # The scan chains' end gates drive their ports directly.

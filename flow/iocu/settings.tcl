@@ -4,7 +4,7 @@
 set slice_instances {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
 set order_instance u_order
 set max_channel 12.0
-# Die strips west and east of the slices hold the link repeaters and the side port buffers.
+# Die strips west and east of the slices hold the links' edge repeaters and the side port buffers.
 set side_strip 6.0
 set site_width 0.054
 set row_height 0.27
@@ -17,6 +17,12 @@ set station_utilization 0.5
 set station_width 30.24
 set stations {u_station_w2e north u_station_e2w south}
 set link_region_margin 2.0
+# Repeater columns along the links: a span over top rows is at most link_span_max long, and the
+# last column of each east half stands link_order_gap west of u_order, whose width the span to
+# the east strip has to cross with no cell under it.
+set link_span_max 110.0
+set link_column_width 6.48
+set link_order_gap 12.0
 
 # pins
 set pin_pitch 0.128
@@ -24,13 +30,16 @@ set bus_pin_pitch 0.192
 set pin_depth 0.4
 set apb_groups {apb_ err_irq link_rst_n}
 set link_margin 2.0
-set link_track_step 3
+# The links run through the spine on consecutive free M6 tracks: w2e along its north side,
+# e2w along its south side.
+set link_track_step 1
 
 # power grid
 set rail_pitch 0.54
 set top_m5_pitch 10.8
 set mesh_width 1.0
 set mesh_pitch 10.8
+set mesh_via_rows 6
 
 # static drop
 # Partition powers are estimates until each partition has a workload run of its own, and the
@@ -80,8 +89,8 @@ set layer_adjustment 0.25
 # straight top wires on their own tracks. In the spine each M5 strap takes M2 and M4 tracks with
 # its via stack at every rail, and with a reserve on top the crossings of the strap columns
 # overflowed although the router still found free tracks there. The vertical layers M3 and M5
-# keep part of the kit's reserve, and less of it since the south mouth of the centre channel,
-# where 564 link wires pass into the spine, was left one track over on three gcells in trials.
+# keep part of the kit's reserve, and less of it since the south mouth of the centre channel
+# was left one track over on three gcells in trials, when the links still ran over the slices.
 set route_layer_adjustments {M2 0.0 M3 0.1 M4 0.0 M5 0.05 M6-M7 0.0}
 set filler_cells {FILLER FILLERxp5}
 
