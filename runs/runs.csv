@@ -35,3 +35,7 @@ order-route-7f4b414,iocu_order,route,25.4,0,7.9,0,0,n/a
 top-link-wide-m6,iocu,groute,-244.4,n/a,n/a,0,n/a,n/a
 top-link-plain-bufx12f,iocu,groute,-46.0,-179.9,7.9,0,n/a,n/a
 top-route-49e6246,iocu,route,-54.6,-1038.4,3.1,0,0,n/a
+top-link-spine-1,iocu,cts,-319.6,n/a,n/a,n/a,n/a,n/a
+top-link-spine-2,iocu,route,-76.2,n/a,1.7,0,0,n/a
+top-link-spine-3,iocu,route,-30.7,n/a,3.1,0,0,n/a
+top-link-spine-4,iocu,route,-19.4,-68.8,4.2,0,0,n/a
