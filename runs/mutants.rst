@@ -153,6 +153,57 @@ build folder, in the four-state simulator: mutants 20, 91, 96 and 103 as
 module copies, and mutant 12 as the same run with 201 writes, where the RTL
 gives mode 0 against the reference's 2.
 
+Third run
+---------
+
+The merge's changes after freeze moved the timing of the bench, and the
+top's draw, run on the clean build of b456e03 as part of the whole
+sign-off run, caught 28 of 30 mutants over all modules and 17 of 20 in the
+control logic. Survivors were 5 and 11 (all modules) and 101, 105 and 111
+(control). 101 and 105 had been caught before and needed better tests.
+
+The draw's runs start with every register at all ones. Mutant 101 holds
+``update_ways`` of ``u_slice1`` at that value, so every directory update
+of the slice writes all four ways, the unchanged ones with what was read.
+Lookups, sharers and grants stay the same, and only error injection shows
+it, because ``INJECT`` arms the next write of one way and the mutant takes
+it at the next update of any way. Mutant 105 holds slice 3's early
+invalidate path off for lines that are not busy, and only slice 1 had a
+case of lone writes. Two cases were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run and case
+   * - 101
+     - errors, "injection waits for a write of its way": in each slice, set
+       40 takes fills with way 1 armed until a lookup counts the error,
+       which finds the line in way 1. With way 1 armed again, another line
+       of the set and then the line in way 1 are written.
+       ``ERR_CORR_COUNT`` must not rise before the write of way 1 and must
+       rise by one after it.
+   * - 105
+     - bound, "lone writes in every slice": each slice takes two writes to
+       a shared line, alone in the block and accepted an odd number of
+       cycles apart, whose invalidates must come 7 and 8 cycles after
+       acceptance. The mutant gives 8 and 9 in slice 3.
+
+Each case was first seen to fail on a copy of the RTL with the mutant
+applied by hand, in one instance only. ``signoff run signoff/iocu.toml
+--only mutants -j 4`` with the new cases (1,405 s) caught 28 of 30 over all
+modules (bar 26) and 19 of 20 in the control logic (bar 14), 101 in
+``test=errors`` and 105 in ``test=bound``. The bench check passes 16 of 16
+items, and the twelve runs take 24.3 s of wall time together (22.4 s
+before).
+
+Three survivors remain. 5 and 111 stay for the reasons above. For 11, a
+case that filled slice 0's rows with 64 writes and held rows 63 and 62 back
+by a slow snoop passed with the mutant too, most likely because writes
+left early into the top's two-entry buffer and freed rows, so the ports
+could not show that each write sat in the row intended. The case was not
+kept, and 11 needs a case that the ports can tie to a row.
+
 Ordering engine
 ---------------
 

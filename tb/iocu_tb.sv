@@ -1536,6 +1536,7 @@ module iocu_tb;
     test_backlog_release();
     test_backlog_dispatch();
     held_rows();
+    lone_writes();
     csr_check(CSR_ERR_UNCORR);
     begin
       logic [31:0] count;
@@ -1638,6 +1639,49 @@ module iocu_tb;
       if (latency[0] + latency[1] != 15)
         case_fail($sformatf("writes to the line of freed row %0d sent their invalidates after %0d and %0d cycles, expected 7 and 8",
                             held[k], latency[0], latency[1]));
+    end
+    case_end();
+  endtask
+
+  // A write to a shared line, alone in the block, sends its invalidate 7
+  // cycles after acceptance, or 8 with the phase wait. Each slice takes two
+  // such writes, accepted an odd number of cycles apart so that both phases
+  // are seen.
+  task automatic lone_writes();
+    int latency[2];
+    longint first_accept;
+    case_begin("lone writes in every slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int round = 0; round < 2; round++) begin
+        logic [41:0] line;
+        longint filler;
+        int base;
+        line = make_line(slice, 130 + round, 9700);
+        share(line, 3 + slice);
+        drain("lone write shares");
+        send(1'b0, 1'b1, private_line((slice + 1) % 4), 0, 0);
+        wait_sent();
+        filler = request(model.next_id - 1).accept_cycle;
+        base = model.next_id;
+        if (round == 1 && (filler + 2) % 2 == first_accept % 2)
+          send_after(3, 1'b1, 1'b0, line, 0, 2);
+        else
+          send_after(2, 1'b1, 1'b0, line, 0, 2);
+        wait_sent();
+        if (round == 0)
+          first_accept = request(base).accept_cycle;
+        drain("lone writes");
+        if (request(base) == null || !request(base).inv_seen) begin
+          case_fail($sformatf("the write to line %h sent no invalidate", line));
+          latency[round] = 0;
+        end else
+          latency[round] = request(base).inv_cycle - request(base).accept_cycle;
+      end
+      model.note($sformatf("slice %0d: lone writes sent their invalidates %0d and %0d cycles after acceptance",
+                           slice, latency[0], latency[1]));
+      if (latency[0] + latency[1] != 15 || (latency[0] != 7 && latency[1] != 7))
+        case_fail($sformatf("slice %0d: lone writes sent their invalidates after %0d and %0d cycles, expected 7 and 8",
+                            slice, latency[0], latency[1]));
     end
     case_end();
   endtask
@@ -2466,7 +2510,66 @@ module iocu_tb;
     csr_check(CSR_FLUSH);
 
     test_injection_pairs();
+    injection_own_way();
     injection_during_walk();
+  endtask
+
+  // An injection flips the next write of its own way, and a fill writes only
+  // the way of its line. In every slice, set 40 takes new lines with way 1
+  // armed until a lookup counts the error, which names the line of the fill
+  // before it as the one in way 1. With way 1 armed again, a cluster joins
+  // another line of the set and then the line in way 1. Only that second
+  // write may take the flip, so the lookup between them counts nothing and
+  // the one after them counts one.
+  task automatic injection_own_way();
+    logic [41:0] lines[4];
+    logic [31:0] counted;
+    logic [31:0] count;
+    int located;
+    int other;
+    case_begin("injection waits for a write of its way");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < 4; i++)
+        lines[i] = make_line(slice, 40, 700 + i);
+
+      // find the line in way 1
+      csr_read(CSR_ERR_CORR, counted);
+      csr_write(CSR_INJECT, {27'h0, 1'b0, 2'd1, 2'(slice)});
+      located = -2;
+      for (int i = 0; i < 5 && located == -2; i++) begin
+        share(lines[i % 4], 1 + i);
+        csr_read(CSR_ERR_CORR, count);
+        if (count != counted)
+          located = i - 1;
+      end
+      if (located == -2) begin
+        case_fail($sformatf("slice %0d: no lookup of set 40 counted the single-bit injection", slice));
+        continue;
+      end
+      if (located == -1) begin
+        case_fail($sformatf("slice %0d: ERR_CORR_COUNT rose at the first fill of set 40, before way 1 was written", slice));
+        continue;
+      end
+      if (count - counted != 1)
+        case_fail($sformatf("slice %0d: ERR_CORR_COUNT rose by %0d over the fills, expected 1", slice, count - counted));
+
+      // another line first, then the line in way 1
+      other = (located + 1) % 4;
+      counted = count;
+      csr_write(CSR_INJECT, {27'h0, 1'b0, 2'd1, 2'(slice)});
+      share(lines[other], 6);
+      share(lines[located], 7);
+      csr_read(CSR_ERR_CORR, count);
+      if (count != counted)
+        case_fail($sformatf("slice %0d: ERR_CORR_COUNT rose by %0d before line %h in way 1 was written, so a write of another way took the injection",
+                            slice, count - counted, lines[located]));
+      share(lines[other], 8);
+      csr_read(CSR_ERR_CORR, count);
+      if (count - counted != 1)
+        case_fail($sformatf("slice %0d: ERR_CORR_COUNT rose by %0d after the write of way 1, expected 1", slice, count - counted));
+      drain("injection in way 1");
+    end
+    case_end();
   endtask
 
   // An injection written while the directory walks its sets after reset
