@@ -156,9 +156,9 @@ gives mode 0 against the reference's 2.
 Third run
 ---------
 
-The merge's changes after freeze moved the timing of the bench, and the
-top's draw, run on the clean build of b456e03 as part of the whole
-sign-off run, caught 28 of 30 mutants over all modules and 17 of 20 in the
+The merge's changes after freeze moved the timing of the bench. In the
+top's whole sign-off run on 4ef8fe9 (``runs/signoff_third_pass.rst``) the
+top's draw caught 28 of 30 mutants over all modules and 17 of 20 in the
 control logic. Survivors were 5 and 11 (all modules) and 101, 105 and 111
 (control). 101 and 105 had been caught before and needed better tests.
 
