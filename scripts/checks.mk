@@ -33,7 +33,8 @@ flat_env = BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VT_TAGS="$(VT_TAGS)" \
 corner_env = CORNER=$(1) LIB_FILES="$(CORNER_LIB_FILES_$(1))" \
   SPEF_NAME=$(SPEF_$(1)) PARTITION_SPEF_NAME=$(PARTITION_SPEF_$(1))
 
-clock-report-%: FORCE
+# The top's parasitics come from its own extraction stage, one corner a session.
+clock-report-%: spef-iocu FORCE
 	@mkdir -p $(BUILD)/iocu/checks
 	$(flat_env) $(call corner_env,$*) REPORT_FILE=$(BUILD)/iocu/checks/clock_report_$*.rpt \
 	  $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/iocu/checks/clock_report_$*.log
@@ -44,7 +45,7 @@ clock-report: FORCE
 	done; exit $$status
 
 # flat-timing-MODE-CORNER, for example flat-timing-func-slow
-flat-timing-%: FORCE
+flat-timing-%: spef-iocu FORCE
 	@mkdir -p $(BUILD)/iocu/checks
 	$(flat_env) MODE=$(word 1,$(subst -, ,$*)) $(call corner_env,$(word 2,$(subst -, ,$*))) \
 	  REPORT_FILE=$(BUILD)/iocu/checks/flat_timing_$(subst -,_,$*).rpt \
