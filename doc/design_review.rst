@@ -181,10 +181,10 @@ First review
      - Each partition fixes hold at its own inputs against a minimum input
        budget.
      - make flat-timing: every partition-to-partition and
-       partition-to-top path meets hold at the fast corner (worst +29.1 ps
-       on the layouts of 7f4b414 and 49e6246), and hold buffers take 4.5%,
-       2.8% and 6.9% of cell area in the slice, the ordering engine and the
-       top (make layout-report); closed
+       partition-to-top path meets hold at the fast corner (worst +29.0 ps
+       on the clean build of b456e03, with the links in the spine), and
+       hold buffers take 4.5%, 2.8% and 6.4% of cell area in the slice, the
+       ordering engine and the top (make layout-report); closed
    * - R12
      - With a snoop round trip of 30 cycles an invalidating write holds an
        order-queue entry for about 44 cycles, so 32 entries carry 0.73
@@ -193,10 +193,11 @@ First review
      - The specification states the mesh model's round trip (12 cycles), the
        workload's shared-line share (one write in eight) and the rate
        formula.
-     - test=workload, throughput figure; open, 49.50, 49.25 and 49.25 GB/s
-       (seeds 1 to 3, commit 5b7fb0b) against a goal of at least 54.0 GB/s,
-       now limited by the response and completion path (specification,
-       section "Workload throughput")
+     - test=workload, throughput figure; open, 52.65, 52.67 and 52.46 GB/s
+       (seeds 1 to 3, commit bb6abdc, read data first in the response merge)
+       against a goal of at least 54.0 GB/s. The lost cycles are those in
+       which the order queue is nearly full, and the strict release order
+       is the likely limit (runs/throughput.rst)
    * - R13
      - ``apb_presetn`` in mid-handshake lets the ``clk`` side sample a
        changing address and data. An ``rst_n`` in mid-read returns zero with
