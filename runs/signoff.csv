@@ -1,4 +1,19 @@
 name,figure,value
+iocu,bench_cycles,5811
+iocu,bench_throughput_gbytes_per_s,52.65
+iocu,cell_area_um2,11200.8
+iocu,core_area_um2,209253
+iocu,die_area_um2,209253
+iocu,excepted_endpoints,698
+iocu,exceptions,20
+iocu,hold_slack_ns,0.002857
+iocu,max_delays_ns,11.176
+iocu,period_ns,1.176
+iocu,power_mw,215.229
+iocu,setup_slack_ns,-0.01718
+iocu,synth_cells,34908
+iocu,timed_endpoints,65872
+iocu,wire_length_um,1.94063e+06
 iocu_order,bench_cycles,5811
 iocu_order,bench_throughput_gbytes_per_s,52.65
 iocu_order,cell_area_um2,4990.52
