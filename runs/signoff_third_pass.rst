@@ -176,7 +176,7 @@ misses:
      - The M5 to M8 connections were limited to six via rows in 28ae80b to
        clear M6.W.2, and the flow's own analysis saw the drop rise from
        0.89% to 1.10% with it. Sign-off feeds VDD over its 60 pin shapes on
-       M9 and reads the drop inside the slice's south-east corner.
+       M9, and the worst point lies inside ``u_slice1``.
    * - slack
      - ``setup/func/SS: -0.01718 ns``, 6 of 31,083 endpoints
      - the port paths above
@@ -192,3 +192,13 @@ misses:
 The constraint audits ran one after the other here, about 40 minutes
 each, and the DRC windows at about ten a minute, so the whole run took
 three hours against the four that the second pass expected.
+
+The cause of the constrained miss was tried on the slice's routed
+database: the slow view written with the same script, but with the line
+``set_case_analysis 0 [get_ports scan_mode]`` left out of the view's
+constraints, gives ``scan_out[3]`` a ``rising_edge`` arc from ``clk``
+(556 to 889 ps over the table), where the committed view has none. The
+change is not in the flow yet. It changes both partitions' views and so
+the whole top, and the crossings entry that lists the partitions' scan
+outputs as static must be looked at again with it. The next pass takes
+both.

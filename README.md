@@ -13,40 +13,39 @@ placed as `u_order`), with 26 SRAMs.
 
 ## Status
 
-This is the second full pass. Every level is routed to GDS again, on the
-frozen RTL (specification, section "RTL freeze"). The ordering engine is
-signed off: its whole run of the sign-off command in both modes says
-SIGNOFF PASS. The slice passes every check but its size in `--only` runs,
-and has had no whole run on its new layout. The top's whole run was
-stopped, so that the session could land, before its DRC windows and constraint audit
-ended; until then it missed only setup and slew, on the link spans above
-all. Each miss stands in `signoff/pending` with its figure.
-
-The layouts come from commit 7f4b414 (partitions) and 49e6246 (top). The
-runs of this pass are recorded in `runs/signoff_second_pass.rst`, their
-logs under `build/signoff/`:
+This is the third full pass, on the frozen RTL with the changes listed
+after freeze (specification, section "Changes after freeze"). Every level
+was rebuilt to GDS from a clean clone of b456e03 into an empty build
+folder, with the links in the spine (`runs/link_spine.rst`). The partitions'
+flows and RTL have not changed since 7f4b414, and their layouts are
+identical to those of the second pass. The block is not signed off. The
+ordering engine's whole run on this layout says SIGNOFF PASS, the slice's
+says SIGNOFF OPEN on its size alone, and the top's first whole run to
+reach a verdict says SIGNOFF FAIL, on IR drop and on the constraints of 20
+scan lockup latches. Each miss stands in `signoff/pending` with its
+figure, and the runs are recorded in `runs/signoff_third_pass.rst`.
 
 | level | run | verdict | misses (all else passes) |
 |---|---|---|---|
-| `iocu_order` | whole, e3aaf66 | SIGNOFF PASS | none; the row in `runs/signoff.csv` comes from the whole run with `--record` on 7f4b414 |
-| `iocu_slice` | `--only` runs of every check on the layout of 7f4b414, the mutants on b6d193b | no whole run on this layout | size 65,935 cells (limit 60,000), no `--record` row |
-| `iocu` | whole, 10002df (layout of 49e6246), `--record` | stopped before its DRC windows, constraint audit, routing, macros and IR checks ended (no verdict, no `runs/signoff.csv` row) | setup -91.0 ps at the slow corner (77 endpoints: link spans, `rc_cpl_ready` and `mesh_rsp_header` paths), 1,041 pins over the slew limit (994 at the link spans' ends) and `rc_req_valid` without a pin buffer; size, structure, design, equivalence, rtl, bench, coverage, crossings, gate-level runs, LVS, placement, power, grid, parasitics, corners and mutants pass |
+| `iocu_order` | whole, e3aaf66 (layout of 7f4b414, the same as now); bench figures renewed with `--only bench --record` on 651ae13 | SIGNOFF PASS | none |
+| `iocu_slice` | whole with `--record`, clean build of b456e03 | SIGNOFF OPEN | size 65,935 cells (limit 60,000) |
+| `iocu` | whole with `--record`, clean build at 4ef8fe9 (layout of 28ae80b) | SIGNOFF FAIL | IR drop 2.053% (limit 2%); 20 lockup latch inputs unconstrained; setup -17.2 ps on 6 port paths; levels (the slice is OPEN, and the clean build holds no run of the ordering engine); throughput goal |
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps; top: setup -91.0 ps, hold +4.1 ps (sign-off, on the partitions' views); top in the flow, extracted: setup -54.6 ps, hold +3.1 ps | sign-off runs above, `runs/signoff_second_pass.rst` |
-| flat timing across the levels | func, slow: worst setup -59.9 ps (a link span into the e2w station); every partition-to-partition and partition-to-top path meets setup (worst +40.4 ps) and hold (worst +29.1 ps fast); hold everywhere +6.6 ps or better | `make flat-timing` |
-| H-tree tap spread at most 20 ps | 12.1 ps slow, 12.4 ps fast | `make clock-report` |
-| insertion at most 600 ps, flat skew at most 100 ps | 537.3 ps and 52.6 ps slow, 345.0 ps and 45.4 ps fast, over 93,893 registers of all levels | `make clock-report` |
-| one 64-byte request per cycle, at least 54.0 GB/s | 49.3 GB/s (workload) | sign-off bench check |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps; top: setup -17.2 ps (6 endpoints), hold +2.9 ps (sign-off, on the partitions' views) | sign-off runs above |
+| flat timing across the levels | func, slow: worst setup -25.5 ps (`mesh_rsp_header[3]` into the merge's write pointer); every partition-to-partition and partition-to-top path meets setup (worst +4.4 ps, `u_slice1` to the top) and hold (worst +29.0 ps, fast); hold everywhere +4.2 ps or better | `make flat-timing` on the clean build of b456e03 |
+| H-tree tap spread at most 20 ps | 13.6 ps slow, 13.7 ps fast | `make clock-report`, same build |
+| insertion at most 600 ps, flat skew at most 100 ps | 528.7 ps and 56.8 ps slow, 334.7 ps and 41.2 ps fast, over 93,891 registers of all levels | `make clock-report`, same build |
+| one 64-byte request per cycle, at least 54.0 GB/s | 52.65 GB/s (workload) | sign-off bench check |
 | non-dependent write's invalidate within 9 cycles | worst 8 cycles | test=bound |
-| coverage 90% of lines and branches | top 99.68% / 99.58%, slice 99.77% / 99.72%, ordering engine 100% / 100% | `runs/coverage.rst` |
-| mutants 85% (control 70%) | top 28 of 30, slice 28 of 30 (control 20 of 20), ordering engine 27 of 30 | `runs/mutants.rst` |
+| coverage 90% of lines and branches | top 99.68% / 99.59%, slice 99.77% / 99.72% | sign-off coverage check, whole runs above |
+| mutants 85% (control 70%) | top 28 of 30 and 19 of 20 with the cases of d42d3d1; slice 28 of 30 (control 20 of 20); ordering engine 27 of 30 | `runs/mutants.rst` |
 | utilization 52% slice, 55% ordering engine | 55.4% and 61.9% routed; the targets give cores of 37,460 and 10,262 um2 (specification, section "RTL freeze") | `make layout-report` |
-| channels at most 12 um | 11.99 um (centre), 5.09 and 5.16 um (spine) | `make layout-report-iocu` |
-| SLVT at most 28% per level | slice 7.9%, ordering engine 2.8%, top 10.9% | `make layout-report` |
-| hold buffers under 10% of cell area | slice 4.48%, ordering engine 2.84%, top 6.87% | `make layout-report` |
-| static IR drop (1% a partition) | ordering engine 0.41%, slice 0.24% | sign-off ir check |
+| channels at most 12 um | 11.99 um (centre), 5.09 and 5.16 um (spine) | `make layout-report` |
+| SLVT at most 28% per level | slice 7.9%, ordering engine 2.8%, top 7.4% | `make layout-report` |
+| hold buffers under 10% of cell area | slice 4.48%, ordering engine 2.84%, top 6.44% | `make layout-report` |
+| static IR drop (1% a partition, 2% the block) | ordering engine 0.41%, slice 0.24%, block 2.053% (VDD) | sign-off ir check |
 | scan chains through every level | 8 chains at the top, shift and compare pass | `make scan-check` |
 | no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
 | slice about 20,000 cells | 65,935 (limit 60,000) | sign-off size check |
@@ -55,25 +54,28 @@ logs under `build/signoff/`:
 Open, with their reasons in `signoff/pending`, `doc/design_review.rst` and
 `runs/`:
 
-- The top's link spans miss setup and break the slew limit. Each runs about
-  315 um on M6 between its repeaters at the die edge and in the centre
-  channel, with no top cell allowed over the slices between them, and
-  sign-off's extraction puts a span's coupling at its far end. Wider or
-  wider-spaced wires did not route (`runs/signoff_second_pass.rst`); a
-  fix changes the plan. The `mesh_rsp_header` decode misses by about 50 ps.
-- Throughput is 49.3 GB/s against 54.0; the limit is the response and
-  completion path (`runs/throughput.rst`).
-- The slice is over its locked size limit (`runs/first_synthesis.rst`), and
-  has no whole run with `--record` on its current layout.
-- The top's whole run did not finish (DRC windows, constraint audit,
-  routing, macros, IR), and `make signoff` has not been run end to end from
-  a clean checkout: at the pace of its DRC windows (about 3 a minute, 429
-  in all), the top's run alone needs about four hours. The top's constraint
-  audit now has three times the time-outs.
-- `rc_cpl_ready` into the response merge misses by 23.7 ps, and
-  `rc_req_valid` lacks a pin buffer.
-- Two mutants of the slice, three of the ordering engine and two of the top
-  survive, each with its reason in `runs/mutants.rst`.
+- The top's static IR drop on VDD is 2.053% against 2%, inside
+  `u_slice1`. The M5 to M8 connections were limited to
+  six via rows in 28ae80b to clear the M6 width rule, and that raised it.
+- 20 scan lockup latches between the partitions' chains are unconstrained,
+  because the partitions' timing views are written with `scan_mode` held
+  at 0, which leaves `scan_out` without an arc. The views need that case
+  analysis left out.
+- Six port paths of the top miss setup by up to 17.2 ps: the link inputs
+  `link_w2e_out_ready` and `link_e2w_in_valid` into the stations'
+  clock-gate enables, and `mesh_rsp_header[3]` into the response merge's
+  write pointer. Flat timing shows the merge path at -25.5 ps.
+- Throughput is 52.65 GB/s against 54.0. The lost cycles are those in
+  which the order queue is nearly full, and the strict release order is the
+  likely limit (`runs/throughput.rst`).
+- The slice is over its locked size limit (`runs/first_synthesis.rst`).
+- `make signoff` has not yet run in one call. In this pass its parts ran
+  from a clean clone: every level's build, the slice's whole run, the
+  top's whole run (three hours) and our own checks. The ordering engine's
+  whole run was left out for time. The clock report and flat timing did
+  not build the top's extraction first, which 3f623b3 mends.
+- Three mutants of the top (5, 11, 111), two of the slice and three of the
+  ordering engine survive, each with its reason in `runs/mutants.rst`.
 
 ## Building and testing
 
