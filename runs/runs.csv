@@ -40,3 +40,5 @@ top-link-spine-2,iocu,route,-76.2,n/a,1.7,0,0,n/a
 top-link-spine-3,iocu,route,-30.7,n/a,3.1,0,0,n/a
 top-link-spine-4,iocu,route,-19.4,-68.8,4.2,0,0,n/a
 top-signoff-4ef8fe9,iocu,signoff,-17.2,-85.2,2.9,0,0,11201
+top-skew-1,iocu,route,-1.8,-1.9,4.7,0,0,n/a
+top-skew-2,iocu,route,-1.3,-1.3,3.5,0,0,n/a

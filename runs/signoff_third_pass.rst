@@ -202,3 +202,64 @@ change is not in the flow yet. It changes both partitions' views and so
 the whole top, and the crossings entry that lists the partitions' scan
 outputs as static must be looked at again with it. The next pass takes
 both.
+
+Useful skew on the port paths (trials)
+--------------------------------------
+
+The six setup misses end at clock pins that the tree reaches early: the
+stations' clock gates at about 388 ps and the merge's write pointer at
+457 ps at the slow corner, against the mean arrival of about 527 ps from
+which the port budgets count. Behind them there is room: the gated
+registers launch with 60 ps or more to spare (the output ports' budget
+the least), and hold into them was +13 ps or more at the fast corner in
+the flow's extraction. Two trials, on a copy of the clean build, put one
+``BUFx2`` on each of these clock pins in the top's clock-tree stage, after
+the latency balance and before timing repair::
+
+   insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
+     -buffer_name skew_$n -net_name skew_$n
+
+with ``set_dont_touch`` on the new buffers. Trial 1 buffered the w2e skid
+gate, the e2w output gate and the write pointer's three flops, which
+sign-off had named; trial 2 added the other two gates, since both
+stations decode the link inputs alike. The clocks came 24 to 31 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build
+     - trial 1
+     - trial 2
+   * - global route, after repair
+     - -28.3 ps
+     - -8.5 ps
+     - n/a
+   * - flow extraction, slow: WNS and TNS
+     - -19.4 and -68.8 ps
+     - -1.8 and -1.9 ps
+     - -1.3 and -1.3 ps
+   * - flow extraction, fast: hold
+     - +4.2 ps
+     - +4.7 ps
+     - +3.5 ps
+   * - sign-off setup, slow (``--only slack,electrical``)
+     - -17.2 ps, 6 endpoints
+     - -1.9 ps, 1 endpoint (w2e output gate)
+     - -1.0 ps, 1 endpoint (write pointer)
+   * - sign-off hold
+     - +2.9 ps
+     - +4.1 ps
+     - +4.7 ps
+   * - sign-off electrical
+     - pass
+     - pass
+     - pass
+
+Both trials routed with no overflow and no router violation. The change
+is not in the flow. Sign-off's clocks check holds the registers on port
+paths near the mean arrival, and moving gated registers by 30 ps was not
+run through it (the check needs the constraint audit, about 40 minutes a
+mode), nor through a whole run. The write pointer needs a few
+picoseconds more than one ``BUFx2`` gives. The next pass takes the change
+together with the views' fix above.
