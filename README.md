@@ -64,7 +64,11 @@ Open, with their reasons in `signoff/pending`, `doc/design_review.rst` and
 - Six port paths of the top miss setup by up to 17.2 ps: the link inputs
   `link_w2e_out_ready` and `link_e2w_in_valid` into the stations'
   clock-gate enables, and `mesh_rsp_header[3]` into the response merge's
-  write pointer. Flat timing shows the merge path at -25.5 ps.
+  write pointer. Flat timing shows the merge path at -25.5 ps. In two
+  trials, one buffer on each of these clock pins took sign-off setup to
+  -1.0 ps on one endpoint with hold and slew still passing; it is not in
+  the flow until the clocks check has judged it
+  (`runs/signoff_third_pass.rst`).
 - Throughput is 52.65 GB/s against 54.0. The lost cycles are those in
   which the order queue is nearly full, and the strict release order is the
   likely limit (`runs/throughput.rst`).
