@@ -66,7 +66,7 @@ reason = "the APB holding registers are read in the clk domain only under the sy
 scheme = "static"
 from = ["u_order.scan_out", "u_slice*.scan_out"]
 to = ["scan_lockup_*_*"]
-reason = "each partition ANDs its chain ends with scan_mode, which holds 0 outside test, so its scan outputs stay low in the functional mode; the partitions' timing views leave these pins unclocked, and the shift path through the lockup latches is timed flat"
+reason = "each partition ANDs its chain ends with scan_mode, which holds 0 outside test, so its scan outputs stay low in the functional mode; the partitions' timing views give scan_out a clock-to-output arc, so the lockup latches behind them are timed in both modes, and the shift path is also timed flat"
 
 # scan
 [[inserted]]

@@ -14,11 +14,15 @@ foreach macro $::env(MACROS) {
 read_db $build_dir/final.odb
 
 # The view leaves out the input driving cell, since the top drives these pins with its own
-# cells and the driver's delay would otherwise sit in every arc.
+# cells and the driver's delay would otherwise sit in every arc. It also leaves scan_mode free:
+# held at 0, it makes scan_out a constant, so the view gave scan_out no arc and the top's lockup
+# latches behind it were unconstrained in both modes. The top holds scan_mode by its own modes.
 set source [open $::env(SDC_FILE)]
 set view_sdc [open $build_dir/view_$corner.sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
+  set line [string trim $line]
+  if {![string match "set_driving_cell *" $line] \
+      && ![string match "set_case_analysis * \\\[get_ports scan_mode\\\]" $line]} {
     puts $view_sdc $line
   }
 }
