@@ -218,6 +218,36 @@ set_dont_touch [get_cells [concat htree_* latency_*]]
 set_dont_touch $lockups
 set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
 
+# useful skew
+# Three kinds of port path end at clock pins that the tree reaches about 60 ps before the mean
+# arrival that the port budgets count from: the stations' skid and output gates, whose enables
+# decode link inputs, and the merge's write pointer, which a read response loads. Sign-off put
+# them up to 17 ps short (runs/signoff_third_pass.rst). Each gate's leaf net gets one buffer
+# more, about 25 ps at the slow corner. With one buffer the write pointer was still 1.0 ps short
+# in sign-off's timing (runs/signoff_third_pass.rst), so its leaf net gets two. The registers behind
+# these pins launch with 60 ps or more to spare.
+set skew_cell BUFx2_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
+set skew_groups {}
+foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK u_station_*.u_out_gate.u_icg/CLK}] {
+  lappend skew_groups [list $gate 1]
+}
+lappend skew_groups [list [get_pins u_merge.fifo_write_ptr*/CLK] 2]
+set skew_count 0
+foreach group $skew_groups {
+  lassign $group pins buffers
+  set before [arrival [lindex $pins 0] slow]
+  for {set k 0} {$k < $buffers} {incr k} {
+    insert_buffer -load_pins $pins -buffer_cell $skew_cell -buffer_name skew_$skew_count \
+      -net_name skew_$skew_count
+    incr skew_count
+  }
+  estimate_parasitics -placement
+  puts [format "useful skew on %s: %d pins, %d buffers, %.1f ps later" \
+    [get_full_name [lindex $pins 0]] [llength $pins] $buffers \
+    [expr {[arrival [lindex $pins 0] slow] - $before}]]
+}
+set_dont_touch [get_cells skew_*]
+
 # tap report
 stand_in_placed_views $partitions $balanced
 check_clock_tree $partitions $balanced
