@@ -1086,6 +1086,17 @@ levels, because their drops add: 2% for the top's grid and 1% inside each
 partition. Every SRAM is counted at 3 mW, 78 mW for the 26 memories. The
 logic power comes from the workload run's activity.
 
+Change after the third sign-off pass: a partition's own current enters
+each of its M5 straps at the partition's centre line in the sign-off's drop
+analysis, and with the die's mesh alone the slices' current ran up to 7 um
+along a 0.12 um strap to the nearest M8 crossing, 2.05% on VDD
+(``runs/signoff_third_pass.rst``). A VDD and a VSS strap on M8 now lie on
+either side of every partition's centre line, 0.55 um from it: the slices
+get an M8 mesh of their own at the die's pitch, placed about that line, and
+the ordering engine, whose mesh of its own cut the die's straps in the 5 um
+gaps above and below it, gets one pair over its width beside the die's mesh
+(``flow/iocu/pdn.tcl``).
+
 Clock tree
 ----------
 

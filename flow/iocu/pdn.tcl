@@ -33,16 +33,149 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 # Each block brings its own M5 straps, which join the M8 mesh through stacked vias.
-set partitions {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend partitions [$inst getName]
+# Sign-off's drop analysis feeds a partition's current into every one of its M5 straps at the
+# partition's centre line. With the die's mesh that current ran up to 7 um along a 0.12 um strap
+# to the next M8 crossing: 14.4 mV on VDD at the slices' centres, 2.05%, in the top's first
+# whole run (runs/signoff_third_pass.rst). So a VDD and a VSS strap now lie on either side of
+# each partition's centre line, 0.55 um from it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slices {}
+set others {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  if {[[$inst getMaster] getName] eq "iocu_slice"} {
+    lappend slices [$inst getName]
+  } else {
+    lappend others [$inst getName]
   }
 }
-define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions
+set partitions [concat $slices $others]
+
+# The slices get their own M8 mesh, of the die's pitch, placed about their centre line; the
+# die's M8 stops at their edges and its M9 passes over them.
+set height [expr {[[[$block findInst [lindex $slices 0]] getMaster] getHeight] / double($dbu)}]
+set first [expr {($height - $centre_strap_width - $centre_strap_spacing) / 2.0}]
+set first [expr {$first - floor($first / $mesh_pitch) * $mesh_pitch}]
+define_pdn_grid -name slices -voltage_domains CORE -macro -instances $slices -starts_with POWER
+add_pdn_stripe -grid slices -layer M8 -width $centre_strap_width -spacing $centre_strap_spacing \
+  -pitch $mesh_pitch -offset $first
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $mesh_via_rows
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The ordering engine stands 5 um from the slices above and below it. A mesh of its own cut the
+# die's straps at its edges, and the straps that the grid generator then added to feed those
+# gaps' rails stood 0.06 um apart (M8 spacing at detailed route). So the die's mesh passes over
+# it as before, and its centre pair is drawn after the grid, below.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $others
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $mesh_via_rows
 
 pdngen
+
+# centre pair of a partition that the die's mesh crosses
+# The straps take the vias that the grid generator made for the slices' mesh, whose crossings
+# have the same widths: M5 straps of 0.12 um, M8 straps of centre_strap_width and M9 of
+# mesh_width. Each must be clear of the die's straps of the other net by the M8 spacing.
+proc via_named {name} {
+  set via [[ord::get_db_block] findVia $name]
+  if {$via eq "NULL"} {
+    error "no via $name in the grid"
+  }
+  return $via
+}
+proc draw_centre_pair {name} {
+  global centre_strap_width centre_strap_spacing
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {[$inst getOrient] ne "R0"} {
+    error "$name: centre pair drawn only for unflipped partitions"
+  }
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set stack [lmap via {VIA56_6_1_78_78 via6_7_120_600_6_1_78_78 via7_8_120_600_6_1_78_78} {via_named $via}]
+  set to_m9 [via_named via8_9_1000_600_5_9_114_114]
+  # bounding box of each stack's pads on M6 and M7, relative to the via centre
+  set pad_boxes {}
+  foreach layer {M6 M7} {
+    set box {}
+    foreach via $stack {
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] ne $layer} continue
+        set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$box eq {}} {
+          set box $edges
+        } else {
+          lassign $box bx1 by1 bx2 by2
+          lassign $edges ex1 ey1 ex2 ey2
+          set box [list [expr {min($bx1, $ex1)}] [expr {min($by1, $ey1)}] \
+            [expr {max($bx2, $ex2)}] [expr {max($by2, $ey2)}]]
+        }
+      }
+    }
+    lappend pad_boxes $layer $box
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set half [expr {round(($centre_strap_width + $centre_strap_spacing) / 2.0 * [$block getDbUnitsPerMicron])}]
+  set width [expr {round($centre_strap_width * [$block getDbUnitsPerMicron])}]
+  lassign [$inst getOrigin] origin_x origin_y
+  foreach net_name {VDD VSS} y [list [expr {$centre - $half}] [expr {$centre + $half}]] {
+    set net [$block findNet $net_name]
+    set xs {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[[$pin_box getTechLayer] getName] eq "M5"} {
+          lappend xs [expr {$origin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        }
+      }
+    }
+    set xs [lsort -integer $xs]
+    set x1 [expr {[lindex $xs 0] - 60}]
+    set x2 [expr {[lindex $xs end] + 60}]
+    set y1 [expr {$y - $width / 2}]
+    set y2 [expr {$y + $width / 2}]
+    foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+      if {[[$other getNet] getName] eq $net_name} continue
+      foreach wire [$other getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $m8} continue
+        if {[$wire xMax] > $x1 && [$wire xMin] < $x2 \
+            && [$wire yMax] > $y1 - 500 && [$wire yMin] < $y2 + 500} {
+          error "$name: the $net_name centre strap comes within 0.5 um of [[$other getNet] getName] on M8"
+        }
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $m8 $x1 $y1 $x2 $y2 STRIPE
+    foreach x $xs {
+      foreach via $stack {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
+      # Where two vias of the stack meet on M6 or M7, their pads differ, and the metal between
+      # them must be one rectangle, as the grid generator draws it.
+      foreach {layer pads} $pad_boxes {
+        lassign $pads px1 py1 px2 py2
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
+          [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}] STRIPE
+      }
+    }
+    set crossings 0
+    foreach other [$net getSWires] {
+      foreach wire [$other getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {$x > $x1 && $x < $x2 && [$wire yMin] < $y1 && [$wire yMax] > $y2} {
+          odb::dbSBox_create $swire $to_m9 $x $y STRIPE
+          incr crossings
+        }
+      }
+    }
+    puts [format "centre strap of %s on %s at %.3f um: %d M5 straps, %d M9 straps" \
+      $name $net_name [expr {$y / double([$block getDbUnitsPerMicron])}] [llength $xs] $crossings]
+  }
+}
+foreach name $others {
+  draw_centre_pair $name
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -40,6 +40,9 @@ set top_m5_pitch 10.8
 set mesh_width 1.0
 set mesh_pitch 10.8
 set mesh_via_rows 6
+# the VDD and VSS straps on either side of a partition's centre line
+set centre_strap_width 0.6
+set centre_strap_spacing 0.5
 
 # static drop
 # Partition powers are estimates until each partition has a workload run of its own, and the
