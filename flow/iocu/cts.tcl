@@ -222,13 +222,17 @@ set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
 # Three kinds of port path end at clock pins that the tree reaches about 60 ps before the mean
 # arrival that the port budgets count from: the stations' skid and output gates, whose enables
 # decode link inputs, and the merge's write pointer, which a read response loads. Sign-off put
-# them up to 17 ps short (runs/signoff_third_pass.rst). Each gate's leaf net gets one buffer
-# more, about 25 ps at the slow corner. With one buffer the write pointer was still 1.0 ps short
-# in sign-off's timing (runs/signoff_third_pass.rst), so its leaf net gets two. The registers behind
-# these pins launch with 60 ps or more to spare.
+# them up to 17 ps short (runs/signoff_third_pass.rst). Each leaf net gets buffers of about
+# 25 ps each at the slow corner: one for the output gates, and two for the skid gates and the
+# write pointer, which one buffer left 6.2 ps and 1.0 ps short in sign-off's timing
+# (runs/signoff_fourth_pass.rst). The registers behind these pins launch with 60 ps or more to
+# spare.
 set skew_cell BUFx2_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
 set skew_groups {}
-foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK u_station_*.u_out_gate.u_icg/CLK}] {
+foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK}] {
+  lappend skew_groups [list $gate 2]
+}
+foreach gate [get_pins {u_station_*.u_out_gate.u_icg/CLK}] {
   lappend skew_groups [list $gate 1]
 }
 lappend skew_groups [list [get_pins u_merge.fifo_write_ptr*/CLK] 2]
