@@ -182,7 +182,8 @@ First review
        budget.
      - make flat-timing: every partition-to-partition and
        partition-to-top path meets hold at the fast corner (worst +29.0 ps
-       on the clean build of b456e03, with the links in the spine), and
+       on the clean build of b456e03 and in make signoff on 01e7341, and
+       +39.4 ps on trial 2 of 321b322, runs/signoff_fourth_pass.rst), and
        hold buffers take 4.5%, 2.8% and 6.4% of cell area in the slice, the
        ordering engine and the top (make layout-report); closed
    * - R12

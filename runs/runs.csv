@@ -42,3 +42,8 @@ top-link-spine-4,iocu,route,-19.4,-68.8,4.2,0,0,n/a
 top-signoff-4ef8fe9,iocu,signoff,-17.2,-85.2,2.9,0,0,11201
 top-skew-1,iocu,route,-1.8,-1.9,4.7,0,0,n/a
 top-skew-2,iocu,route,-1.3,-1.3,3.5,0,0,n/a
+top-signoff-01e7341,iocu,signoff,-17.2,-85.2,2.9,0,0,11201
+top-centre-straps-1,iocu,route,n/a,n/a,n/a,0,2,n/a
+top-centre-straps-2,iocu,route,n/a,n/a,n/a,0,86,n/a
+top-trial-1-47b2532,iocu,signoff,-6.2,-7.8,0.7,0,0,n/a
+top-trial-2-321b322,iocu,signoff,0.0,0.0,2.8,0,0,n/a

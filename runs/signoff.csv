@@ -9,7 +9,7 @@ iocu,exceptions,20
 iocu,hold_slack_ns,0.002857
 iocu,max_delays_ns,11.176
 iocu,period_ns,1.176
-iocu,power_mw,215.229
+iocu,power_mw,235.376
 iocu,setup_slack_ns,-0.01718
 iocu,synth_cells,34908
 iocu,timed_endpoints,65872
@@ -23,7 +23,7 @@ iocu_order,excepted_endpoints,0
 iocu_order,exceptions,4
 iocu_order,hold_slack_ns,0.007393
 iocu_order,period_ns,1.176
-iocu_order,power_mw,20.0133
+iocu_order,power_mw,20.1473
 iocu_order,setup_slack_ns,0.035756
 iocu_order,synth_cells,26779
 iocu_order,timed_endpoints,24686

@@ -13,39 +13,50 @@ placed as `u_order`), with 26 SRAMs.
 
 ## Status
 
-This is the third full pass, on the frozen RTL with the changes listed
-after freeze (specification, section "Changes after freeze"). Every level
-was rebuilt to GDS from a clean clone of b456e03 into an empty build
-folder, with the links in the spine (`runs/link_spine.rst`). The partitions'
-flows and RTL have not changed since 7f4b414, and their layouts are
-identical to those of the second pass. The block is not signed off. The
-ordering engine's whole run on this layout says SIGNOFF PASS, the slice's
-says SIGNOFF OPEN on its size alone, and the top's first whole run to
-reach a verdict says SIGNOFF FAIL, on IR drop and on the constraints of 20
-scan lockup latches. Each miss stands in `signoff/pending` with its
-figure, and the runs are recorded in `runs/signoff_third_pass.rst`.
+This is the fourth full pass, on the frozen RTL with the changes listed
+after freeze (specification, section "Changes after freeze"). The block is
+not signed off.
+
+`make signoff` ran in one call for the first time, on a clean clone of
+01e7341 (the layout of the third pass) into an empty build folder: every
+level from RTL to GDS, the sign-off command whole on each level, then our
+own checks, in 4 h 30 min (`runs/signoff_fourth_pass.rst`). The ordering engine says SIGNOFF PASS,
+the slice SIGNOFF OPEN on its size alone, and the top SIGNOFF OPEN, its
+misses all on that commit's pending list; our own flat timing misses by
+25.5 ps, and the other own checks pass.
+
+Four later commits answer the top's misses of that layout: the
+partitions' timing views with `scan_mode` free (ac678d0), useful skew on
+the port paths (47975a1, 321b322), and power straps on either side of each
+partition's centre line (47b2532). They were judged by `--only` runs of
+the sign-off command on trial builds, which rebuilt the views and the top
+from the committed scripts, and no whole run has judged their layout yet
+(`runs/signoff_fourth_pass.rst`). The pending list is that of 321b322:
+the rows for IR drop, slack and the
+unconstrained lockup latches are gone, since those checks pass there.
 
 | level | run | verdict | misses (all else passes) |
 |---|---|---|---|
-| `iocu_order` | whole, e3aaf66 (layout of 7f4b414, the same as now); bench figures renewed with `--only bench --record` on 651ae13 | SIGNOFF PASS | none |
-| `iocu_slice` | whole with `--record`, clean build of b456e03 | SIGNOFF OPEN | size 65,935 cells (limit 60,000) |
-| `iocu` | whole with `--record`, clean build at 4ef8fe9 (layout of 28ae80b) | SIGNOFF FAIL | IR drop 2.053% (limit 2%); 20 lockup latch inputs unconstrained; setup -17.2 ps on 6 port paths; levels (the slice is OPEN, and the clean build holds no run of the ordering engine); throughput goal |
+| `iocu_order` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF PASS | none |
+| `iocu_slice` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF OPEN | size 65,935 cells (limit 60,000) |
+| `iocu` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF OPEN | IR drop 2.053% on VDD and 2.095% on VSS (limit 2%); 20 lockup latch inputs unconstrained; setup -17.2 ps on 6 port paths; levels (the slice's size); throughput goal |
+| `iocu` | `--only` runs on two trial builds (`runs/signoff_fourth_pass.rst`): trial 1 of 47b2532, trial 2 of 321b322 | no verdict | trial 2: slack and electrical pass; trial 1: ir, grid, LVS and crossings, constrained and clocks pass; DRC, power, equivalence and the rest not run on either |
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps; top: setup -17.2 ps (6 endpoints), hold +2.9 ps (sign-off, on the partitions' views) | sign-off runs above |
-| flat timing across the levels | func, slow: worst setup -25.5 ps (`mesh_rsp_header[3]` into the merge's write pointer); every partition-to-partition and partition-to-top path meets setup (worst +4.4 ps, `u_slice1` to the top) and hold (worst +29.0 ps, fast); hold everywhere +4.2 ps or better | `make flat-timing` on the clean build of b456e03 |
-| H-tree tap spread at most 20 ps | 13.6 ps slow, 13.7 ps fast | `make clock-report`, same build |
-| insertion at most 600 ps, flat skew at most 100 ps | 528.7 ps and 56.8 ps slow, 334.7 ps and 41.2 ps fast, over 93,891 registers of all levels | `make clock-report`, same build |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps (`make signoff` on 01e7341); top: setup 0.0 ps, hold +2.8 ps on 321b322 (trial 2), against -17.2 ps and +2.9 ps on 01e7341 | sign-off slack check |
+| flat timing across the levels | 321b322 (trial 2): worst setup -35.3 ps (`rc_cpl_data[463]`, functional, slow) and -25.2 ps (`scan_out[2]`, shift, slow), both port paths that sign-off meets; every partition-to-partition and partition-to-top path meets setup (+87.3 ps or better) and hold (+39.4 ps or better); hold everywhere +3.1 ps or better | `make flat-timing`, trial 2 |
+| H-tree tap spread at most 20 ps | 14.2 ps slow, 14.4 ps fast | `make clock-report`, trial 2 |
+| insertion at most 600 ps, flat skew at most 100 ps | 561.5 ps and 74.9 ps slow, 343.8 ps and 37.9 ps fast, over 93,891 registers of all levels | `make clock-report`, trial 2 |
 | one 64-byte request per cycle, at least 54.0 GB/s | 52.65 GB/s (workload) | sign-off bench check |
 | non-dependent write's invalidate within 9 cycles | worst 8 cycles | test=bound |
-| coverage 90% of lines and branches | top 99.68% / 99.59%, slice 99.77% / 99.72% | sign-off coverage check, whole runs above |
-| mutants 85% (control 70%) | top 28 of 30 and 19 of 20 with the cases of d42d3d1; slice 28 of 30 (control 20 of 20); ordering engine 27 of 30 | `runs/mutants.rst` |
+| coverage 90% of lines and branches | top 99.68% / 99.59%, slice 99.77% / 99.72%, ordering engine 100% / 100% | sign-off coverage check, `make signoff` on 01e7341 |
+| mutants 85% (control 70%) | top 28 of 30 and 19 of 20; slice 28 of 30 (control 20 of 20); ordering engine 27 of 30 | `runs/mutants.rst` |
 | utilization 52% slice, 55% ordering engine | 55.4% and 61.9% routed; the targets give cores of 37,460 and 10,262 um2 (specification, section "RTL freeze") | `make layout-report` |
 | channels at most 12 um | 11.99 um (centre), 5.09 and 5.16 um (spine) | `make layout-report` |
 | SLVT at most 28% per level | slice 7.9%, ordering engine 2.8%, top 7.4% | `make layout-report` |
 | hold buffers under 10% of cell area | slice 4.48%, ordering engine 2.84%, top 6.44% | `make layout-report` |
-| static IR drop (1% a partition, 2% the block) | ordering engine 0.41%, slice 0.24%, block 2.053% (VDD) | sign-off ir check |
+| static IR drop (1% a partition, 2% the block) | ordering engine 0.41%, slice 0.24%; block 1.58% VDD and 1.39% VSS on 47b2532 (trial 1; 321b322 changes only the clock tree), against 2.053% and 2.095% on 01e7341 | sign-off ir check |
 | scan chains through every level | 8 chains at the top, shift and compare pass | `make scan-check` |
 | no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
 | slice about 20,000 cells | 65,935 (limit 60,000) | sign-off size check |
@@ -54,30 +65,16 @@ figure, and the runs are recorded in `runs/signoff_third_pass.rst`.
 Open, with their reasons in `signoff/pending`, `doc/design_review.rst` and
 `runs/`:
 
-- The top's static IR drop on VDD is 2.053% against 2%, inside
-  `u_slice1`. The M5 to M8 connections were limited to
-  six via rows in 28ae80b to clear the M6 width rule, and that raised it.
-- 20 scan lockup latches between the partitions' chains are unconstrained,
-  because the partitions' timing views are written with `scan_mode` held
-  at 0, which leaves `scan_out` without an arc. The views need that case
-  analysis left out.
-- Six port paths of the top miss setup by up to 17.2 ps: the link inputs
-  `link_w2e_out_ready` and `link_e2w_in_valid` into the stations'
-  clock-gate enables, and `mesh_rsp_header[3]` into the response merge's
-  write pointer. Flat timing shows the merge path at -25.5 ps. In two
-  trials, one buffer on each of these clock pins took sign-off setup to
-  -1.0 ps on one endpoint with hold and slew still passing; it is not in
-  the flow until the clocks check has judged it
-  (`runs/signoff_third_pass.rst`).
+- No whole run has judged the top's layout at 321b322. Its DRC, power,
+  equivalence and the other checks that the trials left out, and the
+  record row, wait for the next `make signoff`.
+- Flat timing misses on two port paths that sign-off meets, one of them
+  behind a scan lockup latch that opens on the falling edge
+  (`runs/signoff_fourth_pass.rst`).
 - Throughput is 52.65 GB/s against 54.0. The lost cycles are those in
   which the order queue is nearly full, and the strict release order is the
   likely limit (`runs/throughput.rst`).
 - The slice is over its locked size limit (`runs/first_synthesis.rst`).
-- `make signoff` has not yet run in one call. In this pass its parts ran
-  from a clean clone: every level's build, the slice's whole run, the
-  top's whole run (three hours) and our own checks. The ordering engine's
-  whole run was left out for time. The clock report and flat timing did
-  not build the top's extraction first, which 3f623b3 mends.
 - Three mutants of the top (5, 11, 111), two of the slice and three of the
   ordering engine survive, each with its reason in `runs/mutants.rst`.
 
