@@ -68,9 +68,10 @@ The fixes
 Each fix answers one miss of the top's third whole run. The trial build
 is a copy of a build of the third pass, in which the flow rebuilt the
 partitions' timing views and the whole top from the committed scripts at
-the usual thread count (8). Its sign-off runs took the partitions' power
-from copies of their own runs' reports in this pass's ``make signoff``
-build, whose layouts are the same.
+the usual thread count (8). The partitions' own runs are those of this
+pass's ``make signoff`` build, whose partition layouts are the same;
+their reports were copied into the trial builds, which the drop analysis
+reads for the partitions' power (see "Power straps" for a catch).
 
 Partitions' timing views (ac678d0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,17 +187,31 @@ over its width, drawn after the grid with the generator's own vias. Drawn
 without the generator's M6 pad rectangle between the stacked vias, the
 second trial ended with 86 ``Rect Only`` violations on M6; with it, 0.
 
-``--only ir`` on the trial build, the partitions counted at the power of
-their own runs (46.7 mW each slice, 20.1 mW the ordering engine)::
+``--only ir`` on trial 1 read::
 
-   PASS  ir           2 of 3 items passed
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row iocu:ir: remove the row
+
+with VDD at 1.58% and VSS at 1.39%, but that run gave the partitions no
+power: the copied reports name the partitions' GDS files by their hash,
+and the trial build's own GDS files differ from those of the
+``make signoff`` build in their stream headers alone (the DEF and netlist
+hashes match), so the drop analysis took 0 W for each partition, as its
+script shows. Trial 2's first ``--only ir`` run did the same. With the
+partitions' GDS files of the ``make signoff`` build copied into trial 2's
+folder, every input that the reports name matched, and the run counted
+46.7 mW for each slice and 20.1 mW for the ordering engine::
+
+   FAIL  ir           2 of 3 items passed, 1724 s
          fail pending/*: nothing fails under the pending row iocu:ir: remove the row
          note: static, with ideal supplies: VDD over its 62 pin shapes on M9; VSS over its 62 pin shapes on M9
 
-VDD drops 1.58% (11.1 mV) and VSS 1.39% (9.7 mV), both worst at the die's
-south centre. Grid and LVS pass on the same trial build. Trial 2's
-``--only ir`` run, on the layout of 321b322, had not ended when this was
-written.
+VDD drops 1.54% (10.8 mV) and VSS 1.38% (9.7 mV), both worst at the die's
+south centre; the partitions' centres now drop about 7.8 mV on VDD
+(1.1%), against 14.4 mV and 14.7 mV on 01e7341. The pending row is gone
+at 321b322. The message of 47b2532 gives trial 1's figures as if the
+partitions had been counted; these are the figures. Grid and LVS pass on
+trial 1.
 
 Own checks on the trial builds
 ------------------------------

@@ -40,7 +40,7 @@ unconstrained lockup latches are gone, since those checks pass there.
 | `iocu_order` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF PASS | none |
 | `iocu_slice` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF OPEN | size 65,935 cells (limit 60,000) |
 | `iocu` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF OPEN | IR drop 2.053% on VDD and 2.095% on VSS (limit 2%); 20 lockup latch inputs unconstrained; setup -17.2 ps on 6 port paths; levels (the slice's size); throughput goal |
-| `iocu` | `--only` runs on two trial builds (`runs/signoff_fourth_pass.rst`): trial 1 of 47b2532, trial 2 of 321b322 | no verdict | trial 2: slack and electrical pass; trial 1: ir, grid, LVS and crossings, constrained and clocks pass; DRC, power, equivalence and the rest not run on either |
+| `iocu` | `--only` runs on two trial builds (`runs/signoff_fourth_pass.rst`): trial 1 of 47b2532, trial 2 of 321b322 | no verdict | trial 2: slack, electrical and ir pass; trial 1: grid, LVS, crossings, constrained and clocks pass; DRC, power, equivalence and the rest not run on either |
 
 | target (requirements) | measured | run |
 |---|---|---|
@@ -56,7 +56,7 @@ unconstrained lockup latches are gone, since those checks pass there.
 | channels at most 12 um | 11.99 um (centre), 5.09 and 5.16 um (spine) | `make layout-report` |
 | SLVT at most 28% per level | slice 7.9%, ordering engine 2.8%, top 7.4% | `make layout-report` |
 | hold buffers under 10% of cell area | slice 4.48%, ordering engine 2.84%, top 6.44% | `make layout-report` |
-| static IR drop (1% a partition, 2% the block) | ordering engine 0.41%, slice 0.24%; block 1.58% VDD and 1.39% VSS on 47b2532 (trial 1; 321b322 changes only the clock tree), against 2.053% and 2.095% on 01e7341 | sign-off ir check |
+| static IR drop (1% a partition, 2% the block) | ordering engine 0.41%, slice 0.24%; block 1.54% VDD and 1.38% VSS on 321b322 (trial 2, with the partitions counted at their own runs' power), against 2.053% and 2.095% on 01e7341 | sign-off ir check |
 | scan chains through every level | 8 chains at the top, shift and compare pass | `make scan-check` |
 | no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
 | slice about 20,000 cells | 65,935 (limit 60,000) | sign-off size check |
