@@ -11,6 +11,8 @@ placed as `u_order`), with 26 SRAMs.
 
 ![Routed top level](runs/iocu_final.png)
 
+The routed top of 321b322 (trial 2 in `runs/signoff_fourth_pass.rst`).
+
 ## Status
 
 This is the fourth full pass, on the frozen RTL with the changes listed
