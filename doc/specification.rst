@@ -1364,6 +1364,38 @@ starts.
        dispatch of reads and of the order head through ``disp_hold`` the
        block never drains)
 
+Size ceilings
+~~~~~~~~~~~~~
+
+Every level came out of the first synthesis well above the estimates, for
+storage that the estimates did not count (byte enables of each buffered
+line, pending-row addresses and masks, strict-read lines in the slice; the
+inbound register, link stations, read-data entries and the memory request
+register at the top). No function was cut or added for size. From RTL freeze
+on, the planned size of each level is that of its frozen netlist, and the
+size ceiling (``cells`` in the limits) is twice the planned size. The
+sign-off size check allows 1.5 times the ceiling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirements' estimate
+     - planned size (frozen RTL, depth 36)
+     - ceiling
+   * - ``iocu_slice``
+     - 20,000
+     - 66,000
+     - 132,000
+   * - ``iocu_order``
+     - 19,000
+     - 27,000
+     - 54,000
+   * - ``iocu`` (own cells)
+     - 14,000
+     - 35,000
+     - 70,000
+
 RTL freeze
 ==========
 

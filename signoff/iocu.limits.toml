@@ -1,7 +1,7 @@
 # Top level: its own logic, the H-tree, and the five partitions as hardened blocks.
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 70000
 
 [limits]
 ir_drop_pct = 2.0
@@ -79,3 +79,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_gbytes_per_s"
 min = 54.0
+
+# 2:1 outline around two slices of the 52% outline side by side, one channel and the edge strips.
+[[goal]]
+figure = "die_area_um2"
+min = 231000.0
+max = 240000.0

@@ -1,7 +1,7 @@
 # Ordering engine, hardened and placed once.
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 54000
 
 [limits]
 ir_drop_pct = 1.0
@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at 55% utilization (cells, taps and memories over the core, routed), from the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 10600.0
+max = 11050.0

@@ -1,7 +1,7 @@
 # Coherence slice, hardened and placed four times.
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 132000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at 52% utilization (cells, taps and memories over the core, routed), from the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 38000.0
+max = 39600.0
