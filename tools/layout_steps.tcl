@@ -12,6 +12,14 @@ proc repair_after_route {hold_margin rules} {
     -route_args {-spread_off_track}
 }
 
+# The ECO's repairs on the extracted routes: setup and hold with margins, and slew and
+# capacitance within the limits in force, routed and extracted again round by round.
+proc repair_eco {setup_margin hold_margin cap_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -design_args [list -cap_margin $cap_margin] \
+    -route_args {-spread_off_track}
+}
+
 # The router's checker alone, writing what is left to the report
 proc check_route {drc_report} {
   detailed_route -check_only -output_drc $drc_report
