@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $twin_area - $area}]
   }
 }
-set used_area [expr {($cell_area + $scan_area) * (1.0 + $placement_growth) + $macro_area}]
+set used_area [expr {($cell_area + $scan_area) * (1.0 + $routed_growth) + $macro_area}]
 
 # A zero width is derived from the netlist at the target utilization.
 if {$core_width == 0} {
@@ -51,8 +51,8 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set planned_utilization [expr {100.0 * $used_area / ($core_width * $core_height)}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts [format "netlist: cells %.1f um2, scan flops %.1f um2 more, macros %.1f um2" $cell_area $scan_area $macro_area]
-puts [format "utilization expected after placement (cells %.0f%% more): %.1f%%" \
-  [expr {100.0 * $placement_growth}] $planned_utilization]
+puts [format "utilization expected after routing (cells %.0f%% more): %.1f%%" \
+  [expr {100.0 * $routed_growth}] $planned_utilization]
 
 # A fixed outline holds only while the netlist stays near the area that sized
 # it. Beyond 4 points the placement check fails anyway, so stop here.

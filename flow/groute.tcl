@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_report_file $build_dir/groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -5,15 +5,16 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 
 # floorplan
-# The slices leave a spine 90.18 um tall. Channels of 5.13 um above and below
-# leave u_order a core 77.76 um tall (die 79.92). Synthesis gives 3,680 um2 of
-# cells, scan flops add 437 um2 (5,990 flops), and placement added 7% to
-# that, so with 562 um2 of memories u_order holds 4,967 um2, or 9,031 um2 of
-# core at 55%, and a core 116.15 um wide (die 118.31).
+# The slices leave a spine about 110.7 um tall. Channels of about 6 um above
+# and below leave u_order a core 96.39 um tall (357 rows), so that it stays
+# narrow and the top keeps room in the east half of the spine, where the
+# slices' inner corners are. The width follows from the netlist at 55%. Cells
+# grew by 17% from synthesis (with scan flops) to the routed layout in this
+# outline, where cells, taps and memories took 5,701 um2 of 10,160 (56.1%).
 set utilization 0.55
-set placement_growth 0.07
-set core_width 116.154
-set core_height 77.76
+set routed_growth 0.17
+set core_width 0
+set core_height 96.39
 set core_margin 1.08
 
 # Header and byte-enable memories at the east end, both with pins facing west.
@@ -31,10 +32,10 @@ set min_row_width 14.0
 # its north end.
 set port_origin {west north}
 set port_groups {
-  {left  0.5  5.0 {ret_* done_*}}
-  {left  5.0 35.0 {disp_*}}
-  {left 35.5 38.5 {rst_n scan_*}}
-  {left 39.0 78.0 {req_*}}
+  {left  0.5  6.0 {ret_* done_*}}
+  {left  6.0 43.5 {disp_*}}
+  {left 44.0 47.0 {rst_n scan_*}}
+  {left 47.5 96.0 {req_*}}
 }
 set clock_port {clk left 0.50}
 set port_layers_horizontal M4
@@ -43,6 +44,11 @@ set port_layers_vertical {M3 M5}
 # power grid
 set strap_pitch 5.4
 set strap_width 0.12
+
+# repair
+# Repairs before routing keep these shares of each slew and capacitance limit in hand, in percent.
+set slew_margin 15
+set cap_margin 15
 
 # placement
 set place_density 0.65
@@ -66,3 +72,10 @@ set hold_margin 5
 
 # global route
 set route_layer_adjustment 0.25
+
+# ECO
+# slew limit of the last repairs (ps; the constraints allow 250), share of each capacitance
+# limit kept in hand (percent), and setup slack to aim for (ps)
+set eco_max_transition 225
+set eco_cap_margin 10
+set eco_setup_margin 5

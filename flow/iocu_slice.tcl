@@ -5,23 +5,16 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 
 # floorplan
-# The outline is sized for the placed netlist. Synthesis gives 10,391 um2 of
-# cells, scan flops add 1,344 um2 (18,435 flops, 0.073 um2 each), and taps,
-# ties, the scan-enable tree and repair add 6% to that in placement, so with
-# 5,921 um2 of memories the slice holds 18,360 um2, or 35,310 um2 of core at
-# 52%. Two slices, the 12 um centre channel and two 6 um side strips make the
-# die width, which must be twice the die height, two slices plus the spine.
-# The spine is 90 um tall, because the top's traffic between its west and
-# east halves crosses the centre there, and a trial with 75.6 um had about
-# 5,300 wires crossing where some 3,500 tracks fit. A core 114.48 um tall
-# (die 116.64) then needs 308.4 um of width. The core is 309.26 um wide (die
-# 311.42), sized for an earlier netlist, and the die is 646.9 x 323.5 um.
-# u_order stands 79.9 um tall and 118.3 um wide, so 193 um of top area faces
-# the east slices' inner corners, more than the port groups below that feed
-# the spine centre take.
+# The core width follows from the netlist at the target utilization. Cells
+# grew by 16% from synthesis (with scan flops) to the routed layout of
+# 01e7341, where cells, taps and memories took 19,610 um2. The core keeps its
+# height of 114.48 um, so that the memory row and the port groups stay as they
+# are, and comes to about 329.5 um wide. Two slices, the 12 um centre channel
+# and two 6 um side strips make the top about 687 um wide, and the 2:1 die
+# then leaves a spine of about 110 um between the north and south slices.
 set utilization 0.52
-set placement_growth 0.06
-set core_width 309.258
+set routed_growth 0.16
+set core_width 0
 set core_height 114.48
 set core_margin 1.08
 
@@ -69,6 +62,11 @@ set port_layers_vertical M5
 set strap_pitch 5.4
 set strap_width 0.12
 
+# repair
+# Repairs before routing keep these shares of each slew and capacitance limit in hand, in percent.
+set slew_margin 15
+set cap_margin 15
+
 # placement
 set place_density 0.62
 
@@ -93,3 +91,10 @@ set hold_margin 5
 
 # global route
 set route_layer_adjustment 0.25
+
+# ECO
+# slew limit of the last repairs (ps; the constraints allow 250), share of each capacitance
+# limit kept in hand (percent), and setup slack to aim for (ps)
+set eco_max_transition 225
+set eco_cap_margin 10
+set eco_setup_margin 5

@@ -27,17 +27,24 @@ $(BUILD)/%/cts.odb: FORCE | $(BUILD)/%/place.odb
 	$(call stage,$(BUILD)/$*/place.odb.sum flow/cts.tcl $(FLOW_COMMON),$(DONT_USE) $(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log)
 
-# routing
+# routing and the ECO
+# The ECO stage restarts from the routed database, so that a change to its script redoes only
+# that stage. It writes the final database, and fills the rows.
 groute-%: $(BUILD)/%/groute.odb ;
-route-%: $(BUILD)/%/final.odb ;
+route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/final.odb ;
 
 $(BUILD)/%/groute.odb: FORCE | $(BUILD)/%/cts.odb
 	$(call stage,$(BUILD)/$*/cts.odb.sum flow/groute.tcl $(FLOW_COMMON),$(DONT_USE) $(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/groute.tcl 2>&1 | tee $(@D)/groute.log)
 
-$(BUILD)/%/final.odb: FORCE | $(BUILD)/%/groute.odb
+$(BUILD)/%/route.odb: FORCE | $(BUILD)/%/groute.odb
 	$(call stage,$(BUILD)/$*/groute.odb.sum flow/route.tcl $(FLOW_COMMON),$(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/route.tcl 2>&1 | tee $(@D)/route.log)
+
+$(BUILD)/%/final.odb: FORCE | $(BUILD)/%/route.odb
+	$(call stage,$(BUILD)/$*/route.odb.sum flow/eco.tcl $(FLOW_COMMON),$(FAST_LIB_FILES),\
+	  $(level_env) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log)
 
 # GDS
 # The kit's memories have no layout of their own, so they stay empty cells.

@@ -14,7 +14,7 @@ set chain_ends [get_cells scan_end_*]
 unset_dont_touch $chain_ends
 buffer_ports
 set_dont_touch $chain_ends
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/place.check.rpt

@@ -115,3 +115,32 @@ proc open_stage {previous} {
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
 }
+
+# nets named in the router's report
+proc violating_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc clear_violations {report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [violating_nets $report]
+    if {[llength $nets] == 0} {
+      return
+    }
+    puts "route round $round: [llength $nets] nets with violations routed again"
+    reroute_first $nets $report
+  }
+}

@@ -62,7 +62,6 @@ set south_slice_y $edge_strip
 set north_slice_y [expr {$die_h - $edge_strip - $slice_h}]
 
 # u_order sits at the east end of the spine, its east edge in line with the slices'.
-set order_x [expr {$die_w - $slice_x - $order_w}]
 set order_y [expr {($die_h - $order_h) / 2.0}]
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] \
@@ -107,7 +106,9 @@ foreach {name orient} $slice_instances {
   set y [on_tracks $y $slice_h $mirror_y M4 y $y_direction]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
-set order_x [on_tracks $order_x $order_w 0 M5 x down]
+# Its east edge must not pass the slices' as placed, or it reaches into the east strip.
+set order_x [um [[[$block findInst u_slice1] getBBox] xMax]]
+set order_x [on_tracks [expr {$order_x - $order_w}] $order_w 0 M5 x down]
 set order_y [on_tracks $order_y $order_h 0 M4 y down]
 place_macro -macro_name $order_instance -location [list $order_x $order_y] -orientation R0 -exact
 
@@ -176,6 +177,11 @@ puts [format "channels: centre %.3f, u_order to slices %.3f; top area facing the
 if {$centre_channel > $max_channel || $order_channel > $max_channel} {
   error "a channel between partitions is wider than $max_channel um"
 }
+set order_gap [um [expr {min([[box_of $order_instance] yMin] - [[box_of u_slice1] yMax], \
+  [[box_of u_slice3] yMin] - [[box_of $order_instance] yMax])}]]
+if {$order_gap < 2 * $row_height} {
+  error "$order_instance leaves only $order_gap um to a slice: its height no longer fits the spine"
+}
 if {$east_face < 70.0} {
   error "only $east_face um of top area faces the east slices' inner corners"
 }
@@ -195,13 +201,22 @@ proc pin_centre {inst_name pin_name} {
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set centre_x [um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 set centre_y [expr {$die_h / 2.0}]
-set arm [expr {$centre_x - [lindex [pin_centre u_slice0 clk] 0]}]
+lassign $clock_site_size site_w site_h
+set top_tap_x [expr {$centre_x - 2 * $site_w}]
+
+# Each arm stands where its wires to the two slice leaves and to its third tap are equally
+# long. At the midpoint of the arm the top's own tap, next to the split, was 17 ps early at
+# the clock tree with the slices of 329 um. The west arm's place follows from the top's tap,
+# and the east arm mirrors it, since u_order's tap lies about a leaf's distance beyond it.
+lassign [pin_centre u_slice0 clk] leaf_x leaf_y
+set leaf_dy [expr {$centre_y - $leaf_y - $clock_leaf_offset}]
+set arm_x [expr {($top_tap_x + $leaf_x - $leaf_dy) / 2.0}]
 set sites [dict create \
   root [list $centre_x [expr {$edge_strip / 2.0}]] \
   trunk [list $centre_x [expr {($edge_strip + $centre_y) / 2.0}]] \
   split [list $centre_x $centre_y] \
-  arm_west [list [expr {$centre_x - $arm / 2.0}] $centre_y] \
-  arm_east [list [expr {$centre_x + $arm / 2.0}] $centre_y]]
+  arm_west [list $arm_x $centre_y] \
+  arm_east [list [expr {2 * $centre_x - $arm_x}] $centre_y]]
 
 # Each leaf site is just off its slice's clock pin, in the spine.
 foreach {name orient} $slice_instances {
@@ -211,8 +226,19 @@ foreach {name orient} $slice_instances {
 }
 lassign [pin_centre $order_instance clk] x y
 dict set sites tap_$order_instance [list [expr {$x - $clock_leaf_offset}] $y]
-lassign $clock_site_size site_w site_h
-dict set sites tap_top [list [expr {$centre_x - 2 * $site_w}] $centre_y]
+dict set sites tap_top [list $top_tap_x $centre_y]
+
+# wire from each arm to its taps, along the die's axes
+foreach {arm taps} {arm_west {leaf_u_slice0 leaf_u_slice2 tap_top} \
+    arm_east {leaf_u_slice1 leaf_u_slice3 tap_u_order}} {
+  lassign [dict get $sites $arm] ax ay
+  set lengths {}
+  foreach tap $taps {
+    lassign [dict get $sites $tap] tx ty
+    lappend lengths [format "%s %.1f" $tap [expr {abs($tx - $ax) + abs($ty - $ay)}]]
+  }
+  puts "H-tree $arm at [format %.2f $ax]: [join $lengths {, }] um"
+}
 
 set htree_file [open $out_dir/floorplan.htree.tcl w]
 dict for {name centre} $sites {

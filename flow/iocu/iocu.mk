@@ -17,7 +17,7 @@ IOCU_COMMON = flow/iocu/settings.tcl flow/iocu/common.tcl tools/layout_hooks.tcl
 IOCU_CORNERS_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   IOCU_FAST_BLOCK_LIBS="$(subst view_slow,view_fast,$(IOCU_BLOCK_LIBS))"
 
-.PHONY: floorplan-iocu pdn-iocu place-iocu route-estimate-iocu cts-iocu groute-iocu route-iocu spef-iocu \
+.PHONY: floorplan-iocu pdn-iocu place-iocu route-estimate-iocu cts-iocu groute-iocu route-iocu eco-iocu spef-iocu \
   gds-iocu images-iocu
 
 floorplan-iocu: $(IOCU_BUILD)/floorplan.odb ;
@@ -26,7 +26,8 @@ place-iocu: $(IOCU_BUILD)/place.odb ;
 route-estimate-iocu: $(IOCU_BUILD)/route_estimate.guide ;
 cts-iocu: $(IOCU_BUILD)/cts.odb ;
 groute-iocu: $(IOCU_BUILD)/groute.odb ;
-route-iocu: $(IOCU_BUILD)/final.odb ;
+route-iocu: $(IOCU_BUILD)/route.odb ;
+eco-iocu: $(IOCU_BUILD)/final.odb ;
 spef-iocu: $(IOCU_BUILD)/final_slow.spef $(IOCU_BUILD)/final_fast.spef ;
 gds-iocu: $(IOCU_BUILD)/final.gds ;
 
@@ -57,10 +58,16 @@ $(IOCU_BUILD)/groute.odb: FORCE | $(IOCU_BUILD)/cts.odb
 	  $(FAST_LIB_FILES),\
 	  $(IOCU_ENV) $(IOCU_CORNERS_ENV) ROUTE_STEP=global $(LAYOUT) flow/iocu/route.tcl 2>&1 | tee $(@D)/groute.log)
 
-$(IOCU_BUILD)/final.odb: FORCE | $(IOCU_BUILD)/groute.odb
+$(IOCU_BUILD)/route.odb: FORCE | $(IOCU_BUILD)/groute.odb
 	$(call stage,$(IOCU_BUILD)/groute.odb.sum flow/iocu/route.tcl flow/iocu/clock_checks.tcl $(IOCU_COMMON),\
 	  $(FAST_LIB_FILES),\
 	  $(IOCU_ENV) $(IOCU_CORNERS_ENV) ROUTE_STEP=detailed $(LAYOUT) flow/iocu/route.tcl 2>&1 | tee $(@D)/route.log)
+
+# The ECO restarts from the routed database, and writes the final one.
+$(IOCU_BUILD)/final.odb: FORCE | $(IOCU_BUILD)/route.odb
+	$(call stage,$(IOCU_BUILD)/route.odb.sum flow/iocu/eco.tcl flow/iocu/clock_checks.tcl $(IOCU_COMMON),\
+	  $(FAST_LIB_FILES),\
+	  $(IOCU_ENV) $(IOCU_CORNERS_ENV) $(LAYOUT) flow/iocu/eco.tcl 2>&1 | tee $(@D)/eco.log)
 
 # Each corner is extracted and timed in a session of its own, with only its own libraries read.
 $(IOCU_BUILD)/final_slow.spef: FORCE | $(IOCU_BUILD)/final.odb

@@ -83,6 +83,10 @@ proc via_named {name} {
   }
   return $via
 }
+proc dbu_of {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc draw_centre_pair {name} {
   global centre_strap_width centre_strap_spacing
   set block [ord::get_db_block]
@@ -133,15 +137,30 @@ proc draw_centre_pair {name} {
     set x2 [expr {[lindex $xs end] + 60}]
     set y1 [expr {$y - $width / 2}]
     set y2 [expr {$y + $width / 2}]
+    # M8 wires of a micron's width need a micron's spacing along long runs, narrower ones half
+    # of that. A die strap of the same net that close to the centre strap already lies about a
+    # micron from the centre line, and serves in its place: drawn beside it, the centre strap
+    # broke the M8 spacing to it.
+    set served ""
     foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-      if {[[$other getNet] getName] eq $net_name} continue
       foreach wire [$other getWires] {
         if {[$wire isVia] || [$wire getTechLayer] ne $m8} continue
+        set wide [expr {max([$wire yMax] - [$wire yMin], $width) >= [dbu_of 0.99975]}]
+        set spacing [dbu_of [expr {$wide ? 1.0 : 0.5}]]
         if {[$wire xMax] > $x1 && [$wire xMin] < $x2 \
-            && [$wire yMax] > $y1 - 500 && [$wire yMin] < $y2 + 500} {
-          error "$name: the $net_name centre strap comes within 0.5 um of [[$other getNet] getName] on M8"
+            && [$wire yMax] > $y1 - $spacing && [$wire yMin] < $y2 + $spacing} {
+          if {[[$other getNet] getName] ne $net_name} {
+            error "$name: the $net_name centre strap comes within the M8 spacing of [[$other getNet] getName]"
+          }
+          set served [expr {([$wire yMin] + [$wire yMax]) / 2}]
         }
       }
+    }
+    if {$served ne ""} {
+      puts [format "centre strap of %s on %s: the die's strap at %.3f um serves, %.3f um from the centre line" \
+        $name $net_name [expr {$served / double([$block getDbUnitsPerMicron])}] \
+        [expr {abs($served - $centre) / double([$block getDbUnitsPerMicron])}]]
+      continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $m8 $x1 $y1 $x2 $y2 STRIPE

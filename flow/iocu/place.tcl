@@ -172,7 +172,7 @@ foreach {layers adjustment} $route_layer_adjustments {
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # The mouth blockages only steer the placer. Taps stand under them, which the placement check

@@ -1,4 +1,4 @@
-# Top-level routing: global route, which must end without overflow, then detailed route and fill
+# Top-level routing: global route, which must end without overflow, then detailed route
 
 source flow/iocu/settings.tcl
 source tools/layout_hooks.tcl
@@ -106,21 +106,6 @@ repair_routed_design $hold_margin $rules
 set_dont_use $::env(DONT_USE)
 report_timing_summary
 
-# Each Vt has its own fillers, since a gap takes the implant of the cells beside it.
-set fillers {}
-foreach vt $::env(VT_TAGS) {
-  foreach cell $filler_cells {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-
 # The check lists every violation that is left in its report.
 check_routes $out_dir/route.drc.rpt
 set file [open $out_dir/route.drc.rpt]
@@ -130,3 +115,4 @@ puts "detailed route: $violations violations left"
 if {$violations > 0} {
   error "detailed route leaves $violations violations ($out_dir/route.drc.rpt)"
 }
+write_db $out_dir/route.odb

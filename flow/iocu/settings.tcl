@@ -53,6 +53,9 @@ set bump_pitch 40
 set bump_size 16
 
 # placement
+# Repair before routing keeps these shares of each slew and capacitance limit in hand, in percent.
+set slew_margin 15
+set cap_margin 15
 set place_density 0.35
 # spine area at each mouth of the centre channel, and its cell density in percent
 set mouth_depth 5.4
@@ -104,3 +107,10 @@ set scan_chains {clk 7 apb_pclk 1}
 set scan_length_spread 2
 # The two-flop synchronizers stay plain flops outside the chains.
 set scan_excluded {*_sync.stage*}
+
+# ECO
+# slew limit of the last repairs (ps; the constraints allow 250), share of each capacitance
+# limit kept in hand (percent), and setup slack to aim for (ps)
+set eco_max_transition 225
+set eco_cap_margin 10
+set eco_setup_margin 5
