@@ -919,6 +919,10 @@ both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are high, and every
 clock gate is forced on through its test pin. The top has eight scan chains
 and each partition four. A chain stays within one clock domain and one level,
 and a lockup latch is placed where it crosses from one level into another.
+A chain that ends in a partition goes from the partition's last flop to the
+top's ``scan_out`` without a latch. A latch there would hand the port its data
+at the falling edge, which leaves half the shift cycle for the wire to the die
+edge, and the tester's hold budget at the port needs none.
 Every register has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. The exceptions are deliberate: the reset synchronizers,
 the holding registers of the CSR handshake on both sides, and the APB side's

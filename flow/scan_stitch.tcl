@@ -368,15 +368,6 @@ foreach chain $chains {
     set here [pin_location $out_pin]
     incr length $segment_length
     lappend lines "segment $name $bit $segment_length"
-
-    if {[llength $parts] == 0} {
-      set latch [scan_cell DLLx1_ASAP7_75t_$vt scan_lockup_${index}_[incr latches] $here]
-      [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect $clock_net
-      set previous [scan_net scan_lockup_${index}_${latches}_q]
-      [$latch findITerm Q] connect $previous
-      lappend lines "latch [$latch getName]"
-    }
   }
 
   # The chain's own flops invert (SDFH has only QN), so an odd count ends on an

@@ -16,7 +16,7 @@ module scan_shift_check;
   always #5 clock = ~clock;
 
   // Inputs change just after the falling edge and outputs are read just before
-  // the rising edge, while the lockup latches at the chain ends are open.
+  // the rising edge.
   logic [CHAINS-1:0] sent [CYCLES];
   int errors = 0;
   int checked [CHAINS];

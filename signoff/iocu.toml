@@ -85,4 +85,4 @@ reason = "dispatch_lookup is dispatch_write, and the enclosing if already requir
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch stands where a scan chain crosses from the top into a partition or back, so that shift data survives the clock skew between levels; it is transparent while the clock is low and holds nothing in functional mode"
+reason = "a lockup latch stands before each partition's chain segment, where a chain enters it from the top or from another partition, so that shift data survives the clock skew between levels; it is transparent while the clock is low and holds nothing in functional mode"
