@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Placement picture as a PNG: standard-cell density in grey, macros and partitions outlined.
+"""Placement picture as a PNG: standard-cell density in grey, macros and partitions outlined,
+pins in a colour for each interface (the first word of the pin's name).
 
 usage: placement_map.py DEF OUT.png ZOOM LEF...
 
@@ -63,6 +64,23 @@ for left, bottom, right, top in outlines:
     for y in range(b, t + 1):
         pixels[y][l] = pixels[y][r] = (230, 200, 40)
 
+# pins, two microns square, coloured by interface
+palette = [(80, 200, 255), (255, 110, 110), (120, 230, 120), (255, 170, 60),
+           (200, 130, 255), (255, 240, 120), (90, 255, 220), (255, 140, 210)]
+interfaces = {}
+if "\nPINS" in definition:
+    pins = definition[definition.index("\nPINS"):definition.index("END PINS")]
+    for name, body in re.findall(r"- (\S+) \+ NET (.*?);", pins, re.S):
+        place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+        if not place or re.search(r"USE (POWER|GROUND)", body):
+            continue
+        interface = name.split("_")[0].split("[")[0]
+        colour = interfaces.setdefault(interface, palette[len(interfaces) % len(palette)])
+        px, py = (int(place.group(1)) - x1) / units, (int(place.group(2)) - y1) / units
+        for y in range(max(0, int(py) - 1), min(height, int(py) + 1)):
+            for x in range(max(0, int(px) - 1), min(width, int(px) + 1)):
+                pixels[y][x] = colour
+
 rows = b""
 for y in reversed(range(height)):
     line = b"".join(bytes(pixels[y][x]) * zoom for x in range(width))
@@ -77,3 +95,5 @@ header = struct.pack(">IIBBBBB", width * zoom, height * zoom, 8, 2, 0, 0, 0)
 with open(out_file, "wb") as f:
     f.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 print(f"{out_file}: {width * zoom} x {height * zoom} pixels")
+for interface, colour in interfaces.items():
+    print(f"pins {interface}: rgb{colour}")

@@ -221,17 +221,19 @@ set status [catch {
         }
       }
       if {![dict exists $levels $owner]} {
-        dict set levels $owner [list $time $time 0]
+        dict set levels $owner [list $time $time 0 0.0]
       }
-      lassign [dict get $levels $owner] low high number
-      dict set levels $owner [list [expr {min($low, $time)}] [expr {max($high, $time)}] [incr number]]
+      lassign [dict get $levels $owner] low high number sum
+      dict set levels $owner [list [expr {min($low, $time)}] [expr {max($high, $time)}] [incr number] \
+        [expr {$sum + $time}]]
     }
     if {$count == 0} {
       error "no register clock pins on clock $name"
     }
     dict for {owner figures} $levels {
-      lassign $figures low high number
-      result "" [format "registers of %s on %s: %.1f to %.1f ps over %d" $owner $name $low $high $number]
+      lassign $figures low high number sum
+      result "" [format "registers of %s on %s: %.1f to %.1f ps, mean %.1f ps, over %d" $owner $name $low $high \
+        [expr {$sum / $number}] $number]
     }
     set insertion [lindex $latest 0]
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]

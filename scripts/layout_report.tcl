@@ -1,6 +1,8 @@
 # Utilization, Vt mix, hold buffers and partition channels of one level's layout
 
 set utilization_targets {iocu_slice 52 iocu_order 55}
+# A routed level may stand this many points off its target.
+set utilization_tolerance 1.0
 set max_slvt_percent 28.0
 set max_hold_percent 10.0
 set max_channel 12.0
@@ -54,9 +56,15 @@ proc report_utilization {} {
     error "no core area or no cells in the database"
   }
   set percent [expr {100.0 * $used / $core_area}]
-  set target [expr {[dict exists $::utilization_targets $::level] ? "[dict get $::utilization_targets $::level]%" : "none"}]
-  result "" [format "utilization: target %s, measured %.1f%% (%.0f of %.0f um2 core; cells with taps and macros, no fill)" \
-    $target $percent $used $core_area]
+  set measured [format "measured %.1f%% (%.0f of %.0f um2 core; cells with taps and macros, no fill)" \
+    $percent $used $core_area]
+  if {![dict exists $::utilization_targets $::level]} {
+    result "" "utilization: target none, $measured"
+    return
+  }
+  set target [dict get $::utilization_targets $::level]
+  set passed [expr {abs($percent - $target) <= $::utilization_tolerance ? "PASS" : "MISS"}]
+  result $passed [format "utilization: target %.0f%% within %.1f points, %s" $target $::utilization_tolerance $measured]
 }
 
 # Vt mix and hold buffers
