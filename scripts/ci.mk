@@ -2,11 +2,17 @@
 
 CI_OUT := $(BUILD)/ci
 
-ci: ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan
+# The parts run side by side, and each runs to its end even when another fails. The sign-off
+# command's bench and mutants take the cores that the layout stages leave.
+CI_PARTS := ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan
+CI_BENCH_JOBS ?= $(shell n=$$(nproc); echo $$(( n > $(THREADS) + 4 ? n - $(THREADS) : 4 )))
+
+ci:
+	$(MAKE) --no-print-directory -k -j 4 $(CI_PARTS)
 
 # Coverage joins the bench from RTL freeze on.
 ci-bench:
-	signoff run signoff/iocu.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/bench
+	signoff run signoff/iocu.toml --only lock,design,bench,mutants,coverage -j $(CI_BENCH_JOBS) --out $(CI_OUT)/bench
 
 ci-xcheck:
 	$(MAKE) xcheck
