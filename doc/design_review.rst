@@ -423,3 +423,104 @@ one of them is listed as a testbench case in the specification, section
        before); test=ordering, cases "writes behind a held slice" and
        "held order head", pass.
      - closed
+
+Review of the outlines at the utilization targets
+-------------------------------------------------
+
+The outlines were redrawn at every level to the utilization targets, the
+ordering engine was drawn taller and narrower, the H-tree's arms moved, and
+the scan chains that end in a partition lost their last lockup latch. This
+change to the structure of the floorplan had one independent review, on the
+first build of the new outlines. Figures are from the builds named in each
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The top's detailed route left one M8 spacing marker across
+       ``u_order``: its VDD centre strap stood 0.513 um from a die strap of
+       1.0 um width, which needs 1.0 um of spacing along a long run. The
+       strap check in the power-grid script looked only 0.5 um around.
+     - serious
+     - The check uses the spacing table's 1.0 um beside wide straps. A die
+       strap of the same net that close already lies about a micron from
+       the centre line and serves in place of the centre strap, which is
+       left out (cf1378c).
+     - ``make route-iocu``: 0 violations; sign-off DRC on ``iocu``
+   * - F2
+     - With the wider slices the top's own tap, next to the split, reached
+       the H-tree 17.0 ps ahead of the slice leaves at the slow corner and
+       19.4 ps at the fast one, against the 20 ps limit.
+     - serious
+     - Each arm stands where its wires to its three taps are equally long,
+       107.8 um (cf1378c). Tap spread 3.2 and 4.7 ps at the clock tree,
+       7.4 and 3.7 ps routed.
+     - ``make cts-iocu`` and ``make clock-report``: spread, insertion
+       (560.2 ps) and skew (84.6 ps) pass
+   * - F3
+     - ``mesh_rsp_header[3]`` into ``u_steer.rret_valid[1]`` misses setup
+       (-29.6 ps in the top's timing, -30.6 ps flat), because the capture
+       register's clock arrives about 70 ps before the mean that the port
+       budget counts from.
+     - serious
+     - Open on 701272b (rows ``iocu:slack`` and ``flat_timing``).
+     - sign-off slack check on ``iocu``; ``make flat-timing``
+   * - F4
+     - The ordering engine grew by 16.6% to the routed layout, not the 14%
+       that sized it, and routed at 56.1%, outside 55% plus or minus one
+       point, with its die 0.8 um2 above the goal's minimum.
+     - moderate
+     - The growth is 17% (cf1378c): 54.2% routed, die 10,846 um2.
+     - ``make layout-report``; sign-off goals check on ``iocu_order``
+   * - F5
+     - The engine's height is fixed while the spine follows the slice's
+       width, and the floorplan did not fail when the engine no longer fit.
+     - moderate
+     - The top's floorplan fails when ``u_order`` leaves less than two rows
+       to a slice (cf1378c). The height itself stays a setting.
+     - ``make floorplan-iocu``
+   * - F6
+     - The port budgets assume 160 um from ``u_order`` to a west slice's
+       ``disp_`` pins, against 490 to 600 um on the new outline. The dispatch
+       from ``u_order`` to ``u_slice0`` misses by 17.1 ps flat.
+     - moderate
+     - Open on 701272b (rows ``iocu:slack`` and ``flat_timing``).
+     - ``make flat-timing``; sign-off slack check on ``iocu``
+   * - F7
+     - The engine's allocation path (``request_header[55]`` into its memory)
+       came to +5.7 ps, against +35.8 ps in sign-off on 01e7341.
+     - moderate
+     - With the 17% growth the engine's final database has +15.0 ps.
+     - sign-off slack check on ``iocu_order``
+   * - F8
+     - Six chains now end at a partition flop and reach ``scan_out``
+       without a latch. Hold at the port in shift mode and the sign-off
+       entries that name the latches needed a look.
+     - moderate
+     - Flat shift timing passes (hold +2.5 ps worst, at a scan input). The
+       allow entry's reason names the latches before each segment.
+     - sign-off slack (shift) and crossings checks on ``iocu``;
+       ``make scan-check``
+   * - F9
+     - The documents gave the old outline.
+     - minor
+     - The specification's floorplan, power, clock-tree and freeze sections
+       give the new figures.
+     - this review
+   * - F10
+     - The partitions' ECO stage did not fail on router markers that remain,
+       where the top's does.
+     - minor
+     - The partitions' ECO stage fails on any marker that the router's check
+       leaves. It failed as it should on the ordering engine's routed
+       database with two VDD rectangles drawn across the rails (5 markers).
+       The stage keeps its name: it is the flow's own last repair on the
+       routed database, not a change asked for as an ECO.
+     - sign-off routing and DRC checks on each partition

@@ -1079,7 +1079,7 @@ wire has a repeater in the side strip beside its pin and further repeaters
 in columns on top rows, at most 110 um apart, up to a column against its
 station's fence. East of the centre the outermost column stands 12 um west
 of ``u_order``, and the span from there to the east strip crosses
-``u_order`` on M6, about 137 um with no cell under it.
+``u_order`` on M6, about 120 um with no cell under it.
 
 Power
 ~~~~~
@@ -1099,7 +1099,9 @@ either side of every partition's centre line, 0.55 um from it: the slices
 get an M8 mesh of their own at the die's pitch, placed about that line, and
 the ordering engine, whose mesh of its own cut the die's straps in the 5 um
 gaps above and below it, gets one pair over its width beside the die's mesh
-(``flow/iocu/pdn.tcl``).
+(``flow/iocu/pdn.tcl``). Where a die strap of the same net already stands
+within the M8 spacing of that pair (a micron beside a micron-wide strap), it
+serves in place of the centre strap, which is then left out.
 
 Clock tree
 ----------
@@ -1107,11 +1109,14 @@ Clock tree
 The top's tree is a scripted H-tree on M6 and M7 with double width and
 spacing. The trunk runs north from the south-centre pin up the 12 um channel
 between ``u_slice0`` and ``u_slice1`` to the spine centre, about 110 um, and
-splits east and west. Each arm ends over the centre of its half of the spine,
-about 110 um further, and splits north and south to the clock pins of its two
-slices, which sit at the middle of each slice's spine-facing edge. Two more
-taps feed ``u_order``'s clock pin and the root of the top's own tree, and
-their buffers are sized to match the slice taps. The buffers stand at fixed
+splits east and west. Each arm buffer drives the clock pins of its two
+slices, which sit at the middle of each slice's spine-facing edge, and one
+more tap: the west arm the root of the top's own tree, next to the split, and
+the east arm ``u_order``'s clock pin. Each arm stands where its wires to its
+three taps are equally long (107.8 um on the outlines of the utilization
+targets), so that the taps arrive together. At the midpoint of its half of
+the spine the west arm reached the top's own tap 17 ps ahead of the slices'
+at the clock tree stage. The tap buffers are sized to match. The buffers stand at fixed
 points in top rows and channels, and the tap nets are then handed to the tree
 builder for the leaves. SRAM clock pins are taken off the macro tree and hung
 on the register tree, because the stock tree clocks them far earlier than the
@@ -1440,6 +1445,52 @@ databases of commit a340174):
      - no target
      - two slices of the new width make the die 682.7 um wide, and a 2:1
        outline then needs 341.4 um of height
+
+Outlines at the utilization targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's core width now follows from its own netlist at its target
+utilization. The floorplan takes the synthesized cell area with the scan
+flops' extra area, grows it by the share that the cells grew to the routed
+layout (``routed_growth``), adds the memories, and divides by the target and
+the core height. The growth was measured on routed builds of the frozen
+netlists: 16% for the slice and 17% for the ordering engine.
+
+The slice keeps its height, so its memory row and port groups are unchanged.
+The ordering engine is drawn taller and narrower than the plan's 132.0 x
+77.8 um: the 2:1 die leaves a spine about 110.7 um tall, and an engine 77.8 um
+tall would stand in channels of about 16 um, over the 12 um limit. At 96.39
+um it leaves channels of about 6 um, as before, and more of the spine's east
+half to the top, where the slices' inner corners are. Its ports stay on the
+west edge and are spread over the taller edge in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+     - die area (um2)
+     - routed utilization
+   * - ``iocu_slice``
+     - 329.56 x 114.48
+     - 331.72 x 116.64
+     - 38,692
+     - 51.9%
+   * - ``iocu_order``
+     - 107.89 x 96.39
+     - 110.05 x 98.55
+     - 10,846
+     - 54.2%
+   * - ``iocu``
+     - 687.96 x 343.98
+     - 687.96 x 343.98
+     - 236,644
+     - no target
+
+The top's width is two slices, the 11.94 um centre channel and two side
+strips of 6.29 um, and the 2:1 outline sets its height. The utilizations are
+from ``make layout-report`` on the routed layouts of commit cf1378c.
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~

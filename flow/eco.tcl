@@ -30,6 +30,14 @@ repair_eco $eco_setup_margin $hold_margin $eco_cap_margin $rules
 set drc_report $build_dir/eco.drc.rpt
 check_route $drc_report
 clear_violations $drc_report
+check_route $drc_report
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "ECO route: $violations violations left"
+if {$violations > 0} {
+  fail "the ECO's routing leaves $violations violations ($drc_report)"
+}
 extract_parasitics -ext_model_file $rules -for_timing
 report_state "after the repairs, limits of the ECO"
 
