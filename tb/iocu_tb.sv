@@ -1535,6 +1535,8 @@ module iocu_tb;
       model.fail($sformatf("only %0d writes qualified for the invalidate bound", model.bound_checked));
     test_backlog_release();
     test_backlog_dispatch();
+    read_ahead_of_backlog();
+    wrapped_backlog_order();
     held_rows();
     lone_writes();
     csr_check(CSR_ERR_UNCORR);
@@ -1785,6 +1787,123 @@ module iocu_tb;
                             last_inv - first_inv, spread_limit));
     end
     case_end();
+  endtask
+
+  // A relaxed read R and five younger strict writes to its slice wait on one
+  // relaxed write W, R through its line pointer and the writes through their
+  // dependency, so all six become eligible in the same cycle. R is the oldest
+  // and must go first, and its read then leaves as soon after W's memory
+  // write as it does with no writes behind it (the first two rounds). Four
+  // strict writes accepted just before W are still in the order queue when R
+  // is allocated and retire while it waits, so the engine must count them
+  // down as older entries. R takes every bypass slot once.
+  task automatic read_ahead_of_backlog();
+    logic [41:0] slow;
+    int base;
+    int alone;
+    int latency;
+    u_mesh.snoop_delay = 40;
+    u_mesh.snoop_extra_max = 0;
+    alone = 0;
+    case_begin("relaxed read ahead of a released backlog");
+    for (int round = -2; round < QUEUE_DEPTH; round++) begin
+      int slice;
+      iocu_txn w;
+      iocu_txn r;
+      slice = (round + 4) % 4;
+      pad_to_slot(1'b1, (round + 2 * QUEUE_DEPTH - 1) % QUEUE_DEPTH);
+      slow = wide_line(slice, 180 + (round + 4) % 16);
+      share(slow, (round + 4) % CLUSTERS);
+      base = model.next_id;
+      for (int i = 0; i < 4; i++)
+        send(1'b1, 1'b0, private_line((slice + 1 + i % 3) % 4), i % 8, 0);
+      send(1'b1, 1'b1, slow, 1, 2);
+      send(1'b0, 1'b1, slow, 2, 0);
+      if (round >= 0)
+        for (int i = 0; i < 5; i++)
+          send(1'b1, 1'b0, private_line(slice), (3 + i) % 8, 0);
+      drain($sformatf("read ahead of backlog round %0d", round));
+      expect_before(base + 4, base + 5);
+      w = request(base + 4);
+      r = request(base + 5);
+      if (w == null || r == null || !w.mem_done || !r.mem_done)
+        continue;
+      if (request(base).mem_cycle <= r.accept_cycle)
+        case_fail($sformatf("round %0d: the first strict write reached memory before the read was allocated, so the case did not run", round));
+      latency = r.mem_cycle - w.mem_cycle;
+      if (round < 0) begin
+        if (latency > alone)
+          alone = latency;
+      end else if (latency > alone + 1) begin
+        case_fail($sformatf("round %0d: %s reached memory %0d cycles after the write it waited for, %0d alone",
+                            round, describe(base + 5), latency, alone));
+      end
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
+  endtask
+
+  // Eight strict writes to shared lines wait on one relaxed write W while the
+  // order head H, a strict write with a slow snoop, sits in the last order
+  // slot, so the eight lie past the queue's wrap. Strict reads between H and
+  // them move their slots by four each round. Released together, the eight
+  // must dispatch in acceptance order, so no invalidate may leave before that
+  // of a write accepted three or more places earlier.
+  task automatic wrapped_backlog_order();
+    logic [41:0] head_line;
+    logic [41:0] slow;
+    logic [41:0] lines[8];
+    int starts[$];
+    int base;
+    for (int start = 0; start < QUEUE_DEPTH - 9; start += 4)
+      starts.push_back(start);
+    starts.push_back(QUEUE_DEPTH - 9);
+    u_mesh.snoop_extra_max = 0;
+    case_begin("wrapped backlog in acceptance order");
+    foreach (starts[round]) begin
+      int slices[3] = '{2, 3, 0};
+      head_line = make_line(0, 130, 7200 + round);
+      slow = make_line(1, 130, 7200 + round);
+      pad_to_slot(1'b0, QUEUE_DEPTH - 1);
+      share(head_line, 3);
+      share(slow, 4);
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = make_line(slices[i % 3], 131 + i, 7200 + round);
+        share(lines[i], (5 + i) % CLUSTERS);
+      end
+      drain("wrapped backlog shares");
+
+      // H's snoop response outlasts the release of the eight
+      u_mesh.snoop_delay = 160;
+      base = model.next_id;
+      send(1'b1, 1'b0, head_line, 0, 2);
+      for (int i = 0; i < starts[round]; i++)
+        send(1'b0, 1'b0, private_line(i % 4), i % 8, 0);
+      wait_invalidate(base);
+      u_mesh.snoop_delay = 40;
+      send(1'b1, 1'b1, slow, 1, 2);
+      for (int i = 0; i < 8; i++)
+        send(1'b1, 1'b0, lines[i], (2 + i) % 8, 2);
+      drain($sformatf("wrapped backlog round %0d", round));
+      base = base + starts[round] + 2;
+      for (int j = 0; j < 8; j++) begin
+        iocu_txn y;
+        y = request(base + j);
+        if (y == null || !y.inv_seen) begin
+          case_fail($sformatf("%s sent no invalidate to the cluster that holds it", describe(base + j)));
+          continue;
+        end
+        if (y.inv_cycle >= request(base - starts[round] - 2).mem_cycle)
+          case_fail($sformatf("round %0d: %s sent its invalidate after the order head reached memory, so the case did not run",
+                              round, describe(base + j)));
+        for (int i = 0; i + 3 <= j; i++)
+          if (request(base + i) != null && request(base + i).inv_seen && request(base + i).inv_cycle >= y.inv_cycle)
+            case_fail($sformatf("round %0d: %s sent its invalidate in cycle %0d, not after %s in cycle %0d", round,
+                                describe(base + j), y.inv_cycle, describe(base + i), request(base + i).inv_cycle));
+      end
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
   endtask
 
   // rst_n alone in mid-traffic
@@ -2065,6 +2184,84 @@ module iocu_tb;
     case_end();
   endtask
 
+  // Buffer lines are taken lowest first, so with rows 0 to r-1 of slice 0
+  // held the next writes land in rows r and up. The held rows are a strict
+  // write H with a slow snoop, strict writes waiting for their release behind
+  // it, and relaxed writes to the same lines, which wait for those strict
+  // writes. H must be the slice's own list head, because a ready strict head
+  // that waits for its release keeps the buffer's read-ahead from relaxed
+  // writes. Three relaxed writes accepted back to back then take rows r to
+  // r+2. Two of them have no sharers and go at once, and the third waits for
+  // a snoop response. It is then the only relaxed write ready in the slice,
+  // below the last row sent, and must reach memory long before H. The two
+  // rounds put the waiting write in rows r and r+1, where r is 61, or lower
+  // if the queues cannot hold that many writes (the block stops taking
+  // requests once a queue has fewer than three free entries).
+  task automatic top_row_relaxed_writes();
+    int slice;
+    int held;
+    int strict_held;
+    slice = 0;
+    held = 2 * QUEUE_DEPTH - 9;
+    if (held > WB_LINES - 3)
+      held = WB_LINES - 3;
+    strict_held = held < QUEUE_DEPTH - 4 ? held - 1 : QUEUE_DEPTH - 5;
+    u_mesh.set_credits(8, 8);
+    u_mesh.snoop_extra_max = 0;
+    case_begin("relaxed write alone in a top row");
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      logic [41:0] head_line;
+      logic [41:0] shared_line;
+      logic [41:0] lines[$];
+      int base;
+      int first;
+      int in_slice;
+      head_line = make_line(slice, 140, 7300 + waiting);
+      shared_line = make_line(slice, 141, 7300 + waiting);
+      share(head_line, 2);
+      share(shared_line, 3);
+      drain("top row shares");
+
+      // H's snoop response outlasts the round
+      u_mesh.snoop_delay = 300;
+      base = model.next_id;
+      send(1'b1, 1'b0, head_line, 0, 2);
+      wait_invalidate(base);
+      u_mesh.snoop_delay = 40;
+      lines.delete();
+      for (int i = 0; i < strict_held; i++) begin
+        lines.push_back(private_line(slice));
+        send(1'b1, 1'b0, lines[i], i % 8, 0);
+      end
+      for (int i = 0; i < held - strict_held - 1; i++)
+        send(1'b1, 1'b1, lines[i], i % 8, 0);
+      wait_sent();
+      in_slice = 0;
+      foreach (model.accepted[i])
+        if (model.accepted[i].write && model.accepted[i].line[1:0] == slice && !model.accepted[i].mem_done)
+          in_slice++;
+      if (in_slice != held)
+        case_fail($sformatf("slice %0d held %0d writes, not %0d, so the case did not run", slice, in_slice, held));
+
+      first = model.next_id;
+      for (int i = 0; i < 3; i++)
+        if (i == waiting)
+          send(1'b1, 1'b1, shared_line, 1, 2);
+        else
+          send(1'b1, 1'b1, private_line(slice), 2, 0);
+      wait_sent();
+      expect_gap(first, first + 1, 1);
+      expect_gap(first + 1, first + 2, 1);
+      wait_memory(first + waiting, 200);
+      drain($sformatf("top row %0d", held + waiting));
+      for (int i = 0; i < 3; i++)
+        expect_before(first + i, base);
+      u_mesh.snoop_delay = 12;
+    end
+    case_end();
+    u_mesh.set_credits(2, 2);
+  endtask
+
   // every port backpressured; one slice's buffer full
   task automatic test_backpressure();
     int full_slices[2] = '{2, 0};
@@ -2105,6 +2302,7 @@ module iocu_tb;
     end
 
     held_completions();
+    top_row_relaxed_writes();
 
     // random backpressure everywhere
     u_rc.valid_percent = 60;
