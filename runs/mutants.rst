@@ -469,3 +469,126 @@ simulator, and the sign-off bench check passes 16 of 16 items. The new
 cases add about a second to the twelve runs in the mutant check's build.
 Both draws now pass, and the mutants check reports a failure only because
 the slice's row on the pending list has nothing left under it.
+
+Sign-off survivors
+------------------
+
+The sign-off command's mutants check left eight mutants across the three
+levels: 5, 11 and 111 in the top's draw, 7 and 19 in the slice's, and 2, 9
+and 27 in the ordering engine's. Four of them now fail a run, through three
+new cases that look only at the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - now
+     - run and case, or why it stays
+   * - top 11
+     - caught, backpressure
+     - "relaxed write alone in a top row". In the mutated netlist the stuck
+       bit is the ``below[0][61]`` input of ``below[1][62]`` in slice 0's
+       relaxed-row picker, so row 62 is lost when the search wraps to the
+       lowest ready row. Buffer lines are taken lowest first,
+       so the case holds rows 0 to 60 with a strict write H whose snoop
+       takes 300 cycles, strict writes behind it in the ordered list, and
+       relaxed writes to their lines, which wait for them. Three relaxed
+       writes accepted back to back then take rows 61 to 63. Two go at
+       once, and the third waits for its snoop and is then the only ready
+       relaxed write, below the last row sent. It must reach memory before
+       H. The mutant leaves it until H has drained.
+   * - top 111
+     - caught, bound
+     - "relaxed read ahead of a released backlog". A relaxed read R and
+       five younger strict writes to its slice wait on one relaxed write and
+       become eligible in one cycle. Four strict writes accepted just
+       before the relaxed write retire while R waits. R must reach memory
+       as soon after the relaxed write as it does with no writes behind it
+       (9 cycles). The mutant never counts R's four older order entries
+       down, so four writes go first, two cycles apart, and R takes 17.
+   * - order 9
+     - caught, bound
+     - The same case, which puts R into every bypass slot once. Bit 0 of
+       slot 15's count read inverted turns its count of 4 into 5, which
+       then never comes down, and R takes 19 cycles in the round where it
+       sits in slot 15.
+   * - order 27
+     - caught, bound
+     - "wrapped backlog in acceptance order". The order head is a strict
+       write with a slow snoop in the last order slot, and eight strict
+       writes to shared lines lie past the wrap and wait on one relaxed
+       write. Strict reads between them move the eight by four slots each
+       round. No invalidate may leave before that of a write accepted three
+       or more places earlier. With slot 20 counted as old, its write goes
+       first in the round that starts at slot 16.
+   * - top 5
+     - survives
+     - As before: the documents do not say whether a single-bit error in a
+       poisoned word counts.
+   * - slice 7
+     - survives
+     - As before: the three poison copies are always written equal, and
+       nothing that the ports can do makes them differ.
+   * - slice 19
+     - survives
+     - As before: the row loaded half a cycle early is never read before
+       the next edge.
+   * - order 2
+     - survives
+     - As before: header bit 44 is stored and never read. A check would
+       have to read the header memory's pins, which tests storage that no
+       logic uses.
+
+Each case was first seen to fail on a copy of the RTL in the build folder,
+with the mutants applied by hand behind plusargs and the bench built by the
+simulator of the sign-off command: 111, 9 and 27 in ``test=bound``, and 11 in
+``test=backpressure``. For 11 both pins that read ``below[0][61]`` were
+tried, and the case catches each (rows 61 and 62). On that copy, mutant 111
+also trips the ordering engine's own assertion on its age counts, which the
+mutant check does not see, because it reads the RTL without assertions.
+
+Runs: ``signoff run signoff/NAME.toml --only bench -j 1`` for each level
+(about 305 s each, all 16 items pass), then ``--only mutants`` for each
+level. The ordering engine's ran with ``-j 1`` (1,253 s). The top's and the
+slice's first runs with ``-j 1`` stopped after about 1,900 s without a
+verdict, when the kernel killed a process of the check for memory while
+layout runs shared the machine, and they were run again with ``-j 3``
+(1,197 s and 741 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - top
+     - slice
+     - ordering engine
+   * - all modules (bar 85%)
+     - 29 of 30 (96.7%)
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - control logic (bar 70%)
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+     - 18 of 20 (90%)
+
+The top's control draw had 22 mutants, and the check proved two of them
+(93 and 108) equivalent. In the ordering engine's control draw, 105 is now
+caught in ``test=backpressure``, and 93 and 94 (the same age count as 9, bit
+3 stuck) stay, most likely because no case holds eight or more older
+order entries under a waiting bypass entry while they retire. We did not
+try such a case. Survivors over all modules
+are 5 (top), 7 and 19 (slice) and 2 (ordering engine), for the reasons in
+the table above.
+
+The three cases make the bound run about three times as long (20 us of
+simulated time against 7 us), and the twelve runs took 34.1 s of wall time
+together in the bench check (33.4 s and 32.9 s at the other levels), with
+the machine loaded by other runs. The last record was 24.3 s, and the bar
+is 40 s.
+
+While the top-row case was built, we saw that a ready strict list head
+waiting for its release keeps the slice's buffer read-ahead, so a ready
+relaxed write in the same slice waits for that release. With H in another
+slice, a relaxed write with no dependency took about 250 cycles. No
+document bounds a relaxed write's latency, so no check fails, and the case
+now keeps H at the head of slice 0's own list.
