@@ -999,7 +999,10 @@ a request that never waits.
 Ordering engine (``iocu_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Parameter ``QUEUE_DEPTH`` (36; legal 24 to 48) sets the entries of each queue.
+Parameter ``QUEUE_DEPTH`` sets the entries of each queue (legal 24 to 48).
+Its default is ``ORDER_QUEUE_DEPTH`` of ``iocu_pkg`` (36), which also sizes
+the slices' ordered lists and read queues and the top's entry counters and
+release FIFO, and the top does not override it.
 
 .. list-table::
    :header-rows: 1

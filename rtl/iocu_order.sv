@@ -10,7 +10,7 @@
 module iocu_order
   import iocu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 36
+  parameter int QUEUE_DEPTH = ORDER_QUEUE_DEPTH
 ) (
   input  logic                clk,
   input  logic                rst_n,

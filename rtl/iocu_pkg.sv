@@ -36,8 +36,9 @@ package iocu_pkg;
   localparam int TOP_SCAN_CHAINS = 8;
 
   // top sizes and credits
-  // ORDER_QUEUE_DEPTH must equal the QUEUE_DEPTH default of iocu_order,
-  // because the top does not override it.
+  // ORDER_QUEUE_DEPTH sizes both queues of the ordering engine, the slices'
+  // ordered lists and read queues, the top's entry counters and the release
+  // FIFO, and the testbench reads it too.
   localparam int ORDER_QUEUE_DEPTH = 36;
   localparam int READY_MARGIN = 3;
   localparam int MESH_CREDIT_W = 6;

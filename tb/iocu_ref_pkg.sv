@@ -4,7 +4,7 @@ package iocu_ref_pkg;
 
   // header fields
   localparam int LINE_W = 42;
-  localparam int QUEUE_DEPTH = 36;
+  localparam int QUEUE_DEPTH = iocu_pkg::ORDER_QUEUE_DEPTH;
   localparam int WB_LINES = 64;
   localparam int CLUSTERS = 16;
   localparam int BLOCK_RSP_CREDITS = 4;
