@@ -667,55 +667,79 @@ one fill request per eight requests.
 Queue entries
 ~~~~~~~~~~~~~
 
-By Little's law a queue of ``QUEUE_DEPTH`` entries carries
-``rate = min(1, QUEUE_DEPTH / T)`` requests per cycle, where T is the mean
-holding time in cycles from acceptance (the credit is taken) to the free
-pulse seen by the top's counter. The holding times below are estimates from
-the pipeline and will be fixed from the RTL.
+By Little's law the order queue holds on average N = λ x T strict requests,
+where λ is their arrival rate and T their mean holding time in cycles, from
+acceptance (the credit is taken) to the free pulse seen by the top's
+counter. ``QUEUE_DEPTH`` must cover N, the entries that the ready look-ahead
+keeps free, and the swings of N while the long holding times last.
+
+The workload sends three strict requests in four (every write and half the
+reads), so at the goal of 54.0 GB/s, 0.992 requests a cycle, λ = 0.744
+strict requests a cycle. The holding times below were measured on the RTL
+at 36 entries in the workload run, seeds 1 to 3, in the steady window of
+about 3,100 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 46
+   :widths: 50 50
 
-   * - request
-     - T (cycles)
-     - path
-   * - read, or write without sharers, alone
-     - 12
-     - mesh takes it in cycle 9, retirement and free pulse 3 more
-   * - write with sharers
-     - 14 + R = 26
-     - invalidate in cycle 7, last response in 7 + R, release, memory
-       request, retirement
+   * - part of the holding time
+     - cycles (mean)
+   * - acceptance to dispatch
+     - 6.3 to 6.9
+   * - dispatch to the slice's ``mreq_`` register (mostly waiting for the
+       release)
+     - 24.8 to 26.3
+   * - ``mreq_`` to the mesh
+     - 5.0 to 5.4
+   * - mesh to the free pulse seen by the counter
+     - 4.0
+   * - whole (median, 90th and 99th percentile)
+     - 41.0 to 41.8 (40 to 41, 47 to 49, 53 to 56)
 
-In the order queue the release order makes every strict request wait for
-the shared-line write ahead of it. With one write in eight hitting a shared
-line, a shared write's 26 cycles cover the eight requests that follow it
-(they are released one per cycle after it), so in a steady strict stream
-every request holds about 26 cycles, not the 13.75 that the plain average
-7/8 x 12 + 1/8 x 26 would give. We size for that case. With 32 entries the
-rate is min(1, 32 / 26) = 1, with 23% to spare. At the smallest depth of 24
-the same stream gives 0.92, so at least the planned depth of 32 is needed for
-full rate at R = 12. With a slower mesh of R = 30 the holding time is 44
-cycles and 32 entries carry 0.73 requests per cycle.
+A write with sharers holds no longer than the rest (41.7 against 41.0
+cycles on seed 1), since the release order makes every strict request wait
+for the writes ahead of it. The unloaded paths of 12 cycles for a request
+alone and 14 + R = 26 for a write with sharers are therefore not what the
+queue sees. At this rate ``mesh_req_`` is busy in about 97% of the cycles and
+strict requests queue for it in release order. The measured occupancy
+agrees with Little's law: 29.6 to 30.4 entries on average against λ x T of
+29.5 to 30.4 at the measured rates of 0.715 to 0.739.
 
-The depth was set to 36 at the first synthesis. The ordering engine
-synthesized to 12,671 cells at depth 24, 17,027 at 32 and 26,015 at 48, about
-550 cells an entry, so 36 brings it nearest to its estimate of 19,000 cells.
-The whole block is far above its estimate of 113,000 cells for reasons that
-the depth does not touch (the slices' storage, see the size section), so the
-engine's own estimate decided. At 36 the rate at R = 12 is 1 with 38% to
-spare, and at R = 30 it is 0.82. Relaxed requests do not wait for each other,
-so the bypass queue holds them for about 12 cycles and only its shared writes
-for 26.
+``rc_req_ready`` for cycle t+1 is set in cycle t from a counter that has not
+yet seen the acceptances of cycles t-1 and t, and it falls once fewer than
+``READY_MARGIN`` = 3 entries are free in that count. In a steady stream the queue still fills
+to its last entry, but after a stall it reopens only once the counter shows
+three free entries, so the look-ahead keeps about two entries unused. In the
+lost cycles at 36 entries the ordering engine held 31 to 36 entries.
+
+The mean alone asks for 0.744 x 41.3 + 2 = 33 entries, which 36 covers.
+The goal allows 1 - 54.0 / 54.4 = 0.7% of the cycles to be lost, so the depth
+must also cover the long holding times. With the worst seed's 99th
+percentile of 56 cycles, 0.744 x 56 + 2 = 43.7, and the depth is set to 44.
+
+The holding time is not a property of the request alone, though. Because
+``mesh_req_`` is nearly saturated, a deeper queue lets requests wait longer,
+and the queue still fills. At 44 entries T rose to 50.2 to 51.6 cycles and
+the occupancy to 37.1 to 37.8, and at 48 entries to 56.0 to 56.7 cycles.
+The throughput this buys is given in section "Workload throughput".
+
+The ordering engine synthesized to 26,779 cells at 36 entries and 32,791 at
+44. The slice's ordered list and relaxed-read queue follow the depth, and
+one slice grew from 66,472 to 68,644 cells. Both stay below their ceilings
+in section "Size ceilings". Relaxed requests do not wait for each other, and
+at most 15 of them waited for memory at once at 36 entries, so the bypass
+queue, which has the same depth, is not the limit.
 
 Write buffer and pending rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A buffer line and its pending row are held from acceptance until the
-acknowledgement, at most about 24 + 12 = 36 cycles in the strict stream
-above. Spread over four slices each slice takes a quarter of the requests, so
-it holds about 0.25 x 36 = 9 of its 64 lines.
+acknowledgement. At 44 entries a strict write reaches memory 45 to 46 cycles
+after acceptance and is acknowledged 10 cycles later, so it holds its line
+for about 56 cycles. Each slice takes one write in eight requests, so it
+holds about 0.125 x 56 = 7 of its 64 lines, and no lost cycle of the
+workload lacked a line.
 
 Slice ports and mesh channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -803,16 +827,57 @@ tag.
      - 52.67
      - 52.46
 
-The goal is still missed by about 1.4 GB/s. The remaining 100 to 112 lost
-cycles of the window are all cycles in which ``rc_req_ready`` is low because
-the order queue has fewer than three free entries. The queue is not too
-small, though. When the top counts acceptances exactly and lets all 36
-entries fill, strict requests wait longer (38.2 instead of 36.9 cycles from
-acceptance to memory) and the run measures 52.13 to 52.50 GB/s. We expect
-the limit to be the strict release order, in which a write to a shared line
-holds every later strict request for its snoop round trip, while
-``mesh_req_`` is busy in all but about 100 cycles of the window and has
-little room to catch up. This has not been measured further.
+At 36 entries the goal was still missed by about 1.4 GB/s. The 100 to 112
+lost cycles of the window were all cycles in which ``rc_req_ready`` was low
+because the order queue had fewer than three free entries, and each stands
+for a cycle in which ``mesh_req_`` sent nothing (100 to 111 of them, never
+for want of a mesh credit). The queue fills because the port falls behind,
+so a deeper queue helps only as far as it lets later requests fill the
+port's idle cycles. The depth of 44 (section "Queue entries") gives the
+following. The run at 48 entries was a trial and is not part of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - order queue
+     - seed 1 (GB/s)
+     - seed 2 (GB/s)
+     - seed 3 (GB/s)
+   * - 36 entries
+     - 52.65
+     - 52.67
+     - 52.46
+   * - 44 entries
+     - 53.20
+     - 53.62
+     - 52.85
+   * - 48 entries (trial)
+     - 52.80
+     - 53.01
+     - 53.30
+
+The goal is still missed, by 0.4 to 1.2 GB/s, and 48 entries do no better
+than 44. In 142 of the 207 idle cycles of ``mesh_req_`` at 44 entries
+(seeds 1 to 3 together) the next strict request in release order had been
+released and was in its slice's ``mreq_`` register on its way to the top's
+buffer, and in 117 of these the two requests sent just before it came from
+the same slice. A slice's request buffer has two entries and a credit comes
+back three cycles after a take (interface document, section "Coherence
+slice"), so in a run of three or more strict requests to one slice every
+third one waits a cycle. Relaxed requests cannot use that cycle, because
+the other buffer heads are strict requests later in release order. A write
+with sharers at the head of the release FIFO, still waiting for its snoop
+responses, accounts for 12 more idle cycles.
+
+A trial in a copy of the RTL gave each slice three credits and a
+three-entry buffer, with a taken-order FIFO of 32 entries. It measured
+53.64, 53.76 and 53.62 GB/s at 44 entries and 53.32, 54.22 and 54.15 GB/s at
+48 (seeds 1 to 3), so it does not reach the goal on every seed either. All
+twelve runs passed on seeds 1 to 4 at 48 entries. We have not adopted it.
+It adds a 629-bit entry to each slice's buffer in the top, changes the
+credits on ``mreq_taken``, and the pipeline model, which was run with two
+credits, would have to be run again.
 
 Resets
 ------
