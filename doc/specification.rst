@@ -713,10 +713,11 @@ to its last entry, but after a stall it reopens only once the counter shows
 three free entries, so the look-ahead keeps about two entries unused. In the
 lost cycles at 36 entries the ordering engine held 31 to 36 entries.
 
-The mean alone asks for 0.744 x 41.3 + 2 = 33 entries, which 36 covers.
-The goal allows 1 - 54.0 / 54.4 = 0.7% of the cycles to be lost, so the depth
-must also cover the long holding times. With the worst seed's 99th
-percentile of 56 cycles, 0.744 x 56 + 2 = 43.7, and the depth is set to 44.
+The mean asks for 0.744 x 41.3 + 2 = 33 entries, which the depth of 36
+covers. The goal allows 1 - 54.0 / 54.4 = 0.7% of the cycles to be lost, so
+we also sized for the long holding times: with the worst seed's 99th
+percentile of 56 cycles, 0.744 x 56 + 2 = 43.7 asks for 44 entries. Both
+depths were measured, and the design keeps 36.
 
 The holding time is not a property of the request alone, though. Because
 ``mesh_req_`` is nearly saturated, a deeper queue lets requests wait longer,
@@ -727,7 +728,10 @@ The throughput this buys is given in section "Workload throughput".
 The ordering engine synthesized to 26,779 cells at 36 entries and 32,791 at
 44. The slice's ordered list and relaxed-read queue follow the depth, and
 one slice grew from 66,472 to 68,644 cells. Both stay below their ceilings
-in section "Size ceilings". Relaxed requests do not wait for each other, and
+in section "Size ceilings", but 44 entries would take both partitions past
+the outlines at the utilization targets, and with them the die, for 0.4 to
+1.0 GB/s that still misses the goal. The depth stays at 36 entries, set once
+as ``ORDER_QUEUE_DEPTH`` in the package. Relaxed requests do not wait for each other, and
 at most 15 of them waited for memory at once at 36 entries, so the bypass
 queue, which has the same depth, is not the limit.
 
@@ -735,10 +739,10 @@ Write buffer and pending rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A buffer line and its pending row are held from acceptance until the
-acknowledgement. At 44 entries a strict write reaches memory 45 to 46 cycles
-after acceptance and is acknowledged 10 cycles later, so it holds its line
-for about 56 cycles. Each slice takes one write in eight requests, so it
-holds about 0.125 x 56 = 7 of its 64 lines, and no lost cycle of the
+acknowledgement. At 36 entries a strict write reaches memory about 37
+cycles after acceptance and is acknowledged 10 cycles later, so it holds its
+line for about 47 cycles. Each slice takes one write in eight requests, so it
+holds about 0.125 x 47 = 6 of its 64 lines, and no lost cycle of the
 workload lacked a line.
 
 Slice ports and mesh channels
@@ -833,8 +837,8 @@ because the order queue had fewer than three free entries, and each stands
 for a cycle in which ``mesh_req_`` sent nothing (100 to 111 of them, never
 for want of a mesh credit). The queue fills because the port falls behind,
 so a deeper queue helps only as far as it lets later requests fill the
-port's idle cycles. The depth of 44 (section "Queue entries") gives the
-following. The run at 48 entries was a trial and is not part of the design.
+port's idle cycles. Trials at 44 entries (section "Queue entries") and 48
+entries gave the following. The design keeps 36 entries.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +852,7 @@ following. The run at 48 entries was a trial and is not part of the design.
      - 52.65
      - 52.67
      - 52.46
-   * - 44 entries
+   * - 44 entries (trial)
      - 53.20
      - 53.62
      - 52.85

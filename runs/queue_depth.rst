@@ -1,9 +1,9 @@
 Order queue depth
 =================
 
-Runs: the workload run, seeds 1 to 3, on 4c659fd (36 entries, the depth
-now set in ``iocu_pkg`` alone) and on the commit that adds this record (44
-entries), in a build of the testbench with the options of the sign-off
+Runs: the workload run, seeds 1 to 3, on the commit that sets the depth in
+``iocu_pkg`` alone (36 entries) and on copies of it at 44 and 48 entries, in
+a build of the testbench with the options of the sign-off
 command's bench check (Verilator). The figures below the throughput come
 from counters in a copy of the testbench, which reads signals inside the
 block; the testbench itself is unchanged. Trials at other depths and with
@@ -37,8 +37,8 @@ strict requests a cycle. The mean holding time then needs 0.744 x 41.3 + 2
 = 33 entries, two being those that the ready look-ahead keeps free, and 36
 covers that. The goal leaves 0.7% of the cycles to lose, so we sized for
 the worst seed's 99th percentile of 56 cycles instead: 0.744 x 56 + 2 =
-43.7, hence 44 entries. The specification's sections "Queue entries" and
-"Workload throughput" give the arithmetic.
+43.7, which asks for 44 entries. The specification's sections "Queue
+entries" and "Workload throughput" give the arithmetic.
 
 Results
 -------
@@ -151,3 +151,18 @@ Not run: the mutants check, the layout of any level at 44 entries (the
 ordering engine's routed core was 61.9% used at 36, and the growth of about
 22% will need a new outline), equivalence, gate-level simulation and the
 pipeline model.
+
+Decision
+--------
+
+The depth stays at 36 entries. Little's law on the mean holding time asks
+for 33, and the deeper queues that the long holding times suggest did not
+reach the goal: 44 entries gave 0.4 to 1.0 GB/s more and 48 no more than
+44, because the holding time grows with the depth while ``mesh_req_`` stays
+about 97% busy. 44 entries would also grow the ordering engine by 22% and
+each slice by 3%, past the outlines at the utilization targets that the
+locked die-area goals hold. The limit is the service of the mesh request
+port: the gaps that each slice's two-entry request buffer leaves in a run of
+strict requests to one slice. The three-credit trial closes most of them,
+and is the next step once the pipeline model can be run again with three
+credits.
