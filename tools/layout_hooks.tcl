@@ -23,11 +23,19 @@ proc repair_hold_in_place {margin} {
 }
 
 # Timing repair on the extracted routes, which routes and extracts again round by round.
-# Setup repair keeps to sizing here too. The ECO passes margins for setup and capacitance.
-proc repair_routed_design {hold_margin rules {setup_margin 0} {cap_margin 0}} {
+# Setup repair keeps to sizing here too.
+proc repair_routed_design {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    -repair_args {-sequence size,vt_swap -skip_placing_again} -hold_args {-skip_placing_again}
+}
+
+# The ECO's repair on the extracted routes, with margins for setup and capacitance. Its setup
+# repair may buffer as well as size, since only a few paths are left to it, and it places no
+# cell again.
+proc repair_routed_eco {hold_margin rules setup_margin cap_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -design_args [list -cap_margin $cap_margin] \
-    -repair_args {-sequence size,vt_swap -skip_placing_again} -hold_args {-skip_placing_again}
+    -repair_args {-skip_placing_again} -hold_args {-skip_placing_again}
 }
 
 # design rule check of the routed layout, with every violation in the report
