@@ -219,23 +219,27 @@ set_dont_touch $lockups
 set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
 
 # useful skew
-# Three kinds of port path end at clock pins that the tree reaches about 60 ps before the mean
-# arrival that the port budgets count from: the stations' skid and output gates, whose enables
-# decode link inputs, and the merge's write pointer, which a read response loads. Sign-off put
-# them up to 17 ps short (runs/signoff_third_pass.rst). Each leaf net gets buffers of about
-# 25 ps each at the slow corner: one for the output gates, and two for the skid gates and the
-# write pointer, which one buffer left 6.2 ps and 1.0 ps short in sign-off's timing
-# (runs/signoff_fourth_pass.rst). The registers behind these pins launch with 60 ps or more to
-# spare.
+# Port paths into the top's own registers count from the mean clock arrival, and some capture
+# registers sit early in the top's tree. On the outlines of the utilization targets three kinds
+# still miss or keep under 25 ps without a later clock (runs/outlines_at_targets.rst): the
+# stations' skid gates, whose enables decode link inputs (about +25 ps without), the merge's
+# write pointer, which a read response loads (about -50 ps), and the mesh response decode into
+# u_steer (-29.6 ps, its clock about 70 ps before the mean). Each leaf net gets buffers of about
+# 25 ps each at the slow corner, and the registers behind them launch with over 100 ps to spare.
+# The stations' output gates, which had one buffer on the old outline, meet by 57 ps without.
 set skew_cell BUFx2_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
 set skew_groups {}
 foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK}] {
-  lappend skew_groups [list $gate 2]
-}
-foreach gate [get_pins {u_station_*.u_out_gate.u_icg/CLK}] {
   lappend skew_groups [list $gate 1]
 }
-lappend skew_groups [list [get_pins u_merge.fifo_write_ptr*/CLK] 2]
+lappend skew_groups [list [get_pins u_merge.fifo_write_ptr*/CLK] 3]
+set steer_nets {}
+foreach pin [get_pins {u_steer.rret_valid*/CLK u_steer.rsp_slot_free*/CLK}] {
+  dict lappend steer_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $steer_nets {
+  lappend skew_groups [list $pins 2]
+}
 set skew_count 0
 foreach group $skew_groups {
   lassign $group pins buffers

@@ -39,7 +39,7 @@ report_state "routed database, limits of the ECO"
 
 # repairs, routed and extracted again round by round
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_routed_design $hold_margin $rules $eco_setup_margin $eco_cap_margin
+repair_routed_eco $hold_margin $rules $eco_setup_margin $eco_cap_margin
 set_dont_use $::env(DONT_USE)
 report_state "after the repairs, limits of the ECO"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
