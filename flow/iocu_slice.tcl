@@ -40,7 +40,7 @@ set min_row_width 14.0
 # edge, on M5 alone, because a mirrored copy puts M3 and M5 pins on the top's
 # tracks only with different origins. The wide groups take every third track,
 # so that the top's wires reach them without crowding, and all groups that go
-# to the top's centre stay within the 193 um that face top area in the east
+# to the top's centre stay within the 224 um that face top area in the east
 # slices. The dispatch lies over the ways. The channel-edge group
 # (invalidates, snoop, fill and read returns, completions, CSRs and events)
 # is on this edge too, because on the centre-channel edge its wires met the

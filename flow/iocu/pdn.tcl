@@ -63,7 +63,7 @@ add_pdn_stripe -grid slices -layer M8 -width $centre_strap_width -spacing $centr
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $mesh_via_rows
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The ordering engine stands 5 um from the slices above and below it. A mesh of its own cut the
+# The ordering engine stands about 6 um from the slices above and below it. A mesh of its own cut the
 # die's straps at its edges, and the straps that the grid generator then added to feed those
 # gaps' rails stood 0.06 um apart (M8 spacing at detailed route). So the die's mesh passes over
 # it as before, and its centre pair is drawn after the grid, below.
