@@ -125,6 +125,7 @@ include scripts/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/xcheck.mk
+include scripts/handoff.mk
 
 # protocol models, run outside CI (needs Debian's rumur)
 model:

@@ -107,6 +107,7 @@ Other targets:
 | `make gds-LEVEL` | a level from RTL to its routed GDS; the partitions' timing views with `views-iocu_slice views-iocu_order` |
 | `make layout-report clock-report flat-timing` | our own checks of the routed levels: utilization, SLVT, hold buffers, channels; tap spread, insertion and skew; flat timing with every level's parasitics |
 | `make images-final-LEVEL` | a picture of a routed level |
+| `make handoff` | every level's GDS, abstract LEF, timing views and SPEF at the slow, typical and fast corners, final netlists with and without power pins, SDC of both modes and the top's H-tree script, in `build/handoff/` with a sha256 manifest |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then our own checks; passes only on SIGNOFF PASS everywhere |
 
 Results go to `build/`, which may be a link to a cache folder.
