@@ -1536,6 +1536,7 @@ module iocu_tb;
     test_backlog_release();
     test_backlog_dispatch();
     read_ahead_of_backlog();
+    read_behind_older_backlog();
     wrapped_backlog_order();
     held_rows();
     lone_writes();
@@ -1837,6 +1838,63 @@ module iocu_tb;
       end else if (latency > alone + 1) begin
         case_fail($sformatf("round %0d: %s reached memory %0d cycles after the write it waited for, %0d alone",
                             round, describe(base + 5), latency, alone));
+      end
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
+  endtask
+
+  // The mirror case: a relaxed read R of W's line is allocated behind eight
+  // strict writes to its slice that also wait on W, so the engine holds at
+  // least eight order entries older than R. All nine become eligible in one
+  // cycle and R, the youngest, must go last. Its slice takes a dispatch every
+  // other cycle, so R reaches memory at least 14 cycles later than it does
+  // with no writes in front (the first two rounds). Four strict writes to
+  // other slices accepted just before W reach memory around R's allocation,
+  // and the first of the eight before R goes, so the count also comes down
+  // while R waits. R takes every bypass slot once.
+  task automatic read_behind_older_backlog();
+    logic [41:0] slow;
+    int base;
+    int alone;
+    int latency;
+    int writes;
+    u_mesh.snoop_delay = 40;
+    u_mesh.snoop_extra_max = 0;
+    alone = 0;
+    case_begin("relaxed read behind an older backlog");
+    for (int round = -2; round < QUEUE_DEPTH; round++) begin
+      int slice;
+      iocu_txn w;
+      iocu_txn r;
+      slice = (round + 4) % 4;
+      writes = round < 0 ? 0 : 8;
+      pad_to_slot(1'b1, (round + 2 * QUEUE_DEPTH - 1) % QUEUE_DEPTH);
+      slow = wide_line(slice, 200 + (round + 4) % 16);
+      share(slow, (round + 7) % CLUSTERS);
+      base = model.next_id;
+      for (int i = 0; i < 4; i++)
+        send(1'b1, 1'b0, private_line((slice + 1 + i % 3) % 4), i % 8, 0);
+      send(1'b1, 1'b1, slow, 1, 2);
+      for (int i = 0; i < writes; i++)
+        send(1'b1, 1'b0, private_line(slice), (3 + i) % 8, 0);
+      send(1'b0, 1'b1, slow, 2, 0);
+      drain($sformatf("read behind older backlog round %0d", round));
+      expect_before(base + 4, base + 5 + writes);
+      w = request(base + 4);
+      r = request(base + 5 + writes);
+      if (w == null || r == null || !w.mem_done || !r.mem_done)
+        continue;
+      if (w.mem_cycle <= r.accept_cycle)
+        case_fail($sformatf("round %0d: the relaxed write reached memory before the read was allocated, so the case did not run", round));
+      latency = r.mem_cycle - w.mem_cycle;
+      model.note($sformatf("read behind older backlog round %0d: read %0d cycles after the write", round, latency));
+      if (round < 0) begin
+        if (alone == 0 || latency < alone)
+          alone = latency;
+      end else if (latency < alone + 14) begin
+        case_fail($sformatf("round %0d: %s reached memory %0d cycles after the write it waited for, %0d alone, so it went ahead of older writes to its slice",
+                            round, describe(base + 5 + writes), latency, alone));
       end
     end
     case_end();
