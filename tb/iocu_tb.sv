@@ -2767,6 +2767,7 @@ module iocu_tb;
 
     test_injection_pairs();
     injection_own_way();
+    flip_in_poisoned_word();
     injection_during_walk();
   endtask
 
@@ -2825,6 +2826,71 @@ module iocu_tb;
         case_fail($sformatf("slice %0d: ERR_CORR_COUNT rose by %0d after the write of way 1, expected 1", slice, count - counted));
       drain("injection in way 1");
     end
+    case_end();
+  endtask
+
+  // A poisoned word is reported once, when it is found uncorrectable, and a
+  // single-bit error inside it afterwards is neither corrected nor counted.
+  // To get such a word, way w of set 70 takes a double-bit injection at its
+  // fill, and a single-bit injection is armed for the write-back that
+  // poisons it. The next lookups of the set must leave ERR_CORR_COUNT and
+  // ERR_STATUS[1] as they were. Every way of every slice takes one round,
+  // and the flush of the set ends it.
+  task automatic flip_in_poisoned_word();
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrectable_before;
+    logic [31:0] corrected_after;
+    logic [31:0] uncorrectable_after;
+    logic [31:0] status;
+    logic [41:0] lines[6];
+    case_begin("single-bit error in a poisoned word");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int i = 0; i < 6; i++)
+          lines[i] = make_line(slice, 70, 800 + 8 * w + i);
+        csr_write(CSR_ERR_STATUS, 32'h3);
+
+        // fills take the lowest free way, so line w lands in way w
+        for (int i = 0; i < w; i++)
+          share(lines[i], 1 + i);
+        csr_write(CSR_INJECT, {27'h0, 1'b1, 2'(w), 2'(slice)});
+        share(lines[w], 5);
+        csr_read(CSR_ERR_CORR, corrected_before);
+        csr_read(CSR_ERR_UNCORR, uncorrectable_before);
+
+        // the lookup that poisons way w, then two that read the flipped word
+        csr_write(CSR_INJECT, {27'h0, 1'b0, 2'(w), 2'(slice)});
+        share(lines[4], 6);
+        csr_read(CSR_ERR_UNCORR, uncorrectable_after);
+        if (uncorrectable_after - uncorrectable_before != 1)
+          case_fail($sformatf("slice %0d way %0d: ERR_UNCORR_COUNT rose by %0d at the lookup after the double-bit injection, expected 1",
+                              slice, w, uncorrectable_after - uncorrectable_before));
+        share(lines[5], 7);
+        send(1'b1, 1'b0, lines[5], 1, 2);
+        drain("flip in a poisoned word");
+        csr_read(CSR_ERR_CORR, corrected_after);
+        csr_read(CSR_ERR_UNCORR, uncorrectable_after);
+        csr_read(CSR_ERR_STATUS, status);
+        if (corrected_after != corrected_before)
+          case_fail($sformatf("slice %0d way %0d: ERR_CORR_COUNT rose by %0d for a single-bit error in the poisoned word",
+                              slice, w, corrected_after - corrected_before));
+        if (status[1])
+          case_fail($sformatf("slice %0d way %0d: ERR_STATUS[1] set by a single-bit error in the poisoned word", slice, w));
+        if (uncorrectable_after - uncorrectable_before != 1)
+          case_fail($sformatf("slice %0d way %0d: ERR_UNCORR_COUNT rose by %0d in all, expected 1 for the one poisoned word",
+                              slice, w, uncorrectable_after - uncorrectable_before));
+
+        // every cluster leaves the set before the flush
+        for (int i = 0; i < 6; i++)
+          send(1'b1, 1'b0, lines[i], 1, 2);
+        drain("poisoned set emptied");
+        csr_write(CSR_FLUSH, {22'h0, 2'(slice), 8'd70});
+        cycles(20);
+      end
+    end
+    model.err_status = '0;
+    csr_write(CSR_ERR_STATUS, 32'h3);
+    csr_check(CSR_ERR_STATUS);
     case_end();
   endtask
 
