@@ -592,3 +592,109 @@ relaxed write in the same slice waits for that release. With H in another
 slice, a relaxed write with no dependency took about 250 cycles. No
 document bounds a relaxed write's latency, so no check fails, and the case
 now keeps H at the head of slice 0's own list.
+
+Age count and poisoned words
+----------------------------
+
+Two more survivors now fail a run. The ordering engine's run, ``signoff run
+signoff/iocu_order.toml --only mutants -j 2`` on 97be5d7 (690 s), left 2, 93
+and 94, and names the last two exactly:
+
+.. code-block:: text
+
+   survivor 93 (control): rtl/iocu_order.sv:353: order_remaining[3] stuck at 0 in
+     'bypass_older[j] <= order_remaining;' (Yosys's $mux, pin B, bit 3 of 6)
+   survivor 94 (control): rtl/iocu_order.sv:353: bit 3 of the value after
+     'bypass_older[j] <= bypass_older[j] - 1'b1;' stuck at 0 (pin A, bit 3 of 6)
+
+In the mutated netlist 93 sits on the load of bypass slot 9 and 94 on the
+hold and count-down path of slot 2. Both make a count of eight or more older
+order entries look eight smaller, so a relaxed entry in that slot counts as
+older than order entries that came before it. The bench never had eight
+older order entries still waiting when a relaxed entry became eligible, so
+nothing ever depended on bit 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - now
+     - run and case
+   * - order 93, 94
+     - caught, bound
+     - "relaxed read behind an older backlog". A relaxed write W to a shared
+       line waits 40 cycles for its snoop, eight strict writes to its slice
+       follow and wait on it, and a relaxed read R of W's line comes last,
+       so R's count starts at eight or more. All nine become eligible in one
+       cycle. R is the youngest, and with one dispatch per slice in two
+       cycles it reaches memory 25 cycles after W against 9 with no writes
+       in front, and must take at least 9 + 14. R takes every bypass slot
+       once. The mutants send R first in rounds 9 and 2, 9 cycles after W.
+   * - top 5
+     - caught, errors
+     - "single-bit error in a poisoned word". Way w of set 70 gets a
+       double-bit injection at its fill, and a single-bit injection is armed
+       for the write-back that poisons it. Two more lookups of the set read
+       the flipped poisoned word, and ``ERR_CORR_COUNT`` and
+       ``ERR_STATUS[1]`` must stay as they were, while ``ERR_UNCORR_COUNT``
+       rises by exactly one. Every way of every slice takes one round, and a
+       flush ends it.
+
+The same command with the case, ``--out build/mut_order`` (740 s), catches
+both in ``test=bound`` and leaves only 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordering engine's draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 85%
+   * - control logic
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+     - 70%
+
+For 5 the case checks what the RTL does: the directory masks both error
+classes of a word whose poison marker is set, so a flip in it is not written
+back and is not reported. The specification does not say so yet, and a
+sentence for its section "Slice directory" has been proposed.
+
+Each case was first seen to fail on its mutant, and to pass without it, in
+benches built in the build folder by the sign-off command's simulator: 93 and
+94 with the mutated netlist of the run above and ``+signoff_mutant``, and 5
+on a copy of ``iocu_slice_directory.sv`` that drops the poison term of the
+correctable flag in ``u_slice3`` way 0 only.
+
+``signoff run signoff/iocu.toml --only bench -j 2`` passes 16 of 16 items
+(262 s), and the same for ``iocu_order.toml`` 15 of 15 (249 s). The two
+cases lengthen two runs, and the twelve runs now take 35.2 s and 38.0 s of
+wall time together at the two levels against the bar of 40 s (34.1 s in the
+last record), on a machine shared with a sign-off run. That leaves little
+margin.
+Most of the growth is in the errors run, whose 16 new rounds make about ten
+APB accesses each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated after
+     - wall time after
+   * - ``test=bound``
+     - 20 us
+     - 28 us
+     - 5.8 s
+   * - ``test=errors``
+     - 9 us
+     - 25 us
+     - 6.8 s
+
+Not run: the top's mutants check, so 5 is shown caught only on the hand-made
+copy, and the slice level's bench check, which runs the same testbench on
+the same RTL with another file split.
