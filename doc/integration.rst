@@ -1,0 +1,1024 @@
+Kongur-IOCU integration notes
+=============================
+
+Kongur-IOCU is placed on the chip as one hard block, ``iocu``. Inside it, the
+top level holds its own logic, the H-tree clock and five hardened partitions:
+four coherence slices (``iocu_slice``, placed as ``u_slice0`` to ``u_slice3``)
+and the ordering engine (``iocu_order``, placed as ``u_order``). The chip sees
+only the top's outline, its edge pins and its M9 power straps. These notes
+give what the team that places the block needs, and the budgets and margins
+between the levels inside it.
+
+The figures below come from the trial build of commit f06e815, which was
+laid out from the committed scripts but has not been through a whole
+sign-off run (runs/outlines_at_targets.rst). Each table names the run and
+the report that its figures come from, so that the release run's figures
+can replace them table by table. Ports and their meaning are given in the
+interface document, and the reasons behind the floorplan in the
+specification.
+
+Outline and pins
+----------------
+
+The die is a 2:1 rectangle of 687.96 x 343.98 um (236,644 um2). The slices
+sit in its four quadrants, with their outer edges on the die's north and
+south edges, and the spine between them holds the top's logic. ``u_order``
+stands at the east end of the spine with its pins facing west. The
+partitions stand at these places in the trial build of f06e815
+(``build/iocu/floorplan.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - ``u_slice0`` (SW)
+     - R0
+     - 6.288, 0.000
+     - 338.010, 116.640
+   * - ``u_slice1`` (SE)
+     - MY
+     - 349.950, 0.000
+     - 681.672, 116.640
+   * - ``u_slice2`` (NW)
+     - MX
+     - 6.288, 227.304
+     - 338.010, 343.944
+   * - ``u_slice3`` (NE)
+     - R180
+     - 349.950, 227.304
+     - 681.672, 343.944
+   * - ``u_order``
+     - R0
+     - 571.584, 122.688
+     - 681.636, 221.238
+
+The spine is 110.664 um tall. The centre channel between the slices is
+11.94 um wide, ``u_order`` stands 6.07 um from the slices above and below
+it, and strips of 6.29 um along the west and east edges hold the edge
+repeaters of the links and the port buffers.
+
+The pins are grouped by interface, one interface to an edge, so that the
+wide buses run straight to the spine centre. North and south pins are on M7,
+west and east pins on M6. Every pin is 0.032 um wide and 0.4 um deep. The
+buses of the ``rc_`` and ``mesh_`` ports take every third M7 track (0.192
+um pitch), and the other pins are 0.128 um apart. The table gives the pin
+positions along each edge in the trial build of f06e815
+(``build/iocu/final.def``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 26 26
+
+   * - edge
+     - group
+     - ports
+     - position along the edge (um)
+   * - south
+     - scan
+     - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
+     - x 216.34 to 218.51
+   * - south
+     - requests from the root complex
+     - ``rc_req_data``, ``rc_req_be``, ``rc_req_header``, ``rc_req_ready``,
+       ``rc_req_valid``
+     - x 220.69 to 343.76
+   * - south
+     - clock and reset
+     - ``clk``, ``rst_n``
+     - x 343.952 and 344.080
+   * - south
+     - completions to the root complex
+     - ``rc_active``, ``rc_cpl_ready``, ``rc_cpl_valid``, ``rc_cpl_header``,
+       ``rc_cpl_data``
+     - x 344.21 to 445.97
+   * - north
+     - outbound to the mesh stop
+     - ``mesh_req_data``, ``mesh_req_be``, ``mesh_req_header``,
+       ``mesh_req_valid``, ``mesh_req_credit``, ``mesh_inv_header``,
+       ``mesh_inv_valid``, ``mesh_inv_credit``
+     - x 208.98 to 343.76
+   * - north
+     - inbound from the mesh stop
+     - ``mesh_active``, ``mesh_rsp_``, ``mesh_snp_``, ``mesh_fill_``
+       (``mesh_rsp_data`` outermost)
+     - x 343.95 to 457.04
+   * - west
+     - east-to-west link output
+     - ``link_e2w_out_``
+     - y 118.67 to 141.46
+   * - west
+     - APB, interrupt and link reset
+     - ``apb_``, ``err_irq``, ``link_rst_n``
+     - y 166.61 to 177.36
+   * - west
+     - west-to-east link input
+     - ``link_w2e_in_``
+     - y 201.30 to 225.30
+   * - east
+     - east-to-west link input
+     - ``link_e2w_in_``
+     - y 118.67 to 141.46
+   * - east
+     - west-to-east link output
+     - ``link_w2e_out_``
+     - y 201.30 to 225.30
+
+The link pins of each direction stand level with each other on the two
+edges, so a row of blocks can abut and pass the links straight through.
+
+Clocks and the H-tree
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional mode
+     - shift mode
+   * - ``clk``
+     - south edge, x 343.952 um, M7
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - ``apb_pclk``
+     - west edge, y 168.144 um, M6
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Both clocks take 35 ps of setup and 10 ps of hold uncertainty and 5% OCV.
+``apb_pclk`` clocks only the APB side of the CSR handshake and has a small
+tree of its own in the top.
+
+``clk`` is distributed by a scripted H-tree of ``BUFx16f`` buffers on M6 and
+M7 at double width and spacing. The trunk runs from the pin up the centre
+channel to the spine centre and splits east and west. Each arm buffer drives
+three taps over wires of equal length: the west arm the leaves of
+``u_slice0`` and ``u_slice2`` and the root of the top's own tree, and the
+east arm the leaves of ``u_slice1`` and ``u_slice3`` and ``u_order``'s clock
+pin. In the trial build of f06e815 the west arm stands at x 227.53 um and
+the east arm at x 460.37 um, with 107.7 to 108.3 um of wire to each tap
+(``build/iocu/floorplan.log``). A slice's clock pin is at the middle of its
+spine-facing edge and ``u_order``'s on its west edge. Each partition has its
+own tree, built to a target latency of 300 ps at the slow corner. The
+handoff carries the H-tree script (``iocu_htree.tcl``) with the layout.
+
+The budgets are those of the specification, section "Clock tree": tap
+arrivals within 20 ps of each other at the slow and fast corners, insertion
+at most 600 ps and skew across the block at most 100 ps.
+
+Tap spread
+~~~~~~~~~~
+
+Trial build of f06e815, ``make clock-report`` (``build/iocu/checks/
+clock_report_slow.rpt`` and ``clock_report_fast.rpt``), propagated clocks
+with every level's parasitics and no derates. Arrival is at the tap buffer's
+input, and insertion and skew are over the registers behind each tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - registers
+     - arrival, slow (ps)
+     - insertion, slow (ps)
+     - skew, slow (ps)
+     - arrival, fast (ps)
+     - insertion, fast (ps)
+     - skew, fast (ps)
+   * - ``u_slice0``
+     - 18,499
+     - 181.2
+     - 538.6
+     - 43.4
+     - 123.5
+     - 342.0
+     - 22.1
+   * - ``u_slice1``
+     - 18,499
+     - 172.8
+     - 529.3
+     - 43.4
+     - 118.7
+     - 337.2
+     - 22.1
+   * - ``u_slice2``
+     - 18,499
+     - 180.8
+     - 538.2
+     - 43.4
+     - 123.1
+     - 341.7
+     - 22.2
+   * - ``u_slice3``
+     - 18,499
+     - 172.7
+     - 529.1
+     - 43.4
+     - 118.5
+     - 337.1
+     - 22.2
+   * - ``u_order``
+     - 5,992
+     - 172.4
+     - 531.4
+     - 58.1
+     - 118.3
+     - 335.2
+     - 38.6
+   * - top
+     - 13,903
+     - 178.6
+     - 562.7
+     - 85.4
+     - 120.7
+     - 350.2
+     - 49.5
+   * - whole block
+     - 93,891
+     - spread 8.8
+     - 562.7
+     - 89.5
+     - spread 5.2
+     - 350.2
+     - 53.6
+
+The latest register at both corners is in the response merge
+(``u_merge.fifo_write_ptr[2]``), which has three useful-skew buffers on its
+clock, and the earliest is in ``u_order``. The taps of the west arm arrive
+about 8 ps later than those of the east arm at the slow corner. The
+``apb_pclk`` tree reaches its 88 registers at 139.4 to 140.8 ps (slow) and
+85.9 to 88.3 ps (fast).
+
+Resets
+------
+
+The block has three resets and each acts alone. Every ``ready`` and credit
+output is a register that its reset clears, so no port accepts a transfer
+while the logic behind it is in reset. ``rst_n`` and ``apb_presetn`` are
+asynchronous inputs, each to its own synchronizer. ``link_rst_n`` is
+synchronous to ``clk``. The interface document, section "Reset", is the
+reference, and this is what each does at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - reset
+     - least width
+     - seen at the ports
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``rc_active``, ``mesh_active``, ``rc_req_ready``, ``rc_cpl_valid``,
+       ``mesh_req_valid``, ``mesh_inv_valid`` and every ``*_credit``
+       output fall at the first ``clk`` edge that sees ``rst_n`` low. Two
+       cycles later the rest of the ``clk`` domain is in reset and the
+       ``rc_`` and ``mesh_`` inputs are ignored. Every tag in flight is
+       cancelled. After release the directory writes its 256 sets, then
+       ``rc_active`` and ``mesh_active`` rise together and ``rc_req_ready``
+       follows one cycle later. Initial credits are granted as pulses from
+       the next cycle on. The links and the APB side carry on.
+   * - ``apb_presetn``
+     - 2 ``apb_pclk`` cycles
+     - Only the APB side of the CSR handshake is reset. ``apb_pready`` is
+       low while it is asserted, an access in progress is abandoned, and
+       every CSR keeps its value. Traffic on ``clk`` is not affected.
+   * - ``link_rst_n``
+     - synchronous, none given
+     - Both link stations are emptied and the flits in them are lost.
+       ``link_*_in_ready`` and ``link_*_out_valid`` are low in every cycle
+       whose previous edge saw ``link_rst_n`` low. Nothing else is
+       affected.
+
+The mesh stop must treat ``mesh_active`` low as a reset of its link to the
+block. It discards messages addressed to the block, invalidates every
+cluster copy that the block granted, and holds back fill requests until
+``mesh_active`` rises again.
+
+Modes and scan chains
+---------------------
+
+The block has two modes. In ``func`` both clocks run as above and
+``scan_en`` and ``scan_mode`` are held low. In ``shift`` both clocks run at
+10 ns, ``scan_en`` and ``scan_mode`` are high, and every clock gate is forced
+on. Outside test every ``scan_out`` pin is low, because each chain ends in
+an AND gate with ``scan_mode``.
+
+The top has eight chains, seven on ``clk`` and one on ``apb_pclk``. A chain
+stays within one clock domain. Each partition has four chains of its own,
+and the top joins them into its chains as segments. A chain enters every
+partition segment through a lockup latch (``scan_lockup_*``, a ``DLLx1``
+that is transparent while the clock is low), followed by an AND gate with
+``scan_mode`` in front of the partition's ``scan_in``. A chain that ends in
+a partition goes from its last flop to ``scan_out`` without a latch. Every
+chain passes its input unchanged, so chain 4, whose own flops would invert
+it, ends on an inverter. The two-flop synchronizers are left out of the
+chains.
+
+Trial build of f06e815, ``build/*/scan_chains.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 40 12 18
+
+   * - chain
+     - clock
+     - length (flops)
+     - contents, from ``scan_in``
+     - lockup latches
+     - ends on
+   * - 0
+     - ``clk``
+     - 13,869
+     - ``u_slice2`` chains 0, 1, 2
+     - 3
+     - ``u_slice2``
+   * - 1
+     - ``clk``
+     - 13,870
+     - ``u_slice0`` chains 0, 1, ``u_slice2`` chain 3
+     - 3
+     - ``u_slice2``
+   * - 2
+     - ``clk``
+     - 13,870
+     - ``u_slice0`` chains 2, 3, ``u_slice1`` chain 0
+     - 3
+     - ``u_slice1``
+   * - 3
+     - ``clk``
+     - 13,870
+     - ``u_slice1`` chains 1, 2, 3
+     - 3
+     - ``u_slice1``
+   * - 4
+     - ``clk``
+     - 12,256
+     - 1,643 top flops, ``u_order`` chains 2, 1, 0, 3, ``u_slice3`` chain 0
+     - 5
+     - ``u_slice3``, then an inverter
+   * - 5
+     - ``clk``
+     - 13,870
+     - ``u_slice3`` chains 1, 2, 3
+     - 3
+     - ``u_slice3``
+   * - 6
+     - ``clk``
+     - 12,256
+     - top flops
+     - 0
+     - top
+   * - 7
+     - ``apb_pclk``
+     - 82
+     - top flops
+     - 0
+     - top
+
+The slice's chains are 4,623, 4,623, 4,623 and 4,624 flops long, and the
+ordering engine's 1,497, 1,497, 1,498 and 1,498. There are 20 lockup latches
+in all. A full load takes 13,870 shift cycles, 138.7 us at 10 ns.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. The chip connects to
+them on M9, where the top's abstract gives them as vertical straps of 1.0 um
+over the full height of the die, each net at a 10.8 um pitch and the two
+nets 5.4 um apart (VDD from x 7.6 um, VSS from x 2.2 um). Two more VDD
+straps, at x 4.58 and 685.54 um, stop short of the spine. The grid below
+them is built as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - layer
+     - straps
+   * - M9, M8
+     - the top's mesh, 1.0 um straps at a 10.8 um pitch per net; the die's M8
+       stops at the slices, which have an M8 mesh of their own at the same
+       pitch, with 0.6 um straps on either side of each slice's centre line
+   * - M8 over ``u_order``
+     - the die's mesh passes over it, with a VDD and VSS pair beside its
+       centre line; where a die strap of the same net is already that close,
+       it serves instead
+   * - M5
+     - each partition's own straps, 0.12 um at a 5.4 um pitch, joined to M8
+       by via stacks of six rows of cuts; the top's own M5 straps, at a 10.8
+       um pitch, stop at the partitions
+   * - M1, M2
+     - cell rails at a 0.54 um pitch
+
+The static IR drop limit of 3% on each rail is shared between the levels,
+because their drops add: 2% for the top's grid and 1% inside each partition
+(specification, section "Power"). The chip's grid must hold its own drop to
+the M9 straps within what the chip's budget allows on top of these 3%.
+The top's analysis assumes bumps in a 40 um array of 16 um bumps with the
+rails alternating, and counts each SRAM at 3 mW.
+
+Trial build of f06e815, drop analysis of the top in its placement stage
+(``build/iocu/place.log``), 0.63 V supply, with the partitions counted at
+estimated powers of 40 mW per slice and 30 mW for the ordering engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (W)
+     - VDD drop
+     - VSS drop
+     - limit
+   * - top grid
+     - 0.209 (whole block)
+     - 1.91% (12.0 mV)
+     - 1.29% (8.1 mV)
+     - 2%
+   * - each partition
+     - not reported by the trial build
+     - not reported
+     - not reported
+     - 1%
+
+In the same build the VDD centre strap over ``u_order`` was left out,
+because the die's strap at y 170.10 um serves in its place, 1.86 um from
+the engine's centre line (``build/iocu/pdn.log``).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - level
+     - signal routing
+     - clock
+     - pins
+   * - ``iocu_slice``
+     - M2 to M5
+     - M4 and M5
+     - M5, on the spine-facing edge
+   * - ``iocu_order``
+     - M2 to M5
+     - M4 and M5
+     - M4, on the west edge
+   * - ``iocu``
+     - M2 to M7
+     - H-tree on M6 and M7
+     - M7 north and south, M6 west and east
+
+Top wires cross the partitions only on M6 and M7, straight and on their own
+tracks, and no top cell stands over a partition. The links run through the
+spine on M6, with M7 for their jogs. M8 and M9 carry only power.
+
+The top leaves nothing free over itself. Its abstract obstructs M1 to M9
+over the whole outline, so chip wires must go around the block, and the
+block connects to the chip only through its edge pins and its M9 straps.
+
+Pass-through links
+------------------
+
+The block carries a neighbour's mesh link through from west to east
+(``link_w2e_``) and from east to west (``link_e2w_``), 280 data bits with a
+valid and a ready each way. Each direction passes one station at the die
+centre, a two-entry skid buffer, so a flit taken at a station's input in
+cycle t is valid at its output in cycle t+1, and one flit per cycle passes
+under backpressure. The stations are reset by ``link_rst_n`` alone and keep
+running through a reset of the rest of the block.
+
+Each link runs on consecutive free M6 tracks along one side of the spine,
+between the M8 straps, with repeaters in fenced columns. Trial build of
+f06e815 (``build/iocu/floorplan.log`` and ``final.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``link_w2e_``
+     - ``link_e2w_``
+   * - input pins
+     - west, y 201.30 to 225.30
+     - east, y 118.67 to 141.46
+   * - output pins
+     - east, y 201.30 to 225.30
+     - west, y 118.67 to 141.46
+   * - band of tracks (y, um)
+     - 199.28 to 227.30, north side of the spine
+     - 116.66 to 143.47, south side of the spine
+   * - station fence (um)
+     - x 328.81 to 359.05, y 174.15 to 185.22
+     - x 328.81 to 359.05, y 158.76 to 169.83
+   * - station
+     - 565 cells, 164.7 um2
+     - 565 cells, 164.7 um2
+   * - repeaters, west half (x, um)
+     - strip 0 to 6.29, columns from 109.46, 215.89 and 322.33
+     - as ``link_w2e_``
+   * - repeaters, east half (x, um)
+     - strip 681.67 to 687.96, columns from 553.07, 456.03 and 359.05
+     - as ``link_w2e_``
+
+Each column is 6.48 um wide, and columns stand at most 110 um apart over
+top rows. East of the centre, the
+span from the column at x 553 um to the east strip crosses ``u_order`` on
+M6, about 122 um with no cell under it.
+
+Port budgets
+------------
+
+The budgets are the external input and output delays of the top's ports,
+against ``clk`` unless noted, from constraints/iocu_func.sdc and
+constraints/iocu_shift.sdc. Every input is driven by a ``BUFx4`` and every
+output loaded with 5 fF. Minimum delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - func, in (ps)
+     - func, out (ps)
+     - shift, in (ps)
+     - shift, out (ps)
+   * - ``rc_``
+     - 470
+     - 470
+     - 4,000
+     - 4,000
+   * - ``mesh_``
+     - 590
+     - 590
+     - 4,000
+     - 4,000
+   * - ``link_`` and ``link_rst_n``
+     - 640
+     - 530
+     - 4,000
+     - 4,000
+   * - ``err_irq``
+     -
+     - 470
+     -
+     - 4,000
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 470
+     - 470
+     - 4,000
+     - 4,000
+   * - ``apb_`` (against ``apb_pclk``)
+     - 4,000
+     - 4,000
+     - 4,000
+     - 4,000
+   * - ``rst_n``, ``apb_presetn``
+     - asynchronous
+     -
+     - asynchronous
+     -
+
+``rst_n`` is bounded to 1,176 ps and ``apb_presetn`` to 10 ns, with no hold
+check, since each feeds only its synchronizer. In shift mode ``rst_n`` is
+bounded to 10 ns. Paths between ``clk`` and ``apb_pclk`` belong to the APB
+handshake and are bounded to one ``clk`` period in the functional mode.
+
+Partition budgets
+-----------------
+
+Every partition port is driven by a register and captured by a register,
+except the slice's ``disp_line[9:2]``, which goes straight to the directory
+ways. Each crossing therefore has one cycle less the setup uncertainty,
+1,141 ps, shared between the sending level, the top's wire and the
+receiving level. Delays are measured from the mean clock arrival of the
+level's registers.
+
+The specification's first budgets (section "Hold and partition budgets")
+gave every crossing 250 ps in the sending partition, 700 ps of top wire and
+191 ps in the receiving partition, that is an output delay of 926 ps and an
+input delay of 950 ps, with a 40 ps minimum input delay. The constraints
+replace them by a budget for each port group, set from the floorplan's
+distances. Each group keeps a reserve of about 100 ps for clock arrival
+differences between levels, its wire is counted at 0.5 ps/um with
+repeaters at the slow corner, and the rest is shared between the two sides.
+A side whose capture goes straight into memory, or whose reset tree must
+reach every register, gets the larger share. The external delay on a pin is
+whatever its level does not own. Every input carries a minimum delay of 10
+ps, the shortest wire between levels (about 40 um) at the fast corner, so
+each partition fixes hold at its own inputs. In shift mode every port has
+4,000 ps of the 10 ns cycle, with the same 10 ps minimum on inputs.
+
+Coherence slice
+~~~~~~~~~~~~~~~
+
+From constraints/iocu_slice_func.sdc and iocu_slice_shift.sdc. The placed
+distance is from the slice pin to the top register at the other end of the
+crossing (Manhattan, farthest bit), or to the ``u_order`` pin for the
+dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
+``final.v`` and the partitions' abstracts), for ``u_slice0`` to
+``u_slice3`` in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 10 9 16 10 17
+
+   * - ports
+     - dir
+     - func max / min (ps)
+     - shift max / min (ps)
+     - wire assumed (um, ps)
+     - shares (ps)
+     - far end
+     - placed (um)
+   * - ``wd_valid``, ``wd_tag``, ``wd_write``, ``wd_ordered``,
+       ``wd_domain``, ``wd_data``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - top 490, slice 490
+     - inbound register
+     - 146, 210, 234, 294
+   * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
+       ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
+       ``disp_be``
+     - in
+     - 580 / 10
+     - 4,000 / 10
+     - 160, 80
+     - engine 401, slice 561
+     - ``u_order`` pins
+     - 571, 116, 558, 103
+   * - ``disp_hold``
+     - out
+     - 660 / 0
+     - 4,000 / 0
+     - 160, 80
+     - 481 each
+     - ``u_order`` pin
+     - 495, 95, 471, 71
+   * - ``snp_valid``, ``snp_cluster``, ``snp_entry``, ``fill_valid``,
+       ``fill_cluster``, ``fill_line``, ``rret_valid``, ``rret_tag``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - steering registers
+     - 148, 121, 66, 46
+   * - ``mreq_valid``, ``mreq_ordered``, ``mreq_tag``, ``mreq_line``,
+       ``mreq_write``, ``mreq_hint``, ``mreq_be``, ``mreq_data``,
+       ``mreq_ord_ready``, ``inv_valid``, ``inv_kind``, ``inv_mask``,
+       ``inv_line``, ``inv_entry``, ``inv_ontime``, ``inv_stamp``
+     - out
+     - 650 / 0
+     - 4,000 / 0
+     - 120, 60
+     - 490 each
+     - north arbiter
+     - 254, 423, 304, 370
+   * - ``mreq_taken``, ``mreq_release``, ``inv_taken``, ``inv_credit``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - north arbiter
+     - 194, 199, 232, 246
+   * - ``done_line``, ``done_line_domain``, ``done_cpl_valid``,
+       ``done_cpl_tag``, ``done_fill``
+     - out
+     - 690 / 0
+     - 4,000 / 0
+     - 250, 125
+     - 451 each
+     - merge, scoring, credit counters
+     - 95, 71, 104, 109
+   * - ``done_cpl_credit``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - response merge
+     - 55, 40, 89, 46
+   * - ``cfg_inject_valid``, ``cfg_inject_way``, ``cfg_inject_double``,
+       ``cfg_flush_valid``, ``cfg_flush_set``
+     - in
+     - 690 / 10
+     - 4,000 / 10
+     - 250, 125
+     - 451 each
+     - CSRs
+     - 128, 216, 164, 215
+   * - ``evt_lookup``, ``evt_lookup_domain``, ``evt_lookup_miss``,
+       ``evt_corrected``, ``evt_uncorrectable``, ``evt_init_done``
+     - out
+     - 690 / 0
+     - 4,000 / 0
+     - 250, 125
+     - 451 each
+     - CSRs and scoring
+     - 192, 235, 181, 229
+   * - ``rst_n``
+     - in
+     - 530 / 10
+     - 4,000 / 10
+     - 250, 125
+     - top 300, slice 611
+     - reset pipeline
+     - 45, 56, 70, 19
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - lockup latch, scan ports
+     - 57, 66, 170, 168
+   * - ``scan_out``
+     - out
+     - 650 / 0
+     - 4,000 / 0
+     - 120, 60
+     - 490 each
+     - next lockup latch
+     - 390, 1, 2, 2
+
+Ordering engine
+~~~~~~~~~~~~~~~
+
+From constraints/iocu_order_func.sdc and iocu_order_shift.sdc, with the
+placed distance measured as for the slice. For the dispatch bus it is given
+to the farthest slice, ``u_slice0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 10 9 16 10 17
+
+   * - ports
+     - dir
+     - func max / min (ps)
+     - shift max / min (ps)
+     - wire assumed (um, ps)
+     - shares (ps)
+     - far end
+     - placed (um)
+   * - ``req_valid``, ``req_header``, ``req_mode``, ``req_stamp``,
+       ``req_be``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - inbound register
+     - 353
+   * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
+       ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
+       ``disp_be``
+     - out
+     - 740 / 0
+     - 4,000 / 0
+     - 160, 80
+     - engine 401, slice 561
+     - slice pins
+     - 571
+   * - ``disp_hold``
+     - in
+     - 660 / 10
+     - 4,000 / 10
+     - 160, 80
+     - 481 each
+     - slice pins
+     - 495
+   * - ``ret_valid``, ``ret_tag``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - north arbiter
+     - 197
+   * - ``done_order_free``, ``done_bypass_free``
+     - out
+     - 650 / 0
+     - 4,000 / 0
+     - 120, 60
+     - 490 each
+     - credit counters
+     - 248
+   * - ``rst_n``
+     - in
+     - 530 / 10
+     - 4,000 / 10
+     - 250, 125
+     - top 300, engine 611
+     - reset pipeline
+     - 36
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - 650 / 10
+     - 4,000 / 10
+     - 120, 60
+     - 490 each
+     - lockup latch, scan ports
+     - 239
+   * - ``scan_out``
+     - out
+     - 650 / 0
+     - 4,000 / 0
+     - 120, 60
+     - 490 each
+     - next lockup latch
+     - 77
+
+The assumed distances are those that the constraints give. On the outlines
+at the utilization targets several crossings are longer. The
+dispatch bus runs about 570 um from ``u_order`` to ``u_slice0`` against the
+160 um assumed, and the engine's requests, retirements and freed entries
+travel 200 to 350 um against 120 um. These paths still meet setup,
+some with little margin. In the trial build
+of f06e815 flat timing at the slow corner gave +8.5 ps from ``u_order`` to
+``u_slice0`` and +42.9 ps to ``u_slice2`` (next section). The groups of 250
+um leave 14 ps of the crossing unassigned, because their two shares of 451
+ps, the wire and the reserve add up to 1,127 ps.
+
+Inter-partition timing
+----------------------
+
+Hold must be met at the fast corner under 5% OCV on every path between
+partitions and between a partition and the top. The table gives the worst
+hold slack of each pair in the trial build of f06e815, from ``make
+flat-timing`` with the parasitics of every level, propagated clocks and the
+constraints' derates (``build/iocu/checks/flat_timing_func_fast.rpt`` and
+``flat_timing_shift_fast.rpt``). The worst setup slack at the slow corner
+(``flat_timing_func_slow.rpt``) is given beside it. The slices have no
+path between each other, so the twelve slice-to-slice pairs are left out.
+
+The flat report gives each pair's slack but neither its path nor its
+cells, so the hold buffers on these paths are not yet reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - hold, func, fast (ps)
+     - hold, shift, fast (ps)
+     - setup, func, slow (ps)
+     - hold buffers on the path
+   * - ``u_slice0``
+     - ``u_order``
+     - 390.5
+     - 390.5
+     - 104.8
+     - not yet reported
+   * - ``u_slice1``
+     - ``u_order``
+     - 125.6
+     - 125.6
+     - 663.1
+     - not yet reported
+   * - ``u_slice2``
+     - ``u_order``
+     - 348.8
+     - 348.8
+     - 211.8
+     - not yet reported
+   * - ``u_slice3``
+     - ``u_order``
+     - 113.9
+     - 113.9
+     - 683.6
+     - not yet reported
+   * - ``u_order``
+     - ``u_slice0``
+     - 248.7
+     - 248.7
+     - 8.5
+     - not yet reported
+   * - ``u_order``
+     - ``u_slice1``
+     - 100.4
+     - 100.4
+     - 293.9
+     - not yet reported
+   * - ``u_order``
+     - ``u_slice2``
+     - 220.9
+     - 220.9
+     - 42.9
+     - not yet reported
+   * - ``u_order``
+     - ``u_slice3``
+     - 93.8
+     - 93.8
+     - 345.8
+     - not yet reported
+   * - ``u_slice0``
+     - top
+     - 57.1
+     - 57.1
+     - 67.6
+     - not yet reported
+   * - ``u_slice1``
+     - top
+     - 55.1
+     - 55.1
+     - 30.2
+     - not yet reported
+   * - ``u_slice2``
+     - top
+     - 77.1
+     - 77.1
+     - 73.2
+     - not yet reported
+   * - ``u_slice3``
+     - top
+     - 57.4
+     - 57.4
+     - 99.4
+     - not yet reported
+   * - ``u_order``
+     - top
+     - 155.9
+     - 49.9
+     - 570.0
+     - not yet reported
+   * - top
+     - ``u_slice0``
+     - 58.5
+     - 58.5
+     - 325.0
+     - not yet reported
+   * - top
+     - ``u_slice1``
+     - 70.3
+     - 70.3
+     - 261.6
+     - not yet reported
+   * - top
+     - ``u_slice2``
+     - 61.5
+     - 61.5
+     - 291.6
+     - not yet reported
+   * - top
+     - ``u_slice3``
+     - 54.3
+     - 54.3
+     - 190.6
+     - not yet reported
+   * - top
+     - ``u_order``
+     - 82.8
+     - 82.8
+     - 274.7
+     - not yet reported
+
+Over all paths of the same run, the worst hold is +4.4 ps at the fast corner
+(``rc_req_data[329]`` into the inbound register), and the worst setup is
+0.0 ps at the slow corner (``scan_in[0]`` into ``scan_lockup_0_1``, in the
+functional mode). Hold buffers take 6.68% of the top's cell area against the
+10% limit (``make layout-report`` on the trial build of f06e815, as recorded
+in runs/outlines_at_targets.rst, section "Results").
+
+Known limitations and open items
+--------------------------------
+
+- No sign-off run has judged f06e815. Every figure here is from its trial
+  build and will be replaced by the release run's.
+- The top's own setup slack in the layout flow is 0.0 ps, which leaves
+  nothing in hand for sign-off's extraction, and the skew across the block is
+  89.5 ps against the 100 ps limit.
+- Several partition crossings are longer on the placed outlines than the
+  distances that their budgets assume (section "Partition budgets"). The
+  budgets have not been set again from the placed distances.
+- Each partition has one extraction of its parasitics, which flat timing
+  reads at both corners and the handoff delivers under the name of every
+  corner. The top's typical view reads the slow corner's parasitics.
+- The per-partition IR drop was not reported by the trial build, and the
+  top's figures are from its placement stage with estimated partition
+  powers.
+- The hold buffers on the worst inter-partition hold paths are not yet
+  reported (section "Inter-partition timing").
+
+One row of signoff/pending is open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - row
+     - reason
+   * - ``iocu:goals``
+     - The workload throughput (``bench_throughput_gbytes_per_s``) is 52.65
+       GB/s against 54.0. A wider release path (41.9 to 49.5), read data
+       first in the merge (49.27 to 52.65), a deeper order queue (44 and 48
+       entries, 52.80 to 53.62 on seeds 1 to 3) and three credits per slice
+       request buffer (53.32 to 54.22) each missed. The limit is the mesh
+       request port, busy in 97% of the cycles, whose idle cycles follow runs
+       of strict requests to one slice through its two-entry buffer in the
+       top (specification, section "Workload throughput").
