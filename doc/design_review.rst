@@ -450,7 +450,7 @@ row.
        strap check in the power-grid script looked only 0.5 um around.
      - serious
      - The check uses the spacing table's 1.0 um beside wide straps. A die
-       strap of the same net that close already lies about a micron from
+       strap of the same net that close already lies within 2 um of
        the centre line and serves in place of the centre strap, which is
        left out (cf1378c).
      - ``make route-iocu``: 0 violations; sign-off DRC on ``iocu``

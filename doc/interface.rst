@@ -146,7 +146,7 @@ South edge (root complex)
      - 8
      - south
      - 4.0 ns (``shift``)
-     - scan chain outputs, tied low until the chains are stitched
+     - scan chain outputs, held low by ``scan_mode`` outside test
 
 North edge (mesh stop)
 ~~~~~~~~~~~~~~~~~~~~~~

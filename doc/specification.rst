@@ -1129,7 +1129,8 @@ wires pass over partitions only on M6 and M7, and no top cell sits over a
 partition.
 
 Horizontal capacity across the spine is the scarce resource. Over
-``u_order`` only M6 is free, about 625 tracks in 40 um, and the two 12 um
+``u_order`` only M6 is free (about 625 tracks in the first estimate's 40 um
+spine), and the two 12 um
 channels add M2, M4 and M6. The two links need 564 horizontal wires and the
 H-tree arms need double-width tracks, so the plan ran the links on M6 over
 the slices: west to east over the north pair and east to west over the south
@@ -1170,7 +1171,9 @@ the ordering engine, whose mesh of its own cut the die's straps in the 5 um
 gaps above and below it, gets one pair over its width beside the die's mesh
 (``flow/iocu/pdn.tcl``). Where a die strap of the same net already stands
 within the M8 spacing of that pair (a micron beside a micron-wide strap), it
-serves in place of the centre strap, which is then left out.
+serves in place of the centre strap, which is then left out. On the
+outlines of the utilization targets that strap lies 1.86 um from the
+ordering engine's centre line.
 
 Clock tree
 ----------
@@ -1246,9 +1249,14 @@ budgets, to be set from the floorplan's wire lengths):
      - 35
      -
 
-Each partition input also carries a minimum input delay of 40 ps (estimate),
-so the partition fixes hold against the fastest arrival within its own
-allowance. The slice's set-index pins reach the directory ways within the
+These were the first budgets. The partitions' constraints now give each
+port group its own input and output delay, from the wire lengths of the
+first routed top, and a minimum input delay of 10 ps, so the partition fixes
+hold against the fastest arrival within its own allowance. On the outlines
+of the utilization targets several crossings are longer than those budgets
+assumed: about 570 um from ``u_order`` to ``u_slice0``'s dispatch pins, 353
+um for ``req_`` into ``u_order``. They meet in flat timing, the dispatch by
++8.5 ps, and doc/integration.rst gives the placed lengths. The slice's set-index pins reach the directory ways within the
 same 191 ps. Each partition's timing views are written one corner per
 session from an SDC without driving cells, and flat timing of the whole
 block with extracted parasitics is run by the project's own script.

@@ -64,7 +64,7 @@ for left, bottom, right, top in outlines:
     for y in range(b, t + 1):
         pixels[y][l] = pixels[y][r] = (230, 200, 40)
 
-# pins, two microns square, coloured by interface
+# pins, three microns square, coloured by interface
 palette = [(80, 200, 255), (255, 110, 110), (120, 230, 120), (255, 170, 60),
            (200, 130, 255), (255, 240, 120), (90, 255, 220), (255, 140, 210)]
 interfaces = {}
@@ -77,8 +77,8 @@ if "\nPINS" in definition:
         interface = name.split("_")[0].split("[")[0]
         colour = interfaces.setdefault(interface, palette[len(interfaces) % len(palette)])
         px, py = (int(place.group(1)) - x1) / units, (int(place.group(2)) - y1) / units
-        for y in range(max(0, int(py) - 1), min(height, int(py) + 1)):
-            for x in range(max(0, int(px) - 1), min(width, int(px) + 1)):
+        for y in range(max(0, int(py) - 1), min(height, int(py) + 2)):
+            for x in range(max(0, int(px) - 1), min(width, int(px) + 2)):
                 pixels[y][x] = colour
 
 rows = b""

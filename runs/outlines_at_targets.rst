@@ -33,7 +33,8 @@ The ordering engine's VDD centre strap stood 0.513 um from a die strap of
 1.0 um width, and the spacing table asks for 1.0 um beside a strap that wide
 along a long run. The power-grid script now checks with the table's spacing,
 and leaves out a centre strap where a die strap of the same net stands that
-close, since that strap then lies about a micron from the centre line.
+close, since that strap then lies within 2 um of the centre line (1.86 um at
+the ordering engine).
 
 With the wider slices, the top's own tap, next to the split, reached the
 H-tree 17.0 ps ahead of the slice leaves at the slow corner and 19.4 ps at

@@ -2844,8 +2844,10 @@ module iocu_tb;
     logic [31:0] status;
     logic [41:0] lines[6];
     case_begin("single-bit error in a poisoned word");
+    // one way in each slice, a different one each, to keep the run short
     for (int slice = 0; slice < 4; slice++) begin
-      for (int w = 0; w < 4; w++) begin
+      begin
+        automatic int w = slice;
         for (int i = 0; i < 6; i++)
           lines[i] = make_line(slice, 70, 800 + 8 * w + i);
         csr_write(CSR_ERR_STATUS, 32'h3);

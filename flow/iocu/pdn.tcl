@@ -138,9 +138,9 @@ proc draw_centre_pair {name} {
     set y1 [expr {$y - $width / 2}]
     set y2 [expr {$y + $width / 2}]
     # M8 wires of a micron's width need a micron's spacing along long runs, narrower ones half
-    # of that. A die strap of the same net that close to the centre strap already lies about a
-    # micron from the centre line, and serves in its place: drawn beside it, the centre strap
-    # broke the M8 spacing to it.
+    # of that. A die strap of the same net that close to the centre strap already lies within
+    # 2 um of the centre line, and serves in its place: drawn beside it, the centre strap broke
+    # the M8 spacing to it.
     set served ""
     foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
       foreach wire [$other getWires] {
