@@ -88,7 +88,15 @@ worst setup slack with its buffers in place:
      - 0
      - 2
 
-The output gates meet by about 57 ps without their buffer and lose it. The
+The output gates' registers meet by about 57 ps without their buffer, which
+was taken out on f06e815. Sign-off's slack check on the trial build of that
+tree then failed on the gate's own enable check, which the table above does
+not cover::
+
+    FAIL  slack        41 of 42 items passed, 2801 s
+            fail setup/func/SS: -0.004538 ns (at least 0), link_e2w_in_valid to u_station_e2w.u_out_gate.u_icg/ENA; 1 of 31097 endpoints miss, by 0.004538 ns in all
+
+so the output gates keep their one buffer (the commit after f06e815). The
 write pointer, still at 0.8 ps with two buffers, gets a third, and
 ``u_steer``'s registers get two (49.2 ps at the clock tree stage). The
 dispatch from ``u_order`` to ``u_slice0``, about 550 um along the spine,
@@ -155,10 +163,40 @@ Results
      - 5.0%, 6.79%
      - 5.0%, 6.68%
 
+Third trial
+-----------
+
+The output gates' buffer was put back and the top rebuilt from its clock
+tree on the same trial folder. The routing stage ended at 0.0 ps of setup
+and +3.0 ps of hold, and the ECO kept one round, which mended three pins
+near their limits. Flat timing then missed an output port that had met on
+f06e815::
+
+    MISS worst setup: -18.4 ps, u_north.mesh_req_data[184]$_SDFF_PP0_/QN -> mesh_req_data[184]
+
+About 120 ps of that path are BUFx2 cells in a row, each driving under 1 fF,
+which the routed repair left on it while it met the top's own port budget.
+That budget counts from the mean clock arrival of the top's registers, and
+flat timing from the mean of every level's registers (493.2 ps here). The
+partition-to-partition and partition-to-top paths meet setup by +6.1 ps or
+more (``u_order`` to ``u_slice0``) and hold by +53.8 ps or more at the fast
+corner, and the shift mode passes.
+
+On this build ``signoff run --only slack,electrical`` passes: setup 0.0 ps
+at the slow corner (a scan input into its lockup latch), hold +4.3 ps at the
+fast corner, 42 of 42 items, and electrical 19 of 19.
+
+The whole run on 701272b failed the crossings check on the scan outputs'
+static entry, which matched no crossing once the partitions' views gave
+``scan_out`` a clock arc. With the entry taken out of signoff/iocu.toml,
+``signoff run --only crossings`` passes on the trial build.
+
 Not checked and open
 --------------------
 
-- The whole sign-off of f06e815 has not run. The top's own setup of 0.0 ps
+- On the trial build of f06e815, ``signoff run --only slack,electrical,clocks``
+  passed electrical and failed slack by 4.5 ps at the output gate's enable
+  (above). The whole sign-off of f06e815 has not run. The top's own setup of 0.0 ps
   in the flow leaves nothing in hand for sign-off's extraction.
 - Skew is 89.5 ps against the 100 ps limit, and the write pointer's registers
   are now the latest (562.7 ps).

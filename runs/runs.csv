@@ -47,3 +47,9 @@ top-centre-straps-1,iocu,route,n/a,n/a,n/a,0,2,n/a
 top-centre-straps-2,iocu,route,n/a,n/a,n/a,0,86,n/a
 top-trial-1-47b2532,iocu,signoff,-6.2,-7.8,0.7,0,0,n/a
 top-trial-2-321b322,iocu,signoff,0.0,0.0,2.8,0,0,n/a
+outline-slice-cf1378c,iocu_slice,eco,50.2,0.0,6.1,0,0,13542.6
+outline-order-cf1378c,iocu_order,eco,15.0,0.0,7.0,0,0,5026.5
+outline-top-first,iocu,route,n/a,n/a,n/a,0,1,n/a
+outline-top-cf1378c,iocu,eco,-29.6,-116.1,2.0,0,0,11322.9
+outline-top-f06e815,iocu,eco,0.0,0.0,2.2,0,0,11304.3
+signoff-slice-701272b,iocu_slice,signoff,62.9,0.0,6.1,0,0,13542.6

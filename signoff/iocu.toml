@@ -62,12 +62,6 @@ scheme = "qualified"
 from = ["*apb_bridge*hold_*", "*apb_bridge*result_*"]
 reason = "the APB holding registers are read in the clk domain only under the synchronized request, and the clk-side result under the synchronized acknowledge, and neither changes while the handshake is open"
 
-[[crossing]]
-scheme = "static"
-from = ["u_order.scan_out", "u_slice*.scan_out"]
-to = ["scan_lockup_*_*"]
-reason = "each partition ANDs its chain ends with scan_mode, which holds 0 outside test, so its scan outputs stay low in the functional mode; the partitions' timing views give scan_out a clock-to-output arc, so the lockup latches behind them are timed in both modes, and the shift path is also timed flat"
-
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -224,12 +224,17 @@ set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
 # still miss or keep under 25 ps without a later clock (runs/outlines_at_targets.rst): the
 # stations' skid gates, whose enables decode link inputs (about +25 ps without), the merge's
 # write pointer, which a read response loads (about -50 ps), and the mesh response decode into
-# u_steer (-29.6 ps, its clock about 70 ps before the mean). Each leaf net gets buffers of about
-# 25 ps each at the slow corner, and the registers behind them launch with over 100 ps to spare.
-# The stations' output gates, which had one buffer on the old outline, meet by 57 ps without.
+# u_steer (-29.6 ps, its clock about 70 ps before the mean). The stations' output gates keep
+# their one buffer: their registers meet by 57 ps without it, but the gate's own enable check,
+# which decodes link_e2w_in_valid, missed by 4.5 ps in sign-off when it went. Each leaf net gets
+# buffers of about 25 ps each at the slow corner, and the registers behind them launch with 80 ps
+# or more to spare.
 set skew_cell BUFx2_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
 set skew_groups {}
 foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK}] {
+  lappend skew_groups [list $gate 1]
+}
+foreach gate [get_pins {u_station_*.u_out_gate.u_icg/CLK}] {
   lappend skew_groups [list $gate 1]
 }
 lappend skew_groups [list [get_pins u_merge.fifo_write_ptr*/CLK] 3]
