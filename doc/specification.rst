@@ -357,7 +357,11 @@ stays valid and is never cleared, evicted or reused, and it matches every
 lookup in its set as if all 16 clusters shared the line. It counts in
 ``ERR_UNCORR_COUNT`` and raises ``err_irq``. Only a set flush clears it. The
 flush clears all four ways of the set without sending invalidates, so
-software must first make sure that no core holds a line of that set.
+software must first make sure that no core holds a line of that set. Once a
+way is poisoned its check bits are no longer used: a single-bit error found
+later in that word is neither written back nor reported, so
+``evt_corrected``, ``ERR_CORR_COUNT`` and ``ERR_STATUS[1]`` stay as they are
+until a flush clears the way.
 
 When a fill finds its line absent and all four ways valid, the oldest way
 that is neither busy nor poisoned is evicted. If the victim has sharers, they
