@@ -637,8 +637,9 @@ nothing ever depended on bit 3.
        for the write-back that poisons it. Two more lookups of the set read
        the flipped poisoned word, and ``ERR_CORR_COUNT`` and
        ``ERR_STATUS[1]`` must stay as they were, while ``ERR_UNCORR_COUNT``
-       rises by exactly one. Every way of every slice takes one round, and a
-       flush ends it.
+       rises by exactly one. One way of each slice takes a round (slice k,
+       way k), and a flush ends it. The first version took every way of
+       every slice, 16 rounds, and was cut to four to keep the runs short.
 
 The same command with the case, ``--out build/mut_order`` (740 s), catches
 both in ``test=bound`` and leaves only 2:
@@ -661,8 +662,8 @@ both in ``test=bound`` and leaves only 2:
 
 For 5 the case checks what the RTL does: the directory masks both error
 classes of a word whose poison marker is set, so a flip in it is not written
-back and is not reported. The specification does not say so yet, and a
-sentence for its section "Slice directory" has been proposed.
+back and is not reported. The specification's section "Slice directory"
+now says so.
 
 Each case was first seen to fail on its mutant, and to pass without it, in
 benches built in the build folder by the sign-off command's simulator: 93 and
@@ -694,6 +695,9 @@ APB accesses each.
      - 9 us
      - 25 us
      - 6.8 s
+
+With the case cut to four rounds, the top's bench check passes 16 of 16
+items and the twelve runs take 36.8 s of simulation together.
 
 Not run: the top's mutants check, so 5 is shown caught only on the hand-made
 copy, and the slice level's bench check, which runs the same testbench on
