@@ -53,3 +53,6 @@ outline-top-first,iocu,route,n/a,n/a,n/a,0,1,n/a
 outline-top-cf1378c,iocu,eco,-29.6,-116.1,2.0,0,0,11322.9
 outline-top-f06e815,iocu,eco,0.0,0.0,2.2,0,0,11304.3
 signoff-slice-701272b,iocu_slice,signoff,62.9,0.0,6.1,0,0,13542.6
+signoff-order-701272b,iocu_order,signoff,22.9,0.0,7.1,0,0,5032.1
+outline-top-a9a7ed2,iocu,eco,0.0,0.0,3.0,0,0,n/a
+trial-top-a9a7ed2,iocu,signoff,0.0,0.0,4.3,0,0,n/a
