@@ -11,74 +11,83 @@ placed as `u_order`), with 26 SRAMs.
 
 ![Routed top level](runs/iocu_final.png)
 
-The routed top of 321b322 (trial 2 in `runs/signoff_fourth_pass.rst`).
+The routed top of the tree of f06e815 on the outlines of the utilization
+targets, from a trial build (`runs/outlines_at_targets.rst`). Placement
+pictures with the memories and pins: `runs/iocu_place.png`,
+`runs/iocu_slice_place.png`, `runs/iocu_order_place.png`.
 
 ## Status
 
-This is the fourth full pass, on the frozen RTL with the changes listed
-after freeze (specification, section "Changes after freeze"). The block is
+This is the fifth full pass. Every outline was redrawn to the utilization
+targets on the frozen netlists (specification, section "Outlines at the
+utilization targets"), the H-tree's arms moved to equal wire lengths, the
+flow gained an ECO stage on each level's routed database, and the scan
+chains that end in a partition lost their last lockup latch. The block is
 not signed off.
 
-`make signoff` ran in one call for the first time, on a clean clone of
-01e7341 (the layout of the third pass) into an empty build folder: every
-level from RTL to GDS, the sign-off command whole on each level, then our
-own checks, in 4 h 30 min (`runs/signoff_fourth_pass.rst`). The ordering engine says SIGNOFF PASS,
-the slice SIGNOFF OPEN on its size alone, and the top SIGNOFF OPEN, its
-misses all on that commit's pending list; our own flat timing misses by
-25.5 ps, and the other own checks pass.
-
-Four later commits answer the top's misses of that layout: the
-partitions' timing views with `scan_mode` free (ac678d0), useful skew on
-the port paths (47975a1, 321b322), and power straps on either side of each
-partition's centre line (47b2532). They were judged by `--only` runs of
-the sign-off command on trial builds, which rebuilt the views and the top
-from the committed scripts, and no whole run has judged their layout yet
-(`runs/signoff_fourth_pass.rst`). The pending list is that of 321b322:
-the rows for IR drop, slack and the
-unconstrained lockup latches are gone, since those checks pass there.
+`make signoff` ran on a clean clone of 701272b, the new outlines before the
+useful skew was measured again, in 5 h 15 min (`runs/signoff_fifth_pass.rst`).
+The slice and the ordering engine say SIGNOFF PASS. The top says SIGNOFF
+FAIL: 26 checks pass, among them DRC, LVS, IR drop, electrical, clocks,
+levels and the constraint audit; crossings fails on a stale entry for the
+scan outputs, and slack and goals are open. Our own checks on that build:
+scan-check, xcheck, layout-report and clock-report pass, and flat-timing
+misses on the same paths as the top's slack. The fixes of both top misses
+came after the run and pass `--only` runs on a trial build of the final
+tree.
 
 | level | run | verdict | misses (all else passes) |
 |---|---|---|---|
-| `iocu_order` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF PASS | none |
-| `iocu_slice` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF OPEN | size 65,935 cells (limit 60,000) |
-| `iocu` | whole with `--record`, `make signoff` on 01e7341 | SIGNOFF OPEN | IR drop 2.053% on VDD and 2.095% on VSS (limit 2%); 20 lockup latch inputs unconstrained; setup -17.2 ps on 6 port paths; levels (the slice's size); throughput goal |
-| `iocu` | `--only` runs on two trial builds (`runs/signoff_fourth_pass.rst`): trial 1 of 47b2532, trial 2 of 321b322 | no verdict | trial 2: slack, electrical and ir pass; trial 1: grid, LVS, crossings, constrained and clocks pass; DRC, power, equivalence and the rest not run on either |
+| `iocu_slice` | whole with `--record`, `make signoff` on 701272b | SIGNOFF PASS | none |
+| `iocu_order` | whole with `--record`, `make signoff` on 701272b | SIGNOFF PASS | none |
+| `iocu` | whole with `--record`, `make signoff` on 701272b | SIGNOFF FAIL | crossings (stale static entry for the scan outputs); slack: setup -33.7 ps on 11 endpoints (mesh response decode into `u_steer`, dispatch to `u_slice0`, listed) and hold -0.6 ps at `scan_in[2]`; goals: throughput 52.65 GB/s (listed) |
+| `iocu` | `--only slack,electrical` and `--only crossings` on a trial build of the final tree (a9a7ed2) | no verdict | none: slack (setup 0.0 ps, hold +4.3 ps), electrical and crossings pass; the rest not run |
+
+HEAD's pending list is that of the final tree: the throughput goal, and our
+own flat timing, which misses by 18.4 ps on one output port on the trial
+build (`runs/outlines_at_targets.rst`).
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +68.9 ps, hold +9.7 ps; ordering engine: setup +35.8 ps, hold +7.4 ps (`make signoff` on 01e7341); top: setup 0.0 ps, hold +2.8 ps on 321b322 (trial 2), against -17.2 ps and +2.9 ps on 01e7341 | sign-off slack check |
-| flat timing across the levels | 321b322 (trial 2): worst setup -35.3 ps (`rc_cpl_data[463]`, functional, slow) and -25.2 ps (`scan_out[2]`, shift, slow), both port paths that sign-off meets; every partition-to-partition and partition-to-top path meets setup (+87.3 ps or better) and hold (+39.4 ps or better); hold everywhere +3.1 ps or better | `make flat-timing`, trial 2 |
-| H-tree tap spread at most 20 ps | 14.2 ps slow, 14.4 ps fast | `make clock-report`, trial 2 |
-| insertion at most 600 ps, flat skew at most 100 ps | 561.5 ps and 74.9 ps slow, 343.8 ps and 37.9 ps fast, over 93,891 registers of all levels | `make clock-report`, trial 2 |
-| one 64-byte request per cycle, at least 54.0 GB/s | 52.65 GB/s (workload) | sign-off bench check |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +62.9 ps, hold +6.1 ps; ordering engine: +22.9 ps, +7.1 ps (`make signoff` on 701272b); top: -33.7 ps on 11 endpoints and hold -0.6 ps at a scan input on 701272b; 0.0 ps and +4.3 ps on a trial build of the final tree (`--only slack`) | sign-off slack check |
+| flat timing across the levels | final tree (a9a7ed2, trial): worst setup -18.4 ps on `mesh_req_data[184]` (functional, slow), hold +3.7 ps; partition-to-partition and partition-to-top setup +6.1 ps or better (`u_order` to `u_slice0`), hold +53.8 ps or better at the fast corner; shift mode passes. f06e815 (trial) passed everywhere | `make flat-timing` |
+| H-tree tap spread at most 20 ps | 8.8 ps slow, 5.2 ps fast (f06e815, trial) | `make clock-report` |
+| insertion at most 600 ps, flat skew at most 100 ps | 562.7 ps and 89.5 ps slow, 350.2 ps and 53.6 ps fast, over 93,891 registers of all levels (f06e815, trial) | `make clock-report` |
+| one 64-byte request per cycle, at least 54.0 GB/s | 52.65 GB/s (workload); 53.2 GB/s at 44 entries and up to 54.22 on one seed with three credits per slice buffer, in trials (`runs/queue_depth.rst`) | sign-off bench check |
 | non-dependent write's invalidate within 9 cycles | worst 8 cycles | test=bound |
-| coverage 90% of lines and branches | top 99.68% / 99.59%, slice 99.77% / 99.72%, ordering engine 100% / 100% | sign-off coverage check, `make signoff` on 01e7341 |
-| mutants 85% (control 70%) | top 28 of 30 and 19 of 20; slice 28 of 30 (control 20 of 20); ordering engine 27 of 30 | `runs/mutants.rst` |
-| utilization 52% slice, 55% ordering engine | 55.4% and 61.9% routed; the targets give cores of 37,460 and 10,262 um2 (specification, section "RTL freeze") | `make layout-report` |
-| channels at most 12 um | 11.99 um (centre), 5.09 and 5.16 um (spine) | `make layout-report` |
-| SLVT at most 28% per level | slice 7.9%, ordering engine 2.8%, top 7.4% | `make layout-report` |
-| hold buffers under 10% of cell area | slice 4.48%, ordering engine 2.84%, top 6.44% | `make layout-report` |
-| static IR drop (1% a partition, 2% the block) | ordering engine 0.41%, slice 0.24%; block 1.54% VDD and 1.38% VSS on 321b322 (trial 2, with the partitions counted at their own runs' power), against 2.053% and 2.095% on 01e7341 | sign-off ir check |
+| coverage 90% of lines and branches | top passes (701272b), slice 99.77% / 99.72%, ordering engine 100% / 100% | sign-off coverage check |
+| mutants 85% (control 70%) | on 701272b: slice 93.3% (control 100%), ordering engine 90% (85%), top passes (survivor 5); with the new cases, ordering engine 29 of 30 (control 20 of 20) and top 29 of 30 (20 of 20) | sign-off mutants check, `runs/mutants.rst` |
+| utilization 52% slice, 55% ordering engine | 51.9% and 54.2% routed | `make layout-report` (cf1378c) |
+| die area goals (38,000 to 39,600; 10,600 to 11,050; 231,000 to 240,000 um2) | 38,692; 10,846; 236,644 | sign-off goals check (701272b) |
+| channels at most 12 um | 11.94 um (centre), 6.05 and 6.07 um (spine) | `make layout-report` |
+| SLVT at most 28% per level | slice 2.0%, ordering engine 5.4%, top 5.0% | `make layout-report` |
+| hold buffers under 10% of cell area | slice 3.80%, ordering engine 4.43%, top 6.68% | `make layout-report` |
+| static IR drop (1% a partition, 2% the block) | slice 0.31%, ordering engine 0.40%; block 1.91% VDD, 1.14% VSS, the partitions counted at their own runs' power | sign-off ir check (701272b) |
 | scan chains through every level | 8 chains at the top, shift and compare pass | `make scan-check` |
 | no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
-| slice about 20,000 cells | 65,935 (limit 60,000) | sign-off size check |
-| ordering engine about 19,000 cells | 26,779 | sign-off size check |
+| size ceilings (132,000; 54,000; 70,000 logic cells) | slice 65,935, ordering engine 26,751; the top passes | sign-off size check (701272b) |
 
 Open, with their reasons in `signoff/pending`, `doc/design_review.rst` and
 `runs/`:
 
-- No whole run has judged the top's layout at 321b322. Its DRC, power,
-  equivalence and the other checks that the trials left out, and the
-  record row, wait for the next `make signoff`.
-- Flat timing misses on two port paths that sign-off meets, one of them
-  behind a scan lockup latch that opens on the falling edge
-  (`runs/signoff_fourth_pass.rst`).
-- Throughput is 52.65 GB/s against 54.0. The lost cycles are those in
-  which the order queue is nearly full, and the strict release order is the
-  likely limit (`runs/throughput.rst`).
-- The slice is over its locked size limit (`runs/first_synthesis.rst`).
-- Three mutants of the top (5, 11, 111), two of the slice and three of the
-  ordering engine survive, each with its reason in `runs/mutants.rst`.
+- Throughput is 52.65 GB/s against 54.0, after attempts that each missed
+  (`runs/queue_depth.rst`). The mesh request port is busy in 97% of the
+  cycles, and its idle cycles follow runs of strict requests to one slice
+  through the slice's two-entry buffer in the top. Three credits per slice
+  came close in a trial and need the pipeline model run again.
+- No whole run has judged the final tree. Its fixes of the top's misses on
+  701272b (setup, the stale crossing entry) pass `--only` runs on a trial
+  build (`runs/signoff_fifth_pass.rst`).
+- Flat timing misses by 18.4 ps on `mesh_req_data[184]` on that trial: the
+  routed repair left about 120 ps of BUFx2 chains on the path while it met
+  the top's own port budget, which counts from the mean of the top's
+  registers rather than of every level's.
+- Top mutant 5 is caught by a new case on a hand-mutated copy, not yet by the
+  sign-off mutants check. Slice 7 and 19 and ordering engine 2 survive, each
+  with its reason in `runs/mutants.rst`.
+- The throughput trial's three-credit buffers, the partitions' budgets
+  against the placed crossings (doc/integration.rst) and the release (1.0)
+  are for the next pass.
 
 ## Building and testing
 
@@ -91,8 +100,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
 `iocu_slice` through placement (synthesis, floorplan, scan swap, power
 grid, global placement, scan stitch, placement), the equivalence proof of
 its placed netlist against the RTL, `signoff run --early` on every level,
-and the floorplan and scan-chain check. It took about 40 minutes on 15
-shared cores.
+and the floorplan and scan-chain check. Its parts run side by side
+(`make -k -j 4`).
 
 Other targets:
 
@@ -105,6 +114,7 @@ Other targets:
 | `make scan-check` | a shift through every scan chain of every level |
 | `make xcheck` | a four-state simulation of the top from an unknown start; no control output may be unknown after reset (`runs/xcheck.rst`) |
 | `make gds-LEVEL` | a level from RTL to its routed GDS; the partitions' timing views with `views-iocu_slice views-iocu_order` |
+| `make eco-LEVEL` | the ECO stage alone, restarted from the routed database: last repairs with slew, capacitance and setup margins, incremental routing, fill and the final database |
 | `make layout-report clock-report flat-timing` | our own checks of the routed levels: utilization, SLVT, hold buffers, channels; tap spread, insertion and skew; flat timing with every level's parasitics |
 | `make images-final-LEVEL` | a picture of a routed level |
 | `make handoff` | every level's GDS, abstract LEF, timing views and SPEF at the slow, typical and fast corners, final netlists with and without power pins, SDC of both modes and the top's H-tree script, in `build/handoff/` with a sha256 manifest |
