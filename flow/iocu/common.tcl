@@ -18,9 +18,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # A constraint that matches nothing only warns, so any warning stops the stage.
-proc read_constraints {} {
+# The repair stages pass an output margin (ps), which a run-time copy of the constraints
+# adds to every output budget of the core clock.
+proc read_constraints {{output_margin 0}} {
+  set sdc $::env(SDC_FILE)
+  if {$output_margin != 0} {
+    set sdc [sdc_with_output_margin $sdc $output_margin]
+  }
   utl::redirectStringBegin
-  set status [catch {read_sdc $::env(SDC_FILE)} result]
+  set status [catch {read_sdc $sdc} result]
   set log [utl::redirectStringEnd]
   puts -nonewline $log
   if {$status} {
@@ -37,6 +43,31 @@ proc read_constraints {} {
     error "$warnings warnings while reading $::env(SDC_FILE)"
   }
   free_scan_ports
+}
+
+proc sdc_with_output_margin {sdc margin} {
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set pattern {^(set_output_delay \{\*\}\$core -max )(\d+)( .*)$}
+  set lines {}
+  set changed 0
+  foreach line [split $text \n] {
+    if {[regexp $pattern $line -> head budget tail] && ![string match "*scan_out*" $tail]} {
+      set line "$head[expr {$budget + $margin}]$tail"
+      incr changed
+    }
+    lappend lines $line
+  }
+  if {$changed == 0} {
+    error "no output budget of the core clock found in $sdc"
+  }
+  set copy $::env(BUILD_DIR)/[file rootname [file tail $sdc]]_flow.sdc
+  set file [open $copy w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "constraints: $changed output budgets $margin ps tighter in $copy"
+  return $copy
 }
 
 # The functional constraints hold scan_en and scan_mode by case analysis, and

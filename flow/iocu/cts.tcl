@@ -268,7 +268,7 @@ check_clock_tree $partitions $balanced
 # timing repair
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_constraints
+read_constraints $output_flow_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Setup repair only sizes cells and changes their Vt, and no cell is placed again. In trials its

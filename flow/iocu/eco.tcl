@@ -26,7 +26,7 @@ proc report_state {when} {
 extract_parasitics -ext_model_file $rules -for_timing
 with_output_to_variable untimed {report_worst_slack -max}
 set ::clock_tree_built 1
-read_constraints
+read_constraints $output_flow_margin
 set_propagated_clock [all_clocks]
 stand_in_placed_views $partitions [partitions_with_trees $partitions]
 report_state "routed database, limits of the constraints"

@@ -12,7 +12,7 @@ if {$step eq "global"} {
   read_db $out_dir/groute.odb
 }
 source flow/iocu/common.tcl
-read_constraints
+read_constraints $output_flow_margin
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -60,7 +60,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   with_output_to_variable untimed {report_worst_slack -max}
   set ::clock_tree_built 1
-  read_constraints
+  read_constraints $output_flow_margin
   set_propagated_clock [all_clocks]
   stand_in_placed_views $partitions [partitions_with_trees $partitions]
   report_timing_summary
@@ -97,7 +97,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 with_output_to_variable untimed {report_worst_slack -max}
 set ::clock_tree_built 1
-read_constraints
+read_constraints $output_flow_margin
 set_propagated_clock [all_clocks]
 stand_in_placed_views $partitions [partitions_with_trees $partitions]
 report_timing_summary

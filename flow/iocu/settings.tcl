@@ -85,6 +85,11 @@ set placed_view_clock_slew 40
 # one latency buffer, about its delay at the slow corner (ps)
 set latency_step 20
 set hold_margin 2
+# From the tree on, repair times the outputs of the core clock this much tighter (ps). Flat
+# timing takes its reference register in a slice, whose clock leaves the top's at the H-tree's
+# split, and so credits about 35 ps less reconvergence pessimism to a path from the top's port
+# registers than the top's own timing does with a reference under the top's tap.
+set output_flow_margin 40
 
 # route estimate
 set layer_adjustment 0.25
