@@ -48,6 +48,33 @@ proc worst {delay args} {
   return $worst
 }
 
+# Hold buffers (the kit's HB cells) on the worst hold path from one group of
+# registers to another, as a count and the first few names.
+proc hold_buffers {args} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    if {[string match HB* [get_property $cell ref_name]]} {
+      dict set buffers [get_full_name $cell] 1
+    }
+  }
+  set names [dict keys $buffers]
+  set text [format "%d hold buffers" [llength $names]]
+  if {[llength $names] > 0} {
+    append text ", [join [lrange $names 0 2] {, }][expr {[llength $names] > 3 ? ", ..." : ""}]"
+  }
+  return [format "%s -> %s, %s" [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] $text]
+}
+
 proc figure {worst} {
   return [expr {$worst eq "" ? "none" : [format "%.1f" [lindex $worst 0]]}]
 }
@@ -258,6 +285,7 @@ set status [catch {
     }
   }
   result "" [format "%-10s %-10s %12s %12s  %s" from to setup hold note]
+  set hold_paths {}
   foreach {from to} $groups {
     set launch [dict get $registers $from]
     set capture [dict get $registers $to]
@@ -284,6 +312,13 @@ set status [catch {
       }
     }
     result "" [string trimright [format "%-10s %-10s %12s %12s  %s" $from $to [figure $setup] [figure $hold] $note]]
+    if {$hold ne ""} {
+      lappend hold_paths "$from -> $to: [hold_buffers -from $launch -to $capture]"
+    }
+  }
+  result "" "worst hold path of each pair, with the hold buffers on it"
+  foreach line $hold_paths {
+    result "" "  $line"
   }
 } message]
 
