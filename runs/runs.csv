@@ -56,3 +56,6 @@ signoff-slice-701272b,iocu_slice,signoff,62.9,0.0,6.1,0,0,13542.6
 signoff-order-701272b,iocu_order,signoff,22.9,0.0,7.1,0,0,5032.1
 outline-top-a9a7ed2,iocu,eco,0.0,0.0,3.0,0,0,n/a
 trial-top-a9a7ed2,iocu,signoff,0.0,0.0,4.3,0,0,n/a
+signoff-slice-9c10522,iocu_slice,signoff,62.9,0.0,6.1,0,0,13542.6
+signoff-order-9c10522,iocu_order,signoff,22.9,0.0,7.1,0,0,5032.1
+signoff-top-9c10522,iocu,signoff,0.0,0.0,4.2,0,0,11331.6

@@ -1,19 +1,19 @@
 name,figure,value
 iocu,bench_cycles,5811
 iocu,bench_throughput_gbytes_per_s,52.65
-iocu,cell_area_um2,11323.3
+iocu,cell_area_um2,11331.6
 iocu,core_area_um2,236644
 iocu,die_area_um2,236644
 iocu,excepted_endpoints,698
 iocu,exceptions,20
-iocu,hold_slack_ns,-0.00056
+iocu,hold_slack_ns,0.004167
 iocu,max_delays_ns,11.176
 iocu,period_ns,1.176
-iocu,power_mw,234.18
-iocu,setup_slack_ns,-0.033708
+iocu,power_mw,234.451
+iocu,setup_slack_ns,0
 iocu,synth_cells,34908
 iocu,timed_endpoints,65900
-iocu,wire_length_um,1.95873e+06
+iocu,wire_length_um,1.95666e+06
 iocu_order,bench_cycles,5811
 iocu_order,bench_throughput_gbytes_per_s,52.65
 iocu_order,cell_area_um2,5032.14
