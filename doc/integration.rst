@@ -9,9 +9,10 @@ only the top's outline, its edge pins and its M9 power straps. These notes
 give what the team that places the block needs, and the budgets and margins
 between the levels inside it.
 
-The figures below come from the trial build of commit f06e815, which was
-laid out from the committed scripts but has not been through a whole
-sign-off run (runs/outlines_at_targets.rst). Each table names the run and
+The tap spread and inter-partition timing figures come from the build of
+the sixth pass, ``make signoff`` on a clean clone of 9c10522
+(runs/signoff_sixth_pass.rst); the other tables still give the figures of
+the trial build of f06e815 (runs/outlines_at_targets.rst), as each says. Each table names the run and
 the report that its figures come from, so that the release run's figures
 can replace them table by table. Ports and their meaning are given in the
 interface document, and the reasons behind the floorplan in the
@@ -172,7 +173,7 @@ at most 600 ps and skew across the block at most 100 ps.
 Tap spread
 ~~~~~~~~~~
 
-Trial build of f06e815, ``make clock-report`` (``build/iocu/checks/
+Build of 9c10522 (sixth pass), ``make clock-report`` (``build/iocu/checks/
 clock_report_slow.rpt`` and ``clock_report_fast.rpt``), propagated clocks
 with every level's parasitics and no derates. Arrival is at the tap buffer's
 input, and insertion and skew are over the registers behind each tap.
@@ -190,67 +191,66 @@ input, and insertion and skew are over the registers behind each tap.
      - skew, fast (ps)
    * - ``u_slice0``
      - 18,499
-     - 181.2
-     - 538.6
-     - 43.4
-     - 123.5
-     - 342.0
-     - 22.1
+     - 182.2
+     - 539.0
+     - 43.3
+     - 123.7
+     - 341.9
+     - 22.2
    * - ``u_slice1``
      - 18,499
-     - 172.8
-     - 529.3
+     - 175.7
+     - 532.3
      - 43.4
-     - 118.7
-     - 337.2
+     - 120.9
+     - 339.4
      - 22.1
    * - ``u_slice2``
      - 18,499
-     - 180.8
-     - 538.2
+     - 182.2
+     - 539.1
      - 43.4
-     - 123.1
-     - 341.7
+     - 123.6
+     - 341.9
      - 22.2
    * - ``u_slice3``
      - 18,499
-     - 172.7
-     - 529.1
+     - 175.6
+     - 532.2
      - 43.4
-     - 118.5
-     - 337.1
-     - 22.2
+     - 120.7
+     - 339.3
+     - 22.1
    * - ``u_order``
      - 5,992
-     - 172.4
-     - 531.4
+     - 175.3
+     - 534.5
      - 58.1
-     - 118.3
-     - 335.2
-     - 38.6
+     - 120.4
+     - 337.5
+     - 38.7
    * - top
      - 13,903
-     - 178.6
-     - 562.7
-     - 85.4
-     - 120.7
-     - 350.2
-     - 49.5
+     - 181.3
+     - 566.0
+     - 86.0
+     - 122.5
+     - 352.2
+     - 49.8
    * - whole block
      - 93,891
-     - spread 8.8
-     - 562.7
-     - 89.5
-     - spread 5.2
-     - 350.2
-     - 53.6
+     - spread 6.9
+     - 566.0
+     - 89.6
+     - spread 3.3
+     - 352.2
+     - 53.4
 
 The latest register at both corners is in the response merge
-(``u_merge.fifo_write_ptr[2]``), which has three useful-skew buffers on its
-clock, and the earliest is in ``u_order``. The taps of the west arm arrive
-about 8 ps later than those of the east arm at the slow corner. The
-``apb_pclk`` tree reaches its 88 registers at 139.4 to 140.8 ps (slow) and
-85.9 to 88.3 ps (fast).
+(``u_merge.fifo_write_ptr[2]``), and the earliest is in ``u_order``. The
+taps of the west arm arrive about 6.5 ps later than those of the east arm at
+the slow corner. The ``apb_pclk`` tree reaches its 88 registers at 139.4 to
+140.9 ps (slow) and 85.9 to 88.6 ps (fast).
 
 Resets
 ------
@@ -850,15 +850,14 @@ Inter-partition timing
 
 Hold must be met at the fast corner under 5% OCV on every path between
 partitions and between a partition and the top. The table gives the worst
-hold slack of each pair in the trial build of f06e815, from ``make
+hold slack of each pair in the build of 9c10522 (sixth pass), from ``make
 flat-timing`` with the parasitics of every level, propagated clocks and the
 constraints' derates (``build/iocu/checks/flat_timing_func_fast.rpt`` and
 ``flat_timing_shift_fast.rpt``). The worst setup slack at the slow corner
 (``flat_timing_func_slow.rpt``) is given beside it. The slices have no
 path between each other, so the twelve slice-to-slice pairs are left out.
-
-The flat report gives each pair's slack but neither its path nor its
-cells, so the hold buffers on these paths are not yet reported.
+The last column counts the hold buffers (``HB*`` cells) on the worst
+functional hold path of the pair, as the flat-timing report lists them.
 
 .. list-table::
    :header-rows: 1
@@ -871,139 +870,140 @@ cells, so the hold buffers on these paths are not yet reported.
      - hold buffers on the path
    * - ``u_slice0``
      - ``u_order``
-     - 390.5
-     - 390.5
-     - 104.8
-     - not yet reported
+     - 358.9
+     - 358.9
+     - 191.6
+     - 0
    * - ``u_slice1``
      - ``u_order``
-     - 125.6
-     - 125.6
-     - 663.1
-     - not yet reported
+     - 125.9
+     - 125.9
+     - 660.9
+     - 0
    * - ``u_slice2``
      - ``u_order``
-     - 348.8
-     - 348.8
-     - 211.8
-     - not yet reported
+     - 346.8
+     - 346.8
+     - 210.2
+     - 0
    * - ``u_slice3``
      - ``u_order``
-     - 113.9
-     - 113.9
-     - 683.6
-     - not yet reported
+     - 113.1
+     - 113.1
+     - 685.7
+     - 0
    * - ``u_order``
      - ``u_slice0``
-     - 248.7
-     - 248.7
-     - 8.5
-     - not yet reported
+     - 254.2
+     - 254.2
+     - 9.2
+     - 0
    * - ``u_order``
      - ``u_slice1``
-     - 100.4
-     - 100.4
-     - 293.9
-     - not yet reported
+     - 101.1
+     - 101.1
+     - 291.4
+     - 0
    * - ``u_order``
      - ``u_slice2``
-     - 220.9
-     - 220.9
-     - 42.9
-     - not yet reported
+     - 230.4
+     - 230.4
+     - 59.9
+     - 0
    * - ``u_order``
      - ``u_slice3``
-     - 93.8
-     - 93.8
-     - 345.8
-     - not yet reported
+     - 93.3
+     - 93.3
+     - 346.2
+     - 0
    * - ``u_slice0``
      - top
-     - 57.1
-     - 57.1
-     - 67.6
-     - not yet reported
+     - 58.5
+     - 58.5
+     - 169.2
+     - 0
    * - ``u_slice1``
      - top
-     - 55.1
-     - 55.1
-     - 30.2
-     - not yet reported
+     - 55.6
+     - 55.6
+     - 21.5
+     - 0
    * - ``u_slice2``
      - top
-     - 77.1
-     - 77.1
-     - 73.2
-     - not yet reported
+     - 74.8
+     - 74.8
+     - 175.7
+     - 0
    * - ``u_slice3``
      - top
-     - 57.4
-     - 57.4
-     - 99.4
-     - not yet reported
+     - 57.0
+     - 57.0
+     - 70.5
+     - 0
    * - ``u_order``
      - top
-     - 155.9
-     - 49.9
-     - 570.0
-     - not yet reported
+     - 155.4
+     - 50.3
+     - 564.2
+     - 0
    * - top
      - ``u_slice0``
-     - 58.5
-     - 58.5
-     - 325.0
-     - not yet reported
+     - 65.2
+     - 65.2
+     - 326.9
+     - 0
    * - top
      - ``u_slice1``
-     - 70.3
-     - 70.3
-     - 261.6
-     - not yet reported
+     - 71.2
+     - 71.2
+     - 269.9
+     - 0
    * - top
      - ``u_slice2``
-     - 61.5
-     - 61.5
-     - 291.6
-     - not yet reported
+     - 60.6
+     - 60.6
+     - 293.9
+     - 0
    * - top
      - ``u_slice3``
-     - 54.3
-     - 54.3
-     - 190.6
-     - not yet reported
+     - 54.0
+     - 54.0
+     - 167.6
+     - 0
    * - top
      - ``u_order``
-     - 82.8
-     - 82.8
-     - 274.7
-     - not yet reported
+     - 79.9
+     - 79.9
+     - 238.2
+     - 0
 
-Over all paths of the same run, the worst hold is +4.4 ps at the fast corner
-(``rc_req_data[329]`` into the inbound register), and the worst setup is
+Over all paths of the same run, the worst hold is +1.9 ps at the fast corner
+(``rc_req_data[201]`` into the inbound register), and the worst setup is
 0.0 ps at the slow corner (``scan_in[0]`` into ``scan_lockup_0_1``, in the
-functional mode). Hold buffers take 6.68% of the top's cell area against the
-10% limit (``make layout-report`` on the trial build of f06e815, as recorded
-in runs/outlines_at_targets.rst, section "Results").
+functional mode). Hold buffers take 6.61% of the top's cell area against the
+10% limit (``make layout-report`` on the same build).
 
 Known limitations and open items
 --------------------------------
 
-- No sign-off run has judged f06e815. Every figure here is from its trial
-  build and will be replaced by the release run's.
-- The top's own setup slack in the layout flow is 0.0 ps, which leaves
-  nothing in hand for sign-off's extraction, and the skew across the block is
-  89.5 ps against the 100 ps limit.
+- The sixth pass (``make signoff`` on 9c10522) gives SIGNOFF PASS for the
+  slice and the ordering engine and SIGNOFF OPEN for the top, open only on
+  the throughput goal below. The release run and ``signoff run --release``
+  have not been run, so the figures here are not yet the release's.
+- The top's setup slack is 0.0 ps in sign-off and in flat timing, and the
+  skew across the block is 89.6 ps against the 100 ps limit.
 - Several partition crossings are longer on the placed outlines than the
   distances that their budgets assume (section "Partition budgets"). The
   budgets have not been set again from the placed distances.
 - Each partition has one extraction of its parasitics, which flat timing
   reads at both corners and the handoff delivers under the name of every
   corner. The top's typical view reads the slow corner's parasitics.
-- The per-partition IR drop was not reported by the trial build, and the
-  top's figures are from its placement stage with estimated partition
-  powers.
-- The hold buffers on the worst inter-partition hold paths are not yet
-  reported (section "Inter-partition timing").
+- The IR drop of each partition is that of its own run (slice 0.31%,
+  ordering engine 0.40%); the block's 1.91% counts the partitions at their
+  own runs' power. No run reports the drop inside each partition placed in
+  the top.
+- The outline, pin, power and budget tables still give the trial build of
+  f06e815.
 
 One row of signoff/pending is open:
 
