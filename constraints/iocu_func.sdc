@@ -69,11 +69,19 @@ set_output_delay {*}$core -min 0 [get_ports err_irq]
 # scan ports
 # They are idle in this mode but still reach registers through the scan muxes, so they get the
 # block's default budget of 470 ps.
-set scan_in [get_ports {scan_en scan_mode scan_in*}]
+# Chain 7 is the apb_pclk chain, so its pins are timed against apb_pclk.
+set scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6]}]
+set scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6]}]
 set_input_delay {*}$core -max 470 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 470 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 470 $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+set_input_delay {*}$apb -max 470 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 470 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # APB port
 # The APB master owns 4.0 ns of the 10 ns cycle on each side, and the APB registers sit at the

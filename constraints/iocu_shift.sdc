@@ -29,12 +29,20 @@ set apb [at_mean_arrival apb_pclk]
 
 # scan chains
 # The tester owns 4.0 ns of the 10 ns shift cycle at each pin. Chains stay inside one clock
-# domain, and the ports are timed against clk.
-set scan_in [get_ports {scan_en scan_mode scan_in*}]
+# domain, and each chain's pins are timed against its own clock: chains 0 to 6 are clk's and
+# chain 7 is apb_pclk's.
+set scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6]}]
+set scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6]}]
 set_input_delay {*}$core -max 4000 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 4000 $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # functional ports of the clk domain
 # They keep the tester's 4.0 ns as well, against the same clock as in functional mode.
