@@ -59,7 +59,9 @@
       "+test=scoring",
       "+test=stations",
       "+test=errors",
-      "+test=fill_stall"
+      "+test=fill_stall",
+      "+test=stale_sharers",
+      "+test=uncached_grant"
     ],
     "timescale": "1ns/1ps"
   },

@@ -49,7 +49,9 @@
       "+test=scoring",
       "+test=stations",
       "+test=errors",
-      "+test=fill_stall"
+      "+test=fill_stall",
+      "+test=stale_sharers",
+      "+test=uncached_grant"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,7 @@ module iocu_mesh_model
   int inv_credits = 8;
   int snoop_delay = 12;
   int response_delay = 10;
+  int response_extra_max = 0;
   int credit_delay_max = 0;
   int snoop_extra_max = 0;
   int error_status_percent = 0;
@@ -65,6 +66,9 @@ module iocu_mesh_model
   bit fill_keep[logic [45:0]];
   longint req_credit_due[$];
   longint inv_credit_due[$];
+
+  // clusters granted each line and not invalidated since, as the block must have recorded them
+  logic [15:0] granted[logic [41:0]];
 
   int req_to_grant = 0;
   int inv_to_grant = 0;
@@ -195,6 +199,7 @@ module iocu_mesh_model
     snp_held = 0;
     fill_held = 0;
     model.copy_drop_all();
+    granted.delete();
     model.eviction_open.delete();
     foreach (fill_keep[key]) begin
       fill_t f;
@@ -227,7 +232,7 @@ module iocu_mesh_model
     t = model.memory_request(mesh_req_header, mesh_req_be, mesh_req_data, status);
     if (t == null)
       return;
-    m.due = model.cycle + response_delay - 1;
+    m.due = model.cycle + response_delay - 1 + ((response_extra_max > 0) ? $urandom_range(response_extra_max) : 0);
     m.header = {status, mesh_req_header[51], mesh_req_header[43:42], mesh_req_header[50:44]};
     m.data = mesh_req_header[51] ? junk_line() : t.read_data;
     m.txn = t;
@@ -264,6 +269,22 @@ module iocu_mesh_model
         held = model.holders(line);
         if ((held & ~mask) != '0)
           model.fail($sformatf("invalidate for line %h mask %h misses holders %h", line, mask, held & ~mask));
+        // A cluster may be named only while the block can have it as a sharer: granted the line and
+        // not invalidated since, or with its fill request in the block, whose grant an invalidate may
+        // overtake. A poisoned way names all 16 clusters.
+        begin
+          logic [15:0] known;
+          if (!granted.exists(line))
+            granted[line] = '0;
+          known = granted[line];
+          for (int c = 0; c < CLUSTERS; c++)
+            if (fill_keep.exists({c[3:0], line}))
+              known[c] = 1'b1;
+          if (mask != 16'hFFFF && (mask & ~known) != '0)
+            model.fail($sformatf("invalidate for line %h entry %0d names clusters %h, which hold no copy: no grant of the line since their last invalidate",
+                                 line, entry, mask & ~known));
+          granted[line] = granted[line] & ~mask;
+        end
         eviction = !model.invalidate_seen(line, mask, entry);
         last_mask = mask;
         count = $countones(mask);
@@ -289,9 +310,16 @@ module iocu_mesh_model
       2'd1, 2'd2: begin
         if (entry != '0)
           model.fail($sformatf("grant for line %h carries entry %0d", line, entry));
+        if (kind == 2'd2 && $countones(mask) != 1)
+          model.fail($sformatf("uncached grant for line %h names clusters %h, not exactly one", line, mask));
         model.grant_seen(line, mask, kind);
+        if (kind == 2'd1)
+          granted[line] = (granted.exists(line) ? granted[line] : '0) | mask;
         for (int c = 0; c < CLUSTERS; c++)
           if (mask[c]) begin
+            // a mesh stop hands an uncached grant to its lowest cluster alone
+            if (kind == 2'd2 && (mask & ((16'(1) << c) - 16'(1))) != '0)
+              continue;
             if (!fill_keep.exists({c[3:0], line})) begin
               model.fail($sformatf("grant kind %0d to cluster %0d for line %h with no fill request", kind, c, line));
             end else begin

@@ -3040,6 +3040,197 @@ module iocu_tb;
       model.fail("no snoop response was taken while the fill channel was stalled");
   endtask
 
+  // A write W to line H finds cluster 0 and sends it an invalidate, and a
+  // fill of cluster 1 waits on W's row. From shortly before W's snoop
+  // response, writes to other lines of the slice arrive one every two cycles
+  // and take every read slot, and a fill of cluster 2 waits in the fill queue
+  // meanwhile. The writes stop shortly before W's acknowledgement, so that a
+  // free slot comes up as W's row frees. The stop moves by one cycle between
+  // rounds, and the acknowledgement comes 8 or 9 cycles after the memory
+  // write, to cover both phases. Clusters 1 and 2 are then granted H, and the
+  // next write to H must invalidate both.
+  task automatic fill_after_row_frees();
+    int index;
+    int waiting;
+    index = 0;
+    waiting = 0;
+    case_begin("fill granted as the write's row frees");
+    for (int delay = 8; delay <= 9; delay++)
+      for (int stop = delay - 3; stop <= delay; stop++) begin
+        logic [41:0] h;
+        int base;
+        int fed;
+        h = make_line(2, 60 + index, 9870);
+        index++;
+        u_mesh.snoop_delay = 12;
+        u_mesh.response_delay = delay;
+        share(h, 0);
+        drain("fill after row frees, share");
+
+        u_mesh.snoop_delay = 30;
+        base = model.next_id;
+        send(1'b1, 1'b1, h, 0, 2);
+        wait_invalidate(base);
+        if (request(base) == null || !request(base).inv_seen)
+          continue;
+        void'(u_mesh.request_fill(1, h));
+        while (model.cycle < request(base).inv_cycle + 22)
+          @(posedge clk);
+        fed = 0;
+        while (!request(base).mem_done || model.cycle < request(base).mem_cycle + stop) begin
+          send(1'b1, 1'b1, private_line(2), 0, 2);
+          wait_sent();
+          fed++;
+          if (fed == 3)
+            void'(u_mesh.request_fill(2, h));
+        end
+        while (!request(base).response_sent)
+          @(posedge clk);
+        if (u_mesh.fill_known(2, h) && !model.holds(2, h))
+          waiting++;
+        drain("fill after row frees");
+
+        send(1'b1, 1'b0, h, 0, 2);
+        drain("fill after row frees, next write");
+        for (int c = 1; c <= 2; c++)
+          if (request(base + fed + 1) == null || !request(base + fed + 1).inv_seen || !u_mesh.last_mask[c])
+            case_fail($sformatf("round with stop %0d and delay %0d: the write after cluster %0d was granted line %h did not invalidate it",
+                                stop, delay, c, h));
+      end
+    if (waiting == 0)
+      case_fail("the fill of cluster 2 never waited in the block across the acknowledgement, so the case did not run");
+    case_end();
+    u_mesh.snoop_delay = 12;
+  endtask
+
+  // One slice is offered a write in every cycle, three in four to lines
+  // without sharers and one in four to two hot lines that clusters keep
+  // filling. The mesh holds 63 credits on each channel and answers memory
+  // requests within one to three cycles and snoops within two to three, and
+  // in the second round as fast as it can (one and two cycles). Every write
+  // must invalidate each cluster that holds its line and may name no cluster
+  // that has had no grant of the line since its last invalidate.
+  task automatic test_stale_sharers();
+    int slice;
+    logic [41:0] hot[2];
+    slice = 2;
+    hot[0] = make_line(slice, 20, 9800);
+    hot[1] = make_line(slice, 21, 9800);
+    // the extra credits arrive one per cycle
+    u_mesh.set_credits(63, 63);
+    cycles(80);
+    fill_after_row_frees();
+
+    for (int round = 0; round < 2; round++) begin
+      longint grants_then;
+      longint invalidates_then;
+      longint start;
+      bit stop;
+      u_mesh.response_delay = 1;
+      u_mesh.response_extra_max = round == 0 ? 2 : 0;
+      u_mesh.snoop_delay = 1;
+      u_mesh.snoop_extra_max = round == 0 ? 2 : 0;
+      grants_then = model.grants;
+      invalidates_then = model.invalidates;
+      start = model.cycle;
+      stop = 1'b0;
+      fork
+        begin
+          for (int i = 0; i < 400; i++) begin
+            while (u_rc.queue.size() >= 2)
+              @(posedge clk);
+            if ($urandom_range(3) == 0)
+              send(1'b1, $urandom_range(1), hot[$urandom_range(1)], i % 8, 2 + $urandom_range(1));
+            else
+              send(1'b1, 1'b1, private_line(slice), i % 8, 2);
+          end
+          wait_sent();
+          stop = 1'b1;
+        end
+        while (!stop) begin
+          void'(u_mesh.request_fill($urandom_range(CLUSTERS - 1), hot[$urandom_range(1)]));
+          cycles($urandom_range(1, 3));
+        end
+      join
+      drain($sformatf("stale sharers round %0d", round));
+      model.note($sformatf("stale sharers round %0d: 400 writes in %0d cycles, %0d grants and %0d invalidates of the hot lines",
+                           round, model.cycle - start, model.grants - grants_then,
+                           model.invalidates - invalidates_then));
+      if (model.grants - grants_then < 30 || model.invalidates - invalidates_then < 15)
+        model.fail($sformatf("round %0d: only %0d grants and %0d invalidates, so the hot lines were not shared often",
+                             round, model.grants - grants_then, model.invalidates - invalidates_then));
+    end
+    u_mesh.response_extra_max = 0;
+    u_mesh.snoop_extra_max = 0;
+  endtask
+
+  // In one set, cluster 0 holds X, A, B and C, and its fill of D evicts X
+  // while snoop responses take 60 cycles. Clusters 1 and 2 then ask for X
+  // and wait on the eviction row, and writes to A, B, C and D make all four
+  // ways busy. When the eviction's last snoop response arrives, each of the
+  // two fills must get an uncached grant of its own.
+  task automatic test_uncached_grant();
+    logic [41:0] x;
+    logic [41:0] lines[4];
+    longint uncached_then;
+    longint closed;
+    int base;
+    x = make_line(1, 90, 9900);
+    for (int i = 0; i < 4; i++)
+      lines[i] = make_line(1, 90, 9901 + i);
+    case_begin("uncached grants for deferred fills of two clusters");
+    share(x, 0);
+    for (int i = 0; i < 3; i++)
+      share(lines[i], 0);
+    drain("set filled");
+
+    u_mesh.snoop_delay = 60;
+    uncached_then = model.uncached_grants;
+    share(lines[3], 0);
+    if (!model.eviction_open.exists(x) || model.eviction_open[x] == 0) begin
+      case_fail($sformatf("the fill of line %h did not evict line %h, so the case did not run", lines[3], x));
+      case_end();
+      return;
+    end
+    void'(u_mesh.request_fill(1, x));
+    void'(u_mesh.request_fill(2, x));
+    cycles(10);
+    base = model.next_id;
+    for (int i = 0; i < 4; i++)
+      send(1'b1, 1'b0, lines[i], 0, 2);
+    for (int i = 0; i < 4; i++)
+      wait_invalidate(base + i, 100);
+    if (model.eviction_open[x] == 0)
+      case_fail("the eviction's snoop response came back before the writes made the ways busy, so the case did not run");
+    while (model.eviction_open[x] > 0)
+      @(posedge clk);
+    closed = model.eviction_closed[x];
+
+    for (int c = 1; c <= 2; c++) begin
+      int waited;
+      waited = 0;
+      while (u_mesh.fill_known(c, x) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_mesh.fill_known(c, x))
+        case_fail($sformatf("the fill of line %h by cluster %0d got no grant within 200 cycles of the eviction's last snoop response",
+                            x, c));
+      else if (model.holds(c, x))
+        case_fail($sformatf("cluster %0d keeps line %h, so its fill was not deferred until the ways were busy", c, x));
+    end
+    if (model.grant_cycle.exists(x) && model.grant_cycle[x] <= closed)
+      case_fail("a fill of X was answered before the eviction's last snoop response, so it was not deferred");
+    if (case_failures == 0 && model.uncached_grants - uncached_then != 2)
+      case_fail($sformatf("%0d uncached grants, expected one for each of the two fills",
+                          model.uncached_grants - uncached_then));
+    case_end();
+    if (case_failures != 0)
+      return;
+    drain("uncached grants");
+    u_mesh.snoop_delay = 12;
+  endtask
+
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test));
@@ -3064,6 +3255,8 @@ module iocu_tb;
       "stations": test_stations();
       "errors": test_errors();
       "fill_stall": test_fill_stall();
+      "stale_sharers": test_stale_sharers();
+      "uncached_grant": test_uncached_grant();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
