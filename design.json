@@ -59,7 +59,10 @@
       "+test=scoring",
       "+test=stations",
       "+test=errors",
-      "+test=fill_stall"
+      "+test=fill_stall",
+      "+test=apb_reset",
+      "+test=cpl_backlog",
+      "+test=cpl_starve"
     ],
     "timescale": "1ns/1ps"
   },

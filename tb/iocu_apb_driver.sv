@@ -17,6 +17,8 @@ module iocu_apb_driver
 
   int timeout_cycles = 200;
   longint accesses = 0;
+  realtime ready_time = 0;
+  longint ready_cycle = 0;
 
   initial begin
     apb_psel = 1'b0;
@@ -56,6 +58,8 @@ module iocu_apb_driver
         break;
       end
       if (apb_pready) begin
+        ready_time = $realtime;
+        ready_cycle = model.cycle;
         read_data = apb_prdata;
         error = apb_pslverr;
         if (!write && $isunknown(apb_prdata))

@@ -36,6 +36,7 @@ module iocu_mesh_model
   int inv_credits = 8;
   int snoop_delay = 12;
   int response_delay = 10;
+  int response_extra_max = 0;
   int credit_delay_max = 0;
   int snoop_extra_max = 0;
   int error_status_percent = 0;
@@ -227,7 +228,7 @@ module iocu_mesh_model
     t = model.memory_request(mesh_req_header, mesh_req_be, mesh_req_data, status);
     if (t == null)
       return;
-    m.due = model.cycle + response_delay - 1;
+    m.due = model.cycle + response_delay - 1 + ((response_extra_max > 0) ? $urandom_range(response_extra_max) : 0);
     m.header = {status, mesh_req_header[51], mesh_req_header[43:42], mesh_req_header[50:44]};
     m.data = mesh_req_header[51] ? junk_line() : t.read_data;
     m.txn = t;

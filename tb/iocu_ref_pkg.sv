@@ -148,6 +148,7 @@ package iocu_ref_pkg;
     bit response_sent = 0;
     longint response_cycle = 0;
     bit done = 0;
+    longint done_cycle = 0;
     bit cancelled = 0;
     int version = 0;
     logic [511:0] read_data;
@@ -181,6 +182,7 @@ package iocu_ref_pkg;
     longint invalidates = 0;
     longint grants = 0;
     longint uncached_grants = 0;
+    longint stray_completions = 0;
 
     // CSR state
     logic [4:0] epoch_log2 = 5'd12;
@@ -204,9 +206,9 @@ package iocu_ref_pkg;
       end
     endfunction
 
-    function void fail(string message);
+    function void fail(string message, bit always_shown = 1'b0);
       errors++;
-      if (errors <= print_limit)
+      if (errors <= print_limit || always_shown)
         $display("TB ERROR cycle %0d: %s", cycle, message);
     endfunction
 
@@ -448,6 +450,7 @@ package iocu_ref_pkg;
       tag = header[6:0];
       t = in_flight[tag];
       if (t == null) begin
+        stray_completions++;
         fail($sformatf("completion for tag %0d, which is not in flight", tag));
         return null;
       end
@@ -473,6 +476,7 @@ package iocu_ref_pkg;
       end
       trace($sformatf("completion tag %0d id %0d", tag, t.id));
       t.done = 1'b1;
+      t.done_cycle = cycle;
       in_flight[tag] = null;
       completed_count++;
       return t;

@@ -528,9 +528,9 @@ module iocu_tb;
     case_failures = 0;
   endtask
 
-  function automatic void case_fail(string message);
+  function automatic void case_fail(string message, bit always_shown = 1'b0);
     case_failures++;
-    model.fail($sformatf("case \"%s\": %s", case_name, message));
+    model.fail($sformatf("case \"%s\": %s", case_name, message), always_shown);
   endfunction
 
   function automatic void case_end();
@@ -3040,6 +3040,250 @@ module iocu_tb;
       model.fail("no snoop response was taken while the fill channel was stalled");
   endtask
 
+  // An APB write of WEIGHTS cut by rst_n must end with pslverr, and
+  // WEIGHTS must read its reset value once rc_active is high again, also
+  // where the write reached the clk side before the reset.
+  task automatic apb_reset_round(string name, int offset, int length, logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint setup_cycle;
+    longint fall_cycle;
+    realtime fall_time;
+    case_begin(name);
+    @(posedge apb_pclk);
+    fork
+      u_apb.access(1'b1, CSR_WEIGHTS, value, data, error, aborted);
+
+      // rst_n low from cycle setup + offset, for length cycles
+      begin
+        @(posedge clk);
+        setup_cycle = model.cycle;
+        cycles(offset - 1);
+        drive_rst(1'b0);
+        fall_time = $realtime;
+        fall_cycle = model.cycle + 1;
+        cycles(1);
+        model.csr_reset();
+        cycles(length - 1);
+        drive_rst(1'b1);
+      end
+    join
+    if (aborted)
+      case_fail("the write got no pready");
+    else if (u_apb.ready_time <= fall_time)
+      case_fail($sformatf("the write ended in cycle %0d, before rst_n fell in cycle %0d, so the case did not run",
+                          u_apb.ready_cycle, fall_cycle));
+    else if (!error)
+      case_fail($sformatf("write of %h to WEIGHTS, setup in cycle %0d, rst_n low from cycle %0d for %0d cycles: pready in cycle %0d with pslverr low",
+                          value, setup_cycle, fall_cycle, length, u_apb.ready_cycle));
+
+    wait_active(3000);
+    cycles(4);
+    u_apb.access(1'b0, CSR_WEIGHTS, '0, data, error, aborted);
+    if (aborted || error)
+      case_fail("the read of WEIGHTS after the reset ended with pslverr or no pready");
+    else if (data != 32'h4040_4040)
+      case_fail($sformatf("WEIGHTS reads %h after the reset, expected its reset value 40404040%s (write of %h, setup in cycle %0d, rst_n low from cycle %0d for %0d cycles)",
+                          data, data == value ? ", so the cut write took effect" : "", value, setup_cycle,
+                          fall_cycle, length));
+    case_end();
+  endtask
+
+  // APB writes cut by rst_n
+  task automatic test_apb_reset();
+    int lengths[3] = '{8, 10, 12};
+    apb_reset_round("APB write cut by rst_n, 24 cycles after setup, 10 low", 24, 10, 32'h1234_5678);
+    apb_reset_round("APB write cut by rst_n, 2 cycles after setup, 8 low", 2, 8, 32'h5A5A_0800);
+    for (int offset = 2; offset <= 26; offset += 2)
+      apb_reset_round($sformatf("APB write cut by rst_n, %0d cycles after setup, %0d low", offset,
+                                lengths[(offset / 2) % 3]),
+                      offset, lengths[(offset / 2) % 3], $urandom | 32'h0101_0101);
+  endtask
+
+  // completions that a slice owes, acknowledged by memory and not yet taken
+  int owed_worst = 0;
+  bit watch_owed = 0;
+
+  always @(posedge clk)
+    if (watch_owed) begin
+      int owed;
+      owed = 0;
+      for (int i = 0; i < 128; i++)
+        if (model.in_flight[i] != null && model.in_flight[i].write && model.in_flight[i].response_sent)
+          owed++;
+      if (owed > owed_worst)
+        owed_worst = owed;
+    end
+
+  // until drained, or quiet for a while
+  task automatic settle(int quiet);
+    longint last_change;
+    longint seen;
+    last_change = model.cycle;
+    seen = model.accepted_count + model.completed_count;
+    while (!(u_rc.idle() && model.outstanding() == 0) && model.cycle < last_change + quiet) begin
+      @(posedge clk);
+      if (model.accepted_count + model.completed_count != seen) begin
+        seen = model.accepted_count + model.completed_count;
+        last_change = model.cycle;
+      end
+    end
+  endtask
+
+  // every write from base on completed once
+  task automatic expect_completed_once(int base, longint stray_before);
+    int lost;
+    lost = 0;
+    for (int id = base; id < model.next_id; id++)
+      if (!request(id).done) begin
+        if (lost < 8 && request(id).response_sent)
+          case_fail($sformatf("%s, acknowledged in cycle %0d, got no completion", describe(id),
+                              request(id).response_cycle + 1));
+        else if (lost < 8)
+          case_fail($sformatf("%s was never acknowledged by memory", describe(id)));
+        lost++;
+      end
+    if (lost > 0 || model.stray_completions != stray_before)
+      case_fail($sformatf("%0d of %0d accepted writes got no completion, and %0d completions named a tag not in flight",
+                          lost, model.next_id - base, model.stray_completions - stray_before), 1'b1);
+  endtask
+
+  // A lost completion keeps its tag busy, so rst_n cancels every tag
+  // before the next case.
+  task automatic release_tags(logic [1:0] modes[8]);
+    if (model.outstanding() == 0 && u_rc.idle())
+      return;
+    model.note($sformatf("%0d tags still in flight, rst_n cancels them", model.outstanding()));
+    u_rc.queue.delete();
+    reset_clk(10);
+    wait_active(3000);
+    cycles(4);
+    set_domain_modes(modes);
+  endtask
+
+  // write completions piling up in one slice
+  task automatic test_cpl_backlog();
+    logic [1:0] modes[8] = '{2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd2, 2'd1};
+    int slice;
+    int base;
+    int held;
+    int backlog;
+    longint stray_before;
+    longint waited;
+    slice = 1;
+    backlog = 3 * WB_LINES / 4;
+    u_mesh.response_delay = 1;
+    u_mesh.response_extra_max = 2;
+    watch_owed = 1'b1;
+
+    // 128 writes of every mode, no completion taken
+    case_begin("128 writes to one slice with rc_cpl_ready low");
+    u_rc.ready_percent = 0;
+    owed_worst = 0;
+    stray_before = model.stray_completions;
+    base = model.next_id;
+    for (int i = 0; i < 128; i++)
+      send(1'b1, $urandom_range(1), private_line(slice), i % 8, $urandom_range(3));
+    waited = 0;
+    held = 0;
+    while (!u_rc.idle() && waited < 300) begin
+      @(posedge clk);
+      waited = (model.next_id - base == held) ? waited + 1 : 0;
+      held = model.next_id - base;
+    end
+    cycles(40);
+    held = model.next_id - base;
+    model.note($sformatf("%0d writes accepted with rc_cpl_ready low, %0d completions owed", held, owed_worst));
+    if (held < backlog)
+      case_fail($sformatf("only %0d writes were accepted with rc_cpl_ready low, fewer than %0d, so the case did not run",
+                          held, backlog));
+    u_rc.ready_percent = 100;
+    settle(400);
+    expect_completed_once(base, stray_before);
+    case_end();
+    release_tags(modes);
+
+    // strict software-managed writes, one completion in ten taken
+    case_begin("250 strict writes to one slice with rc_cpl_ready high 10%");
+    u_rc.ready_percent = 10;
+    owed_worst = 0;
+    stray_before = model.stray_completions;
+    base = model.next_id;
+    for (int i = 0; i < 250; i++)
+      send(1'b1, 1'b0, private_line(slice), i % 8, 1);
+    settle(400);
+    model.note($sformatf("at most %0d write completions owed at once", owed_worst));
+    if (owed_worst < backlog)
+      case_fail($sformatf("at most %0d write completions were owed at once, fewer than %0d, so the case did not run",
+                          owed_worst, backlog));
+    expect_completed_once(base, stray_before);
+    case_end();
+    watch_owed = 1'b0;
+    u_rc.ready_percent = 100;
+    u_mesh.response_delay = 10;
+    u_mesh.response_extra_max = 0;
+  endtask
+
+  // Six software-managed writes, then relaxed reads back to back, whose data
+  // returns in almost every cycle. Each write completion must leave within
+  // 64 cycles of its acknowledgement on mesh_rsp_. That is ample for the
+  // slice's completion queue and the merge, and far below the length of the
+  // read stream.
+  task automatic test_cpl_starve();
+    int bound;
+    int reads;
+    int base;
+    bit late[6];
+    longint first_read_done;
+    longint last_read_done;
+    bound = 64;
+    reads = 3000;
+    case_begin("write completions among read data in every cycle");
+    base = model.next_id;
+    for (int i = 0; i < 6; i++)
+      send(1'b1, 1'b0, private_line(i % 4), i, 1);
+    for (int i = 0; i < reads; i++)
+      send(1'b0, 1'b1, private_line(i % 4), i % 8, 0);
+    late = '{default: 1'b0};
+    while (!(u_rc.idle() && model.outstanding() == 0) && model.cycle < 20000) begin
+      @(posedge clk);
+      for (int i = 0; i < 6; i++) begin
+        iocu_txn w;
+        w = request(base + i);
+        if (w != null && !late[i] && w.response_sent && !w.done && model.cycle > w.response_cycle + 1 + bound) begin
+          case_fail($sformatf("%s acknowledged in cycle %0d has no completion after %0d cycles, with %0d requests still in flight or queued",
+                              describe(base + i), w.response_cycle + 1, bound,
+                              model.outstanding() + u_rc.queue.size()));
+          late[i] = 1'b1;
+        end
+      end
+    end
+    drain("write completions among read data");
+
+    for (int i = 0; i < 6; i++) begin
+      iocu_txn w;
+      w = request(base + i);
+      if (w != null && w.done)
+        model.note($sformatf("%s: completion %0d cycles after its acknowledgement", describe(base + i),
+                             w.done_cycle - w.response_cycle - 1));
+    end
+    first_read_done = 0;
+    last_read_done = 0;
+    for (int id = base + 6; id < model.next_id; id++)
+      if (request(id).done) begin
+        if (first_read_done == 0 || request(id).done_cycle < first_read_done)
+          first_read_done = request(id).done_cycle;
+        if (request(id).done_cycle > last_read_done)
+          last_read_done = request(id).done_cycle;
+      end
+    model.note($sformatf("%0d reads completed in cycles %0d to %0d", reads, first_read_done, last_read_done));
+    if (last_read_done - first_read_done > reads + reads / 4)
+      case_fail($sformatf("the reads completed over %0d cycles, so their data did not arrive in almost every cycle and the case did not run",
+                          last_read_done - first_read_done));
+    case_end();
+  endtask
+
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test));
@@ -3064,6 +3308,9 @@ module iocu_tb;
       "stations": test_stations();
       "errors": test_errors();
       "fill_stall": test_fill_stall();
+      "apb_reset": test_apb_reset();
+      "cpl_backlog": test_cpl_backlog();
+      "cpl_starve": test_cpl_starve();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
