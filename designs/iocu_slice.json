@@ -53,7 +53,10 @@
       "+test=errors",
       "+test=fill_stall",
       "+test=stale_sharers",
-      "+test=uncached_grant"
+      "+test=uncached_grant",
+      "+test=apb_reset",
+      "+test=cpl_backlog",
+      "+test=cpl_starve"
     ]
   },
   "spec": "doc/specification.rst",
