@@ -430,9 +430,12 @@ high.
 ``rc_req_ready`` is high in a cycle only if, at the edge before, every queue's
 free entries and every slice's free write-buffer lines were at least 3, the
 number of requests that the pipeline can still deliver before a counter sees
-them. A read completes with the data that the mesh returns for its tag. A
-write completes after the mesh has acknowledged its memory write and, for a
-write that sent invalidates, after every snoop response of those invalidates.
+them. A write holds its slice's line in this count from its acceptance until
+its completion leaves the slice, so a slice never owes more than 64
+completions. A read completes with the data that the mesh returns for its
+tag. A write completes after the mesh has acknowledged its memory write and,
+for a write that sent invalidates, after every snoop response of those
+invalidates.
 
 Memory request header (``mesh_req_header``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

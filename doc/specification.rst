@@ -336,7 +336,8 @@ and a Hamming code instead of a bare parity.
      - the entry tracks a line
    * - 1
      - busy
-     - copy of the pending table, written whenever the entry is written
+     - set by the lookup of a write with sharers, and counted only while
+       that write's row is in the pending table
    * - 33:2
      - tag
      - line bits 41:10
@@ -373,6 +374,13 @@ the fill, so with no other way usable the fill gets an uncached grant.
 
 An eviction row frees at its last snoop response. Fills that were deferred on
 it are then looked up again like new fills.
+
+A write with sharers clears the sharers of its way and sets busy, and the
+way keeps that word after the write's row frees. Each write row holds the
+number of the way it made busy, and a fill searches the rows of its set for
+them, so a busy way that no row holds counts as free and can be allocated
+at once. No later operation has to clear the way, and the next lookup of the
+line finds it without sharers.
 
 Port slots
 ~~~~~~~~~~
@@ -466,7 +474,9 @@ requests and looks each up in a free read slot.
   allocated one, and a grant is sent.
 * If all four ways are busy or poisoned, the cluster gets an uncached grant
   (kind 2). It reads the line once and keeps nothing, and the directory is
-  unchanged.
+  unchanged. An uncached grant names one cluster, so a deferred grant of
+  several clusters that ends this way answers the lowest one and keeps the
+  others at the head of its queue for another deferred-grant slot.
 
 Because a cluster reads a tracked line only after the slice has recorded it,
 no copy can appear that the directory does not know about. A fill that
@@ -533,7 +543,10 @@ so the queue cannot overflow and never needs to hold dispatch.
 
 A write completes south after its acknowledgement and after every snoop
 response to its invalidates. The slice sends the completion on ``done_cpl_``
-against two credits from the top.
+against two credits from the top. The top's count of the slice's free lines
+takes a write's line back only when its completion arrives there, not at
+``done_line``, so the slice owes at most 64 completions and its completion
+queue of 64 entries cannot overflow while the root complex holds them back.
 
 Because a write's row number is its buffer line, the line is freed
 (``done_line``) together with the row, at the acknowledgement, and not when

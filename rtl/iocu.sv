@@ -253,7 +253,7 @@ module iocu
     .in_ordered       (in_ordered),
     .in_slice_valid   (in_slice_valid),
     .stamp_now        (stamp_now),
-    .done_line        (done_line),
+    .done_cpl         (done_cpl_valid),
     .done_order_free  (done_order_free),
     .done_bypass_free (done_bypass_free)
   );

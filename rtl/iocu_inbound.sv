@@ -4,6 +4,8 @@
 // register then drives the ordering engine's req_ pins and every slice's
 // wd_ pins. Ready is computed from free-line and free-entry counters that
 // see an acceptance two cycles late, so each must still hold READY_MARGIN.
+// A slice's lines return when write completions leave it, which bounds both
+// its buffer and its completion queue.
 module iocu_inbound
   import iocu_pkg::*;
 (
@@ -33,7 +35,7 @@ module iocu_inbound
   output logic [STAMP_W-1:0]        stamp_now,
 
   // returns of lines and queue entries
-  input  logic [SLICES-1:0]         done_line,
+  input  logic [SLICES-1:0]         done_cpl,
   input  logic                      done_order_free,
   input  logic                      done_bypass_free
 );
@@ -46,7 +48,7 @@ module iocu_inbound
   logic                     data_clk;
   logic                     header_clk;
 
-  logic [SLICES-1:0]        done_line_seen;
+  logic [SLICES-1:0]        done_cpl_seen;
   logic                     done_order_seen;
   logic                     done_bypass_seen;
   logic [SLICES-1:0][LINE_COUNT_W-1:0] free_lines;
@@ -121,11 +123,11 @@ module iocu_inbound
   // returns from the partitions
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_line_seen <= '0;
+      done_cpl_seen <= '0;
       done_order_seen <= 1'b0;
       done_bypass_seen <= 1'b0;
     end else begin
-      done_line_seen <= done_line;
+      done_cpl_seen <= done_cpl;
       done_order_seen <= done_order_free;
       done_bypass_seen <= done_bypass_free;
     end
@@ -141,7 +143,7 @@ module iocu_inbound
       for (int k = 0; k < SLICES; k++) begin
         free_lines[k] <= free_lines[k]
                          - LINE_COUNT_W'({in_slice_valid[k] & in_header[HDR_WRITE_BIT]})
-                         + LINE_COUNT_W'(done_line_seen[k]);
+                         + LINE_COUNT_W'(done_cpl_seen[k]);
       end
       free_order <= free_order
                     - ENTRY_COUNT_W'(in_valid & in_ordered)

@@ -14,7 +14,8 @@ module iocu_slice_completions
   output logic [TAG_W-1:0]  done_cpl_tag
 );
 
-  // every buffer line can owe one completion
+  // The top counts a slice's writes from acceptance until their completion
+  // leaves here, against WB_LINES.
   localparam int DEPTH = WB_LINES;
 
   logic [DEPTH-1:0][TAG_W-1:0] entry_tag;

@@ -1,12 +1,12 @@
 // Coherence control of the slice: the pending table, the directory
 // operations and the invalidate and grant register. In every phase-0 cycle
-// one operation may read the four ways (a dispatched write first, then a way
-// clear, a parked write, a deferred grant, a fill and a flush). In the next
-// cycle the table is searched for its line and a dispatched write on
-// schedule loads its invalidate; one cycle later the operation updates the
-// table, and its update reaches the ways in the following phase-1 cycle.
-// Rows 0 to 63 belong to writes (row = buffer line) and rows 64 to 71 to
-// evictions, and lookups consult the table, not the busy bit.
+// one operation may read the four ways (a dispatched write first, then a
+// parked write, a deferred grant, a fill and a flush). In the next cycle the
+// table is searched for its line and a dispatched write on schedule loads its
+// invalidate; one cycle later the operation updates the table, and its update
+// reaches the ways in the following phase-1 cycle. Rows 0 to 63 belong to
+// writes (row = buffer line) and rows 64 to 71 to evictions, and lookups
+// consult the table, not the busy bit.
 module iocu_slice_control
   import iocu_pkg::*;
 (
@@ -118,7 +118,6 @@ module iocu_slice_control
   typedef enum logic [1:0] {
     OP_LOOKUP,
     OP_FILL,
-    OP_CLEAR,
     OP_FLUSH
   } op_kind_t;
 
@@ -136,7 +135,8 @@ module iocu_slice_control
   logic [ROWS-1:0]                    row_tracked;
   logic [ROWS-1:0]                    row_owed;
   logic [ROWS-1:0]                    row_capture;
-  logic [WB_LINES-1:0]                row_clear;
+  logic [WB_LINES-1:0]                row_hold;
+  logic [WB_LINES-1:0][1:0]           row_way;
   logic [WB_LINES-1:0][1:0]           row_mode;
   logic [WB_LINES-1:0]                row_ordered;
   logic [ROWS-1:0]                    row_active;
@@ -194,6 +194,7 @@ module iocu_slice_control
   logic [3:0]                         apply_correctable;
   logic [3:0]                         apply_uncorrectable;
   logic [ROWS-1:0]                    apply_match;
+  logic [3:0]                         apply_held;
   op_kind_t                           apply_kind;
   logic [LINE_W-1:0]                  apply_line;
   logic [5:0]                         apply_row;
@@ -217,12 +218,9 @@ module iocu_slice_control
   logic [6:0]                         capture_index;
   logic                               owed_any;
   logic [6:0]                         owed_index;
-  logic                               clear_any;
-  logic [5:0]                         clear_index;
 
   logic [ROWS-1:0]                    capture_unused_first;
   logic [ROWS-1:0]                    owed_unused_first;
-  logic [WB_LINES-1:0]                clear_unused_first;
 
   iocu_slice_first #(
     .WIDTH (ROWS)
@@ -242,26 +240,9 @@ module iocu_slice_control
     .index   (owed_index)
   );
 
-  iocu_slice_first #(
-    .WIDTH (WB_LINES)
-  ) u_clear (
-    .request (row_clear),
-    .found   (clear_any),
-    .first   (clear_unused_first),
-    .index   (clear_index)
-  );
-
-  // One row read port serves, in this order, the capture of a freed row's
-  // deferred fills, a way clear at a read slot and a late invalidate.
-  always_comb begin
-    if (capture_any) begin
-      read_index = capture_index;
-    end else if (!phase) begin
-      read_index = {1'b0, clear_index};
-    end else begin
-      read_index = owed_index;
-    end
-  end
+  // One row read port serves the capture of a freed row's deferred fills
+  // first, then a late invalidate.
+  assign read_index = capture_any ? capture_index : owed_index;
 
   assign read_row_line = row_line[read_index];
   assign read_row_waiting = row_waiting[read_index];
@@ -277,7 +258,6 @@ module iocu_slice_control
   // ------------------------------------------------------------- read slot
   logic                               fresh_read;
   logic                               held_read;
-  logic                               clear_read;
   logic                               replay_read;
   logic [PARK_W-1:0]                  replay_pick;
   logic                               replay_ready;
@@ -318,7 +298,6 @@ module iocu_slice_control
   // The other candidates are chosen without the dispatch pins, which arrive
   // late, and the pins only take the slot away from them.
   logic                               held_next;
-  logic                               clear_next;
   logic                               replay_next;
   logic                               regrant_next;
   logic                               fill_next;
@@ -326,7 +305,6 @@ module iocu_slice_control
 
   always_comb begin
     held_next = 1'b0;
-    clear_next = 1'b0;
     replay_next = 1'b0;
     regrant_next = 1'b0;
     fill_next = 1'b0;
@@ -334,8 +312,6 @@ module iocu_slice_control
     if (!phase && init_done) begin
       if (dispatch_valid && dispatch_lookup) begin
         held_next = 1'b1;
-      end else if (clear_any && !capture_any) begin
-        clear_next = 1'b1;
       end else if (replay_ready && !stage_replay && !apply_replay) begin
         replay_next = 1'b1;
       end else if (regrant_count != '0 && grant_room && !fill_in_flight) begin
@@ -351,22 +327,18 @@ module iocu_slice_control
   // a dispatch never arrives in the cycle after another one, so it never meets a held one
   assign fresh_read = !phase && init_done && disp_valid && disp_write;
   assign held_read = held_next;
-  assign clear_read = clear_next & ~fresh_read;
   assign replay_read = replay_next & ~fresh_read;
   assign regrant_read = regrant_next & ~fresh_read;
   assign fill_read = fill_next & ~fresh_read;
   assign flush_read = flush_next & ~fresh_read;
 
-  assign read_valid = fresh_read | held_read | clear_read | replay_read | regrant_read | fill_read
-                      | flush_read;
+  assign read_valid = fresh_read | held_read | replay_read | regrant_read | fill_read | flush_read;
 
   logic [7:0] other_set;
 
   always_comb begin
     if (held_next) begin
       other_set = dispatch_line[9:2];
-    end else if (clear_next) begin
-      other_set = read_row_line[9:2];
     end else if (replay_next) begin
       other_set = park_line[replay_pick][9:2];
     end else if (regrant_next) begin
@@ -406,10 +378,6 @@ module iocu_slice_control
       op_software <= dispatch_mode == MODE_SOFTWARE;
       op_stamp <= dispatch_stamp;
       op_ontime <= (stamp_now - dispatch_stamp) == 4'd5;
-    end else if (clear_next) begin
-      op_kind <= OP_CLEAR;
-      op_line <= read_row_line;
-      op_row <= clear_index;
     end else if (replay_next) begin
       op_kind <= OP_LOOKUP;
       op_line <= park_line[replay_pick];
@@ -454,7 +422,7 @@ module iocu_slice_control
   logic                               fast_invalidate;
   logic                               stage_software;
   logic                               fast_load;
-
+  logic [3:0]                         stage_held;
 
   assign fresh_ontime = (stamp_now - dispatch_stamp) == 4'd5;
   assign stage_ontime = stage_fresh ? fresh_ontime : (stage_dispatch & op_ontime);
@@ -486,6 +454,18 @@ module iocu_slice_control
     end
   end
 
+  // A write with sharers sets its way's busy bit and nothing clears it, so
+  // the bit counts only while the write's row is active. Once the row frees
+  // the way is free for the next fill.
+  always_comb begin
+    stage_held = '0;
+    for (int r = 0; r < WB_LINES; r++) begin
+      if (row_active[r] && row_hold[r] && row_line[r][9:2] == search_line[9:2]) begin
+        stage_held[row_way[r]] = 1'b1;
+      end
+    end
+  end
+
   assign stage_software = stage_fresh ? (dispatch_mode == MODE_SOFTWARE) : op_software;
   assign fast_invalidate = stage_valid & stage_dispatch & stage_ontime & ~stage_software & ~stage_error & ~stage_busy
                            & ~stage_parked & (stage_sharers != '0);
@@ -512,6 +492,7 @@ module iocu_slice_control
       apply_correctable <= way_correctable;
       apply_uncorrectable <= way_uncorrectable;
       apply_match <= search_match;
+      apply_held <= stage_held;
       apply_kind <= stage_fresh ? OP_LOOKUP : op_kind;
       apply_line <= stage_fresh ? dispatch_line : op_line;
       apply_row <= stage_fresh ? dispatch_row : op_row;
@@ -555,7 +536,7 @@ module iocu_slice_control
     for (int w = 0; w < 4; w++) begin
       eval_entry[w] = apply_entry[w];
       eval_valid_way[w] = eval_entry[w][0];
-      eval_busy[w] = eval_entry[w][1];
+      eval_busy[w] = eval_entry[w][1] & apply_held[w];
       eval_tag[w] = eval_entry[w][33:2];
       eval_sharers[w] = eval_entry[w][49:34];
       eval_poison[w] = eval_entry[w][50] | apply_uncorrectable[w];
@@ -565,18 +546,22 @@ module iocu_slice_control
 
   // way match, sharers and busy line
   logic [3:0]                         hit;
+  logic [1:0]                         hit_index;
   logic                               poisoned;
   logic [15:0]                        way_sharers;
   logic [15:0]                        sharers;
   logic [ROWS-1:0]                    match_row;
   logic                               busy;
   logic [ROWS-1:0]                    deferred_none;
-  logic                               busy_snoop;
   logic                               parked_line;
 
   always_comb begin
+    hit_index = '0;
     for (int w = 0; w < 4; w++) begin
       hit[w] = eval_valid_way[w] & ~eval_poison[w] & (eval_tag[w] == eval_line[41:10]);
+      if (hit[w]) begin
+        hit_index = 2'(w);
+      end
     end
     poisoned = eval_poison != '0;
     way_sharers = poisoned ? 16'hFFFF : '0;
@@ -593,11 +578,9 @@ module iocu_slice_control
   // only free.
   always_comb begin
     busy = 1'b0;
-    busy_snoop = 1'b0;
     for (int r = 0; r < ROWS; r++) begin
       match_row[r] = apply_match[r] & row_active[r];
       busy = busy | match_row[r];
-      busy_snoop = busy_snoop | (match_row[r] & (row_state[r] == ROW_SNOOP));
       deferred_none[r] = (row_deferred[r] == '0) & ~row_capture[r];
     end
     parked_line = 1'b0;
@@ -630,7 +613,7 @@ module iocu_slice_control
     free_way_any = 1'b0;
     free_way = '0;
     for (int w = 3; w >= 0; w--) begin
-      free_way_mask[w] = ~eval_valid_way[w] & ~eval_poison[w];
+      free_way_mask[w] = (~eval_valid_way[w] | (eval_entry[w][1] & ~eval_busy[w])) & ~eval_poison[w];
       if (free_way_mask[w]) begin
         free_way_any = 1'b1;
         free_way = 2'(w);
@@ -664,6 +647,8 @@ module iocu_slice_control
   logic                               fill_abort;
   logic                               fill_grant;
   logic                               fill_uncached;
+  logic [15:0]                        first_cluster;
+  logic                               fill_split;
   logic                               fill_evict;
   logic                               fill_alloc;
   logic [1:0]                         fill_way;
@@ -710,6 +695,12 @@ module iocu_slice_control
   assign fill_uncached = fill_grant & ~poisoned & (hit == '0) & ~free_way_any & ~victim_any;
   assign fill_way = free_way_any ? free_way : victim;
 
+  // An uncached grant names one cluster. A deferred grant of several clusters
+  // that ends uncached grants the lowest one and keeps the others at the head
+  // of the regrant queue for another lookup.
+  assign first_cluster = eval_mask & ~(eval_mask - 16'd1);
+  assign fill_split = fill_uncached & op_regrant & (eval_mask != first_cluster);
+
   assign ontime_invalidate = do_lookup & (sharers != '0) & eval_ontime & ~op_replay_eval & ~apply_inv_sent;
   assign inv_free = ~inv_valid | inv_taken;
   assign fast_load = fast_invalidate & inv_free;
@@ -733,18 +724,10 @@ module iocu_slice_control
         if (hit[w]) begin
           next_ways[w] = 1'b1;
           if (sharers != '0) begin
-            next_entry[w] = pack(1'b1, 1'b1, eval_tag[w], eval_sharers[w], 1'b0, eval_age[w]);
+            next_entry[w] = pack(1'b1, 1'b1, eval_tag[w], 16'h0000, 1'b0, eval_age[w]);
           end else begin
             next_entry[w] = '0;
           end
-        end
-      end
-    end
-    if (eval_valid && eval_kind == OP_CLEAR && !busy_snoop) begin
-      for (int w = 0; w < 4; w++) begin
-        if (hit[w]) begin
-          next_ways[w] = 1'b1;
-          next_entry[w] = '0;
         end
       end
     end
@@ -887,7 +870,7 @@ module iocu_slice_control
   always_ff @(posedge clk) begin
     if (fill_grant) begin
       grant_kind[grant_write_ptr] <= fill_uncached ? INV_KIND_GRANT_UNCACHED : INV_KIND_GRANT;
-      grant_mask[grant_write_ptr] <= eval_mask;
+      grant_mask[grant_write_ptr] <= fill_uncached ? first_cluster : eval_mask;
       grant_line[grant_write_ptr] <= eval_line;
     end
   end
@@ -909,7 +892,7 @@ module iocu_slice_control
   logic regrant_pop;
 
   assign regrant_push = capture_any;
-  assign regrant_pop = do_fill & op_regrant & ~fill_abort;
+  assign regrant_pop = do_fill & op_regrant & ~fill_abort & ~fill_split;
   assign commit_up = fill_defer & new_deferral & ~op_regrant;
   assign commit_down = regrant_pop & ~(fill_defer & new_deferral);
 
@@ -917,6 +900,9 @@ module iocu_slice_control
     if (regrant_push) begin
       regrant_line[regrant_write_ptr] <= read_row_line;
       regrant_mask[regrant_write_ptr] <= read_row_deferred;
+    end
+    if (fill_split) begin
+      regrant_mask[regrant_read_ptr] <= eval_mask & ~first_cluster;
     end
   end
 
@@ -991,7 +977,6 @@ module iocu_slice_control
       end
       row_owed <= '0;
       row_capture <= '0;
-      row_clear <= '0;
       row_tracked <= '0;
       park_valid <= '0;
       park_retry <= '0;
@@ -1004,7 +989,6 @@ module iocu_slice_control
         // evicted under it.
         row_tracked[{1'b0, dispatch_row}] <= dispatch_mode != MODE_SOFTWARE;
         row_owed[{1'b0, dispatch_row}] <= 1'b0;
-        row_clear[dispatch_row] <= 1'b0;
       end
 
       // lookup outcome
@@ -1034,7 +1018,6 @@ module iocu_slice_control
         if (snoop_last[r]) begin
           if (r < EVICT_BASE) begin
             row_state[r] <= ROW_READY;
-            row_clear[r % WB_LINES] <= 1'b1;
           end else begin
             row_state[r] <= ROW_FREE;
             row_capture[r] <= ~deferred_none[r] | (fill_defer & match_row[r]);
@@ -1055,9 +1038,6 @@ module iocu_slice_control
 
       if (late_owed) begin
         row_owed[owed_index] <= 1'b0;
-      end
-      if (clear_read) begin
-        row_clear[clear_index] <= 1'b0;
       end
       if (capture_any) begin
         row_capture[capture_index] <= 1'b0;
@@ -1083,6 +1063,8 @@ module iocu_slice_control
     end
     if (do_lookup) begin
       row_waiting[{1'b0, eval_row}] <= sharers;
+      row_hold[eval_row] <= ~apply_software & (sharers != '0) & (hit != '0);
+      row_way[eval_row] <= hit_index;
     end
     if (fill_evict) begin
       row_waiting[EVICT_BASE + 32'(evict_row)] <= eval_sharers[victim];
