@@ -879,11 +879,16 @@ Each of the three resets acts alone.
 An APB access whose request reaches the ``clk`` side while that side is in
 reset completes with ``apb_pslverr`` high and ``apb_prdata`` zero, and has no
 effect. An access that starts less than 4 cycles of ``apb_pclk`` after
-``rst_n`` rises may complete either way, because the APB side learns through
-a synchronizer that the ``clk`` side is back. Later accesses complete
-normally, also while the directory is being initialized (``STATUS`` reads 0).
+``rst_n`` rises may complete either way, because the ``clk`` side settles
+after its reset and the APB side learns through a synchronizer that it is
+back. Later accesses complete normally, also while the directory is being
+initialized (``STATUS`` reads 0).
+
 An access in progress when ``rst_n`` falls completes with ``apb_pslverr``
-high.
+high and has no effect. If ``rst_n`` falls less than 3 cycles of
+``apb_pclk`` before ``apb_pready`` rises, the access may instead complete
+normally, because the ``clk`` side performed it before its reset. The reset
+then returns the registers to their reset values.
 
 CSR map
 -------

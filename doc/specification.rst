@@ -773,8 +773,12 @@ cycle on average, because a read's credit returns only when it moves to the
 ``rc_cpl_`` register whenever the FIFO holds any, and the four slices' write
 completions share the remaining cycles round robin. A write completion that
 loses waits in the merge's two-entry queue and then in its slice's
-completion queue (64 entries). It cannot be held back for long, because
-every acknowledgement takes a ``mesh_rsp_`` cycle that brings no read data.
+completion queue (64 entries). Every acknowledgement takes a ``mesh_rsp_``
+cycle that brings no read data, so in mixed traffic such cycles come often.
+While only reads are in flight, though, read data can arrive in every cycle.
+Once read data has won three cycles in a row over a waiting write
+completion, the merge therefore gives the next cycle to the write
+completions, so they get at least one cycle in four.
 
 Workload throughput
 ~~~~~~~~~~~~~~~~~~~
@@ -917,13 +921,24 @@ see ``rst_n``.
 copies address, direction and write data into holding registers that no reset
 clears, and the ``clk`` side returns read data in a register that ``rst_n``
 does not clear, so neither side samples a changing value when the other is
-reset mid-handshake. The ``clk`` side abandons a request whose acknowledge
-cannot return. An access during a ``clk`` reset completes with
-``apb_pslverr`` high. The APB side's two synchronizers of the ``clk`` side's
+reset mid-handshake. The APB side's two synchronizers of the ``clk`` side's
 state (alive and acknowledge) have no reset at all. After an APB reset they
 show the ``clk`` side as it is, so the first access neither ends with
 ``apb_pslverr`` while the ``clk`` side is alive nor takes a stale
 acknowledge.
+
+A ``clk`` reset drops the ``clk`` side's alive signal. After the reset, alive
+stays low for 16 cycles, long enough for a request that the APB side raised
+before the reset to arrive, and then until the request is low. The APB side
+lowers a request only when it answers the access, so it always sees alive
+low. The ``clk`` side thus abandons a request whose acknowledge cannot
+return, and never performs a request from before its reset. An access during
+a ``clk`` reset therefore completes with ``apb_pslverr`` high. The APB side
+also waits one more cycle after it sees the acknowledge and answers with
+``apb_pslverr`` if alive is low by then. This covers a reset that cleared
+the acknowledge just after the APB side sampled it. Only a reset shortly
+before ``apb_pready`` escapes it, as the interface document gives in section
+"Reset".
 
 ``link_rst_n`` resets the two link stations alone, so a reset of the block
 neither drops nor stalls the neighbour's traffic.
@@ -1001,8 +1016,8 @@ asynchronous reset. The exceptions are deliberate: the reset synchronizers,
 the holding registers of the CSR handshake on both sides, and the APB side's
 two synchronizers of the ``clk`` side's state (section "Resets"). An APB
 access crosses into ``clk`` by a four-phase request and acknowledge with
-two-flop synchronizers, so it completes about four ``apb_pclk`` cycles after
-its setup phase (estimate).
+two-flop synchronizers, so an access takes seven ``apb_pclk`` cycles, the
+setup phase included (simulation).
 
 Floorplan
 ---------

@@ -1,10 +1,11 @@
 // APB to CSR bridge across apb_pclk and clk. The APB side copies the
-// access into holding registers, raises a request and waits for the
-// acknowledge, with both handshake signals passed through two-flop
-// synchronizers. The clk side performs the access once per request and
-// keeps its read data in a register that no reset clears, so it is stable
-// while the acknowledge is high. While the clk side is in reset, the APB
-// side answers every access at once with pslverr.
+// access into holding registers and raises a request, the clk side performs
+// it once and raises the acknowledge, and each passes a two-flop
+// synchronizer. Read data waits in a register that no reset clears, so it is
+// stable while the acknowledge is high. After a clk reset, alive stays low
+// until the clk side has settled and seen the request low, so the APB side
+// always learns of the reset and answers with pslverr, and no request from
+// before the reset is performed.
 module iocu_apb_bridge (
   // APB side
   input  logic        apb_pclk,
@@ -32,8 +33,11 @@ module iocu_apb_bridge (
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
+    CHECK,
     DRAIN
   } bridge_state_t;
+
+  localparam int SETTLE_CYCLES = 16;
 
   bridge_state_t state;
   logic          request;
@@ -43,6 +47,8 @@ module iocu_apb_bridge (
   logic          alive;
   logic          alive_apb;
   logic          start;
+  logic [4:0]    settle_count;
+  logic          settled;
 
   logic [11:0]   hold_addr;
   logic          hold_write;
@@ -101,20 +107,26 @@ module iocu_apb_bridge (
             state <= WAIT;
           end
         end
+        // A clk reset that cleared the acknowledge after this side sampled it
+        // reaches alive_apb up to one cycle later, so the answer waits one
+        // cycle in CHECK with the request still high.
         WAIT: begin
-          if (acknowledge_apb) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= result_error;
-            apb_prdata <= result_data;
-            request <= 1'b0;
-            state <= DRAIN;
-          end else if (!alive_apb) begin
+          if (!alive_apb) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= '0;
             request <= 1'b0;
             state <= DRAIN;
+          end else if (acknowledge_apb) begin
+            state <= CHECK;
           end
+        end
+        CHECK: begin
+          apb_pready <= 1'b1;
+          apb_pslverr <= result_error | ~alive_apb;
+          apb_prdata <= alive_apb ? result_data : '0;
+          request <= 1'b0;
+          state <= DRAIN;
         end
         default: begin
           if (!acknowledge_apb) begin
@@ -133,14 +145,25 @@ module iocu_apb_bridge (
     .q     (request_clk)
   );
 
+  // After a reset, alive stays low for 16 cycles and then until the request
+  // is low. With the 8 cycles of the shortest reset, the 16 outlast the two
+  // apb_pclk cycles from a setup phase to its request and the APB side's
+  // synchronizer, so an access cut by rst_n never finds alive high again.
+  // The APB side lowers a request only when it answers the access.
+  assign settled = settle_count == 5'(SETTLE_CYCLES);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alive <= 1'b0;
       acknowledge <= 1'b0;
       csr_valid <= 1'b0;
+      settle_count <= '0;
     end else begin
-      alive <= 1'b1;
-      csr_valid <= request_clk & ~acknowledge & ~csr_valid;
+      if (!settled) begin
+        settle_count <= settle_count + 5'd1;
+      end
+      alive <= alive | (settled & ~request_clk);
+      csr_valid <= alive & request_clk & ~acknowledge & ~csr_valid;
       if (csr_valid) begin
         acknowledge <= 1'b1;
       end else if (!request_clk) begin

@@ -1,7 +1,9 @@
 // Response merge. Read data from the mesh and each slice's write
 // completions wait in queues with one entry per credit, and one of them per
 // cycle moves into the completion output register: read data first, then the
-// slices round robin. Its credit returns as it leaves its queue.
+// slices round robin, except that a write completion goes first once read
+// data has won three times in a row over it. Its credit returns as it leaves
+// its queue.
 module iocu_merge
   import iocu_pkg::*;
 (
@@ -56,6 +58,8 @@ module iocu_merge
   logic [SOURCES-1:0]                     choice;
   logic [SOURCES-1:0]                     grant;
   logic [2:0]                             last;
+  logic [1:0]                             write_wait;
+  logic                                   write_turn;
   logic                                   load;
   logic                                   send;
   logic [TAG_W-1:0]                       write_tag;
@@ -165,9 +169,23 @@ module iocu_merge
   // Read data goes first. A waiting read holds one of the four mesh_rsp_
   // credits, which go round in three cycles, so a read held for write
   // completions soon stalls the acknowledgements on mesh_rsp_ as well.
+  // Without acknowledgements on mesh_rsp_, though, read data could win every
+  // cycle, so a write completion takes its turn after three lost ones.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_wait <= '0;
+    end else if (grant[SOURCES-1:1] != '0) begin
+      write_wait <= '0;
+    end else if (grant[0] && request[SOURCES-1:1] != '0) begin
+      write_wait <= write_wait + 2'd1;
+    end
+  end
+
+  assign write_turn = &write_wait;
+
   always_comb begin
     choice = '0;
-    choice[0] = request[0];
+    choice[0] = request[0] & ~write_turn;
     for (int step = 1; step <= SLICES; step++) begin
       for (int s = 1; s < SOURCES; s++) begin
         if (choice == '0 && request[s] && (int'(last) + step - 1) % SLICES + 1 == s) begin
