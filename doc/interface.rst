@@ -520,7 +520,8 @@ Response header (``mesh_rsp_header``)
      - 1 write acknowledgement, 0 read data on ``mesh_rsp_data``
    * - 11:10
      - status
-     - status of the access, passed on in a read completion
+     - status of the access, 0 to 2, passed on in a read completion; the
+       mesh stop never sends 3
 
 Snoop response header (``mesh_snp_header``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -919,7 +920,8 @@ completes with ``apb_pslverr`` high, has no effect and reads zero.
      - RW
      - 12
      - [4:0] E, epoch length 2^E cycles; a write outside 8 to 20 is clamped
-       to that range and reads back clamped
+       to that range and reads back clamped; a new E applies to the running
+       epoch, which ends at once if it is already longer
    * - 0x008
      - ``CTRL``
      - RW
@@ -969,7 +971,8 @@ completes with ``apb_pslverr`` high, has no effect and reads zero.
      -
      - [1:0] slice, [3:2] way, [4] double; a write arms the injection for
        the next directory write of that way in that slice (one bit flipped,
-       or two when double is set); reads zero
+       or two when double is set), and each way of each slice has its own
+       arm; the initialization walk's writes do not take it; reads zero
    * - 0x094
      - ``FLUSH``
      - WO

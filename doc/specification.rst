@@ -112,7 +112,8 @@ boundary therefore never affects a request in flight.
    * - 1
      - write-invalidate
      - lookup, invalidate every sharer cluster, wait for their responses,
-       clear the entry, memory write with the no-allocate hint (1)
+       memory write with the no-allocate hint (1); the entry's outcome is
+       given in section "Port slots"
    * - 2
      - invalidate-and-allocate
      - as mode 1, with the allocate hint (2), so the shared cache keeps the
@@ -364,8 +365,13 @@ later in that word is neither written back nor reported, so
 ``evt_corrected``, ``ERR_CORR_COUNT`` and ``ERR_STATUS[1]`` stay as they are
 until a flush clears the way.
 
-When a fill finds its line absent and all four ways valid, the oldest way
-that is neither busy nor poisoned is evicted. If the victim has sharers, they
+When a fill finds its line absent and all four ways valid, the way with the
+oldest allocation stamp that is neither busy nor poisoned is evicted. The
+stamp is a 4-bit count of the slice's allocations, compared modulo 16, and a
+hit does not renew it, so a way 16 or more allocations old can count as
+young. For example, in a set filled with four lines in turn, a fifth line
+evicts the line filled second after 12 further allocations in the slice's
+other sets, and the line filled third after 13. If the victim has sharers, they
 are sent an invalidate under one of eight eviction rows (entries 64 to 71),
 and the way is reused at once, because the eviction row now protects the old
 line. A victim without sharers is reused without a row. When all eight
@@ -420,7 +426,8 @@ this order.
    * - dispatched write with sharers
      - 1
      - 1
-     - sharers cleared, busy set
+     - sharers cleared and busy set, so the line has no sharer until a later fill;
+       once the write's row frees, the way is free for the next fill
    * - fill
      - 1
      - 1
@@ -447,8 +454,12 @@ so a slice does at most one directory operation per two cycles. The ``inv_``
 register handshake gives the same limit, one item every two cycles, while
 the ``mreq_`` register sends against credits and can carry requests in
 consecutive cycles. A stream whose every request maps to one slice is thus
-limited to half rate (27.2 GB/s), and the block needs its requests spread over
-at least two slices to reach one request per cycle.
+limited to at most half rate (27.2 GB/s), and the block needs its requests
+spread over at least two slices to reach one request per cycle. Reads to one
+slice reach that rate. Writes to one slice reach only about a third of a
+request a cycle (0.32 to 0.34, about 18 GB/s), because each write also
+takes two cycles of the slice's single-ported write buffer, one to store its
+data and one to read it out for the memory write, besides its read slot.
 
 The engine may dispatch in any cycle, so a dispatch can reach the slice in a
 phase-1 cycle. The slice then holds it one cycle in a register, and the ways
@@ -678,8 +689,33 @@ without dependency stalls. The figures below use the testbench's mesh model:
 a snoop round trip R of 12 cycles from the invalidate at the port to the last
 snoop response at the port, write acknowledgement and read data 10 cycles
 after the mesh takes the request, and each credit returned one cycle after
-its message. The workload has one write in eight hitting a shared line and
-one fill request per eight requests.
+its message.
+
+The workload run (test=workload) works as follows, so that its figure can be
+reproduced.
+
+* Adaptive scoring is off, and ``DOMAIN_MODE`` is 0, 1, 2, 0, 1, 2, 1, 2 for
+  domains 0 to 7. The pass-through links carry traffic in both directions.
+* A pool of 16 lines a slice (set 16 + 3i, tag 1 + i) is granted, each line
+  to a random cluster, before the stream starts.
+* The root complex model offers 4,000 requests, a new one whenever fewer
+  than two wait, and takes completions in every cycle.
+* Half the requests are writes, all strict, and half are reads, half of
+  them relaxed, so three requests in four are strict. Each request takes a
+  domain (0 to 7) and ``tt`` (0 to 3) at random, so a write with ``tt`` = 0
+  takes its domain's mode.
+* A request's line has a random slice, set and tag (0x100000 to 0x1FFFFF),
+  drawn again while a request to that line is in flight. One write in eight
+  goes instead to a pool line that some cluster holds and that has no
+  request in flight, where there is one.
+* After each request, one time in eight, a random cluster sends a fill
+  request for a random pool line.
+* The figure counts the cycles from the 500th acceptance to the 3,500th.
+
+The sign-off bench runs seed 1 in Verilator. On the repaired RTL (section
+"Changes after freeze") seeds 1 to 10 measured 52.01, 52.77, 52.40, 53.27,
+52.38, 52.38, 52.60, 52.11, 52.53 and 51.65 GB/s, 52.41 on average, against
+the goal of 54.0.
 
 Queue entries
 ~~~~~~~~~~~~~
@@ -1605,8 +1641,9 @@ Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
 Each change below was asked for by a report and is named in its commit. The
-testbench's runs and coverage pass on each. All but the merge's read
-priority leave every port's behaviour as it was, by the reasoning given.
+testbench's runs and coverage pass on each. The merge's read priority and
+the repairs of the last five rows change port behaviour, as each row says;
+the others leave every port's behaviour as it was, by the reasoning given.
 
 .. list-table::
    :header-rows: 1
@@ -1642,3 +1679,27 @@ priority leave every port's behaviour as it was, by the reasoning given.
        completions, which the interface leaves free.
      - sign-off goal ``bench_throughput_gbytes_per_s``: 49.27 against 54.0,
        now 52.65 (runs/throughput.rst)
+   * - ``iocu_slice_control``
+     - A write with sharers clears them in its lookup update, and the later
+       clear operation is gone (section "Port slots"). A fill looked up after
+       the write no longer meets the old sharers or loses its record.
+     - test=stale_sharers: a write missed a cluster granted the line while
+       the old clear waited for a read slot
+   * - ``iocu_slice_control``
+     - An uncached grant names one cluster, and the other deferred clusters
+       get another deferred-grant lookup (section "Fills and grants").
+     - test=uncached_grant: one uncached grant named clusters 1 and 2
+   * - ``iocu_inbound``
+     - A slice's write-buffer line returns to the top's count when the
+       write's completion leaves the slice, so at most 64 completions are
+       owed (interface, section "Completion header").
+     - test=cpl_backlog: the completion queue took a 65th entry
+   * - ``iocu_merge``
+     - Write completions get the register after read data has won three
+       cycles in a row over them (section "Slice ports and mesh channels").
+     - test=cpl_starve: write completions waited about 3,000 cycles
+   * - ``iocu_apb_bridge``
+     - The ``clk`` side keeps alive low after its reset until the old
+       request is gone, and the APB side checks alive once more before it
+       answers (section "Resets"). An access takes 7 ``apb_pclk`` cycles.
+     - test=apb_reset: a write cut by ``rst_n`` took effect after the reset
