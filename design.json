@@ -50,21 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=coherence",
+      "+test=coherence,stale_sharers,uncached_grant",
       "+test=bound",
       "+test=reset_clk",
-      "+test=reset_apb",
+      "+test=reset_apb,apb_reset",
       "+test=reset_link",
-      "+test=backpressure",
+      "+test=backpressure,cpl_backlog",
       "+test=scoring",
-      "+test=stations",
+      "+test=stations,cpl_starve",
       "+test=errors",
-      "+test=fill_stall",
-      "+test=stale_sharers",
-      "+test=uncached_grant",
-      "+test=apb_reset",
-      "+test=cpl_backlog",
-      "+test=cpl_starve"
+      "+test=fill_stall"
     ],
     "timescale": "1ns/1ps"
   },

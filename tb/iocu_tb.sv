@@ -5,6 +5,7 @@ module iocu_tb;
 
   real period_ns = 1.176;
   string test = "workload";
+  string tests[$];
   int seed = 1;
   longint cycle_limit = 30000;
 
@@ -3483,29 +3484,43 @@ module iocu_tb;
     void'($value$plusargs("trace_from=%d", model.trace_from));
     void'($value$plusargs("trace_to=%d", model.trace_to));
     $display("TB test %s seed %0d period %.3f ns", test, seed, period_ns);
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == ",") begin
+          tests.push_back(test.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
     reset_all();
     if (test != "scoring")
       set_domain_modes('{2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd2, 2'd1});
-    case (test)
-      "workload": test_workload();
-      "ordering": test_ordering();
-      "coherence": test_coherence();
-      "bound": test_bound();
-      "reset_clk": test_reset_clk();
-      "reset_apb": test_reset_apb();
-      "reset_link": test_reset_link();
-      "backpressure": test_backpressure();
-      "scoring": test_scoring();
-      "stations": test_stations();
-      "errors": test_errors();
-      "fill_stall": test_fill_stall();
-      "stale_sharers": test_stale_sharers();
-      "uncached_grant": test_uncached_grant();
-      "apb_reset": test_apb_reset();
-      "cpl_backlog": test_cpl_backlog();
-      "cpl_starve": test_cpl_starve();
-      default: model.fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may name several tests, separated by commas, which run in turn.
+    foreach (tests[k]) begin
+      string name;
+      name = tests[k];
+      case (name)
+        "workload": test_workload();
+        "ordering": test_ordering();
+        "coherence": test_coherence();
+        "bound": test_bound();
+        "reset_clk": test_reset_clk();
+        "reset_apb": test_reset_apb();
+        "reset_link": test_reset_link();
+        "backpressure": test_backpressure();
+        "scoring": test_scoring();
+        "stations": test_stations();
+        "errors": test_errors();
+        "fill_stall": test_fill_stall();
+        "stale_sharers": test_stale_sharers();
+        "uncached_grant": test_uncached_grant();
+        "apb_reset": test_apb_reset();
+        "cpl_backlog": test_cpl_backlog();
+        "cpl_starve": test_cpl_starve();
+        default: model.fail($sformatf("unknown test %s", name));
+      endcase
+    end
     finish_run();
   end
 
