@@ -56,4 +56,17 @@ flat-timing: FORCE
 	  $(MAKE) --no-print-directory flat-timing-$$run || status=1; \
 	done; exit $$status
 
-.PHONY: layout-report clock-report flat-timing
+# The memories' paths with their typical views scaled to the corner, an estimate
+# (MEMORY_SCALE in scripts/flat_timing.tcl).
+memory-timing-%: spef-iocu FORCE
+	@mkdir -p $(BUILD)/iocu/checks
+	$(flat_env) MODE=func MEMORY_SCALE=corner $(call corner_env,$*) \
+	  REPORT_FILE=$(BUILD)/iocu/checks/memory_timing_$*.rpt \
+	  $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/iocu/checks/memory_timing_$*.log
+
+memory-timing: FORCE
+	@status=0; for corner in slow fast; do \
+	  $(MAKE) --no-print-directory memory-timing-$$corner || status=1; \
+	done; exit $$status
+
+.PHONY: layout-report clock-report flat-timing memory-timing

@@ -234,9 +234,26 @@ set status [catch {
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
   # The memories have a typical view only, so they get 10% as in the partitions' constraints.
+  # MEMORY_SCALE=corner estimates them at the corner instead: their delays and setup checks are
+  # scaled by the kit's own spread of a flop's clock-to-output (DFFHQNx1 89.0, 59.7 and 42.5 ps
+  # at SS, TT and FF), with the 5% of OCV on top. Hold checks keep their typical value.
+  set memory_scale [setting MEMORY_SCALE typical]
+  if {$memory_scale ni {typical corner}} {
+    error "MEMORY_SCALE is $memory_scale, not typical or corner"
+  }
+  set scale [expr {$memory_scale eq "typical" ? 1.0 : ($corner eq "slow" ? 89.0 / 59.7 : 42.5 / 59.7)}]
   foreach memory $memories {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$memory]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$memory]
+    set cells [get_lib_cells */$memory]
+    if {$memory_scale eq "typical"} {
+      set_timing_derate -early 0.90 -cell_delay $cells
+      set_timing_derate -late 1.10 -cell_delay $cells
+    } else {
+      set_timing_derate -early [expr {0.95 * $scale}] -cell_delay $cells
+      set_timing_derate -late [expr {1.05 * $scale}] -cell_delay $cells
+      if {$corner eq "slow"} {
+        set_timing_derate -late $scale -cell_check $cells
+      }
+    }
   }
 
   # registers by level
@@ -272,6 +289,56 @@ set status [catch {
     }
     result "" [string trim [format "%s worst %s: %s ps, %s -> %s" [judge $path] $kind [figure $path] \
       [lindex $path 1] [lindex $path 2]]]
+  }
+
+  # memory paths
+  set memory_cells [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"]
+  if {[llength $memory_cells] == 0} {
+    error "no memory instances found"
+  }
+  result "" [format "memory paths (%d memories, delays scaled by %.3f): slack in ps" [llength $memory_cells] $scale]
+  foreach {kind delay} {setup max hold min} {
+    foreach side {-from -to} {
+      set path [worst $delay $side $memory_cells]
+      if {$path eq ""} {
+        error "no constrained $kind path $side a memory"
+      }
+      result "" [string trim [format "%s %s %s memory: %s ps, %s -> %s" [judge $path] $kind \
+        [string range $side 1 end] [figure $path] [lindex $path 1] [lindex $path 2]]]
+    }
+  }
+
+  # scan ports
+  # In shift, each chain's pins must be timed against the clock of the chain's own registers,
+  # and no exception between the clocks may cover them. Functional mode holds scan_mode low,
+  # which leaves these pins constant.
+  set scan_ports [expr {$mode eq "shift" ? [concat [get_ports scan_in*] [get_ports scan_out*]] : {}}]
+  if {$mode eq "shift"} {
+    if {[llength $scan_ports] == 0} {
+      error "no scan ports found"
+    }
+    result "" [format "%-12s %-10s %-10s %12s %12s" port launch capture setup hold]
+  }
+  foreach port $scan_ports {
+    set name [get_full_name $port]
+    set side [expr {[string match scan_in* $name] ? "-from" : "-to"}]
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 $side $port]
+    if {[llength $paths] == 0} {
+      result MISS "$name: no constrained path"
+      continue
+    }
+    set path [lindex $paths 0]
+    set launch [get_full_name [get_property $path startpoint_clock]]
+    set capture [get_full_name [get_property $path endpoint_clock]]
+    set setup [worst max $side $port]
+    set hold [worst min $side $port]
+    set note [string trim "[judge $setup] [judge $hold]"]
+    if {$launch ne $capture} {
+      incr missed
+      set note [string trim "$note MISS: timed from $launch to $capture"]
+    }
+    result "" [string trimright [format "%-12s %-10s %-10s %12s %12s  %s" $name $launch $capture \
+      [figure $setup] [figure $hold] $note]]
   }
 
   # level to level

@@ -20,7 +20,7 @@ signoff-%: FORCE
 	@tail -n 1 $(SIGNOFF_LOG)/$*.log
 
 # own checks, each with its log and exit status
-OWN_CHECKS := scan-check xcheck layout-report clock-report flat-timing
+OWN_CHECKS := scan-check xcheck layout-report clock-report flat-timing memory-timing
 
 own-checks: FORCE
 	@mkdir -p $(SIGNOFF_LOG)
