@@ -14,6 +14,24 @@ set chain_ends [get_cells scan_end_*]
 unset_dont_touch $chain_ends
 buffer_ports
 set_dont_touch $chain_ends
+
+# Repair removes buffers that it finds idle, and in one routed slice five input pins had lost
+# theirs and met logic directly. The buffers at the pins are kept from repair.
+set port_buffer_cells {}
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffer_cells [get_cells [$inst getName]]
+    }
+  }
+}
+puts "port buffers kept from repair: [llength $port_buffer_cells]"
+set_dont_touch $port_buffer_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 detailed_placement
