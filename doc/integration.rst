@@ -9,24 +9,25 @@ only the top's outline, its edge pins and its M9 power straps. These notes
 give what the team that places the block needs, and the budgets and margins
 between the levels inside it.
 
-The tap spread and inter-partition timing figures come from the build of
-the sixth pass, ``make signoff`` on a clean clone of 9c10522
-(runs/signoff_sixth_pass.rst); the other tables still give the figures of
-the trial build of f06e815 (runs/outlines_at_targets.rst), as each says. Each table names the run and
-the report that its figures come from, so that the release run's figures
-can replace them table by table. Ports and their meaning are given in the
-interface document, and the reasons behind the floorplan in the
-specification.
+The layout figures (outline, pins, H-tree, scan chains, the top's drop,
+the links and the placed distances of the budgets) are read from the
+release build of 658c4bb, from the files of its layout stages under
+``build/``. The tap spread and inter-partition timing figures still come
+from the build of the sixth pass, ``make signoff`` on a clean clone of
+9c10522 (runs/signoff_sixth_pass.rst), until the release's sign-off reports
+replace them. Each table names the build and the file that its figures were
+read from. Ports and their meaning are given in the interface document, and
+the reasons behind the floorplan in the specification.
 
 Outline and pins
 ----------------
 
-The die is a 2:1 rectangle of 687.96 x 343.98 um (236,644 um2). The slices
+The die is a 2:1 rectangle of 690.12 x 345.06 um (238,133 um2). The slices
 sit in its four quadrants, with their outer edges on the die's north and
 south edges, and the spine between them holds the top's logic. ``u_order``
 stands at the east end of the spine with its pins facing west. The
-partitions stand at these places in the trial build of f06e815
-(``build/iocu/floorplan.log``):
+partitions stand at these places in the release build of 658c4bb, as
+``build/iocu/floorplan.log`` reports them and ``final.def`` keeps them:
 
 .. list-table::
    :header-rows: 1
@@ -37,28 +38,30 @@ partitions stand at these places in the trial build of f06e815
      - upper right (um)
    * - ``u_slice0`` (SW)
      - R0
-     - 6.288, 0.000
-     - 338.010, 116.640
+     - 6.192, 0.000
+     - 339.102, 116.640
    * - ``u_slice1`` (SE)
      - MY
-     - 349.950, 0.000
-     - 681.672, 116.640
+     - 351.018, 0.000
+     - 683.928, 116.640
    * - ``u_slice2`` (NW)
      - MX
-     - 6.288, 227.304
-     - 338.010, 343.944
+     - 6.192, 228.408
+     - 339.102, 345.048
    * - ``u_slice3`` (NE)
      - R180
-     - 349.950, 227.304
-     - 681.672, 343.944
+     - 351.018, 228.408
+     - 683.928, 345.048
    * - ``u_order``
      - R0
-     - 571.584, 122.688
-     - 681.636, 221.238
+     - 573.840, 123.216
+     - 683.892, 221.766
 
-The spine is 110.664 um tall. The centre channel between the slices is
-11.94 um wide, ``u_order`` stands 6.07 um from the slices above and below
-it, and strips of 6.29 um along the west and east edges hold the edge
+The slice is now 332.91 um wide, against 331.72 um in the trial build of
+f06e815, and ``u_order`` keeps its 110.052 x 98.55 um. The spine is 111.768
+um tall. The centre channel between the slices is 11.92 um wide,
+``u_order`` stands 6.58 um from the slices below it and 6.64 um from those
+above, and strips of 6.19 um along the west and east edges hold the edge
 repeaters of the links and the port buffers.
 
 The pins are grouped by interface, one interface to an edge, so that the
@@ -66,8 +69,8 @@ wide buses run straight to the spine centre. North and south pins are on M7,
 west and east pins on M6. Every pin is 0.032 um wide and 0.4 um deep. The
 buses of the ``rc_`` and ``mesh_`` ports take every third M7 track (0.192
 um pitch), and the other pins are 0.128 um apart. The table gives the pin
-positions along each edge in the trial build of f06e815
-(``build/iocu/final.def``):
+positions along each edge (pin centres) in the release build of 658c4bb,
+read from the PINS section of ``build/iocu/final.def``:
 
 .. list-table::
    :header-rows: 1
@@ -80,32 +83,32 @@ positions along each edge in the trial build of f06e815
    * - south
      - scan
      - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
-     - x 216.34 to 218.51
+     - x 217.42 to 219.60
    * - south
      - requests from the root complex
      - ``rc_req_data``, ``rc_req_be``, ``rc_req_header``, ``rc_req_ready``,
        ``rc_req_valid``
-     - x 220.69 to 343.76
+     - x 221.78 to 344.85
    * - south
      - clock and reset
      - ``clk``, ``rst_n``
-     - x 343.952 and 344.080
+     - x 345.040 and 345.168
    * - south
      - completions to the root complex
      - ``rc_active``, ``rc_cpl_ready``, ``rc_cpl_valid``, ``rc_cpl_header``,
        ``rc_cpl_data``
-     - x 344.21 to 445.97
+     - x 345.30 to 447.06
    * - north
      - outbound to the mesh stop
      - ``mesh_req_data``, ``mesh_req_be``, ``mesh_req_header``,
        ``mesh_req_valid``, ``mesh_req_credit``, ``mesh_inv_header``,
        ``mesh_inv_valid``, ``mesh_inv_credit``
-     - x 208.98 to 343.76
+     - x 210.06 to 344.85
    * - north
      - inbound from the mesh stop
      - ``mesh_active``, ``mesh_rsp_``, ``mesh_snp_``, ``mesh_fill_``
        (``mesh_rsp_data`` outermost)
-     - x 343.95 to 457.04
+     - x 345.04 to 458.13
    * - west
      - east-to-west link output
      - ``link_e2w_out_``
@@ -113,11 +116,11 @@ positions along each edge in the trial build of f06e815
    * - west
      - APB, interrupt and link reset
      - ``apb_``, ``err_irq``, ``link_rst_n``
-     - y 166.61 to 177.36
+     - y 167.18 to 177.94
    * - west
      - west-to-east link input
      - ``link_w2e_in_``
-     - y 201.30 to 225.30
+     - y 203.60 to 226.38
    * - east
      - east-to-west link input
      - ``link_e2w_in_``
@@ -125,7 +128,7 @@ positions along each edge in the trial build of f06e815
    * - east
      - west-to-east link output
      - ``link_w2e_out_``
-     - y 201.30 to 225.30
+     - y 203.60 to 226.38
 
 The link pins of each direction stand level with each other on the two
 edges, so a row of blocks can abut and pass the links straight through.
@@ -141,11 +144,11 @@ Clocks and the H-tree
      - functional mode
      - shift mode
    * - ``clk``
-     - south edge, x 343.952 um, M7
+     - south edge, x 345.040 um, M7
      - 1.176 ns (850 MHz)
      - 10 ns
    * - ``apb_pclk``
-     - west edge, y 168.144 um, M6
+     - west edge, y 168.720 um, M6
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
@@ -159,9 +162,10 @@ channel to the spine centre and splits east and west. Each arm buffer drives
 three taps over wires of equal length: the west arm the leaves of
 ``u_slice0`` and ``u_slice2`` and the root of the top's own tree, and the
 east arm the leaves of ``u_slice1`` and ``u_slice3`` and ``u_order``'s clock
-pin. In the trial build of f06e815 the west arm stands at x 227.53 um and
-the east arm at x 460.37 um, with 107.7 to 108.3 um of wire to each tap
-(``build/iocu/floorplan.log``). A slice's clock pin is at the middle of its
+pin. In the release build of 658c4bb the west arm stands at x 228.07 um and
+the east arm at x 462.01 um, both at y 172.53 um, with 108.3 to 108.9 um of
+wire to each tap (``build/iocu/floorplan.log`` and
+``floorplan.htree.tcl``). A slice's clock pin is at the middle of its
 spine-facing edge and ``u_order``'s on its west edge. Each partition has its
 own tree, built to a target latency of 300 ps at the slow corner. The
 handoff carries the H-tree script (``iocu_htree.tcl``) with the layout.
@@ -313,11 +317,15 @@ partition segment through a lockup latch (``scan_lockup_*``, a ``DLLx1``
 that is transparent while the clock is low), followed by an AND gate with
 ``scan_mode`` in front of the partition's ``scan_in``. A chain that ends in
 a partition goes from its last flop to ``scan_out`` without a latch. Every
-chain passes its input unchanged, so chain 4, whose own flops would invert
-it, ends on an inverter. The two-flop synchronizers are left out of the
-chains.
+chain passes its input unchanged. The scan flops have only an inverting
+output, so a chain with an odd number of its own flops ends on an inverter.
+In the release build every chain of the top has an even number of its own
+flops (chain 4 has 1,630) and none needs one. The partitions' own chains
+carry their inverters inside. The two-flop synchronizers are left out of
+the chains.
 
-Trial build of f06e815, ``build/*/scan_chains.txt``:
+The release build of 658c4bb, read from ``build/iocu/scan_chains.txt`` and
+each partition's ``scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -331,43 +339,43 @@ Trial build of f06e815, ``build/*/scan_chains.txt``:
      - ends on
    * - 0
      - ``clk``
-     - 13,869
+     - 13,968
      - ``u_slice2`` chains 0, 1, 2
      - 3
      - ``u_slice2``
    * - 1
      - ``clk``
-     - 13,870
+     - 13,969
      - ``u_slice0`` chains 0, 1, ``u_slice2`` chain 3
      - 3
      - ``u_slice2``
    * - 2
      - ``clk``
-     - 13,870
+     - 13,969
      - ``u_slice0`` chains 2, 3, ``u_slice1`` chain 0
      - 3
      - ``u_slice1``
    * - 3
      - ``clk``
-     - 13,870
+     - 13,969
      - ``u_slice1`` chains 1, 2, 3
      - 3
      - ``u_slice1``
    * - 4
      - ``clk``
-     - 12,256
-     - 1,643 top flops, ``u_order`` chains 2, 1, 0, 3, ``u_slice3`` chain 0
+     - 12,276
+     - 1,630 top flops, ``u_order`` chains 2, 1, 0, 3, ``u_slice3`` chain 0
      - 5
-     - ``u_slice3``, then an inverter
+     - ``u_slice3``
    * - 5
      - ``clk``
-     - 13,870
+     - 13,969
      - ``u_slice3`` chains 1, 2, 3
      - 3
      - ``u_slice3``
    * - 6
      - ``clk``
-     - 12,256
+     - 12,276
      - top flops
      - 0
      - top
@@ -378,9 +386,11 @@ Trial build of f06e815, ``build/*/scan_chains.txt``:
      - 0
      - top
 
-The slice's chains are 4,623, 4,623, 4,623 and 4,624 flops long, and the
-ordering engine's 1,497, 1,497, 1,498 and 1,498. There are 20 lockup latches
-in all. A full load takes 13,870 shift cycles, 138.7 us at 10 ns.
+The slice's chains are 4,656, 4,656, 4,656 and 4,657 flops long, against
+4,623 to 4,624 in the trial build of f06e815, and the ordering engine's
+1,497, 1,497, 1,498 and 1,498 as before. The top's own flops number 13,988.
+There are 20 lockup latches in all. A full load takes 13,969 shift cycles,
+139.69 us at 10 ns.
 
 Power
 -----
@@ -388,9 +398,11 @@ Power
 The block has one supply, VDD, and one ground, VSS. The chip connects to
 them on M9, where the top's abstract gives them as vertical straps of 1.0 um
 over the full height of the die, each net at a 10.8 um pitch and the two
-nets 5.4 um apart (VDD from x 7.6 um, VSS from x 2.2 um). Two more VDD
-straps, at x 4.58 and 685.54 um, stop short of the spine. The grid below
-them is built as follows.
+nets 5.4 um apart (VDD from x 7.6 um, VSS from x 2.2 um). Two more straps,
+VDD from x 4.50 um and VSS from x 685.38 um, are cut where they would cross
+the spine, the VDD strap from y 127.4 to 223.6 um and the VSS strap from
+y 122.0 to 218.2 um. These places are read from the VDD and VSS pins of ``build/iocu/final.def``
+in the release build of 658c4bb. The grid below them is built as follows.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +432,9 @@ the M9 straps within what the chip's budget allows on top of these 3%.
 The top's analysis assumes bumps in a 40 um array of 16 um bumps with the
 rails alternating, and counts each SRAM at 3 mW.
 
-Trial build of f06e815, drop analysis of the top in its placement stage
-(``build/iocu/place.log``), 0.63 V supply, with the partitions counted at
-estimated powers of 40 mW per slice and 30 mW for the ordering engine:
+The release build of 658c4bb, drop analysis of the top in its placement
+stage (``build/iocu/place.log``), 0.63 V supply, with the partitions counted
+at estimated powers of 40 mW per slice and 30 mW for the ordering engine:
 
 .. list-table::
    :header-rows: 1
@@ -433,19 +445,22 @@ estimated powers of 40 mW per slice and 30 mW for the ordering engine:
      - VSS drop
      - limit
    * - top grid
-     - 0.209 (whole block)
-     - 1.91% (12.0 mV)
-     - 1.29% (8.1 mV)
+     - 0.201 (whole block)
+     - 1.22% (7.66 mV)
+     - 1.19% (7.52 mV)
      - 2%
    * - each partition
-     - not reported by the trial build
+     - not reported by the release build
      - not reported
      - not reported
      - 1%
 
-In the same build the VDD centre strap over ``u_order`` was left out,
-because the die's strap at y 170.10 um serves in its place, 1.86 um from
-the engine's centre line (``build/iocu/pdn.log``).
+In the same build both centre straps over ``u_order`` are drawn, VDD at
+y 171.94 um and VSS at y 173.04 um, on either side of the engine's centre
+line at y 172.49 um (``build/iocu/pdn.log``). The trial build of f06e815
+left out the VDD one, because the die's VDD strap at y 170.10 um stood 1.86
+um from the centre line. The engine now stands 0.53 um higher, and that
+strap is 2.39 um away, which leaves the centre strap its spacing.
 
 Routing layers
 --------------
@@ -491,8 +506,9 @@ under backpressure. The stations are reset by ``link_rst_n`` alone and keep
 running through a reset of the rest of the block.
 
 Each link runs on consecutive free M6 tracks along one side of the spine,
-between the M8 straps, with repeaters in fenced columns. Trial build of
-f06e815 (``build/iocu/floorplan.log`` and ``final.def``):
+between the M8 straps, with repeaters in fenced columns. The release build
+of 658c4bb, read from ``build/iocu/floorplan.log`` and the REGIONS and PINS
+of ``final.def``:
 
 .. list-table::
    :header-rows: 1
@@ -501,31 +517,30 @@ f06e815 (``build/iocu/floorplan.log`` and ``final.def``):
      - ``link_w2e_``
      - ``link_e2w_``
    * - input pins
-     - west, y 201.30 to 225.30
+     - west, y 203.60 to 226.38
      - east, y 118.67 to 141.46
    * - output pins
-     - east, y 201.30 to 225.30
+     - east, y 203.60 to 226.38
      - west, y 118.67 to 141.46
    * - band of tracks (y, um)
-     - 199.28 to 227.30, north side of the spine
+     - 201.58 to 228.40, north side of the spine
      - 116.66 to 143.47, south side of the spine
    * - station fence (um)
-     - x 328.81 to 359.05, y 174.15 to 185.22
-     - x 328.81 to 359.05, y 158.76 to 169.83
+     - x 329.89 to 360.13, y 174.69 to 185.76
+     - x 329.89 to 360.13, y 159.30 to 170.37
    * - station
      - 565 cells, 164.7 um2
      - 565 cells, 164.7 um2
    * - repeaters, west half (x, um)
-     - strip 0 to 6.29, columns from 109.46, 215.89 and 322.33
+     - strip 0 to 6.19, columns from 109.73, 216.54 and 323.41
      - as ``link_w2e_``
    * - repeaters, east half (x, um)
-     - strip 681.67 to 687.96, columns from 553.07, 456.03 and 359.05
+     - strip 683.93 to 690.12, columns from 555.34, 457.70 and 360.13
      - as ``link_w2e_``
 
 Each column is 6.48 um wide, and columns stand at most 110 um apart over
-top rows. East of the centre, the
-span from the column at x 553 um to the east strip crosses ``u_order`` on
-M6, about 122 um with no cell under it.
+top rows. East of the centre, the span from the column at x 555 um to the
+east strip crosses ``u_order`` on M6, about 122 um with no cell under it.
 
 Port budgets
 ------------
@@ -616,9 +631,16 @@ Coherence slice
 From constraints/iocu_slice_func.sdc and iocu_slice_shift.sdc. The placed
 distance is from the slice pin to the top register at the other end of the
 crossing (Manhattan, farthest bit), or to the ``u_order`` pin for the
-dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
-``final.v`` and the partitions' abstracts), for ``u_slice0`` to
-``u_slice3`` in that order.
+dispatch bus, for ``u_slice0`` to ``u_slice3`` in that order. The path is
+followed through the top's buffers and logic to the first registers, latches
+or partition pins. For the scan inputs it is the lockup latch in front of
+``scan_in``, and for ``scan_out`` the next lockup latch, or the end gate
+before the ``scan_out`` port where a chain ends. ``scan_en`` and
+``scan_mode`` come through buffer trees from the south edge and are left
+out. The figures are read from the release build of 658c4bb, from the
+components, nets and pins of ``build/iocu/final.def`` with the pin places of
+the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
+``build/iocu_order/iocu_order.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +662,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - top 490, slice 490
      - inbound register
-     - 146, 210, 234, 294
+     - 135, 296, 204, 315
    * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
        ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
        ``disp_be``
@@ -650,7 +672,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 160, 80
      - engine 401, slice 561
      - ``u_order`` pins
-     - 571, 116, 558, 103
+     - 573, 123, 560, 102
    * - ``disp_hold``
      - out
      - 660 / 0
@@ -658,7 +680,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 160, 80
      - 481 each
      - ``u_order`` pin
-     - 495, 95, 471, 71
+     - 496, 98, 472, 73
    * - ``snp_valid``, ``snp_cluster``, ``snp_entry``, ``fill_valid``,
        ``fill_cluster``, ``fill_line``, ``rret_valid``, ``rret_tag``
      - in
@@ -667,7 +689,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - 490 each
      - steering registers
-     - 148, 121, 66, 46
+     - 152, 123, 74, 36
    * - ``mreq_valid``, ``mreq_ordered``, ``mreq_tag``, ``mreq_line``,
        ``mreq_write``, ``mreq_hint``, ``mreq_be``, ``mreq_data``,
        ``mreq_ord_ready``, ``inv_valid``, ``inv_kind``, ``inv_mask``,
@@ -678,7 +700,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - 490 each
      - north arbiter
-     - 254, 423, 304, 370
+     - 226, 384, 272, 354
    * - ``mreq_taken``, ``mreq_release``, ``inv_taken``, ``inv_credit``
      - in
      - 650 / 10
@@ -686,7 +708,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - 490 each
      - north arbiter
-     - 194, 199, 232, 246
+     - 191, 224, 223, 257
    * - ``done_line``, ``done_line_domain``, ``done_cpl_valid``,
        ``done_cpl_tag``, ``done_fill``
      - out
@@ -695,7 +717,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 250, 125
      - 451 each
      - merge, scoring, credit counters
-     - 95, 71, 104, 109
+     - 105, 128, 138, 194
    * - ``done_cpl_credit``
      - in
      - 650 / 10
@@ -703,7 +725,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - 490 each
      - response merge
-     - 55, 40, 89, 46
+     - 31, 31, 87, 77
    * - ``cfg_inject_valid``, ``cfg_inject_way``, ``cfg_inject_double``,
        ``cfg_flush_valid``, ``cfg_flush_set``
      - in
@@ -712,7 +734,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 250, 125
      - 451 each
      - CSRs
-     - 128, 216, 164, 215
+     - 113, 164, 152, 189
    * - ``evt_lookup``, ``evt_lookup_domain``, ``evt_lookup_miss``,
        ``evt_corrected``, ``evt_uncorrectable``, ``evt_init_done``
      - out
@@ -721,7 +743,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 250, 125
      - 451 each
      - CSRs and scoring
-     - 192, 235, 181, 229
+     - 188, 233, 207, 250
    * - ``rst_n``
      - in
      - 530 / 10
@@ -729,7 +751,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 250, 125
      - top 300, slice 611
      - reset pipeline
-     - 45, 56, 70, 19
+     - 34, 44, 60, 36
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - 650 / 10
@@ -737,7 +759,7 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - 490 each
      - lockup latch, scan ports
-     - 57, 66, 170, 168
+     - 45, 23, 179, 194
    * - ``scan_out``
      - out
      - 650 / 0
@@ -745,14 +767,14 @@ dispatch bus, in the trial build of f06e815 (``build/iocu/final.def``,
      - 120, 60
      - 490 each
      - next lockup latch
-     - 390, 1, 2, 2
+     - 393, 103, 153, 203
 
 Ordering engine
 ~~~~~~~~~~~~~~~
 
 From constraints/iocu_order_func.sdc and iocu_order_shift.sdc, with the
-placed distance measured as for the slice. For the dispatch bus it is given
-to the farthest slice, ``u_slice0``.
+placed distance measured as for the slice in the same build and files. For
+the dispatch bus it is given to the farthest slice, ``u_slice0``.
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +796,7 @@ to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - inbound register
-     - 353
+     - 375
    * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
        ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
        ``disp_be``
@@ -784,7 +806,7 @@ to the farthest slice, ``u_slice0``.
      - 160, 80
      - engine 401, slice 561
      - slice pins
-     - 571
+     - 573
    * - ``disp_hold``
      - in
      - 660 / 10
@@ -792,7 +814,7 @@ to the farthest slice, ``u_slice0``.
      - 160, 80
      - 481 each
      - slice pins
-     - 495
+     - 496
    * - ``ret_valid``, ``ret_tag``
      - in
      - 650 / 10
@@ -800,7 +822,7 @@ to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - north arbiter
-     - 197
+     - 202
    * - ``done_order_free``, ``done_bypass_free``
      - out
      - 650 / 0
@@ -808,7 +830,7 @@ to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - credit counters
-     - 248
+     - 299
    * - ``rst_n``
      - in
      - 530 / 10
@@ -816,7 +838,7 @@ to the farthest slice, ``u_slice0``.
      - 250, 125
      - top 300, engine 611
      - reset pipeline
-     - 36
+     - 46
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - 650 / 10
@@ -824,7 +846,7 @@ to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - lockup latch, scan ports
-     - 239
+     - 373
    * - ``scan_out``
      - out
      - 650 / 0
@@ -832,18 +854,27 @@ to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - next lockup latch
-     - 77
+     - 79
 
-The assumed distances are those that the constraints give. On the outlines
-at the utilization targets several crossings are longer. The
-dispatch bus runs about 570 um from ``u_order`` to ``u_slice0`` against the
-160 um assumed, and the engine's requests, retirements and freed entries
-travel 200 to 350 um against 120 um. These paths still meet setup,
-some with little margin. In the trial build
-of f06e815 flat timing at the slow corner gave +8.5 ps from ``u_order`` to
-``u_slice0`` and +42.9 ps to ``u_slice2`` (next section). The groups of 250
-um leave 14 ps of the crossing unassigned, because their two shares of 451
-ps, the wire and the reserve add up to 1,127 ps.
+The assumed distances are those that the constraints give, and on the
+release build's outlines several crossings are longer. The dispatch bus runs
+573 um from ``u_order`` to ``u_slice0`` and 560 um to ``u_slice2`` against
+the 160 um assumed, and ``disp_hold`` runs 496 um against the same 160 um.
+The engine's requests,
+retirements and freed entries travel 200 to 375 um against 120 um, and its
+first lockup latch stands 373 um from its ``scan_in``. Among the slice's
+groups of 120 um, the write data (up to 315 um), the buses to and from the
+north arbiter (384 and 257 um), the snoop and fill group of ``u_slice0`` and
+``u_slice1`` (152 and 123 um) and the scan hops (up to 393 um) are longer
+too. The event outputs of ``u_slice3`` use the full 250 um assumed, and the
+other groups of 250 um stay within it.
+
+The layout stages of the release build report no flat timing, so its
+sign-off reports must show whether these paths still meet setup. The last
+flat figures are those of the trial build of f06e815 at the slow corner,
++8.5 ps from ``u_order`` to ``u_slice0`` and +42.9 ps to ``u_slice2``. The
+groups of 250 um leave 14 ps of the crossing unassigned, because their two
+shares of 451 ps, the wire and the reserve add up to 1,127 ps.
 
 Inter-partition timing
 ----------------------
