@@ -977,6 +977,7 @@ module iocu_tb;
     held_head(1);
     newest_order_match();
     bypass_line_pointers();
+    bypass_wrap_dependency();
     list_lines_wide();
     full_ordered_list();
   endtask
@@ -1145,6 +1146,57 @@ module iocu_tb;
     end
     case_end();
     u_mesh.snoop_delay = 12;
+  endtask
+
+  // A strict write in order slot 25 points at a relaxed write that sits
+  // behind a slow relaxed write and a run of fast relaxed reads, with the run
+  // wrapping past the end of the bypass queue. The target is in slot 32 in
+  // the first round and in slot 0 in the second. When the head write
+  // retires, the reads on the far side of the wrap settle while the target
+  // still waits for its snoop response, so a dependency read from the wrong
+  // slot lets the strict write reach memory first.
+  task automatic bypass_wrap_dependency();
+    int head_slot[2] = '{35, 31};
+    int reads[2] = '{32, 4};
+    logic [41:0] a;
+    logic [41:0] b;
+    int base;
+    int target;
+    u_mesh.snoop_extra_max = 0;
+    case_begin("strict write behind a bypass write across the wrap");
+    for (int round = 0; round < 2; round++) begin
+      a = make_line(0, 72, 9700 + round);
+      b = make_line(1, 72, 9700 + round);
+      share(a, 13);
+      share(b, 14);
+      pad_to_slot(1'b1, head_slot[round]);
+      pad_to_slot(1'b0, 25);
+
+      // slow head, reads, target, strict write
+      u_mesh.snoop_delay = 100;
+      base = model.next_id;
+      send(1'b1, 1'b1, a, 0, 2);
+      wait_invalidate(base);
+      u_mesh.snoop_delay = 250;
+      for (int i = 0; i < reads[round]; i++)
+        send(1'b0, 1'b1, private_line(i % 4), i % 8, 0);
+      target = base + reads[round] + 1;
+      send(1'b1, 1'b1, b, 0, 2);
+      send(1'b1, 1'b0, private_line(2), 0, 2);
+      drain($sformatf("bypass wrap round %0d", round), 3000);
+      u_mesh.snoop_delay = 12;
+
+      for (int i = base + 1; i < target; i++)
+        if (request(i) == null || request(base) == null || !request(i).mem_done
+            || request(i).mem_cycle >= request(base).mem_cycle)
+          case_fail($sformatf("%s did not reach memory before the head write, so the case did not run", describe(i)));
+      if (request(target) == null || request(base) == null || !request(target).inv_seen
+          || request(target).mem_cycle <= request(base).mem_cycle)
+        case_fail($sformatf("%s did not wait for its snoop response past the head write, so the case did not run",
+                            describe(target)));
+      expect_before(target, target + 1);
+    end
+    case_end();
   endtask
 
   // A strict read keeps its line in the slice's ordered list from dispatch
