@@ -1367,6 +1367,8 @@ module iocu_tb;
     if (model.holds(9, lines[4]))
       model.fail("cluster 9 keeps a line that it was granted uncached");
     drain("four busy ways");
+    fills_during_snoops();
+    held_ways_every_row();
 
     // eviction of the oldest way
     u_mesh.snoop_delay = 12;
@@ -1414,6 +1416,122 @@ module iocu_tb;
     // update of its set was still waiting for the write slot.
     csr_check(CSR_ERR_CORR);
     csr_check(CSR_ERR_STATUS);
+  endtask
+
+  // In every slice, a fill during a write's snoop round trip is granted only
+  // after the write's acknowledgement.
+  task automatic fills_during_snoops();
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [41:0] x;
+      int base;
+      x = make_line(slice, 209, 9500);
+      share(x, 1);
+      drain("snoop round trip share");
+      case_begin($sformatf("slice %0d: fill deferred during the snoop round trip", slice));
+      u_mesh.snoop_delay = 40;
+      base = model.next_id;
+      send(1'b1, 1'b0, x, 0, 2);
+      wait_invalidate(base);
+      void'(u_mesh.request_fill(4, x));
+      drain("fill during the snoop round trip");
+      u_mesh.snoop_delay = 12;
+      expect_done(base);
+      if (!model.grant_cycle.exists(x) || request(base) == null || !model.holds(4, x))
+        case_fail($sformatf("cluster 4 was not granted line %h after the write", x));
+      else if (model.grant_cycle[x] <= request(base).response_cycle + 1)
+        case_fail($sformatf("grant of line %h in cycle %0d, before the write's acknowledgement on the port in cycle %0d",
+                            x, model.grant_cycle[x], request(base).response_cycle + 1));
+      expect_copies_current(x);
+      case_end();
+    end
+  endtask
+
+  // sixteen sets of one slice, four lines in the ways and two more
+  logic [41:0] held_way_lines[16][6];
+
+  // Every row of a slice holds one way of a set: sixteen sets have all four
+  // ways written, and a fill of another line of each set must get an uncached
+  // grant, once while the writes wait for their snoop responses and once
+  // after them, when withheld memory credits keep the rows active. Row
+  // 4 * j + k writes way k of set j in the first round and way 3 - k in the
+  // second, so that each row records every value of each way bit.
+  task automatic held_ways_every_row();
+    localparam int SNOOP_WAIT = 400;
+    int saved_requests;
+    int saved_invalidates;
+    saved_requests = u_mesh.req_credits;
+    saved_invalidates = u_mesh.inv_credits;
+    for (int slice = 0; slice < 4; slice++)
+      for (int round = 0; round < 2; round++) begin
+        int base;
+        longint last_invalidate;
+        for (int j = 0; j < 16; j++)
+          for (int w = 0; w < 6; w++)
+            held_way_lines[j][w] = make_line(slice, 210 + j, 9400 + w);
+        for (int w = 0; w < 4; w++)
+          for (int j = 0; j < 16; j++)
+            void'(u_mesh.request_fill((j + w) % CLUSTERS, held_way_lines[j][w]));
+        drain("held way shares");
+        case_begin($sformatf("slice %0d round %0d: uncached grants with every row holding a way", slice, round));
+
+        // reads take the credits that the block holds
+        u_mesh.set_credits(0, saved_invalidates);
+        for (int i = 0; i < 8; i++)
+          send(1'b0, 1'b1, private_line((slice + 1) % 4), 0, 0);
+        wait_sent();
+        u_mesh.snoop_delay = SNOOP_WAIT;
+        base = model.next_id;
+        for (int j = 0; j < 16; j++)
+          for (int k = 0; k < 4; k++)
+            send(1'b1, j >= 8, held_way_lines[j][round == 0 ? k : 3 - k], 0, 2);
+        wait_sent();
+        for (int i = 0; i < WB_LINES; i++)
+          wait_invalidate(base + i, 400);
+        last_invalidate = 0;
+        for (int i = 0; i < WB_LINES; i++)
+          if (request(base + i) != null && request(base + i).inv_seen && request(base + i).inv_cycle > last_invalidate)
+            last_invalidate = request(base + i).inv_cycle;
+
+        held_way_fills(4, "while the writes wait for snoop responses");
+        if (request(base) == null || !request(base).inv_seen || model.cycle >= request(base).inv_cycle + SNOOP_WAIT - 2)
+          case_fail("the fills were answered after the first snoop response, so the writes were not all waiting");
+        while (model.cycle < last_invalidate + SNOOP_WAIT + 20)
+          @(posedge clk);
+        held_way_fills(5, "while the writes wait for memory credits");
+        for (int i = 0; i < WB_LINES; i++)
+          if (request(base + i) != null && request(base + i).mem_done)
+            case_fail($sformatf("%s reached memory while credits were withheld, so the case did not run",
+                                describe(base + i)));
+
+        u_mesh.snoop_delay = 12;
+        u_mesh.set_credits(saved_requests, saved_invalidates);
+        drain("held ways", 8000);
+        for (int i = 0; i < WB_LINES; i++)
+          expect_done(base + i);
+        case_end();
+      end
+  endtask
+
+  // a fill of line w of each of the sixteen sets, each answered uncached
+  task automatic held_way_fills(int w, string when);
+    longint uncached_then;
+    int waited;
+    uncached_then = model.uncached_grants;
+    for (int j = 0; j < 16; j++)
+      void'(u_mesh.request_fill(j, held_way_lines[j][w]));
+    waited = 0;
+    for (int j = 0; j < 16; j++)
+      while (u_mesh.fill_known(j, held_way_lines[j][w]) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+    for (int j = 0; j < 16; j++)
+      if (model.holds(j, held_way_lines[j][w]))
+        case_fail($sformatf("cluster %0d keeps line %h of set %0d, whose ways hold writes in rows %0d to %0d, filled %s", j,
+                            held_way_lines[j][w], held_way_lines[j][w][9:2], 4 * j, 4 * j + 3, when));
+    if (model.uncached_grants - uncached_then != 16)
+      case_fail($sformatf("%0d uncached grants for sixteen fills into sets whose four ways all hold writes, filled %s",
+                          model.uncached_grants - uncached_then, when));
   endtask
 
   // Fills and writes whose tags use all 32 bits, bit 28 alternating from one
