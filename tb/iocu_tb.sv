@@ -1367,8 +1367,6 @@ module iocu_tb;
     if (model.holds(9, lines[4]))
       model.fail("cluster 9 keeps a line that it was granted uncached");
     drain("four busy ways");
-    fills_during_snoops();
-    held_ways_every_row();
 
     // eviction of the oldest way
     u_mesh.snoop_delay = 12;
@@ -1474,10 +1472,10 @@ module iocu_tb;
         drain("held way shares");
         case_begin($sformatf("slice %0d round %0d: uncached grants with every row holding a way", slice, round));
 
-        // reads take the credits that the block holds
+        // reads of the other slices take the credits that the block holds
         u_mesh.set_credits(0, saved_invalidates);
-        for (int i = 0; i < 8; i++)
-          send(1'b0, 1'b1, private_line((slice + 1) % 4), 0, 0);
+        for (int i = 0; i < saved_requests; i++)
+          send(1'b0, 1'b1, private_line((slice + 1 + i % 3) % 4), 0, 0);
         wait_sent();
         u_mesh.snoop_delay = SNOOP_WAIT;
         base = model.next_id;
@@ -3348,6 +3346,11 @@ module iocu_tb;
       return;
     drain("uncached grants");
     u_mesh.snoop_delay = 12;
+
+    // These come last in the run, so that the random traffic of the tests
+    // before them is unchanged.
+    fills_during_snoops();
+    held_ways_every_row();
   endtask
 
   // An APB write of WEIGHTS cut by rst_n must end with pslverr, and
