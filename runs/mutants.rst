@@ -702,3 +702,55 @@ items and the twelve runs take 36.8 s of simulation together.
 Not run: the top's mutants check, so 5 is shown caught only on the hand-made
 copy, and the slice level's bench check, which runs the same testbench on
 the same RTL with another file split.
+
+Repaired RTL
+------------
+
+The repairs recorded in ``runs/port_repairs.rst`` changed the slice's row
+and way logic and the top, so each level drew new mutants. Runs:
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j
+8`` on the tree of 658c4bb, before the cases below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught (all, control)
+     - new survivors
+   * - ``iocu``
+     - bar met
+     - 109 (control): ``row_state[r] == ROW_SNOOP`` stuck at 0 in
+       ``u_slice3.u_control.row_active``, for row 33 only
+   * - ``iocu_slice``
+     - 86.7%, 100% (in the whole run of 59f41bd)
+     - 24: ``row_way[100]`` stuck at 0 (row 50's way, bit 0); 29: bit 3 of
+       ``stage_held`` never set
+   * - ``iocu_order``
+     - 96.7%, 95%
+     - 105 (control): bit 5 of order entry 25's dependency index inverted
+       where it reads ``bypass_settled``
+
+New cases, each seen to fail on its mutant and to pass without it:
+
+- At the end of the coherence run, ``fills_during_snoops`` requires in
+  every slice that a fill asked for while a write waits for its snoop
+  responses is granted only after the write's acknowledgement, and
+  ``held_ways_every_row`` has 64 writes hold all four ways of 16 sets in
+  every slice, so that every row holds a way, and requires an uncached grant
+  for a fill of another line in each set, both while the writes wait for
+  snoop responses and after them with memory credits withheld. Mutants 24
+  and 29 fail in the sign-off command's own mutated slice netlist
+  (``+signoff_mutant``), and the slice's mutants check then catches both.
+  Mutant 109 fails on a hand-made copy that mutates row 33 of ``u_slice3``
+  only; the top's mutants check was not run again.
+- In the ordering run, a strict write in order entry 25 depends on a relaxed
+  write in bypass entry 32 and then 0, across the queue's wrap, while the
+  entry that the mutant reads settles first. Mutant 105 fails on a hand-made
+  copy in both simulators (the strict write reached memory 150 to 180
+  cycles early).
+
+Weakness: mutant 28 of the slice (``replay_pick[0]`` stuck at 0) is caught
+only by the random traffic of the coherence run, and no hand-made copy of
+it failed. Parked-write replay still lacks a directed case. The other
+survivors (top 5, slice 7 and 19, ordering engine 2) stand as recorded
+above.
