@@ -718,7 +718,7 @@ and way logic and the top, so each level drew new mutants. Runs:
      - caught (all, control)
      - new survivors
    * - ``iocu``
-     - bar met
+     - 96.7%, 95%
      - 109 (control): ``row_state[r] == ROW_SNOOP`` stuck at 0 in
        ``u_slice3.u_control.row_active``, for row 33 only
    * - ``iocu_slice``
