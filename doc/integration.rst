@@ -11,7 +11,7 @@ between the levels inside it.
 
 The layout figures (outline, pins, H-tree, scan chains, the top's drop,
 the links and the placed distances of the budgets) are read from the
-release build of 658c4bb, from the files of its layout stages under
+release build of 59f41bd, from the files of its layout stages under
 ``build/``. The tap spread and inter-partition timing figures still come
 from the build of the sixth pass, ``make signoff`` on a clean clone of
 9c10522 (runs/signoff_sixth_pass.rst), until the release's sign-off reports
@@ -26,7 +26,7 @@ The die is a 2:1 rectangle of 690.12 x 345.06 um (238,133 um2). The slices
 sit in its four quadrants, with their outer edges on the die's north and
 south edges, and the spine between them holds the top's logic. ``u_order``
 stands at the east end of the spine with its pins facing west. The
-partitions stand at these places in the release build of 658c4bb, as
+partitions stand at these places in the release build of 59f41bd, as
 ``build/iocu/floorplan.log`` reports them and ``final.def`` keeps them:
 
 .. list-table::
@@ -69,7 +69,7 @@ wide buses run straight to the spine centre. North and south pins are on M7,
 west and east pins on M6. Every pin is 0.032 um wide and 0.4 um deep. The
 buses of the ``rc_`` and ``mesh_`` ports take every third M7 track (0.192
 um pitch), and the other pins are 0.128 um apart. The table gives the pin
-positions along each edge (pin centres) in the release build of 658c4bb,
+positions along each edge (pin centres) in the release build of 59f41bd,
 read from the PINS section of ``build/iocu/final.def``:
 
 .. list-table::
@@ -162,7 +162,7 @@ channel to the spine centre and splits east and west. Each arm buffer drives
 three taps over wires of equal length: the west arm the leaves of
 ``u_slice0`` and ``u_slice2`` and the root of the top's own tree, and the
 east arm the leaves of ``u_slice1`` and ``u_slice3`` and ``u_order``'s clock
-pin. In the release build of 658c4bb the west arm stands at x 228.07 um and
+pin. In the release build of 59f41bd the west arm stands at x 228.07 um and
 the east arm at x 462.01 um, both at y 172.53 um, with 108.3 to 108.9 um of
 wire to each tap (``build/iocu/floorplan.log`` and
 ``floorplan.htree.tcl``). A slice's clock pin is at the middle of its
@@ -324,7 +324,7 @@ flops (chain 4 has 1,630) and none needs one. The partitions' own chains
 carry their inverters inside. The two-flop synchronizers are left out of
 the chains.
 
-The release build of 658c4bb, read from ``build/iocu/scan_chains.txt`` and
+The release build of 59f41bd, read from ``build/iocu/scan_chains.txt`` and
 each partition's ``scan_chains.txt``:
 
 .. list-table::
@@ -402,7 +402,7 @@ nets 5.4 um apart (VDD from x 7.6 um, VSS from x 2.2 um). Two more straps,
 VDD from x 4.50 um and VSS from x 685.38 um, are cut where they would cross
 the spine, the VDD strap from y 127.4 to 223.6 um and the VSS strap from
 y 122.0 to 218.2 um. These places are read from the VDD and VSS pins of ``build/iocu/final.def``
-in the release build of 658c4bb. The grid below them is built as follows.
+in the release build of 59f41bd. The grid below them is built as follows.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ the M9 straps within what the chip's budget allows on top of these 3%.
 The top's analysis assumes bumps in a 40 um array of 16 um bumps with the
 rails alternating, and counts each SRAM at 3 mW.
 
-The release build of 658c4bb, drop analysis of the top in its placement
+The release build of 59f41bd, drop analysis of the top in its placement
 stage (``build/iocu/place.log``), 0.63 V supply, with the partitions counted
 at estimated powers of 40 mW per slice and 30 mW for the ordering engine:
 
@@ -446,8 +446,8 @@ at estimated powers of 40 mW per slice and 30 mW for the ordering engine:
      - limit
    * - top grid
      - 0.201 (whole block)
-     - 1.22% (7.66 mV)
-     - 1.19% (7.52 mV)
+     - 1.21% (7.61 mV)
+     - 1.18% (7.42 mV)
      - 2%
    * - each partition
      - not reported by the release build
@@ -507,7 +507,7 @@ running through a reset of the rest of the block.
 
 Each link runs on consecutive free M6 tracks along one side of the spine,
 between the M8 straps, with repeaters in fenced columns. The release build
-of 658c4bb, read from ``build/iocu/floorplan.log`` and the REGIONS and PINS
+of 59f41bd, read from ``build/iocu/floorplan.log`` and the REGIONS and PINS
 of ``final.def``:
 
 .. list-table::
@@ -637,7 +637,7 @@ or partition pins. For the scan inputs it is the lockup latch in front of
 ``scan_in``, and for ``scan_out`` the next lockup latch, or the end gate
 before the ``scan_out`` port where a chain ends. ``scan_en`` and
 ``scan_mode`` come through buffer trees from the south edge and are left
-out. The figures are read from the release build of 658c4bb, from the
+out. The figures are read from the release build of 59f41bd, from the
 components, nets and pins of ``build/iocu/final.def`` with the pin places of
 the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
 ``build/iocu_order/iocu_order.lef``).
@@ -662,7 +662,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - top 490, slice 490
      - inbound register
-     - 135, 296, 204, 315
+     - 133, 295, 203, 316
    * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
        ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
        ``disp_be``
@@ -689,7 +689,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - steering registers
-     - 152, 123, 74, 36
+     - 155, 124, 74, 38
    * - ``mreq_valid``, ``mreq_ordered``, ``mreq_tag``, ``mreq_line``,
        ``mreq_write``, ``mreq_hint``, ``mreq_be``, ``mreq_data``,
        ``mreq_ord_ready``, ``inv_valid``, ``inv_kind``, ``inv_mask``,
@@ -700,7 +700,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - north arbiter
-     - 226, 384, 272, 354
+     - 225, 395, 273, 356
    * - ``mreq_taken``, ``mreq_release``, ``inv_taken``, ``inv_credit``
      - in
      - 650 / 10
@@ -708,7 +708,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - north arbiter
-     - 191, 224, 223, 257
+     - 191, 221, 225, 258
    * - ``done_line``, ``done_line_domain``, ``done_cpl_valid``,
        ``done_cpl_tag``, ``done_fill``
      - out
@@ -717,7 +717,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - 451 each
      - merge, scoring, credit counters
-     - 105, 128, 138, 194
+     - 108, 124, 138, 191
    * - ``done_cpl_credit``
      - in
      - 650 / 10
@@ -725,7 +725,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - response merge
-     - 31, 31, 87, 77
+     - 29, 31, 105, 78
    * - ``cfg_inject_valid``, ``cfg_inject_way``, ``cfg_inject_double``,
        ``cfg_flush_valid``, ``cfg_flush_set``
      - in
@@ -734,7 +734,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - 451 each
      - CSRs
-     - 113, 164, 152, 189
+     - 101, 159, 152, 192
    * - ``evt_lookup``, ``evt_lookup_domain``, ``evt_lookup_miss``,
        ``evt_corrected``, ``evt_uncorrectable``, ``evt_init_done``
      - out
@@ -743,7 +743,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - 451 each
      - CSRs and scoring
-     - 188, 233, 207, 250
+     - 189, 242, 210, 248
    * - ``rst_n``
      - in
      - 530 / 10
@@ -751,7 +751,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - top 300, slice 611
      - reset pipeline
-     - 34, 44, 60, 36
+     - 34, 42, 61, 35
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - 650 / 10
@@ -759,7 +759,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - lockup latch, scan ports
-     - 45, 23, 179, 194
+     - 30, 35, 179, 214
    * - ``scan_out``
      - out
      - 650 / 0
@@ -767,7 +767,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - next lockup latch
-     - 393, 103, 153, 203
+     - 388, 113, 135, 217
 
 Ordering engine
 ~~~~~~~~~~~~~~~
@@ -796,7 +796,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - inbound register
-     - 375
+     - 390
    * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
        ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
        ``disp_be``
@@ -822,7 +822,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - north arbiter
-     - 202
+     - 194
    * - ``done_order_free``, ``done_bypass_free``
      - out
      - 650 / 0
@@ -838,7 +838,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 250, 125
      - top 300, engine 611
      - reset pipeline
-     - 46
+     - 48
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - 650 / 10
@@ -846,7 +846,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - lockup latch, scan ports
-     - 373
+     - 165
    * - ``scan_out``
      - out
      - 650 / 0
@@ -854,20 +854,20 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - next lockup latch
-     - 79
+     - 80
 
 The assumed distances are those that the constraints give, and on the
 release build's outlines several crossings are longer. The dispatch bus runs
 573 um from ``u_order`` to ``u_slice0`` and 560 um to ``u_slice2`` against
 the 160 um assumed, and ``disp_hold`` runs 496 um against the same 160 um.
 The engine's requests,
-retirements and freed entries travel 200 to 375 um against 120 um, and its
-first lockup latch stands 373 um from its ``scan_in``. Among the slice's
-groups of 120 um, the write data (up to 315 um), the buses to and from the
-north arbiter (384 and 257 um), the snoop and fill group of ``u_slice0`` and
-``u_slice1`` (152 and 123 um) and the scan hops (up to 393 um) are longer
-too. The event outputs of ``u_slice3`` use the full 250 um assumed, and the
-other groups of 250 um stay within it.
+retirements and freed entries travel 194 to 390 um against 120 um, and its
+first lockup latch stands 165 um from its ``scan_in``. Among the slice's
+groups of 120 um, the write data (up to 316 um), the buses to and from the
+north arbiter (395 and 258 um), the snoop and fill group of ``u_slice0`` and
+``u_slice1`` (155 and 124 um) and the scan hops (up to 388 um) are longer
+too. The event outputs of ``u_slice3`` use 248 um of the 250 um assumed,
+and the other groups of 250 um stay within it.
 
 The layout stages of the release build report no flat timing, so its
 sign-off reports must show whether these paths still meet setup. The last
