@@ -245,19 +245,81 @@ foreach pin [get_pins {u_steer.rret_valid*/CLK u_steer.rsp_slot_free*/CLK}] {
 dict for {net pins} $steer_nets {
   lappend skew_groups [list $pins 2]
 }
+# A group whose registers take port paths gets no buffer that would put its clock more than
+# port_skew_limit after the port registers' mean arrival. In the release build of 59f41bd the
+# merge's write pointer came out 63.0 ps after that mean with three buffers, over sign-off's
+# 58.8 ps. A buffer over the limit is taken out again.
+proc port_register_mean {} {
+  set registers {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set arrivals {}
+  foreach pin [top_registers] {
+    if {[dict exists $registers [get_full_name [$pin instance]]]} {
+      lappend arrivals [arrival $pin slow]
+    }
+  }
+  puts [format "port registers: %d, mean arrival %.1f ps" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The buffer that drives a load pin's clock net is taken out and its loads go back to its input.
+proc remove_skew_buffer {load} {
+  set block [ord::get_db_block]
+  set output [$block findNet [get_full_name [get_nets -of_objects $load]]]
+  set inst {}
+  foreach term [$output getITerms] {
+    if {[$term isOutputSignal]} {
+      set inst [$term getInst]
+    }
+  }
+  if {$inst eq "" || ![string match skew_* [$inst getName]]} {
+    error "no skew buffer drives [get_full_name $load]"
+  }
+  set input [[$inst findITerm A] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set port_mean [port_register_mean]
 set skew_count 0
 foreach group $skew_groups {
   lassign $group pins buffers
   set before [arrival [lindex $pins 0] slow]
+  set added 0
   for {set k 0} {$k < $buffers} {incr k} {
     insert_buffer -load_pins $pins -buffer_cell $skew_cell -buffer_name skew_$skew_count \
       -net_name skew_$skew_count
+    estimate_parasitics -placement
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin slow}]]
+    if {$late - $port_mean > $port_skew_limit} {
+      remove_skew_buffer [lindex $pins 0]
+      estimate_parasitics -placement
+      break
+    }
     incr skew_count
+    incr added
   }
-  estimate_parasitics -placement
-  puts [format "useful skew on %s: %d pins, %d buffers, %.1f ps later" \
-    [get_full_name [lindex $pins 0]] [llength $pins] $buffers \
-    [expr {[arrival [lindex $pins 0] slow] - $before}]]
+  puts [format "useful skew on %s: %d pins, %d of %d buffers, %.1f ps later, %.1f ps after the port mean" \
+    [get_full_name [lindex $pins 0]] [llength $pins] $added $buffers \
+    [expr {[arrival [lindex $pins 0] slow] - $before}] [expr {[arrival [lindex $pins 0] slow] - $port_mean}]]
 }
 set_dont_touch [get_cells skew_*]
 

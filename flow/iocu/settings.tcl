@@ -77,6 +77,10 @@ set htree_layer_first M6
 set htree_layer_last M7
 set clock_tree_buffers {BUFx4 BUFx8 BUFx12f BUFx16f}
 set clock_max_skew 30
+# Sign-off holds a port register's clock within 5% of the period (58.8 ps) of the mean arrival of
+# the port registers at the slow corner. Useful skew stops this far from that mean, which leaves
+# about 9 ps for the routed tree (ps).
+set port_skew_limit 50
 set tap_spread_limit 20
 set insertion_limit 600
 set flat_skew_limit 100
