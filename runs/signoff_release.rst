@@ -1,0 +1,161 @@
+Release run after the port repairs
+==================================
+
+The repairs of ``runs/port_repairs.rst`` changed the RTL of every level, so
+every level was laid out and signed off again. This record covers three runs
+in one build folder.
+
+First attempt, 658c4bb
+----------------------
+
+``make -j2 signoff`` on a clean clone of 658c4bb, with build/ linked to an
+empty folder, was stopped during the slice's sign-off run, whose electrical
+check failed:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 349 s
+           fail port_buffers: 5 ports meet logic with no buffer or pad between: cfg_inject_double,
+           cfg_inject_way[1], fill_cluster[3], fill_line[1], fill_line[3]
+
+Repair removes buffers that it finds idle, and the partitions' port buffers
+were not kept from it, as the top's already were. 59f41bd sets them
+dont_touch right after ``buffer_ports``. The build of 658c4bb still served
+to try the new own checks: flat timing's scan-pin section, and the memory
+estimate (see below).
+
+Release build, 59f41bd
+----------------------
+
+``make -j2 signoff`` on a clean clone of 59f41bd, with build/ linked to an
+empty folder, 04:37 to 07:21 (9,814 s), then ``make handoff`` (exit 0, 37
+files with their manifest). Every level was laid out from the committed
+scripts, and the sign-off command ran whole on each, one at a time, with
+``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS iocu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iocu_order: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL iocu (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+   FAIL  clocks       15 of 16 items passed, 6148 s
+           fail port_skew/func/SS/clk: 0.063048 ns (at most 0.0588), u_merge.fifo_write_ptr[0]$_SDFFE_PP0P_/CLK
+           at 0.5542, mean 0.4912; 3 of 5346 port registers over
+   OPEN  goals        2 of 3 items passed
+           fail bench_throughput_gbytes_per_s: 52.01 (at least 54)
+
+The top's tree gives the merge's write pointer three useful-skew buffers,
+because a read response on ``mesh_rsp_header`` loads it, and in this layout
+they put its clock 63.0 ps after the mean of the port registers, over the 5%
+of the period that sign-off allows. In the sixth pass it had stayed inside.
+1632843 stops a skew group's buffers 50 ps after the port registers' mean,
+measured at the tree stage.
+
+Own checks on this build (``build/signoff-logs``): scan-check, xcheck,
+layout-report and clock-report pass; flat-timing fails at the slow corner,
+functional mode (-3.5 ps from ``mesh_rsp_header[3]`` into
+``u_steer.rret_valid[2]``); memory-timing fails (see below).
+
+The top laid out again, 1632843
+-------------------------------
+
+The top alone was laid out again in the same build folder from the tree
+stage on, with the clone pulled to 1632843 (``make gds-iocu``). The
+partitions' stages were up to date, so their layouts, views and sign-off
+runs above stand. The tree stage now reports:
+
+.. code-block:: text
+
+   port registers: 5342, mean arrival 501.0 ps
+   useful skew on u_merge.fifo_write_ptr[0]$_SDFFE_PP0P_/CLK: 3 pins, 2 of 3 buffers, 41.9 ps later, 40.8 ps after the port mean
+
+@TOPRUN@
+
+Own checks on the top of 1632843 (``make own-checks``): scan-check, xcheck,
+layout-report and clock-report pass. Flat timing fails by 6.9 ps:
+
+.. code-block:: text
+
+   MISS worst setup: -6.9 ps, mesh_rsp_header[1] -> u_merge.fifo_write_ptr[0]$_SDFFE_PP0P_/D
+
+The top's own repair and sign-off count the port budget from the mean clock
+arrival of the top's registers, and flat timing from the mean of every
+level's registers. With one skew buffer fewer the write pointer meets in the
+first and misses in the second. A trial that also tightened the core
+clock's input budgets by 15 ps in repair, as the output budgets are by 40 ps,
+read -19.5 ps, because setup repair at the top only sizes cells, and was
+dropped. The miss stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - 59f41bd
+     - top of 1632843
+   * - flat timing, functional, slow: setup (ps)
+     - -3.5 (``u_steer.rret_valid[2]``)
+     - -6.9 (``u_merge.fifo_write_ptr[0]``)
+   * - flat timing, functional, fast: hold (ps)
+     - +2.6
+     - +6.4
+   * - flat timing, shift: setup, hold (ps)
+     - +619.9, +2.6
+     - +618.3, +6.4
+   * - partition pairs: worst setup, worst hold (ps)
+     - +13.0 (``u_order`` to ``u_slice0``), +38.6 (``u_slice1`` to top)
+     - +6.5 (``u_order`` to ``u_slice0``), +36.7 (``u_slice1`` to top)
+   * - tap spread, slow and fast (ps)
+     - 6.1, 4.2
+     - 6.9, 4.7
+   * - insertion, slow and fast (ps)
+     - 564.8, 347.7
+     - 546.8, 346.8
+   * - skew over 94,426 registers, slow and fast (ps)
+     - 96.6, 51.7
+     - 81.0, 52.5
+
+No hold buffer sits on any pair's worst hold path. Every scan pin is timed
+against its own chain's clock in shift mode (``scan_in[7]`` and
+``scan_out[7]`` against ``apb_pclk``, hold +46.6 and +103.6 ps at the fast
+corner). On the build of 658c4bb the same section, run with the shift SDC of
+c4882aa, failed as it should:
+
+.. code-block:: text
+
+   scan_in[7]   clk        apb_pclk         5287.4         none  MISS: timed from clk to apb_pclk
+   scan_out[7]  apb_pclk   clk              5746.0         none  MISS: timed from apb_pclk to clk
+   CHECK FAILED: 2 figures miss their limit in mode shift at the slow corner
+
+Memory paths
+------------
+
+The kit's ``fakeram_256x64``, ``fakeram7_64x256`` and
+``fakeregfile_128x64`` views are characterized at one typical point
+(``tt_1.0_25.0``), and the constraints give them 10% of derate on cell delay,
+which leaves their setup and hold checks at typical. ``make memory-timing``
+runs flat timing with their delays scaled by the kit's own spread of a
+flop's clock-to-output (``DFFHQNx1``: 89.0, 59.7 and 42.5 ps at SS, TT and
+FF, so x1.49 and x0.71), the 5% of OCV on top, and their setup checks scaled
+too. It is an estimate, and it misses at the slow corner:
+
+.. code-block:: text
+
+   slow  MISS setup from memory: -67.3 ps, u_order/u_header_ram.u_macro/rdata_out[54] -> u_order/bypass_settled[32]$_SDFF_PP0_/D
+   slow  MISS setup to memory: -18.1 ps, u_order/disp_line[7]$_SDFF_PP0_/QN -> u_slice0/u_directory.g_way[0].u_way.u_macro/addr_in[5]
+   fast  hold to memory: 12.6 ps, u_slice1/u_control.update_set[4]$_DFFE_PP_/QN -> u_slice1/u_directory.g_way[0].u_way.u_macro/addr_in[4]
+   fast  hold from memory: 129.3 ps
+
+So every slack, flat-timing and hold figure of a path that starts or ends at
+a memory is an estimate on typical views, and the slow-corner estimate
+misses by 67.3 ps. The row ``memory-timing`` in signoff/pending lists it.
+
+Not run
+-------
+
+- ``signoff run --release`` on any level. The top can't pass it while its
+  rows are open, and a clean release run of the final tree did not fit in
+  this session.
+- The top's views and ``make handoff`` were not built again for the top of
+  1632843; build/handoff holds the views of 59f41bd.
+- The v1.0 tag.

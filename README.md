@@ -11,65 +11,89 @@ placed as `u_order`), with 26 SRAMs.
 
 ![Routed top level](runs/iocu_final.png)
 
-The routed top of the tree of f06e815 on the outlines of the utilization
-targets, from a trial build (`runs/outlines_at_targets.rst`); the picture of
-the sixth pass's build has not been committed. Placement
+The routed top of the release build (`make images-final-iocu`): the
+partitions of 59f41bd, the top laid out again on 1632843. Placement
 pictures with the memories and pins: `runs/iocu_place.png`,
 `runs/iocu_slice_place.png`, `runs/iocu_order_place.png`.
 
 ## Status
 
-This is the sixth full pass. `make signoff` ran on a clean clone of 9c10522
-in 2 h 3 min (`runs/signoff_sixth_pass.rst`). The slice and the ordering
-engine say SIGNOFF PASS. The top says SIGNOFF OPEN: 28 checks pass, among
-them DRC, LVS, IR drop, electrical, slack, clocks, crossings and the
-constraint audit, and the one open item is the throughput goal, listed in
-`signoff/pending`. Our own checks on that build (scan-check, xcheck,
-layout-report, clock-report, flat-timing) all pass, and CI passed on
-9c10522. The block is not signed off: the top is not at SIGNOFF PASS while
-the throughput goal is open, and the release (1.0) has not been run.
+The six port repairs (`runs/port_repairs.rst`) changed every level, so
+every level was laid out and signed off again. `make signoff` ran on a
+clean clone of 59f41bd, with build/ linked to an empty folder, in 2 h 44
+min (`runs/signoff_release.rst`). The slice and the ordering engine say
+SIGNOFF PASS. The top failed the port skew item of its clocks check, by 4.2
+ps, and was laid out again from the tree on with 1632843, which bounds the
+useful skew. A whole sign-off run of that top was still running when these figures were written, so the top's sign-off figures below are those of 59f41bd.
+
+The block is not signed off, and release 1.0 has not been made:
+
+- the top is not at SIGNOFF PASS while the throughput goal is open;
+- flat timing misses by 6.9 ps on one port path of the top;
+- paths through the SRAMs are timed on typical-only views, and an estimate
+  at the slow corner misses by 67.3 ps (below);
+- `signoff run --release` has not been run on the final tree.
 
 | level | run | verdict | open |
 |---|---|---|---|
-| `iocu_slice` | whole with `--record`, `make signoff` on 9c10522 | SIGNOFF PASS | none |
-| `iocu_order` | whole with `--record`, `make signoff` on 9c10522 | SIGNOFF PASS | none |
-| `iocu` | whole with `--record`, `make signoff` on 9c10522 | SIGNOFF OPEN | goals: throughput 52.65 GB/s against 54.0 (listed) |
+| `iocu_slice` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF PASS | none |
+| `iocu_order` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF PASS | none |
+| `iocu` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF FAIL | clocks: port skew 63.0 ps against 58.8; goals: throughput 52.01 GB/s against 54.0 (listed) |
+| `iocu` | whole with `--record`, the top laid out again on 1632843 | running | |
 
-Every figure below is from that run and its build (9c10522).
+Figures of paths that start or end at an SRAM are estimates. The kit's
+`fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64` views are
+characterized at one typical point only, and the constraints give them 10%
+of cell-delay derate, which leaves their setup and hold checks at typical.
+`make memory-timing` scales their delays and setup checks by the kit's
+spread of a flop's clock-to-output (x1.49 slow, x0.71 fast) and then finds
+setup at -67.3 ps from the ordering engine's header memory and -18.1 ps into
+a slice directory's address at the slow corner, and hold at +12.6 ps at the
+fast corner. The slack, flat-timing and hold figures below hold for typical
+memories only. The miss is listed in `signoff/pending` as `memory-timing`.
+
+Partition figures are from the build of 59f41bd. Top sign-off figures are
+from its run on 59f41bd, and the top's own checks from its layout on 1632843.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV | slice: setup +62.9 ps, hold +6.1 ps; ordering engine: +22.9 ps, +7.1 ps; top: 0.0 ps, +4.2 ps | sign-off slack check |
-| flat timing across the levels | functional: setup 0.0 ps (slow, `scan_in[0]` into its lockup latch), hold +1.9 ps (fast, `rc_req_data[201]`); shift: setup +736.4 ps, hold +1.9 ps; partition-to-partition and partition-to-top setup +9.2 ps or better (`u_order` to `u_slice0`), hold +50.3 ps or better at the fast corner, no hold buffer on any pair's worst hold path | `make flat-timing` |
-| H-tree tap spread at most 20 ps | 6.9 ps slow, 3.3 ps fast | `make clock-report` |
-| insertion at most 600 ps, flat skew at most 100 ps | 566.0 ps and 89.6 ps slow, 352.2 ps and 53.4 ps fast, over 93,891 registers of all levels | `make clock-report` |
-| one 64-byte request per cycle, at least 54.0 GB/s | 52.65 GB/s (workload), open; trials in `runs/queue_depth.rst` | sign-off bench and goals checks |
-| non-dependent write's invalidate within 9 cycles | worst 8 cycles | test=bound |
-| coverage 90% of lines and branches | slice 99.77% / 99.72%, ordering engine 100% / 100%, top 99.68% / 99.59% | sign-off coverage check |
-| mutants 85% (control 70%) | slice 93.3% (control 100%), ordering engine 96.7% (100%), top 96.7% (100%, survivor 5) | sign-off mutants check, `runs/mutants.rst` |
-| utilization 52% slice, 55% ordering engine | 51.9% and 54.2% routed | `make layout-report` |
-| die area goals (38,000 to 39,600; 10,600 to 11,050; 231,000 to 240,000 um2) | 38,692; 10,846; 236,644 | sign-off goals check |
-| channels at most 12 um | 11.94 um (centre), 6.05 and 6.07 um (spine) | `make layout-report` |
-| SLVT at most 28% per level | slice 2.0%, ordering engine 5.4%, top 7.0% | `make layout-report` |
-| hold buffers under 10% of cell area | slice 3.80%, ordering engine 4.43%, top 6.61% | `make layout-report` |
-| static IR drop (1% a partition, 2% the block) | slice 0.31%, ordering engine 0.40%, block 1.91% | sign-off ir check |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV (estimates on paths through SRAMs) | slice: setup +73.3 ps, hold +6.0 ps; ordering engine: +27.1 ps, +5.1 ps; top: 0.0 ps, +1.6 ps | sign-off slack check |
+| flat timing across the levels (estimates on paths through SRAMs) | functional: setup -6.9 ps (slow, `mesh_rsp_header[1]` into `u_merge.fifo_write_ptr[0]`, listed), hold +6.4 ps (fast); shift: setup +618.3 ps, hold +6.4 ps, every scan pin timed against its own chain's clock; partition pairs setup +6.5 ps or better (`u_order` to `u_slice0`), hold +36.7 ps or better at the fast corner, no hold buffer on any pair's worst hold path | `make flat-timing` |
+| H-tree tap spread at most 20 ps | 6.9 ps slow, 4.7 ps fast | `make clock-report` |
+| insertion at most 600 ps, flat skew at most 100 ps | 546.8 ps and 81.0 ps slow, 346.8 ps and 52.5 ps fast, over 94,426 registers of all levels | `make clock-report` |
+| one 64-byte request per cycle, at least 54.0 GB/s | 52.01 GB/s (test=workload, seed 1; 51.65 to 53.27 on seeds 1 to 10), open; workload in `doc/specification.rst`, section "Throughput"; trials in `runs/queue_depth.rst` | sign-off bench and goals checks |
+| non-dependent write's invalidate within 9 cycles | worst 8 cycles over 166 writes | test=bound |
+| coverage 90% of lines and branches | slice 100% / 100%, ordering engine 100% / 100%, top 99.79% / 99.73% | sign-off coverage check |
+| mutants 85% (control 70%) | slice 86.7% (control 100%), ordering engine 96.7% (95%), top 96.7% (95%; survivors 5 and 109, 109 since caught by a case in `runs/mutants.rst`); the slice's and ordering engine's runs drew their mutants before the cases of `runs/mutants.rst` that catch their new survivors | sign-off mutants check, `runs/mutants.rst` |
+| utilization 52% slice, 55% ordering engine | 52.1% and 54.3% routed | `make layout-report` |
+| die area goals (38,000 to 39,600; 10,600 to 11,050; 231,000 to 240,000 um2) | 38,831; 10,846; 238,133 | sign-off goals check |
+| channels at most 12 um | 11.92 um (centre), 6.58 and 6.64 um (spine) | `make layout-report` |
+| SLVT at most 28% per level | slice 6.6%, ordering engine 5.6%, top 5.9% | `make layout-report` |
+| hold buffers under 10% of cell area | slice 3.82%, ordering engine 4.27%, top 5.91% | `make layout-report` |
+| static IR drop (1% a partition, 2% the block) | slice 0.28%, ordering engine 0.40%, block 1.19% | sign-off ir check |
 | scan chains through every level | 8 chains at the top, 4 in each partition, shift and compare pass | `make scan-check` |
 | no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
-| size ceilings (132,000; 54,000; 70,000 logic cells) | slice 65,935, ordering engine 26,751, top 34,608 | sign-off size check |
+| size ceilings (132,000; 54,000; 70,000 logic cells) | slice 67,533, ordering engine 26,751, top 34,714 | sign-off size check |
 
 Open, with their reasons in `signoff/pending`, `doc/integration.rst` and
 `runs/`:
 
-- Throughput is 52.65 GB/s against 54.0, after attempts that each missed
+- Throughput is 52.01 GB/s on the sign-off bench's seed 1 against 54.0
+  (51.65 to 53.27 on seeds 1 to 10), after attempts that each missed
   (`runs/queue_depth.rst`). The mesh request port is busy in 97% of the
   cycles, and its idle cycles follow runs of strict requests to one slice
-  through the slice's two-entry buffer in the top. This is the top's only
-  open sign-off item.
-- Top mutant 5 survives the sign-off mutants check; slice 7 and 19 and
-  ordering engine 2 survive too, each with its reason in `runs/mutants.rst`.
-- The release (1.0): `make signoff` with `make handoff` on the release
-  commit, `signoff run --release` on each level and the tag have not been
-  run. `make handoff` built all 37 views on the build of 9c10522.
+  through the slice's two-entry buffer in the top.
+- Memory paths at the sign-off corners: estimated -67.3 ps at the slow
+  corner (above).
+- Flat timing: -6.9 ps from `mesh_rsp_header[1]` into the merge's write
+  pointer, whose useful skew is now bounded by the port skew limit.
+- Mutants: top 5, slice 7, 19 and 28 (caught only by random traffic) and
+  ordering engine 2 survive or are weakly caught, each with its reason in
+  `runs/mutants.rst`.
+- Weaknesses of the repairs' tests are listed in `runs/port_repairs.rst`.
+- The release: `signoff run --release` on each level, `make handoff` for
+  the top of 1632843, and the v1.0 tag. `make handoff` built all 37 views
+  on the build of 59f41bd.
 
 ## Building and testing
 
