@@ -122,9 +122,10 @@ Other targets:
 | `make gds-LEVEL` | a level from RTL to its routed GDS; the partitions' timing views with `views-iocu_slice views-iocu_order` |
 | `make eco-LEVEL` | the ECO stage alone, restarted from the routed database: last repairs with slew, capacitance and setup margins, incremental routing, fill and the final database |
 | `make layout-report clock-report flat-timing` | our own checks of the routed levels: utilization, SLVT, hold buffers, channels; tap spread, insertion and skew; flat timing with every level's parasitics |
+| `make memory-timing` | flat timing with the SRAMs' typical views scaled to the slow and fast corners, an estimate of their paths |
 | `make images-final-LEVEL` | a picture of a routed level |
 | `make handoff` | every level's GDS, abstract LEF, timing views and SPEF at the slow, typical and fast corners, final netlists with and without power pins, SDC of both modes and the top's H-tree script, in `build/handoff/` with a sha256 manifest |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then our own checks; passes only on SIGNOFF PASS everywhere |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then our own checks (scan-check, xcheck, layout-report, clock-report, flat-timing, memory-timing); passes only on SIGNOFF PASS everywhere and a pass of every own check |
 
 Results go to `build/`, which may be a link to a cache folder.
 
