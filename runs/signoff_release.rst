@@ -117,7 +117,7 @@ dropped. The miss stands in signoff/pending.
 
 No hold buffer sits on any pair's worst hold path. Every scan pin is timed
 against its own chain's clock in shift mode (``scan_in[7]`` and
-``scan_out[7]`` against ``apb_pclk``, hold +46.6 and +103.6 ps at the fast
+``scan_out[7]`` against ``apb_pclk``, hold +47.1 and +103.4 ps at the fast
 corner). On the build of 658c4bb the same section, run with the shift SDC of
 c4882aa, failed as it should:
 
