@@ -12,12 +12,15 @@ between the levels inside it.
 The layout figures (outline, pins, H-tree, scan chains, the top's drop,
 the links and the placed distances of the budgets) are read from the
 release build of 59f41bd, from the files of its layout stages under
-``build/``. The tap spread and inter-partition timing figures still come
-from the build of the sixth pass, ``make signoff`` on a clean clone of
-9c10522 (runs/signoff_sixth_pass.rst), until the release's sign-off reports
-replace them. Each table names the build and the file that its figures were
-read from. Ports and their meaning are given in the interface document, and
-the reasons behind the floorplan in the specification.
+``build/``. In the same build folder the top alone was then laid out again
+on 1632843 from the tree stage on, with the partitions of 59f41bd, and the
+tap spread, inter-partition timing and memory estimate figures come from
+that top's own checks (``make clock-report``, ``make flat-timing`` and
+``make memory-timing``). The sign-off verdicts are those of ``make
+signoff`` on a clean clone of 59f41bd (runs/signoff_release.rst). Each
+table names the build and the file that its figures were read from. Ports
+and their meaning are given in the interface document, and the reasons
+behind the floorplan in the specification.
 
 Outline and pins
 ----------------
@@ -177,10 +180,13 @@ at most 600 ps and skew across the block at most 100 ps.
 Tap spread
 ~~~~~~~~~~
 
-Build of 9c10522 (sixth pass), ``make clock-report`` (``build/iocu/checks/
-clock_report_slow.rpt`` and ``clock_report_fast.rpt``), propagated clocks
-with every level's parasitics and no derates. Arrival is at the tap buffer's
-input, and insertion and skew are over the registers behind each tap.
+The release build (partitions of 59f41bd, the top laid out again on
+1632843), ``make clock-report`` (``build/iocu/checks/clock_report_slow.rpt``
+and ``clock_report_fast.rpt``), propagated clocks with every level's
+parasitics and no derates. Arrival is at the tap buffer's input. The report
+gives the range of clock arrivals over the registers behind each tap,
+memory clock pins included, so insertion is the latest of them and skew the
+difference between the latest and the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -194,67 +200,73 @@ input, and insertion and skew are over the registers behind each tap.
      - insertion, fast (ps)
      - skew, fast (ps)
    * - ``u_slice0``
-     - 18,499
-     - 182.2
-     - 539.0
-     - 43.3
-     - 123.7
-     - 341.9
-     - 22.2
-   * - ``u_slice1``
-     - 18,499
-     - 175.7
-     - 532.3
-     - 43.4
-     - 120.9
-     - 339.4
-     - 22.1
-   * - ``u_slice2``
-     - 18,499
-     - 182.2
-     - 539.1
-     - 43.4
-     - 123.6
-     - 341.9
-     - 22.2
-   * - ``u_slice3``
-     - 18,499
-     - 175.6
-     - 532.2
-     - 43.4
+     - 18,631
+     - 177.0
+     - 546.8
+     - 49.7
      - 120.7
-     - 339.3
-     - 22.1
+     - 342.9
+     - 23.3
+   * - ``u_slice1``
+     - 18,631
+     - 170.2
+     - 539.7
+     - 49.6
+     - 117.4
+     - 339.8
+     - 23.3
+   * - ``u_slice2``
+     - 18,631
+     - 176.7
+     - 546.4
+     - 49.7
+     - 120.4
+     - 342.5
+     - 23.3
+   * - ``u_slice3``
+     - 18,631
+     - 170.1
+     - 539.5
+     - 49.7
+     - 117.3
+     - 339.6
+     - 23.3
    * - ``u_order``
      - 5,992
-     - 175.3
-     - 534.5
-     - 58.1
-     - 120.4
-     - 337.5
-     - 38.7
+     - 170.3
+     - 545.8
+     - 55.6
+     - 117.5
+     - 346.8
+     - 35.4
    * - top
-     - 13,903
-     - 181.3
-     - 566.0
-     - 86.0
-     - 122.5
-     - 352.2
-     - 49.8
+     - 13,910
+     - 172.4
+     - 543.1
+     - 77.4
+     - 116.0
+     - 333.9
+     - 39.6
    * - whole block
-     - 93,891
+     - 94,426
      - spread 6.9
-     - 566.0
-     - 89.6
-     - spread 3.3
-     - 352.2
-     - 53.4
+     - 546.8
+     - 81.0
+     - spread 4.7
+     - 346.8
+     - 52.5
 
-The latest register at both corners is in the response merge
-(``u_merge.fifo_write_ptr[2]``), and the earliest is in ``u_order``. The
-taps of the west arm arrive about 6.5 ps later than those of the east arm at
-the slow corner. The ``apb_pclk`` tree reaches its 88 registers at 139.4 to
-140.9 ps (slow) and 85.9 to 88.6 ps (fast).
+The latest clock pins are those of memories, ``u_slice0``'s buffer memory
+(``u_slice0/u_buffer.u_low.u_macro/clk``) at the slow corner and
+``u_order``'s header memory (``u_order/u_header_ram.u_macro/rclk``) at the
+fast corner. The earliest register at both corners is in the top's reset
+pipeline (``u_reset.order_pipe[1]``, 465.7 ps slow and 294.3 ps fast). The
+slice taps of the west arm arrive about 6.7 ps later than those of the east
+arm at the slow corner and 3.2 ps later at the fast corner. The top's own
+tap, also on the west arm, lies between the two at the slow corner and is
+the earliest tap at the fast corner. The ``apb_pclk`` tree reaches its 88
+registers at 106.9 to 108.4 ps (slow) and 62.3 to 63.7 ps (fast). Every
+figure is within the budgets above.
 
 Resets
 ------
@@ -869,174 +881,199 @@ north arbiter (395 and 258 um), the snoop and fill group of ``u_slice0`` and
 too. The event outputs of ``u_slice3`` use 248 um of the 250 um assumed,
 and the other groups of 250 um stay within it.
 
-The layout stages of the release build report no flat timing, so its
-sign-off reports must show whether these paths still meet setup. The last
-flat figures are those of the trial build of f06e815 at the slow corner,
-+8.5 ps from ``u_order`` to ``u_slice0`` and +42.9 ps to ``u_slice2``. The
-groups of 250 um leave 14 ps of the crossing unassigned, because their two
-shares of 451 ps, the wire and the reserve add up to 1,127 ps.
+On the top of 1632843 the dispatch bus still meets setup in flat timing at
+the slow corner, +6.5 ps from ``u_order`` to ``u_slice0`` and +43.1 ps to
+``u_slice2``. The path to ``u_slice0`` ends at the address of its
+directory, and the memory estimate of section "Inter-partition timing"
+misses on it. The groups of 250 um leave 14 ps of the crossing unassigned,
+because their two shares of 451 ps, the wire and the reserve add up to
+1,127 ps.
 
 Inter-partition timing
 ----------------------
 
 Hold must be met at the fast corner under 5% OCV on every path between
 partitions and between a partition and the top. The table gives the worst
-hold slack of each pair in the build of 9c10522 (sixth pass), from ``make
+setup slack of each pair at the slow corner and its worst hold slack at the
+fast corner, in the functional mode, on the release build (partitions of
+59f41bd, the top laid out again on 1632843). The figures are from ``make
 flat-timing`` with the parasitics of every level, propagated clocks and the
-constraints' derates (``build/iocu/checks/flat_timing_func_fast.rpt`` and
-``flat_timing_shift_fast.rpt``). The worst setup slack at the slow corner
-(``flat_timing_func_slow.rpt``) is given beside it. The slices have no
-path between each other, so the twelve slice-to-slice pairs are left out.
-The last column counts the hold buffers (``HB*`` cells) on the worst
-functional hold path of the pair, as the flat-timing report lists them.
+constraints' derates (``build/iocu/checks/flat_timing_func_slow.rpt`` and
+``flat_timing_func_fast.rpt``). The slices have no path between each other,
+so the twelve slice-to-slice pairs are left out. The last column counts the
+hold buffers (``HB*`` cells) on the worst hold path of the pair, as the
+report lists them.
 
 .. list-table::
    :header-rows: 1
 
    * - from
      - to
-     - hold, func, fast (ps)
-     - hold, shift, fast (ps)
-     - setup, func, slow (ps)
+     - setup, slow (ps)
+     - hold, fast (ps)
      - hold buffers on the path
    * - ``u_slice0``
      - ``u_order``
-     - 358.9
-     - 358.9
-     - 191.6
+     - 219.4
+     - 350.1
      - 0
    * - ``u_slice1``
      - ``u_order``
-     - 125.9
-     - 125.9
-     - 660.9
+     - 743.0
+     - 94.9
      - 0
    * - ``u_slice2``
      - ``u_order``
-     - 346.8
-     - 346.8
-     - 210.2
+     - 278.2
+     - 319.9
      - 0
    * - ``u_slice3``
      - ``u_order``
-     - 113.1
-     - 113.1
-     - 685.7
+     - 741.4
+     - 95.1
      - 0
    * - ``u_order``
      - ``u_slice0``
-     - 254.2
-     - 254.2
-     - 9.2
+     - 6.5
+     - 237.5
      - 0
    * - ``u_order``
      - ``u_slice1``
-     - 101.1
-     - 101.1
-     - 291.4
+     - 366.9
+     - 99.4
      - 0
    * - ``u_order``
      - ``u_slice2``
-     - 230.4
-     - 230.4
-     - 59.9
+     - 43.1
+     - 248.0
      - 0
    * - ``u_order``
      - ``u_slice3``
-     - 93.3
-     - 93.3
-     - 346.2
+     - 431.1
+     - 82.2
      - 0
    * - ``u_slice0``
      - top
-     - 58.5
-     - 58.5
-     - 169.2
+     - 153.2
+     - 54.9
      - 0
    * - ``u_slice1``
      - top
-     - 55.6
-     - 55.6
-     - 21.5
+     - 84.6
+     - 36.7
      - 0
    * - ``u_slice2``
      - top
-     - 74.8
-     - 74.8
-     - 175.7
+     - 143.7
+     - 48.3
      - 0
    * - ``u_slice3``
      - top
-     - 57.0
-     - 57.0
-     - 70.5
+     - 10.1
+     - 49.0
      - 0
    * - ``u_order``
      - top
-     - 155.4
-     - 50.3
-     - 564.2
+     - 542.2
+     - 176.8
      - 0
    * - top
      - ``u_slice0``
-     - 65.2
-     - 65.2
-     - 326.9
+     - 335.7
+     - 56.6
      - 0
    * - top
      - ``u_slice1``
-     - 71.2
-     - 71.2
-     - 269.9
+     - 274.5
+     - 54.5
      - 0
    * - top
      - ``u_slice2``
-     - 60.6
-     - 60.6
-     - 293.9
+     - 360.6
+     - 45.2
      - 0
    * - top
      - ``u_slice3``
-     - 54.0
-     - 54.0
-     - 167.6
+     - 165.4
+     - 42.2
      - 0
    * - top
      - ``u_order``
-     - 79.9
-     - 79.9
-     - 238.2
+     - 138.1
+     - 60.7
      - 0
 
-Over all paths of the same run, the worst hold is +1.9 ps at the fast corner
-(``rc_req_data[201]`` into the inbound register), and the worst setup is
-0.0 ps at the slow corner (``scan_in[0]`` into ``scan_lockup_0_1``, in the
-functional mode). Hold buffers take 6.61% of the top's cell area against the
-10% limit (``make layout-report`` on the same build).
+Over all paths of the same run, the worst setup is -6.9 ps at the slow
+corner (``mesh_rsp_header[1]`` into ``u_merge.fifo_write_ptr[0]``), and the
+worst hold is +6.4 ps at the fast corner, inside ``u_slice3`` (from
+``u_enables.g_row[7].stored[35]`` into the scan input of
+``u_enables.g_row[23].stored[35]``). Hold buffers take 5.91% of the top's
+logic cell area (10,318 buffers) against the 10% limit (``make
+layout-report`` on the same build).
+
+In shift mode every scan pin is timed against its own chain's clock,
+``scan_in[7]`` and ``scan_out[7]`` against ``apb_pclk`` and the others
+against ``clk`` (``flat_timing_shift_slow.rpt`` and
+``flat_timing_shift_fast.rpt``). The scan pins' worst setup is +618.3 ps at
+the slow corner (``scan_in[5]``) and their worst hold +15.2 ps at the fast
+corner (``scan_in[1]``). ``scan_in[7]`` and ``scan_out[7]`` hold by +47.1 and
++103.4 ps. The pairs hold as in the functional mode, except ``u_order`` to
+top at +58.0 ps, into the lockup latch ``scan_lockup_4_4``.
+
+Figures of paths that start or end at an SRAM are estimates, because the
+kit's memory views (``fakeram_256x64``, ``fakeram7_64x256`` and
+``fakeregfile_128x64``) are characterized at one typical point only. ``make
+memory-timing`` scales the memories' delays and setup checks by the kit's
+spread of a flop's clock-to-output (x1.49 slow, x0.71 fast) and gives these
+estimates (``memory_timing_slow.rpt`` and ``memory_timing_fast.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - check
+     - slack (ps)
+     - worst path
+   * - setup from a memory, slow
+     - -67.3
+     - ``u_order/u_header_ram`` (``rdata_out[54]``) into
+       ``u_order/bypass_settled[32]``
+   * - setup to a memory, slow
+     - -18.1
+     - ``u_order/disp_line[7]`` into the address of ``u_slice0``'s directory
+       (``u_directory.g_way[0]``, ``addr_in[5]``)
+   * - hold to a memory, fast
+     - +12.6
+     - ``u_slice1/u_control.update_set[4]`` into the address of
+       ``u_slice1``'s directory (``addr_in[4]``)
+   * - hold from a memory, fast
+     - +129.3
+     - ``u_slice2/u_buffer.u_high`` into ``u_slice2/u_requests.mreq_data``
+
+The pairs from ``u_order`` into the slices include paths into the
+directories' addresses, and the estimate puts their setup at -18.1, 342.3,
+18.5 and 406.6 ps for ``u_slice0`` to ``u_slice3``. Every other pair keeps
+its figures in the estimate.
 
 Known limitations and open items
 --------------------------------
 
-- The sixth pass (``make signoff`` on 9c10522) gives SIGNOFF PASS for the
-  slice and the ordering engine and SIGNOFF OPEN for the top, open only on
-  the throughput goal below. The release run and ``signoff run --release``
-  have not been run, so the figures here are not yet the release's.
-- The top's setup slack is 0.0 ps in sign-off and in flat timing, and the
-  skew across the block is 89.6 ps against the 100 ps limit.
-- Several partition crossings are longer on the placed outlines than the
-  distances that their budgets assume (section "Partition budgets"). The
-  budgets have not been set again from the placed distances.
-- Each partition has one extraction of its parasitics, which flat timing
-  reads at both corners and the handoff delivers under the name of every
-  corner. The top's typical view reads the slow corner's parasitics.
-- The IR drop of each partition is that of its own run (slice 0.31%,
-  ordering engine 0.40%); the block's 1.91% counts the partitions at their
-  own runs' power. No run reports the drop inside each partition placed in
-  the top.
-- The outline, pin, power and budget tables still give the trial build of
-  f06e815.
+The release build (``make signoff`` on a clean clone of 59f41bd) gives
+SIGNOFF PASS for the slice and the ordering engine, and SIGNOFF FAIL for the
+top. The top fails on clocks, because ``port_skew/func/SS/clk`` is 63.0 ps
+against 58.8 ps at ``u_merge.fifo_write_ptr`` (3 of 5,346 port registers
+over), and is open on goals (throughput 52.01 GB/s against 54.0). Commit
+1632843 stops the top's useful skew 50 ps after the port registers' mean,
+and the top alone was laid out again on it in the same build folder from
+the tree stage on. Its clock, scan, X and layout checks pass, and flat
+timing and the memory estimate miss (rows below). A whole sign-off run of
+that top is in progress, so the top's verdict is still that of 59f41bd.
 
-One row of signoff/pending is open:
+The release has not been made. ``signoff run --release`` has not been run
+on any level, the handoff still holds the top's views of 59f41bd rather than
+those of 1632843, and the v1.0 tag has not been set.
+
+These rows of signoff/pending are open:
 
 .. list-table::
    :header-rows: 1
@@ -1045,11 +1082,36 @@ One row of signoff/pending is open:
    * - row
      - reason
    * - ``iocu:goals``
-     - The workload throughput (``bench_throughput_gbytes_per_s``) is 52.65
-       GB/s against 54.0. A wider release path (41.9 to 49.5), read data
-       first in the merge (49.27 to 52.65), a deeper order queue (44 and 48
-       entries, 52.80 to 53.62 on seeds 1 to 3) and three credits per slice
-       request buffer (53.32 to 54.22) each missed. The limit is the mesh
-       request port, busy in 97% of the cycles, whose idle cycles follow runs
-       of strict requests to one slice through its two-entry buffer in the
-       top (specification, section "Workload throughput").
+     - The workload throughput (``bench_throughput_gbytes_per_s``) is 52.01
+       GB/s against 54.0 on seed 1, and seeds 1 to 10 give 51.65 to 53.27.
+       A wider release path, read data first in the merge, a deeper order
+       queue (44 and 48 entries) and three credits per slice request buffer
+       each missed (runs/queue_depth.rst). The limit is the mesh request
+       port, busy in 97% of the cycles, whose idle cycles follow runs of
+       strict requests to one slice through its two-entry buffer in the top.
+   * - ``memory-timing``
+     - The estimate misses at the slow corner, -67.3 ps from ``u_order``'s
+       header memory and -18.1 ps into the address of a slice's directory,
+       and meets hold at the fast corner (+12.6 ps). The kit's memory views
+       are typical-only, so every slack figure through a memory is an
+       estimate (section "Inter-partition timing").
+   * - ``flat-timing``
+     - Functional setup at the slow corner is -6.9 ps from
+       ``mesh_rsp_header[1]`` into ``u_merge.fifo_write_ptr[0]``. The top's
+       own repair and sign-off count the port budget from the mean clock
+       arrival of the top's registers and meet, while flat timing counts it
+       from the registers of every level. The port skew bound now leaves the
+       write pointer two of its three useful-skew buffers. Tightening the
+       input budgets by 15 ps in repair made it worse (-19.5 ps).
+
+Other limitations:
+
+- Several partition crossings are longer on the placed outlines than the
+  distances that their budgets assume (section "Partition budgets"). The
+  budgets have not been set again from the placed distances.
+- Each partition has one extraction of its parasitics, which flat timing
+  reads at both corners and the handoff delivers under the name of every
+  corner. The top's typical view reads the slow corner's parasitics.
+- The release build reports the IR drop of the top's grid only, with the
+  partitions counted at estimated powers (section "Power"). No run reports
+  the drop inside each partition placed in the top.
