@@ -1067,7 +1067,8 @@ over), and is open on goals (throughput 52.01 GB/s against 54.0). Commit
 and the top alone was laid out again on it in the same build folder from
 the tree stage on. Its clock, scan, X and layout checks pass, and flat
 timing and the memory estimate miss (rows below). A whole sign-off run of
-that top is in progress, so the top's verdict is still that of 59f41bd.
+that top says SIGNOFF OPEN: 28 checks pass, port skew among them (43.1 ps),
+and only the throughput goal is open.
 
 The release has not been made. ``signoff run --release`` has not been run
 on any level, the handoff still holds the top's views of 59f41bd rather than

@@ -59,3 +59,7 @@ trial-top-a9a7ed2,iocu,signoff,0.0,0.0,4.3,0,0,n/a
 signoff-slice-9c10522,iocu_slice,signoff,62.9,0.0,6.1,0,0,13542.6
 signoff-order-9c10522,iocu_order,signoff,22.9,0.0,7.1,0,0,5032.1
 signoff-top-9c10522,iocu,signoff,0.0,0.0,4.2,0,0,11331.6
+signoff-slice-59f41bd,iocu_slice,signoff,73.3,0.0,6.0,0,0,13675.3
+signoff-order-59f41bd,iocu_order,signoff,27.1,0.0,5.1,0,0,5042.4
+signoff-top-59f41bd,iocu,signoff,0.0,0.0,1.6,0,0,10933.8
+signoff-top-1632843,iocu,signoff,0.0,0.0,0.3,0,0,10943.5

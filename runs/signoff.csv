@@ -1,19 +1,19 @@
 name,figure,value
 iocu,bench_cycles,5971
 iocu,bench_throughput_gbytes_per_s,52.01
-iocu,cell_area_um2,10933.8
+iocu,cell_area_um2,10943.5
 iocu,core_area_um2,238133
 iocu,die_area_um2,238133
 iocu,excepted_endpoints,692
 iocu,exceptions,20
-iocu,hold_slack_ns,0.001593
+iocu,hold_slack_ns,0.000292
 iocu,max_delays_ns,11.176
 iocu,period_ns,1.176
-iocu,power_mw,234.077
+iocu,power_mw,234.127
 iocu,setup_slack_ns,0
 iocu,synth_cells,34955
 iocu,timed_endpoints,65928
-iocu,wire_length_um,1.95447e+06
+iocu,wire_length_um,1.95893e+06
 iocu_order,bench_cycles,5971
 iocu_order,bench_throughput_gbytes_per_s,52.01
 iocu_order,cell_area_um2,5042.36

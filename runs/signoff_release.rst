@@ -70,7 +70,23 @@ runs above stand. The tree stage now reports:
    port registers: 5342, mean arrival 501.0 ps
    useful skew on u_merge.fifo_write_ptr[0]$_SDFFE_PP0P_/CLK: 3 pins, 2 of 3 buffers, 41.9 ps later, 40.8 ps after the port mean
 
-@TOPRUN@
+A whole sign-off run of this top (``signoff run signoff/iocu.toml -j 12
+--record`` in the clone pulled to 1632843, 07:45 to 09:33, 6,482 s):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 5775 s
+   PASS  slack        42 of 42 items passed, 3116 s
+   OPEN  goals        2 of 3 items passed
+           fail bench_throughput_gbytes_per_s: 52.01 (at least 54)
+   SIGNOFF OPEN iocu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port skew is now 43.1 ps (``u_merge.fifo_write_ptr[0]`` at 531.2 ps, mean
+488.1 ps, 0 of 5,346 port registers over). Setup slack is 0.0 ps and hold
++0.3 ps, IR drop 1.19%, coverage 99.79% of lines and 99.73% of branches, and
+the mutants check catches 29 of 30 (survivor 5) and 20 of 20 in control
+logic, with the cases of ``runs/mutants.rst`` in the bench. runs/signoff.csv
+holds this run's top figures and the partitions' of 59f41bd.
 
 Own checks on the top of 1632843 (``make own-checks``): scan-check, xcheck,
 layout-report and clock-report pass. Flat timing fails by 6.9 ps:
@@ -154,8 +170,8 @@ Not run
 -------
 
 - ``signoff run --release`` on any level. The top can't pass it while its
-  rows are open, and a clean release run of the final tree did not fit in
-  this session.
+  goals row is open, and a clean release run of the final tree did not fit
+  in this session.
 - The top's views and ``make handoff`` were not built again for the top of
   1632843; build/handoff holds the views of 59f41bd.
 - The v1.0 tag.

@@ -24,11 +24,13 @@ clean clone of 59f41bd, with build/ linked to an empty folder, in 2 h 44
 min (`runs/signoff_release.rst`). The slice and the ordering engine say
 SIGNOFF PASS. The top failed the port skew item of its clocks check, by 4.2
 ps, and was laid out again from the tree on with 1632843, which bounds the
-useful skew. A whole sign-off run of that top was still running when these figures were written, so the top's sign-off figures below are those of 59f41bd.
+useful skew. A whole sign-off run of that top, with `--record`, says
+SIGNOFF OPEN: 28 checks pass, port skew among them (43.1 ps against 58.8),
+and the one open item is the throughput goal.
 
 The block is not signed off, and release 1.0 has not been made:
 
-- the top is not at SIGNOFF PASS while the throughput goal is open;
+- the top is at SIGNOFF OPEN, not PASS, while the throughput goal is open;
 - flat timing misses by 6.9 ps on one port path of the top;
 - paths through the SRAMs are timed on typical-only views, and an estimate
   at the slow corner misses by 67.3 ps (below);
@@ -39,7 +41,7 @@ The block is not signed off, and release 1.0 has not been made:
 | `iocu_slice` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF PASS | none |
 | `iocu_order` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF PASS | none |
 | `iocu` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF FAIL | clocks: port skew 63.0 ps against 58.8; goals: throughput 52.01 GB/s against 54.0 (listed) |
-| `iocu` | whole with `--record`, the top laid out again on 1632843 | running | |
+| `iocu` | whole with `--record`, the top laid out again on 1632843 | SIGNOFF OPEN | goals: throughput 52.01 GB/s against 54.0 (listed) |
 
 Figures of paths that start or end at an SRAM are estimates. The kit's
 `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64` views are
@@ -53,18 +55,18 @@ fast corner. The slack, flat-timing and hold figures below hold for typical
 memories only. The miss is listed in `signoff/pending` as `memory-timing`.
 
 Partition figures are from the build of 59f41bd. Top sign-off figures are
-from its run on 59f41bd, and the top's own checks from its layout on 1632843.
+from its run on 1632843, and so are the top's own checks.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV (estimates on paths through SRAMs) | slice: setup +73.3 ps, hold +6.0 ps; ordering engine: +27.1 ps, +5.1 ps; top: 0.0 ps, +1.6 ps | sign-off slack check |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV (estimates on paths through SRAMs) | slice: setup +73.3 ps, hold +6.0 ps; ordering engine: +27.1 ps, +5.1 ps; top: 0.0 ps, +0.3 ps | sign-off slack check |
 | flat timing across the levels (estimates on paths through SRAMs) | functional: setup -6.9 ps (slow, `mesh_rsp_header[1]` into `u_merge.fifo_write_ptr[0]`, listed), hold +6.4 ps (fast); shift: setup +618.3 ps, hold +6.4 ps, every scan pin timed against its own chain's clock; partition pairs setup +6.5 ps or better (`u_order` to `u_slice0`), hold +36.7 ps or better at the fast corner, no hold buffer on any pair's worst hold path | `make flat-timing` |
 | H-tree tap spread at most 20 ps | 6.9 ps slow, 4.7 ps fast | `make clock-report` |
 | insertion at most 600 ps, flat skew at most 100 ps | 546.8 ps and 81.0 ps slow, 346.8 ps and 52.5 ps fast, over 94,426 registers of all levels | `make clock-report` |
 | one 64-byte request per cycle, at least 54.0 GB/s | 52.01 GB/s (test=workload, seed 1; 51.65 to 53.27 on seeds 1 to 10), open; workload in `doc/specification.rst`, section "Throughput"; trials in `runs/queue_depth.rst` | sign-off bench and goals checks |
 | non-dependent write's invalidate within 9 cycles | worst 8 cycles over 166 writes | test=bound |
 | coverage 90% of lines and branches | slice 100% / 100%, ordering engine 100% / 100%, top 99.79% / 99.73% | sign-off coverage check |
-| mutants 85% (control 70%) | slice 86.7% (control 100%), ordering engine 96.7% (95%), top 96.7% (95%; survivors 5 and 109, 109 since caught by a case in `runs/mutants.rst`); the slice's and ordering engine's runs drew their mutants before the cases of `runs/mutants.rst` that catch their new survivors | sign-off mutants check, `runs/mutants.rst` |
+| mutants 85% (control 70%) | slice 86.7% (control 100%), ordering engine 96.7% (95%), top 96.7% (100%; survivor 5); the slice's and ordering engine's runs drew their mutants before the cases of `runs/mutants.rst` that catch their new survivors | sign-off mutants check, `runs/mutants.rst` |
 | utilization 52% slice, 55% ordering engine | 52.1% and 54.3% routed | `make layout-report` |
 | die area goals (38,000 to 39,600; 10,600 to 11,050; 231,000 to 240,000 um2) | 38,831; 10,846; 238,133 | sign-off goals check |
 | channels at most 12 um | 11.92 um (centre), 6.58 and 6.64 um (spine) | `make layout-report` |
