@@ -1066,7 +1066,9 @@ the holding registers of the CSR handshake on both sides, and the APB side's
 two synchronizers of the ``clk`` side's state (section "Resets"). An APB
 access crosses into ``clk`` by a four-phase request and acknowledge with
 two-flop synchronizers, so an access takes seven ``apb_pclk`` cycles, the
-setup phase included (simulation).
+setup phase included, or eight when its setup phase follows the previous
+access at once, because the bridge takes a new access only once the previous
+one's acknowledge has fallen (simulation).
 
 Floorplan
 ---------
