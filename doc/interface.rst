@@ -593,7 +593,7 @@ it has taken out of its buffer.
      - block
      - 4
      - the read data has left for ``rc_cpl_``, or the acknowledgement has
-       been applied in its slice
+       left the response register for its slice
    * - ``mesh_snp_``
      - block
      - 4
@@ -772,9 +772,9 @@ Other meetings
 
    * - case
      - outcome
-   * - snoop response and acknowledgement in one cycle
-     - both are taken and applied in that cycle; they never name the same
-       row, because a write's memory request follows its last snoop response
+   * - snoop response and acknowledgement reaching a slice in one cycle
+     - both are applied in that cycle; they never name the same row, because
+       a write's memory request follows its last snoop response
    * - completions of different tags
      - order free
    * - read data and a write completion for ``rc_cpl_`` in one cycle
@@ -1190,7 +1190,7 @@ index from the slice's own register instead of the pins.
    * - ``rret_valid``, ``rret_tag``
      - in
      - 1, 7
-     - cycle after the port
+     - second cycle after the port
      - write acknowledgement for this slice's write
    * - ``mreq_valid``, ``mreq_ordered``, ``mreq_tag``, ``mreq_line``,
        ``mreq_write``, ``mreq_hint``, ``mreq_be``, ``mreq_data``

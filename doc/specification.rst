@@ -712,10 +712,10 @@ reproduced.
   request for a random pool line.
 * The figure counts the cycles from the 500th acceptance to the 3,500th.
 
-The sign-off bench runs seed 1 in Verilator. On the repaired RTL (section
-"Changes after freeze") seeds 1 to 10 measured 52.01, 52.77, 52.40, 53.27,
-52.38, 52.38, 52.60, 52.11, 52.53 and 51.65 GB/s, 52.41 on average, against
-the goal of 54.0.
+The sign-off bench runs seed 1 in Verilator. With the response register
+(section "Changes after freeze") seeds 1 to 10 measured 52.24, 52.77, 52.21,
+53.27, 52.38, 52.38, 52.60, 52.11, 52.53 and 51.98 GB/s, 52.45 on average,
+against the goal of 54.0.
 
 Queue entries
 ~~~~~~~~~~~~~
@@ -813,9 +813,14 @@ come back within four cycles. ``mesh_inv_`` carries about one
 message per eight requests for invalidates and one per eight for grants.
 
 A ``mesh_rsp_`` credit goes round in three cycles: the message is at the port
-in cycle n, the merge FIFO or the acknowledgement register holds it in cycle
-n+1, the credit pulse is on the pin in cycle n+2 and the mesh stop can send
-the next message in cycle n+3. Four credits therefore carry one message per
+in cycle n, the response register in the top holds it in cycle n+1, the credit
+pulse is on the pin in cycle n+2 and the mesh stop can send the next message
+in cycle n+3. The response register takes every message at the port with no
+logic on the way, and the tag lookup works on it in cycle n+1: an
+acknowledgement or a dropped message frees its credit there, an
+acknowledgement reaches its slice's ``rret_`` register in cycle n+2, and read
+data moves on in cycle n+1, into the ``rc_cpl_`` register when the merge FIFO
+is empty and read data wins the register, or else into the FIFO. Four credits therefore carry one message per
 cycle only while read data waits in the merge FIFO for less than one extra
 cycle on average, because a read's credit returns only when it moves to the
 ``rc_cpl_`` register. The response merge thus gives read data the
@@ -1644,7 +1649,7 @@ Changes after freeze
 
 Each change below was asked for by a report and is named in its commit. The
 testbench's runs and coverage pass on each. The merge's read priority and
-the repairs of the last five rows change port behaviour, as each row says;
+the last six rows change port behaviour, as each row says;
 the others leave every port's behaviour as it was, by the reasoning given.
 
 .. list-table::
@@ -1703,5 +1708,17 @@ the others leave every port's behaviour as it was, by the reasoning given.
    * - ``iocu_apb_bridge``
      - The ``clk`` side keeps alive low after its reset until the old
        request is gone, and the APB side checks alive once more before it
-       answers (section "Resets"). An access takes 7 ``apb_pclk`` cycles.
+       answers (section "Resets"). An access takes one ``apb_pclk`` cycle
+       more (section "Clocks and modes").
      - test=apb_reset: a write cut by ``rst_n`` took effect after the reset
+   * - ``iocu_steer``, ``iocu_merge``
+     - A response register takes every ``mesh_rsp_`` message at the port,
+       and the tag lookup works on it in the next cycle. Read data moves on
+       from it into the ``rc_cpl_`` register while the merge FIFO is empty,
+       so reads and every credit keep their timing; an acknowledgement
+       reaches its slice one cycle later, and so does the write's
+       completion (section "Slice ports and mesh channels").
+     - ``make flat-timing`` on the top of 1632843: ``mesh_rsp_header[1]``
+       into ``u_merge.fifo_write_ptr[0]`` missed setup by 6.9 ps at the slow
+       corner, and every path from the port into the lookup depended on
+       useful skew

@@ -3,7 +3,8 @@
 // cycle moves into the completion output register: read data first, then the
 // slices round robin, except that a write completion goes first once read
 // data has won three times in a row over it. Its credit returns as it leaves
-// its queue.
+// its queue. Read data comes from the steering's response register, and
+// while the read FIFO is empty it may move on from there at once.
 module iocu_merge
   import iocu_pkg::*;
 (
@@ -13,7 +14,8 @@ module iocu_merge
   input  logic                         active,
   input  logic                         test_enable,
 
-  // read data from the port: every read is written, a known one is kept
+  // read data from the response register: every read is written, a known
+  // one is kept
   input  logic                         read_write,
   input  logic                         read_push,
   input  logic [TAG_W-1:0]             read_tag,
@@ -44,6 +46,7 @@ module iocu_merge
   logic [2:0]                             fifo_write_ptr;
   logic [2:0]                             fifo_write_next;
   logic [2:0]                             fifo_read_ptr;
+  logic                                   fifo_empty;
 
   // completion queues, two entries per slice
   logic [SLICES-1:0][1:0][TAG_W-1:0]      queue_tag;
@@ -70,6 +73,8 @@ module iocu_merge
 
   // Read data is written at the free slot on arrival, and the slot is
   // taken only if the tag was known, so a dropped response is overwritten.
+  // A known read that arrives at an empty FIFO is its head at once, so that
+  // it can leave in its arrival cycle as it could from the FIFO.
   assign load = ~rc_cpl_valid | rc_cpl_ready;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
@@ -159,8 +164,10 @@ module iocu_merge
   end
 
   // source requests
+  assign fifo_empty = fifo_write_ptr == fifo_read_ptr;
+
   always_comb begin
-    request[0] = fifo_write_ptr != fifo_read_ptr;
+    request[0] = ~fifo_empty | read_push;
     for (int k = 0; k < SLICES; k++) begin
       request[k + 1] = queue_count[k] != '0;
     end
@@ -215,9 +222,9 @@ module iocu_merge
     end
   end
 
-  assign head_data = fifo_data[fifo_read_ptr[1:0]];
-  assign head_tag = fifo_tag[fifo_read_ptr[1:0]];
-  assign head_status = fifo_status[fifo_read_ptr[1:0]];
+  assign head_data = fifo_empty ? read_data : fifo_data[fifo_read_ptr[1:0]];
+  assign head_tag = fifo_empty ? read_tag : fifo_tag[fifo_read_ptr[1:0]];
+  assign head_status = fifo_empty ? read_status : fifo_status[fifo_read_ptr[1:0]];
 
   // Completions stop as soon as rc_active falls, because that fall
   // cancels every tag in flight.

@@ -1,10 +1,11 @@
 // Inbound steering of the mesh's snoop responses, fill requests and
 // responses. Each message is captured at the port and sent on by its slice
-// field (by line bits 1:0 for fills), and read data is captured in the
-// response merge's FIFO. A response is kept only if its tag has a memory
-// request outstanding since the last reset, and the rest are dropped with
-// their credit returned. Credits owed to the mesh are paid one pulse per
-// cycle, starting with the initial grant when active rises.
+// field (by line bits 1:0 for fills). A response is captured whole in the
+// response register, and in the next cycle its read data goes to the
+// response merge. A response is kept only if its tag has a memory request
+// outstanding since the last reset, and the rest are dropped with their
+// credit returned. Credits owed to the mesh are paid one pulse per cycle,
+// starting with the initial grant when active rises.
 module iocu_steer
   import iocu_pkg::*;
 (
@@ -40,7 +41,7 @@ module iocu_steer
   output logic [TAG_W-1:0]        rret_tag,
   input  logic [SLICES-1:0]       done_fill,
 
-  // read data to the response merge, at the port
+  // read data to the response merge, from the response register
   output logic                    read_write,
   output logic                    read_push,
   output logic [TAG_W-1:0]        read_tag,
@@ -52,6 +53,9 @@ module iocu_steer
   logic                   active_before;
   logic                   activate;
 
+  logic                   rsp_valid_q;
+  logic [11:0]            rsp_header_q;
+  logic [511:0]           rsp_data_q;
   logic                   rsp_slot_free;
   logic [TAG_W-1:0]       rsp_tag;
   logic [1:0]             rsp_slice;
@@ -105,26 +109,43 @@ module iocu_steer
     end
   end
 
-  // Responses are checked against the outstanding tags at the port. Read
-  // data goes straight into the merge FIFO, and acknowledgements go on to
-  // their slice in the next cycle.
-  assign rsp_tag = mesh_rsp_header[6:0];
-  assign rsp_slice = mesh_rsp_header[8:7];
-  assign rsp_known = active & mesh_rsp_valid & outstanding[rsp_tag];
-  assign rsp_ack = rsp_known & mesh_rsp_header[9];
+  // The response register takes every response at the port with no logic
+  // on the way, so no port path meets the 128-way tag lookup. Its header
+  // and data load in every cycle and count only with its valid bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= active & mesh_rsp_valid;
+    end
+  end
 
-  assign read_write = active & mesh_rsp_valid & ~mesh_rsp_header[9];
-  assign read_push = rsp_known & ~mesh_rsp_header[9];
+  always_ff @(posedge clk) begin
+    rsp_header_q <= mesh_rsp_header;
+    rsp_data_q <= mesh_rsp_data;
+  end
+
+  // A registered response is checked against the outstanding tags. Read
+  // data goes on to the merge, which sends it or keeps it in its FIFO, and
+  // acknowledgements go on to their slice in the next cycle.
+  assign rsp_tag = rsp_header_q[6:0];
+  assign rsp_slice = rsp_header_q[8:7];
+  assign rsp_known = active & rsp_valid_q & outstanding[rsp_tag];
+  assign rsp_ack = rsp_known & rsp_header_q[9];
+
+  assign read_write = active & rsp_valid_q & ~rsp_header_q[9];
+  assign read_push = rsp_known & ~rsp_header_q[9];
   assign read_tag = rsp_tag;
-  assign read_status = mesh_rsp_header[11:10];
-  assign read_data = mesh_rsp_data;
+  assign read_status = rsp_header_q[11:10];
+  assign read_data = rsp_data_q;
+
+  // acknowledgements and dropped responses free their slot at once
+  assign rsp_slot_free = active & rsp_valid_q & ~read_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_slot_free <= 1'b0;
       rret_valid <= '0;
     end else begin
-      rsp_slot_free <= active & mesh_rsp_valid & ~read_push;
       for (int k = 0; k < SLICES; k++) begin
         rret_valid[k] <= rsp_ack & (rsp_slice == k[1:0]);
       end
@@ -132,7 +153,7 @@ module iocu_steer
   end
 
   always_ff @(posedge clk) begin
-    if (mesh_rsp_valid) begin
+    if (rsp_valid_q) begin
       rret_tag <= rsp_tag;
     end
   end
@@ -144,7 +165,7 @@ module iocu_steer
       for (int t = 0; t < (1 << TAG_W); t++) begin
         if (issue_valid && issue_tag == t[TAG_W-1:0]) begin
           outstanding[t] <= 1'b1;
-        end else if (active && mesh_rsp_valid && rsp_tag == t[TAG_W-1:0]) begin
+        end else if (active && rsp_valid_q && rsp_tag == t[TAG_W-1:0]) begin
           // Clearing a tag that is not outstanding changes nothing, so the
           // clear does not wait for the 128-way lookup behind rsp_known.
           outstanding[t] <= 1'b0;
@@ -153,7 +174,6 @@ module iocu_steer
     end
   end
 
-  // acknowledgements and dropped responses free their slot at once
   always_comb begin
     rsp_returns = 3'(rsp_slot_free) + 3'(read_free);
     fill_returns = '0;
