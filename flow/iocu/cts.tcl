@@ -220,15 +220,13 @@ set_dont_touch [get_nets [concat clk_top $tap_nets latency_*]]
 
 # useful skew
 # Port paths into the top's own registers count from the mean clock arrival, and some capture
-# registers sit early in the top's tree. On the outlines of the utilization targets three kinds
-# still miss or keep under 25 ps without a later clock (runs/outlines_at_targets.rst): the
-# stations' skid gates, whose enables decode link inputs (about +25 ps without), the merge's
-# write pointer, which a read response loads (about -50 ps), and the mesh response decode into
-# u_steer (-29.6 ps, its clock about 70 ps before the mean). The stations' output gates keep
-# their one buffer: their registers meet by 57 ps without it, but the gate's own enable check,
-# which decodes link_e2w_in_valid, missed by 4.5 ps in sign-off when it went. Each leaf net gets
-# buffers of about 25 ps each at the slow corner, and the registers behind them launch with 80 ps
-# or more to spare.
+# registers sit early in the top's tree. The stations' skid gates, whose enables decode link
+# inputs, meet by about 25 ps without a later clock (runs/outlines_at_targets.rst). The stations'
+# output gates keep their one buffer: their registers meet by 57 ps without it, but the gate's own
+# enable check, which decodes link_e2w_in_valid, missed by 4.5 ps in sign-off when it went. Each
+# leaf net gets buffers of about 25 ps each at the slow corner, and the registers behind them
+# launch with 80 ps or more to spare. A mesh response ends at the response register in
+# u_steer with no logic on the way, so no register behind it needs a later clock.
 set skew_cell BUFx2_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
 set skew_groups {}
 foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK}] {
@@ -237,18 +235,9 @@ foreach gate [get_pins {u_station_*.u_skid_gate.u_icg/CLK}] {
 foreach gate [get_pins {u_station_*.u_out_gate.u_icg/CLK}] {
   lappend skew_groups [list $gate 1]
 }
-lappend skew_groups [list [get_pins u_merge.fifo_write_ptr*/CLK] 3]
-set steer_nets {}
-foreach pin [get_pins {u_steer.rret_valid*/CLK u_steer.rsp_slot_free*/CLK}] {
-  dict lappend steer_nets [get_full_name [get_nets -of_objects $pin]] $pin
-}
-dict for {net pins} $steer_nets {
-  lappend skew_groups [list $pins 2]
-}
 # A group whose registers take port paths gets no buffer that would put its clock more than
-# port_skew_limit after the port registers' mean arrival. In the release build of 59f41bd the
-# merge's write pointer came out 63.0 ps after that mean with three buffers, over sign-off's
-# 58.8 ps. A buffer over the limit is taken out again.
+# port_skew_limit after the port registers' mean arrival, since sign-off allows 58.8 ps. A
+# buffer over the limit is taken out again.
 proc port_register_mean {} {
   set registers {}
   set inputs {}
