@@ -754,3 +754,73 @@ only by the random traffic of the coherence run, and no hand-made copy of
 it failed. Parked-write replay still lacks a directed case. The other
 survivors (top 5, slice 7 and 19, ordering engine 2) stand as recorded
 above.
+
+Top on c104c18
+--------------
+
+The top's mutants check (``signoff run signoff/iocu.toml --only mutants``)
+on commit c104c18 caught every mutant of its draw but 5 and 17. Mutant 5
+stands as recorded above. Mutant 17 holds bit 19 of ``in_region`` at 0 in
+``u_order.u_bypass_newest``, the search for the newest older bypass entry
+that a new request must wait for. The search then skips a match in slot 19
+and names the next lower match, and a request that waits on the wrong,
+older entry can go as soon as that entry settles. A search that finds slot
+19 alone still falls back to the highest slot and gives the right answer,
+so the mutant shows only when slot 19 and a lower slot both match. No case
+had two bypass matches below a new request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - run and case
+   * - 17
+     - the newest-match search of the bypass queue skips slot 19 when it
+       lies below the tail
+     - ordering, "newest of two bypass matches in every slot": a relaxed
+       read, a relaxed write to a shared line and a second relaxed read of
+       the line take three adjacent bypass slots, so the second read must
+       point at the write. The write's slot steps through all 36 slots. The
+       mutant points the read in slot 20 at the read in slot 18, and it
+       reaches memory while the write waits for its snoop response.
+
+The case was seen to fail on a copy of the RTL that masks bit 19 in
+``u_bypass_newest`` only, in both simulators, and to pass on the RTL. From
+the sign-off command's simulator:
+
+.. code-block:: text
+
+   TB ERROR cycle 18337: case "newest of two bypass matches in every slot": relaxed write id 2217 tag 14 line 28c33210a2a reached memory in cycle 18309, not before relaxed read id 2218 tag 73 line 28c33210a2a in cycle 18262
+   TB ERROR cycle 18337: case "newest of two bypass matches in every slot": relaxed read id 2218 tag 73 line 28c33210a2a returned other than the new data
+
+In the four-state simulator the random mix at the start of the ordering run
+also trips the model's same-line check on this copy, but its traffic is
+drawn differently in the sign-off command's simulator and misses the
+mutant there, which is why 17 survived.
+
+``signoff run signoff/iocu.toml --only bench -j 4`` passes 16 of 16 items,
+and the twelve runs also pass in the four-state simulator. The case adds
+six microseconds of simulated time to the ordering run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated after
+     - wall time before
+     - wall time after
+   * - ``test=ordering``
+     - 21 us
+     - 27 us
+     - 2.0 s
+     - 2.6 s
+   * - all twelve runs
+     -
+     -
+     - 16.1 s
+     - 16.9 s
+
+Not run: the top's mutants check with the case, so 17 is shown caught only
+on the hand-made copy.

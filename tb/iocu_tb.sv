@@ -977,6 +977,7 @@ module iocu_tb;
     held_head(1);
     newest_order_match();
     bypass_line_pointers();
+    bypass_newest_pair();
     bypass_wrap_dependency();
     list_lines_wide();
     full_ordered_list();
@@ -1143,6 +1144,43 @@ module iocu_tb;
       drain($sformatf("bypass line pointer slot %0d", slot));
       expect_before(base, base + 3);
       expect_read_data(base + 3, model.read_line(x), "new");
+    end
+    case_end();
+    u_mesh.snoop_delay = 12;
+  endtask
+
+  // A relaxed read of a line follows a relaxed read and a shared relaxed
+  // write of the same line in the two bypass slots just below it, so its
+  // line pointer must take the write, the newer of two matches. The older
+  // read is still in flight at the allocation. A pointer to it instead lets
+  // the new read reach memory while the write waits for its snoop response.
+  // The write's slot steps by three with a shift of one after each pass, as
+  // in the order-queue case, so that every slot is the newer match once.
+  task automatic bypass_newest_pair();
+    logic [41:0] x;
+    int base;
+    int slot;
+    u_mesh.snoop_delay = 40;
+    u_mesh.snoop_extra_max = 0;
+    case_begin("newest of two bypass matches in every slot");
+    for (int round = 0; round < QUEUE_DEPTH; round++) begin
+      slot = (3 * round + round / 12) % QUEUE_DEPTH;
+      pad_to_slot(1'b1, (slot + QUEUE_DEPTH - 1) % QUEUE_DEPTH);
+      x = wide_line(round % 4, 120 + round);
+      share(x, (round + 3) % CLUSTERS);
+      base = model.next_id;
+      send(1'b0, 1'b1, x, round % 8, 0);
+      send(1'b1, 1'b1, x, (round + 1) % 8, 2);
+      send(1'b0, 1'b1, x, (round + 2) % 8, 0);
+      drain($sformatf("newest bypass match slot %0d", slot));
+
+      if (request(base) == null || request(base + 2) == null || !request(base).mem_done
+          || request(base).mem_cycle <= request(base + 2).accept_cycle)
+        case_fail($sformatf("%s reached memory before %s was accepted, so slot %0d was not checked",
+                            describe(base), describe(base + 2), slot));
+      expect_before(base, base + 1);
+      expect_before(base + 1, base + 2);
+      expect_read_data(base + 2, model.read_line(x), "new");
     end
     case_end();
     u_mesh.snoop_delay = 12;
