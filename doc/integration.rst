@@ -9,18 +9,18 @@ only the top's outline, its edge pins and its M9 power straps. These notes
 give what the team that places the block needs, and the budgets and margins
 between the levels inside it.
 
-The layout figures (outline, pins, H-tree, scan chains, the top's drop,
-the links and the placed distances of the budgets) are read from the
-release build of 59f41bd, from the files of its layout stages under
-``build/``. In the same build folder the top alone was then laid out again
-on 1632843 from the tree stage on, with the partitions of 59f41bd, and the
-tap spread, inter-partition timing and memory estimate figures come from
-that top's own checks (``make clock-report``, ``make flat-timing`` and
-``make memory-timing``). The sign-off verdicts are those of ``make
-signoff`` on a clean clone of 59f41bd (runs/signoff_release.rst). Each
-table names the build and the file that its figures were read from. Ports
-and their meaning are given in the interface document, and the reasons
-behind the floorplan in the specification.
+The figures are read from the release build of c104c18. The layout
+figures (outline, pins, H-tree, scan chains, the top's drop, the links and
+the placed distances of the budgets) come from the files of its layout
+stages under ``build/``, and the tap spread, inter-partition timing and
+memory estimate figures from the top's own checks (``make clock-report``,
+``make flat-timing``, ``make memory-timing`` and ``make layout-report``).
+The partitions of c104c18 are laid out as those of 59f41bd, since neither
+their RTL nor their flow changed. The sign-off verdicts are those of ``make
+signoff`` on a clean clone of c104c18 (runs/signoff_release.rst). Each
+table names the file that its figures were read from. Ports and their
+meaning are given in the interface document, and the reasons behind the
+floorplan in the specification.
 
 Outline and pins
 ----------------
@@ -29,7 +29,7 @@ The die is a 2:1 rectangle of 690.12 x 345.06 um (238,133 um2). The slices
 sit in its four quadrants, with their outer edges on the die's north and
 south edges, and the spine between them holds the top's logic. ``u_order``
 stands at the east end of the spine with its pins facing west. The
-partitions stand at these places in the release build of 59f41bd, as
+partitions stand at these places in the release build of c104c18, as
 ``build/iocu/floorplan.log`` reports them and ``final.def`` keeps them:
 
 .. list-table::
@@ -72,7 +72,7 @@ wide buses run straight to the spine centre. North and south pins are on M7,
 west and east pins on M6. Every pin is 0.032 um wide and 0.4 um deep. The
 buses of the ``rc_`` and ``mesh_`` ports take every third M7 track (0.192
 um pitch), and the other pins are 0.128 um apart. The table gives the pin
-positions along each edge (pin centres) in the release build of 59f41bd,
+positions along each edge (pin centres) in the release build of c104c18,
 read from the PINS section of ``build/iocu/final.def``:
 
 .. list-table::
@@ -165,7 +165,7 @@ channel to the spine centre and splits east and west. Each arm buffer drives
 three taps over wires of equal length: the west arm the leaves of
 ``u_slice0`` and ``u_slice2`` and the root of the top's own tree, and the
 east arm the leaves of ``u_slice1`` and ``u_slice3`` and ``u_order``'s clock
-pin. In the release build of 59f41bd the west arm stands at x 228.07 um and
+pin. In the release build of c104c18 the west arm stands at x 228.07 um and
 the east arm at x 462.01 um, both at y 172.53 um, with 108.3 to 108.9 um of
 wire to each tap (``build/iocu/floorplan.log`` and
 ``floorplan.htree.tcl``). A slice's clock pin is at the middle of its
@@ -180,13 +180,13 @@ at most 600 ps and skew across the block at most 100 ps.
 Tap spread
 ~~~~~~~~~~
 
-The release build (partitions of 59f41bd, the top laid out again on
-1632843), ``make clock-report`` (``build/iocu/checks/clock_report_slow.rpt``
-and ``clock_report_fast.rpt``), propagated clocks with every level's
-parasitics and no derates. Arrival is at the tap buffer's input. The report
-gives the range of clock arrivals over the registers behind each tap,
-memory clock pins included, so insertion is the latest of them and skew the
-difference between the latest and the earliest.
+The release build of c104c18, ``make clock-report``
+(``build/iocu/checks/clock_report_slow.rpt`` and ``clock_report_fast.rpt``),
+propagated clocks with every level's parasitics and no derates. Arrival is
+at the tap buffer's input. The report gives the range of clock arrivals over
+the registers behind each tap, memory clock pins included, so insertion is
+the latest of them and skew the difference between the latest and the
+earliest.
 
 .. list-table::
    :header-rows: 1
@@ -201,72 +201,72 @@ difference between the latest and the earliest.
      - skew, fast (ps)
    * - ``u_slice0``
      - 18,631
-     - 177.0
-     - 546.8
+     - 180.9
+     - 550.1
      - 49.7
-     - 120.7
-     - 342.9
+     - 123.0
+     - 344.9
      - 23.3
    * - ``u_slice1``
      - 18,631
-     - 170.2
-     - 539.7
+     - 175.0
+     - 544.4
      - 49.6
-     - 117.4
-     - 339.8
+     - 120.6
+     - 343.0
      - 23.3
    * - ``u_slice2``
      - 18,631
-     - 176.7
-     - 546.4
-     - 49.7
-     - 120.4
-     - 342.5
+     - 181.0
+     - 550.3
+     - 49.6
+     - 123.1
+     - 345.0
      - 23.3
    * - ``u_slice3``
      - 18,631
-     - 170.1
-     - 539.5
+     - 174.9
+     - 544.2
      - 49.7
-     - 117.3
-     - 339.6
+     - 120.4
+     - 342.8
      - 23.3
    * - ``u_order``
      - 5,992
-     - 170.3
-     - 545.8
+     - 175.0
+     - 550.3
      - 55.6
-     - 117.5
-     - 346.8
-     - 35.4
+     - 120.6
+     - 349.9
+     - 35.5
    * - top
-     - 13,910
-     - 172.4
-     - 543.1
-     - 77.4
-     - 116.0
-     - 333.9
-     - 39.6
+     - 14,434
+     - 177.5
+     - 548.1
+     - 59.2
+     - 119.5
+     - 347.7
+     - 41.1
    * - whole block
-     - 94,426
-     - spread 6.9
-     - 546.8
-     - 81.0
-     - spread 4.7
-     - 346.8
-     - 52.5
+     - 94,950
+     - spread 6.1
+     - 550.3
+     - 61.5
+     - spread 3.7
+     - 349.9
+     - 43.3
 
-The latest clock pins are those of memories, ``u_slice0``'s buffer memory
-(``u_slice0/u_buffer.u_low.u_macro/clk``) at the slow corner and
+The latest clock pins are those of memories, ``u_slice2``'s buffer memory
+(``u_slice2/u_buffer.u_low.u_macro/clk``) at the slow corner and
 ``u_order``'s header memory (``u_order/u_header_ram.u_macro/rclk``) at the
-fast corner. The earliest register at both corners is in the top's reset
-pipeline (``u_reset.order_pipe[1]``, 465.7 ps slow and 294.3 ps fast). The
-slice taps of the west arm arrive about 6.7 ps later than those of the east
-arm at the slow corner and 3.2 ps later at the fast corner. The top's own
-tap, also on the west arm, lies between the two at the slow corner and is
-the earliest tap at the fast corner. The ``apb_pclk`` tree reaches its 88
-registers at 106.9 to 108.4 ps (slow) and 62.3 to 63.7 ps (fast). Every
-figure is within the budgets above.
+fast corner. The earliest register at both corners is in the top's north
+arbiter (``u_north.ret_tag[3]``, 488.9 ps slow and 306.6 ps fast). The
+slice taps of the west arm arrive 5.9 to 6.1 ps later than those of the
+east arm at the slow corner and 2.4 to 2.7 ps later at the fast corner. The
+top's own tap, also on the west arm, lies between the two at the slow
+corner and is the earliest tap at the fast corner. The ``apb_pclk`` tree
+reaches its 88 registers at 118.9 to 120.3 ps (slow) and 68.3 to 69.5 ps
+(fast). Every figure is within the budgets above.
 
 Resets
 ------
@@ -332,11 +332,11 @@ a partition goes from its last flop to ``scan_out`` without a latch. Every
 chain passes its input unchanged. The scan flops have only an inverting
 output, so a chain with an odd number of its own flops ends on an inverter.
 In the release build every chain of the top has an even number of its own
-flops (chain 4 has 1,630) and none needs one. The partitions' own chains
+flops (chain 4 has 1,892) and none needs one. The partitions' own chains
 carry their inverters inside. The two-flop synchronizers are left out of
 the chains.
 
-The release build of 59f41bd, read from ``build/iocu/scan_chains.txt`` and
+The release build of c104c18, read from ``build/iocu/scan_chains.txt`` and
 each partition's ``scan_chains.txt``:
 
 .. list-table::
@@ -375,8 +375,8 @@ each partition's ``scan_chains.txt``:
      - ``u_slice1``
    * - 4
      - ``clk``
-     - 12,276
-     - 1,630 top flops, ``u_order`` chains 2, 1, 0, 3, ``u_slice3`` chain 0
+     - 12,538
+     - 1,892 top flops, ``u_order`` chains 2, 1, 0, 3, ``u_slice3`` chain 0
      - 5
      - ``u_slice3``
    * - 5
@@ -387,7 +387,7 @@ each partition's ``scan_chains.txt``:
      - ``u_slice3``
    * - 6
      - ``clk``
-     - 12,276
+     - 12,538
      - top flops
      - 0
      - top
@@ -400,7 +400,7 @@ each partition's ``scan_chains.txt``:
 
 The slice's chains are 4,656, 4,656, 4,656 and 4,657 flops long, against
 4,623 to 4,624 in the trial build of f06e815, and the ordering engine's
-1,497, 1,497, 1,498 and 1,498 as before. The top's own flops number 13,988.
+1,497, 1,497, 1,498 and 1,498 as before. The top's own flops number 14,512.
 There are 20 lockup latches in all. A full load takes 13,969 shift cycles,
 139.69 us at 10 ns.
 
@@ -414,7 +414,7 @@ nets 5.4 um apart (VDD from x 7.6 um, VSS from x 2.2 um). Two more straps,
 VDD from x 4.50 um and VSS from x 685.38 um, are cut where they would cross
 the spine, the VDD strap from y 127.4 to 223.6 um and the VSS strap from
 y 122.0 to 218.2 um. These places are read from the VDD and VSS pins of ``build/iocu/final.def``
-in the release build of 59f41bd. The grid below them is built as follows.
+in the release build of c104c18. The grid below them is built as follows.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ the M9 straps within what the chip's budget allows on top of these 3%.
 The top's analysis assumes bumps in a 40 um array of 16 um bumps with the
 rails alternating, and counts each SRAM at 3 mW.
 
-The release build of 59f41bd, drop analysis of the top in its placement
+The release build of c104c18, drop analysis of the top in its placement
 stage (``build/iocu/place.log``), 0.63 V supply, with the partitions counted
 at estimated powers of 40 mW per slice and 30 mW for the ordering engine:
 
@@ -458,8 +458,8 @@ at estimated powers of 40 mW per slice and 30 mW for the ordering engine:
      - limit
    * - top grid
      - 0.201 (whole block)
-     - 1.21% (7.61 mV)
-     - 1.18% (7.42 mV)
+     - 1.14% (7.16 mV)
+     - 1.19% (7.47 mV)
      - 2%
    * - each partition
      - not reported by the release build
@@ -519,7 +519,7 @@ running through a reset of the rest of the block.
 
 Each link runs on consecutive free M6 tracks along one side of the spine,
 between the M8 straps, with repeaters in fenced columns. The release build
-of 59f41bd, read from ``build/iocu/floorplan.log`` and the REGIONS and PINS
+of c104c18, read from ``build/iocu/floorplan.log`` and the REGIONS and PINS
 of ``final.def``:
 
 .. list-table::
@@ -649,7 +649,7 @@ or partition pins. For the scan inputs it is the lockup latch in front of
 ``scan_in``, and for ``scan_out`` the next lockup latch, or the end gate
 before the ``scan_out`` port where a chain ends. ``scan_en`` and
 ``scan_mode`` come through buffer trees from the south edge and are left
-out. The figures are read from the release build of 59f41bd, from the
+out. The figures are read from the release build of c104c18, from the
 components, nets and pins of ``build/iocu/final.def`` with the pin places of
 the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
 ``build/iocu_order/iocu_order.lef``).
@@ -674,7 +674,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - top 490, slice 490
      - inbound register
-     - 133, 295, 203, 316
+     - 137, 262, 216, 297
    * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
        ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
        ``disp_be``
@@ -701,7 +701,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - steering registers
-     - 155, 124, 74, 38
+     - 149, 121, 106, 84
    * - ``mreq_valid``, ``mreq_ordered``, ``mreq_tag``, ``mreq_line``,
        ``mreq_write``, ``mreq_hint``, ``mreq_be``, ``mreq_data``,
        ``mreq_ord_ready``, ``inv_valid``, ``inv_kind``, ``inv_mask``,
@@ -712,7 +712,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - north arbiter
-     - 225, 395, 273, 356
+     - 299, 408, 322, 433
    * - ``mreq_taken``, ``mreq_release``, ``inv_taken``, ``inv_credit``
      - in
      - 650 / 10
@@ -720,7 +720,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - north arbiter
-     - 191, 221, 225, 258
+     - 166, 235, 205, 184
    * - ``done_line``, ``done_line_domain``, ``done_cpl_valid``,
        ``done_cpl_tag``, ``done_fill``
      - out
@@ -729,7 +729,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - 451 each
      - merge, scoring, credit counters
-     - 108, 124, 138, 191
+     - 98, 81, 132, 124
    * - ``done_cpl_credit``
      - in
      - 650 / 10
@@ -737,7 +737,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - response merge
-     - 29, 31, 105, 78
+     - 47, 27, 71, 53
    * - ``cfg_inject_valid``, ``cfg_inject_way``, ``cfg_inject_double``,
        ``cfg_flush_valid``, ``cfg_flush_set``
      - in
@@ -746,7 +746,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - 451 each
      - CSRs
-     - 101, 159, 152, 192
+     - 128, 179, 156, 199
    * - ``evt_lookup``, ``evt_lookup_domain``, ``evt_lookup_miss``,
        ``evt_corrected``, ``evt_uncorrectable``, ``evt_init_done``
      - out
@@ -755,7 +755,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - 451 each
      - CSRs and scoring
-     - 189, 242, 210, 248
+     - 179, 232, 203, 247
    * - ``rst_n``
      - in
      - 530 / 10
@@ -763,7 +763,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 250, 125
      - top 300, slice 611
      - reset pipeline
-     - 34, 42, 61, 35
+     - 46, 57, 77, 31
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - 650 / 10
@@ -771,7 +771,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - lockup latch, scan ports
-     - 30, 35, 179, 214
+     - 33, 66, 180, 132
    * - ``scan_out``
      - out
      - 650 / 0
@@ -779,7 +779,7 @@ the partitions' abstracts (``build/iocu_slice/iocu_slice.lef`` and
      - 120, 60
      - 490 each
      - next lockup latch
-     - 388, 113, 135, 217
+     - 393, 60, 139, 137
 
 Ordering engine
 ~~~~~~~~~~~~~~~
@@ -808,7 +808,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - inbound register
-     - 390
+     - 374
    * - ``disp_valid``, ``disp_tag``, ``disp_line``, ``disp_write``,
        ``disp_ordered``, ``disp_mode``, ``disp_domain``, ``disp_stamp``,
        ``disp_be``
@@ -834,7 +834,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - north arbiter
-     - 194
+     - 198
    * - ``done_order_free``, ``done_bypass_free``
      - out
      - 650 / 0
@@ -842,7 +842,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - credit counters
-     - 299
+     - 293
    * - ``rst_n``
      - in
      - 530 / 10
@@ -850,7 +850,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 250, 125
      - top 300, engine 611
      - reset pipeline
-     - 48
+     - 34
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - in
      - 650 / 10
@@ -858,7 +858,7 @@ the dispatch bus it is given to the farthest slice, ``u_slice0``.
      - 120, 60
      - 490 each
      - lockup latch, scan ports
-     - 165
+     - 183
    * - ``scan_out``
      - out
      - 650 / 0
@@ -872,22 +872,22 @@ The assumed distances are those that the constraints give, and on the
 release build's outlines several crossings are longer. The dispatch bus runs
 573 um from ``u_order`` to ``u_slice0`` and 560 um to ``u_slice2`` against
 the 160 um assumed, and ``disp_hold`` runs 496 um against the same 160 um.
-The engine's requests,
-retirements and freed entries travel 194 to 390 um against 120 um, and its
-first lockup latch stands 165 um from its ``scan_in``. Among the slice's
-groups of 120 um, the write data (up to 316 um), the buses to and from the
-north arbiter (395 and 258 um), the snoop and fill group of ``u_slice0`` and
-``u_slice1`` (155 and 124 um) and the scan hops (up to 388 um) are longer
-too. The event outputs of ``u_slice3`` use 248 um of the 250 um assumed,
-and the other groups of 250 um stay within it.
+The engine's requests, retirements and freed entries travel 198 to 374 um
+against 120 um, and its first lockup latch stands 183 um from its
+``scan_in``. Among the slice's groups of 120 um, the write data (up to
+297 um), the buses to and from the north arbiter (433 and 235 um), the
+snoop and fill group of ``u_slice0`` and ``u_slice1`` (149 and 121 um) and
+the scan hops (up to 393 um) are longer too. The event outputs of
+``u_slice3`` use 247 um of the 250 um assumed, and the other groups of
+250 um stay within it.
 
-On the top of 1632843 the dispatch bus still meets setup in flat timing at
-the slow corner, +6.5 ps from ``u_order`` to ``u_slice0`` and +43.1 ps to
-``u_slice2``. The path to ``u_slice0`` ends at the address of its
-directory, and the memory estimate of section "Inter-partition timing"
-misses on it. The groups of 250 um leave 14 ps of the crossing unassigned,
-because their two shares of 451 ps, the wire and the reserve add up to
-1,127 ps.
+In flat timing at the slow corner the dispatch bus meets setup by +10.8 ps
+from ``u_order`` to ``u_slice0`` and +15.4 ps to ``u_slice2``. Its worst
+path into a directory address, in ``u_slice0``, meets by +11.3 ps with the
+memories' own delays, and the memory estimate of section "Inter-partition
+timing" misses on the directories of both slices. The groups of 250 um leave
+14 ps of the crossing unassigned, because their two shares of 451 ps, the
+wire and the reserve add up to 1,127 ps.
 
 Inter-partition timing
 ----------------------
@@ -895,10 +895,10 @@ Inter-partition timing
 Hold must be met at the fast corner under 5% OCV on every path between
 partitions and between a partition and the top. The table gives the worst
 setup slack of each pair at the slow corner and its worst hold slack at the
-fast corner, in the functional mode, on the release build (partitions of
-59f41bd, the top laid out again on 1632843). The figures are from ``make
-flat-timing`` with the parasitics of every level, propagated clocks and the
-constraints' derates (``build/iocu/checks/flat_timing_func_slow.rpt`` and
+fast corner, in the functional mode, on the release build of c104c18. The
+figures are from ``make flat-timing`` with the parasitics of every level,
+propagated clocks and the constraints' derates
+(``build/iocu/checks/flat_timing_func_slow.rpt`` and
 ``flat_timing_func_fast.rpt``). The slices have no path between each other,
 so the twelve slice-to-slice pairs are left out. The last column counts the
 hold buffers (``HB*`` cells) on the worst hold path of the pair, as the
@@ -914,111 +914,117 @@ report lists them.
      - hold buffers on the path
    * - ``u_slice0``
      - ``u_order``
-     - 219.4
-     - 350.1
-     - 0
+     - 159.4
+     - 370.2
+     - 1
    * - ``u_slice1``
      - ``u_order``
-     - 743.0
-     - 94.9
+     - 740.0
+     - 96.3
      - 0
    * - ``u_slice2``
      - ``u_order``
-     - 278.2
-     - 319.9
+     - 256.6
+     - 329.8
      - 0
    * - ``u_slice3``
      - ``u_order``
-     - 741.4
-     - 95.1
+     - 742.9
+     - 94.5
      - 0
    * - ``u_order``
      - ``u_slice0``
-     - 6.5
-     - 237.5
+     - 10.8
+     - 257.8
      - 0
    * - ``u_order``
      - ``u_slice1``
-     - 366.9
-     - 99.4
+     - 382.0
+     - 100.0
      - 0
    * - ``u_order``
      - ``u_slice2``
-     - 43.1
-     - 248.0
+     - 15.4
+     - 261.5
      - 0
    * - ``u_order``
      - ``u_slice3``
-     - 431.1
-     - 82.2
+     - 390.1
+     - 75.6
      - 0
    * - ``u_slice0``
      - top
-     - 153.2
-     - 54.9
+     - 84.6
+     - 53.2
      - 0
    * - ``u_slice1``
      - top
-     - 84.6
-     - 36.7
+     - 99.5
+     - 34.0
      - 0
    * - ``u_slice2``
      - top
-     - 143.7
-     - 48.3
+     - 85.2
+     - 44.1
      - 0
    * - ``u_slice3``
      - top
-     - 10.1
-     - 49.0
+     - 19.9
+     - 56.2
      - 0
    * - ``u_order``
      - top
-     - 542.2
-     - 176.8
+     - 482.4
+     - 162.5
      - 0
    * - top
      - ``u_slice0``
-     - 335.7
-     - 56.6
+     - 372.5
+     - 59.2
      - 0
    * - top
      - ``u_slice1``
-     - 274.5
-     - 54.5
+     - 238.9
+     - 54.8
      - 0
    * - top
      - ``u_slice2``
-     - 360.6
-     - 45.2
+     - 366.2
+     - 56.9
      - 0
    * - top
      - ``u_slice3``
-     - 165.4
-     - 42.2
+     - 212.4
+     - 51.7
      - 0
    * - top
      - ``u_order``
-     - 138.1
-     - 60.7
+     - 258.2
+     - 68.6
      - 0
 
-Over all paths of the same run, the worst setup is -6.9 ps at the slow
-corner (``mesh_rsp_header[1]`` into ``u_merge.fifo_write_ptr[0]``), and the
-worst hold is +6.4 ps at the fast corner, inside ``u_slice3`` (from
-``u_enables.g_row[7].stored[35]`` into the scan input of
-``u_enables.g_row[23].stored[35]``). Hold buffers take 5.91% of the top's
-logic cell area (10,318 buffers) against the 10% limit (``make
-layout-report`` on the same build).
+The worst hold path of ``u_slice0`` to ``u_order`` (``disp_hold`` into
+``u_order/hold_seen[0]``) passes through one hold buffer,
+``load_slew41897``, which is an ``HB1xp67`` cell despite its name.
+
+Flat timing passes at both corners in both modes. Over all paths in the
+functional mode, the worst setup is 0.0 ps at both corners, from
+``scan_in[1]`` into the lockup latch ``scan_lockup_1_1``, which borrows the
+time it needs while transparent. The worst hold is +13.2 ps at the slow
+corner and +3.2 ps at the fast corner, both from ``mesh_rsp_data[231]``
+into the response register (``u_steer.rsp_data_q[231]``). Hold buffers take
+5.89% of the top's logic cell area (10,569 buffers) against the 10% limit
+(``make layout-report`` on the same build).
 
 In shift mode every scan pin is timed against its own chain's clock,
 ``scan_in[7]`` and ``scan_out[7]`` against ``apb_pclk`` and the others
 against ``clk`` (``flat_timing_shift_slow.rpt`` and
-``flat_timing_shift_fast.rpt``). The scan pins' worst setup is +618.3 ps at
-the slow corner (``scan_in[5]``) and their worst hold +15.2 ps at the fast
-corner (``scan_in[1]``). ``scan_in[7]`` and ``scan_out[7]`` hold by +47.1 and
-+103.4 ps. The pairs hold as in the functional mode, except ``u_order`` to
-top at +58.0 ps, into the lockup latch ``scan_lockup_4_4``.
+``flat_timing_shift_fast.rpt``). The scan pins' worst setup is +718.9 ps at
+the slow corner (``scan_in[5]``) and their worst hold +5.7 ps at the fast
+corner (``scan_in[2]``). ``scan_in[7]`` and ``scan_out[7]`` hold by +32.7 and
++90.4 ps. The pairs hold as in the functional mode, except ``u_slice3`` to
+top at +52.6 ps, into the lockup latch ``scan_lockup_5_2``, and ``u_order``
+to top at +41.1 ps, into ``scan_lockup_4_4``.
 
 Figures of paths that start or end at an SRAM are estimates, because the
 kit's memory views (``fakeram_256x64``, ``fakeram7_64x256`` and
@@ -1039,40 +1045,33 @@ estimates (``memory_timing_slow.rpt`` and ``memory_timing_fast.rpt``):
      - ``u_order/u_header_ram`` (``rdata_out[54]``) into
        ``u_order/bypass_settled[32]``
    * - setup to a memory, slow
-     - -18.1
-     - ``u_order/disp_line[7]`` into the address of ``u_slice0``'s directory
-       (``u_directory.g_way[0]``, ``addr_in[5]``)
+     - -13.2
+     - ``u_order/disp_line[6]`` into the address of ``u_slice0``'s directory
+       (``u_directory.g_way[0]``, ``addr_in[4]``)
    * - hold to a memory, fast
      - +12.6
      - ``u_slice1/u_control.update_set[4]`` into the address of
        ``u_slice1``'s directory (``addr_in[4]``)
    * - hold from a memory, fast
      - +129.3
-     - ``u_slice2/u_buffer.u_high`` into ``u_slice2/u_requests.mreq_data``
+     - ``u_slice1/u_buffer.u_high`` into ``u_slice1/u_requests.mreq_data``
 
 The pairs from ``u_order`` into the slices include paths into the
-directories' addresses, and the estimate puts their setup at -18.1, 342.3,
-18.5 and 406.6 ps for ``u_slice0`` to ``u_slice3``. Every other pair keeps
+directories' addresses, and the estimate puts their setup at -13.2, 357.5,
+-9.1 and 365.5 ps for ``u_slice0`` to ``u_slice3``. Every other pair keeps
 its figures in the estimate.
 
 Known limitations and open items
 --------------------------------
 
-The release build (``make signoff`` on a clean clone of 59f41bd) gives
-SIGNOFF PASS for the slice and the ordering engine, and SIGNOFF FAIL for the
-top. The top fails on clocks, because ``port_skew/func/SS/clk`` is 63.0 ps
-against 58.8 ps at ``u_merge.fifo_write_ptr`` (3 of 5,346 port registers
-over), and is open on goals (throughput 52.01 GB/s against 54.0). Commit
-1632843 stops the top's useful skew 50 ps after the port registers' mean,
-and the top alone was laid out again on it in the same build folder from
-the tree stage on. Its clock, scan, X and layout checks pass, and flat
-timing and the memory estimate miss (rows below). A whole sign-off run of
-that top says SIGNOFF OPEN: 28 checks pass, port skew among them (43.1 ps),
-and only the throughput goal is open.
+The release build (``make signoff`` on a clean clone of c104c18) gives
+SIGNOFF PASS for the slice and the ordering engine, and SIGNOFF OPEN for the
+top: 28 checks pass, port skew among them (43.1 ps), and only the throughput
+goal is open. The top's clock, scan, X, layout and flat-timing checks pass,
+and the memory estimate misses (rows below).
 
 The release has not been made. ``signoff run --release`` has not been run
-on any level, the handoff still holds the top's views of 59f41bd rather than
-those of 1632843, and the v1.0 tag has not been set.
+on any level, and the v1.0 tag has not been set.
 
 These rows of signoff/pending are open:
 
@@ -1083,27 +1082,19 @@ These rows of signoff/pending are open:
    * - row
      - reason
    * - ``iocu:goals``
-     - The workload throughput (``bench_throughput_gbytes_per_s``) is 52.01
-       GB/s against 54.0 on seed 1, and seeds 1 to 10 give 51.65 to 53.27.
-       A wider release path, read data first in the merge, a deeper order
-       queue (44 and 48 entries) and three credits per slice request buffer
-       each missed (runs/queue_depth.rst). The limit is the mesh request
+     - The workload throughput (``bench_throughput_gbytes_per_s``) is 52.24
+       GB/s against 54.0 on seed 1 in Verilator, and seeds 1 to 10 give 51.98
+       to 53.27, 52.45 on average. A wider release path, read data first in
+       the merge, a deeper order queue (44 and 48 entries) and three credits
+       per slice request buffer each missed (runs/queue_depth.rst). The limit is the mesh request
        port, busy in 97% of the cycles, whose idle cycles follow runs of
        strict requests to one slice through its two-entry buffer in the top.
    * - ``memory-timing``
      - The estimate misses at the slow corner, -67.3 ps from ``u_order``'s
-       header memory and -18.1 ps into the address of a slice's directory,
+       header memory and -13.2 ps into the address of a slice's directory,
        and meets hold at the fast corner (+12.6 ps). The kit's memory views
        are typical-only, so every slack figure through a memory is an
        estimate (section "Inter-partition timing").
-   * - ``flat-timing``
-     - Functional setup at the slow corner is -6.9 ps from
-       ``mesh_rsp_header[1]`` into ``u_merge.fifo_write_ptr[0]``. The top's
-       own repair and sign-off count the port budget from the mean clock
-       arrival of the top's registers and meet, while flat timing counts it
-       from the registers of every level. The port skew bound now leaves the
-       write pointer two of its three useful-skew buffers. Tightening the
-       input budgets by 15 ps in repair made it worse (-19.5 ps).
 
 Other limitations:
 
