@@ -470,7 +470,10 @@ row.
        register's clock arrives about 70 ps before the mean that the port
        budget counts from.
      - serious
-     - Open on 701272b (rows ``iocu:slack`` and ``flat_timing``).
+     - A response register in ``u_steer`` takes every ``mesh_rsp_`` input
+       with no logic on the way, and the tag lookup works on it in the next
+       cycle (3146f04). Flat timing on the release build of c104c18 meets
+       at both corners in both modes.
      - sign-off slack check on ``iocu``; ``make flat-timing``
    * - F4
      - The ordering engine grew by 16.6% to the routed layout, not the 14%
@@ -491,7 +494,8 @@ row.
        ``disp_`` pins, against 490 to 600 um on the new outline. The dispatch
        from ``u_order`` to ``u_slice0`` misses by 17.1 ps flat.
      - moderate
-     - Open on 701272b (rows ``iocu:slack`` and ``flat_timing``).
+     - The dispatch from ``u_order`` to ``u_slice0`` meets by 10.8 ps in
+       flat timing at the slow corner on the release build of c104c18.
      - ``make flat-timing``; sign-off slack check on ``iocu``
    * - F7
      - The engine's allocation path (``request_header[55]`` into its memory)

@@ -467,6 +467,10 @@ at estimated powers of 40 mW per slice and 30 mW for the ordering engine:
      - not reported
      - 1%
 
+The sign-off command's ir check of the same build reads 1.25% for the
+routed top, and 0.28% and 0.40% inside the slice and the ordering engine
+signed off alone.
+
 In the same build both centre straps over ``u_order`` are drawn, VDD at
 y 171.94 um and VSS at y 173.04 um, on either side of the engine's centre
 line at y 172.49 um (``build/iocu/pdn.log``). The trial build of f06e815
@@ -1066,12 +1070,13 @@ Known limitations and open items
 
 The release build (``make signoff`` on a clean clone of c104c18) gives
 SIGNOFF PASS for the slice and the ordering engine, and SIGNOFF OPEN for the
-top: 28 checks pass, port skew among them (43.1 ps), and only the throughput
+top: 28 checks pass, port skew among them (33.4 ps), and only the throughput
 goal is open. The top's clock, scan, X, layout and flat-timing checks pass,
 and the memory estimate misses (rows below).
 
 The release has not been made. ``signoff run --release`` has not been run
-on any level, and the v1.0 tag has not been set.
+on any level, ``make handoff`` was not run on this build, and the v1.0 tag
+has not been set.
 
 These rows of signoff/pending are open:
 
@@ -1091,7 +1096,8 @@ These rows of signoff/pending are open:
        strict requests to one slice through its two-entry buffer in the top.
    * - ``memory-timing``
      - The estimate misses at the slow corner, -67.3 ps from ``u_order``'s
-       header memory and -13.2 ps into the address of a slice's directory,
+       header memory and -13.2 and -9.1 ps into the directory addresses of
+       ``u_slice0`` and ``u_slice2``,
        and meets hold at the fast corner (+12.6 ps). The kit's memory views
        are typical-only, so every slack figure through a memory is an
        estimate (section "Inter-partition timing").

@@ -63,3 +63,6 @@ signoff-slice-59f41bd,iocu_slice,signoff,73.3,0.0,6.0,0,0,13675.3
 signoff-order-59f41bd,iocu_order,signoff,27.1,0.0,5.1,0,0,5042.4
 signoff-top-59f41bd,iocu,signoff,0.0,0.0,1.6,0,0,10933.8
 signoff-top-1632843,iocu,signoff,0.0,0.0,0.3,0,0,10943.5
+signoff-slice-c104c18,iocu_slice,signoff,73.3,0.0,6.0,0,0,13675.3
+signoff-order-c104c18,iocu_order,signoff,27.1,0.0,5.1,0,0,5042.4
+signoff-top-c104c18,iocu,signoff,0.0,0.0,3.5,0,0,11199.5

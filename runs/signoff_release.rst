@@ -3,7 +3,8 @@ Release run after the port repairs
 
 The repairs of ``runs/port_repairs.rst`` changed the RTL of every level, so
 every level was laid out and signed off again. This record covers three runs
-in one build folder.
+in one build folder, and a fourth, the release build of c104c18 with the
+response register, in a folder of its own.
 
 First attempt, 658c4bb
 ----------------------
@@ -175,3 +176,159 @@ Not run
 - The top's views and ``make handoff`` were not built again for the top of
   1632843; build/handoff holds the views of 59f41bd.
 - The v1.0 tag.
+
+Release build with the response register, c104c18
+--------------------------------------------------
+
+Flat timing of the top of 1632843 missed setup by 6.9 ps at the slow corner,
+functional mode, from ``mesh_rsp_header[1]`` into
+``u_merge.fifo_write_ptr[0]``, and the layout of 59f41bd had missed on
+another endpoint of the same input (``u_steer.rret_valid[2]``, -3.5 ps). Every
+path from the mesh response port went straight into the 128-way lookup of
+the outstanding tags, with 590 ps of port budget and about 150 um of wire
+from the north edge to the spine centre in front of it. Without a later
+clock on their capture registers these paths missed by 30 to 50 ps, and the
+useful skew that the tree gave them was bounded by sign-off's port skew and
+counted from the top's own registers, not from every level's.
+
+3146f04 puts a response register at the port: ``u_steer`` takes
+``mesh_rsp_valid``, ``mesh_rsp_header`` and ``mesh_rsp_data`` into 525 flops
+with no logic on the way, and the lookup, the slot credit and the
+acknowledgement registers work from it in the next cycle. The merge takes a
+known read straight from the register while its FIFO is empty, so reads and
+credits keep their timing, and an acknowledgement reaches its slice one cycle
+later. c104c18 takes the useful-skew buffers off the merge's write pointer and
+the steering's acknowledgement and slot registers. All twelve bench runs
+pass, test=bound still gives 8 cycles at worst over 166 writes, and the
+workload in the sign-off bench's simulator gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - mean
+   * - before (GB/s)
+     - 52.01
+     - 52.77
+     - 52.40
+     - 53.27
+     - 52.38
+     - 52.38
+     - 52.60
+     - 52.11
+     - 52.53
+     - 51.65
+     - 52.41
+   * - response register (GB/s)
+     - 52.24
+     - 52.77
+     - 52.21
+     - 53.27
+     - 52.38
+     - 52.38
+     - 52.60
+     - 52.11
+     - 52.53
+     - 51.98
+     - 52.45
+
+``make -j2 signoff`` on a clean clone of c104c18, with build/ linked to an
+empty folder, ran from 13:11 to 15:33 (8,526 s). The partitions came out
+as in the build of 59f41bd, since neither their RTL nor their flow changed,
+and the top was laid out from synthesis. A trial of the top in a copy of
+the 59f41bd build folder had given the same ``final.def`` and ``final.v``
+(sha256 d761d25b... and e756b029...), and its pictures are in runs/.
+
+.. code-block:: text
+
+   SIGNOFF PASS iocu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iocu_order: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_throughput_gbytes_per_s: 52.24 (at least 54)
+   SIGNOFF OPEN iocu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's clocks check passes with a port skew of 33.4 ps against 58.8, and
+its slack check with setup 0.0 ps (the scan lockup latches, which borrow)
+and hold +3.5 ps. IR drop is 1.25% for the block, 0.28% and 0.40% for the
+slice and the ordering engine. The slice's and ordering engine's setup and
+hold (+73.3 and +6.0 ps, +27.1 and +5.1 ps) are those of 59f41bd, as their
+layouts are. runs/signoff.csv holds the figures of this run.
+
+Own checks of the build (``build/signoff-logs``): scan-check, xcheck, layout-report, clock-report and flat-timing pass, and memory-timing fails as listed. Flat timing
+now meets at both corners in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - top of 1632843
+     - c104c18
+   * - functional, slow: worst setup (ps)
+     - -6.9 (``u_merge.fifo_write_ptr[0]``)
+     - 0.0 at the scan lockup latches, which borrow; +10.8 over flops
+       (``u_order`` to ``u_slice0``)
+   * - from ``mesh_rsp_`` inputs, slow (ps)
+     - -6.9
+     - +189.9 (``u_steer.rsp_data_q[307]``)
+   * - functional and shift, fast: worst hold (ps)
+     - +6.4
+     - +3.2 (``mesh_rsp_data[231]`` into ``u_steer.rsp_data_q[231]``)
+   * - shift, slow: worst setup (ps)
+     - +618.3
+     - +718.9
+   * - partition pairs: worst setup, worst hold (ps)
+     - +6.5, +36.7
+     - +10.8 (``u_order`` to ``u_slice0``), +34.0 (``u_slice1`` to top)
+   * - tap spread, slow and fast (ps)
+     - 6.9, 4.7
+     - 6.1, 3.7
+   * - insertion, slow and fast (ps)
+     - 546.8, 346.8
+     - 550.3, 349.9
+   * - skew, slow and fast (ps)
+     - 81.0, 52.5
+     - 61.5, 43.3
+
+The +189.9 ps and the flop figure come from a timing session of the same
+netlists and parasitics that lists the worst endpoints, outside the check.
+The memory estimate still misses at the slow corner (``make
+memory-timing``): -67.3 ps from ``u_order``'s header memory, -13.2 ps into
+``u_slice0``'s directory address and -9.1 ps into ``u_slice2``'s; fast-corner
+hold +12.6 ps.
+
+The top's mutants check of this run drew survivor 17 (bit 19 of the bypass
+queue's newest-match region in ``u_order``). 660c5af adds the ordering case
+that catches it (runs/mutants.rst), and the bench, coverage and mutants
+checks of every level were run again on that commit with ``--only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants in the run on c104c18
+     - mutants on 660c5af (``--only``)
+   * - ``iocu``
+     - 93.3% (control 100%), survivors 5 and 17
+     - 96.7% (control 100%), survivor 5
+   * - ``iocu_order``
+     - 96.7% (control 100%), survivor 2
+     - 96.7% (control 100%), survivor 2
+   * - ``iocu_slice``
+     - 90.0% (control 100%), survivors 7, 19 and 28
+     - 90.0% (control 100%), survivors 7, 19 and 28
+
+Bench and coverage pass on 660c5af at every level with the same figures
+(52.24 GB/s; top coverage 99.79% of lines and 99.73% of branches).
+
+Not run on this build: ``make handoff``, ``signoff run --release`` on any
+level, and the v1.0 tag.

@@ -11,37 +11,33 @@ placed as `u_order`), with 26 SRAMs.
 
 ![Routed top level](runs/iocu_final.png)
 
-The routed top of the release build (`make images-final-iocu`): the
-partitions of 59f41bd, the top laid out again on 1632843. Placement
-pictures with the memories and pins: `runs/iocu_place.png`,
+The routed top of the release build of c104c18 (`make images-final-iocu`).
+Placement pictures with the memories and pins: `runs/iocu_place.png`,
 `runs/iocu_slice_place.png`, `runs/iocu_order_place.png`.
 
 ## Status
 
-The six port repairs (`runs/port_repairs.rst`) changed every level, so
-every level was laid out and signed off again. `make signoff` ran on a
-clean clone of 59f41bd, with build/ linked to an empty folder, in 2 h 44
-min (`runs/signoff_release.rst`). The slice and the ordering engine say
-SIGNOFF PASS. The top failed the port skew item of its clocks check, by 4.2
-ps, and was laid out again from the tree on with 1632843, which bounds the
-useful skew. A whole sign-off run of that top, with `--record`, says
-SIGNOFF OPEN: 28 checks pass, port skew among them (43.1 ps against 58.8),
-and the one open item is the throughput goal.
+The figures below are from `make signoff` on a clean clone of c104c18,
+with build/ linked to an empty folder (8,526 s, `runs/signoff_release.rst`).
+That commit adds a response register at the mesh response port, so no port
+path meets the tag lookup, and flat timing across the levels now meets. The
+later commits change only the testbench (an ordering case that catches
+mutant 17 of the top's draw) and the documents, and the bench, coverage and
+mutants checks of every level were run again on them with `--only`.
 
 The block is not signed off, and release 1.0 has not been made:
 
 - the top is at SIGNOFF OPEN, not PASS, while the throughput goal is open;
-- flat timing misses by 6.9 ps on one port path of the top;
 - paths through the SRAMs are timed on typical-only views, and an estimate
   at the slow corner misses by 67.3 ps (below);
-- `signoff run --release` has not been run on the final tree.
+- `signoff run --release` has not been run, and `make handoff` was not run
+  on this build.
 
 | level | run | verdict | open |
 |---|---|---|---|
-| `iocu_slice` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF PASS | none |
-| `iocu_order` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF PASS | none |
-| `iocu` | whole with `--record`, `make signoff` on 59f41bd | SIGNOFF FAIL | clocks: port skew 63.0 ps against 58.8; goals: throughput 52.01 GB/s against 54.0 (listed) |
-| `iocu` | whole with `--record`, the top laid out again on 1632843 | SIGNOFF OPEN | goals: throughput 52.01 GB/s against 54.0 (listed) |
+| `iocu_slice` | whole with `--record`, `make signoff` on c104c18 | SIGNOFF PASS | none |
+| `iocu_order` | whole with `--record`, `make signoff` on c104c18 | SIGNOFF PASS | none |
+| `iocu` | whole with `--record`, `make signoff` on c104c18 | SIGNOFF OPEN | goals: throughput 52.24 GB/s against 54.0 (listed) |
 
 Figures of paths that start or end at an SRAM are estimates. The kit's
 `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64` views are
@@ -49,53 +45,47 @@ characterized at one typical point only, and the constraints give them 10%
 of cell-delay derate, which leaves their setup and hold checks at typical.
 `make memory-timing` scales their delays and setup checks by the kit's
 spread of a flop's clock-to-output (x1.49 slow, x0.71 fast) and then finds
-setup at -67.3 ps from the ordering engine's header memory and -18.1 ps into
-a slice directory's address at the slow corner, and hold at +12.6 ps at the
-fast corner. The slack, flat-timing and hold figures below hold for typical
-memories only. The miss is listed in `signoff/pending` as `memory-timing`.
-
-Partition figures are from the build of 59f41bd. Top sign-off figures are
-from its run on 1632843, and so are the top's own checks.
+setup at -67.3 ps from the ordering engine's header memory and -13.2 ps and
+-9.1 ps into the directory addresses of `u_slice0` and `u_slice2` at the
+slow corner, and hold at +12.6 ps at the fast corner. The slack, flat-timing
+and hold figures below hold for typical memories only. The miss is listed in
+`signoff/pending` as `memory-timing`.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 850 MHz, setup and hold at the slow and fast corners with 5% OCV (estimates on paths through SRAMs) | slice: setup +73.3 ps, hold +6.0 ps; ordering engine: +27.1 ps, +5.1 ps; top: 0.0 ps, +0.3 ps | sign-off slack check |
-| flat timing across the levels (estimates on paths through SRAMs) | functional: setup -6.9 ps (slow, `mesh_rsp_header[1]` into `u_merge.fifo_write_ptr[0]`, listed), hold +6.4 ps (fast); shift: setup +618.3 ps, hold +6.4 ps, every scan pin timed against its own chain's clock; partition pairs setup +6.5 ps or better (`u_order` to `u_slice0`), hold +36.7 ps or better at the fast corner, no hold buffer on any pair's worst hold path | `make flat-timing` |
-| H-tree tap spread at most 20 ps | 6.9 ps slow, 4.7 ps fast | `make clock-report` |
-| insertion at most 600 ps, flat skew at most 100 ps | 546.8 ps and 81.0 ps slow, 346.8 ps and 52.5 ps fast, over 94,426 registers of all levels | `make clock-report` |
-| one 64-byte request per cycle, at least 54.0 GB/s | 52.01 GB/s (test=workload, seed 1; 51.65 to 53.27 on seeds 1 to 10), open; workload in `doc/specification.rst`, section "Throughput"; trials in `runs/queue_depth.rst` | sign-off bench and goals checks |
+| 850 MHz, setup and hold at the slow and fast corners with 5% OCV (estimates on paths through SRAMs) | slice: setup +73.3 ps, hold +6.0 ps; ordering engine: +27.1 ps, +5.1 ps; top: 0.0 (scan lockup latches, which borrow) ps, +3.5 ps | sign-off slack check |
+| flat timing across the levels (estimates on paths through SRAMs) | functional: setup 0.0 ps at the scan lockup latches, which borrow, and +10.8 ps over flops (slow, `u_order` to `u_slice0`), every `mesh_rsp_` input +189.9 ps or more; hold +3.2 ps (fast, `mesh_rsp_data[231]` into `u_steer.rsp_data_q[231]`); shift: setup +718.9 ps, hold +3.2 ps, every scan pin timed against its own chain's clock; partition pairs setup +10.8 ps or better, hold +34.0 ps or better at the fast corner | `make flat-timing` |
+| H-tree tap spread at most 20 ps | 6.1 ps slow, 3.7 ps fast | `make clock-report` |
+| insertion at most 600 ps, flat skew at most 100 ps | 550.3 ps and 61.5 ps slow, 349.9 ps and 43.3 ps fast, over 94,950 registers of all levels | `make clock-report` |
+| port skew within 5% of the period | top 33.4 ps against 58.8 | sign-off clocks check |
+| one 64-byte request per cycle, at least 54.0 GB/s | 52.24 GB/s (test=workload, seed 1; 51.98 to 53.27 on seeds 1 to 10), open; workload in `doc/specification.rst`, section "Throughput"; trials in `runs/queue_depth.rst` | sign-off bench and goals checks |
 | non-dependent write's invalidate within 9 cycles | worst 8 cycles over 166 writes | test=bound |
 | coverage 90% of lines and branches | slice 100% / 100%, ordering engine 100% / 100%, top 99.79% / 99.73% | sign-off coverage check |
-| mutants 85% (control 70%) | slice 86.7% (control 100%), ordering engine 96.7% (95%), top 96.7% (100%; survivor 5); the slice's and ordering engine's runs drew their mutants before the cases of `runs/mutants.rst` that catch their new survivors | sign-off mutants check, `runs/mutants.rst` |
+| mutants 85% (control 70%) | slice 90.0% (control 100%), ordering engine 96.7% (100%), top 93.3% (100%) in the run on c104c18, survivors 5 and 17; 96.7% (100%) with the ordering case of 660c5af, survivor 5 | sign-off mutants check, `runs/mutants.rst` |
 | utilization 52% slice, 55% ordering engine | 52.1% and 54.3% routed | `make layout-report` |
 | die area goals (38,000 to 39,600; 10,600 to 11,050; 231,000 to 240,000 um2) | 38,831; 10,846; 238,133 | sign-off goals check |
 | channels at most 12 um | 11.92 um (centre), 6.58 and 6.64 um (spine) | `make layout-report` |
-| SLVT at most 28% per level | slice 6.6%, ordering engine 5.6%, top 5.9% | `make layout-report` |
-| hold buffers under 10% of cell area | slice 3.82%, ordering engine 4.27%, top 5.91% | `make layout-report` |
-| static IR drop (1% a partition, 2% the block) | slice 0.28%, ordering engine 0.40%, block 1.19% | sign-off ir check |
+| SLVT at most 28% per level | slice 6.6%, ordering engine 5.6%, top 5.5% | `make layout-report` |
+| hold buffers under 10% of cell area | slice 3.82%, ordering engine 4.27%, top 5.89% | `make layout-report` |
+| static IR drop (1% a partition, 2% the block) | slice 0.28%, ordering engine 0.40%, block 1.25% | sign-off ir check |
 | scan chains through every level | 8 chains at the top, 4 in each partition, shift and compare pass | `make scan-check` |
 | no control output unknown after reset | 24 outputs known in every cycle | `make xcheck` |
-| size ceilings (132,000; 54,000; 70,000 logic cells) | slice 67,533, ordering engine 26,751, top 34,714 | sign-off size check |
+| size ceilings (132,000; 54,000; 70,000 logic cells) | slice 67,533, ordering engine 26,751, top 35,834 | sign-off size check |
 
 Open, with their reasons in `signoff/pending`, `doc/integration.rst` and
 `runs/`:
 
-- Throughput is 52.01 GB/s on the sign-off bench's seed 1 against 54.0
-  (51.65 to 53.27 on seeds 1 to 10), after attempts that each missed
+- Throughput is 52.24 GB/s on the sign-off bench's seed 1 against 54.0
+  (51.98 to 53.27 on seeds 1 to 10), after attempts that each missed
   (`runs/queue_depth.rst`). The mesh request port is busy in 97% of the
   cycles, and its idle cycles follow runs of strict requests to one slice
   through the slice's two-entry buffer in the top.
 - Memory paths at the sign-off corners: estimated -67.3 ps at the slow
   corner (above).
-- Flat timing: -6.9 ps from `mesh_rsp_header[1]` into the merge's write
-  pointer, whose useful skew is now bounded by the port skew limit.
-- Mutants: top 5, slice 7, 19 and 28 (caught only by random traffic) and
-  ordering engine 2 survive or are weakly caught, each with its reason in
-  `runs/mutants.rst`.
+- Mutants: top 5, slice 7, 19 and 28 (caught only by random traffic) and ordering engine 2 survive or are weakly caught, each with its reason in `runs/mutants.rst`.
 - Weaknesses of the repairs' tests are listed in `runs/port_repairs.rst`.
-- The release: `signoff run --release` on each level, `make handoff` for
-  the top of 1632843, and the v1.0 tag. `make handoff` built all 37 views
-  on the build of 59f41bd.
+- The release: `signoff run --release` on each level, `make handoff` on
+  this build, and the v1.0 tag.
 
 ## Building and testing
 
