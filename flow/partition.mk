@@ -46,6 +46,10 @@ $(BUILD)/%/final.odb: FORCE | $(BUILD)/%/route.odb
 	$(call stage,$(BUILD)/$*/route.odb.sum flow/eco.tcl $(FLOW_COMMON),$(FAST_LIB_FILES),\
 	  $(level_env) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(@D)/eco.log)
 
+# written by the ECO stage beside its database
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
 # GDS
 # The kit's memories have no layout of their own, so they stay empty cells.
 PYTHON ?= python3

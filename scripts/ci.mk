@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 
 # The parts run side by side, and each runs to its end even when another fails. The sign-off
 # command's bench and mutants take the cores that the layout stages leave.
-CI_PARTS := ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan
+CI_PARTS := ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan ci-stage-order
 CI_BENCH_JOBS ?= $(shell n=$$(nproc); echo $$(( n > $(THREADS) + 4 ? n - $(THREADS) : 4 )))
 
 ci:
@@ -30,4 +30,8 @@ ci-early: ci-flow synth-iocu_order synth-iocu
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-iocu_slice
 
-.PHONY: ci ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan
+# Every stage's inputs come from its own prerequisites, as make -j1 and make -j both need.
+ci-stage-order:
+	python3 scripts/check_stage_order.py
+
+.PHONY: ci-stage-order ci ci-bench ci-xcheck ci-flow ci-equiv ci-early ci-floorplan

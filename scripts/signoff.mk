@@ -8,9 +8,9 @@ SIGNOFF_LOG := $(BUILD)/signoff-logs
 
 # The partitions come first, because the top's levels check reads their runs.
 # Each run is whole, one at a time, and its verdict is kept for the summary.
-signoff-iocu_slice: gds-iocu_slice views-iocu_slice
-signoff-iocu_order: gds-iocu_order views-iocu_order
-signoff-iocu: gds-iocu signoff-iocu_slice signoff-iocu_order
+signoff-iocu_slice: gds-iocu_slice views-iocu_slice $(BUILD)/iocu_slice/final.def
+signoff-iocu_order: gds-iocu_order views-iocu_order $(BUILD)/iocu_order/final.def
+signoff-iocu: gds-iocu $(IOCU_BUILD)/final.def signoff-iocu_slice signoff-iocu_order
 # Under make -j the layouts build side by side, but the runs stay one at a time.
 signoff-iocu_order: | signoff-iocu_slice
 

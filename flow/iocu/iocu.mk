@@ -48,7 +48,7 @@ $(IOCU_BUILD)/route_estimate.guide: FORCE | $(IOCU_BUILD)/place.odb
 	$(call stage,$(IOCU_BUILD)/place.odb.sum flow/iocu/route_estimate.tcl $(IOCU_COMMON),,\
 	  $(IOCU_ENV) $(LAYOUT) flow/iocu/route_estimate.tcl 2>&1 | tee $(@D)/route_estimate.log)
 
-$(IOCU_BUILD)/cts.odb: FORCE | $(IOCU_BUILD)/place.odb
+$(IOCU_BUILD)/cts.odb: FORCE | $(IOCU_BUILD)/place.odb $(subst view_slow,view_fast,$(IOCU_BLOCK_LIBS))
 	$(call stage,$(IOCU_BUILD)/place.odb.sum $(subst view_slow,view_fast,$(IOCU_BLOCK_LIBS)) \
 	  flow/iocu/cts.tcl flow/iocu/clock_checks.tcl $(IOCU_COMMON),$(DONT_USE) $(FAST_LIB_FILES),\
 	  $(IOCU_ENV) $(IOCU_CORNERS_ENV) $(LAYOUT) flow/iocu/cts.tcl 2>&1 | tee $(@D)/cts.log)

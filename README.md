@@ -98,7 +98,10 @@ It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
 `iocu_slice` through placement (synthesis, floorplan, scan swap, power
 grid, global placement, scan stitch, placement), the equivalence proof of
 its placed netlist against the RTL, `signoff run --early` on every level,
-and the floorplan and scan-chain check. Its parts run side by side
+the floorplan and scan-chain check, and dry runs of the flow into an empty
+build folder (`scripts/check_stage_order.py`), in which every file that a
+stage hashes or a sign-off configuration names must be made by that goal's
+own prerequisites before it is read. Its parts run side by side
 (`make -k -j 4`).
 
 Other targets:
