@@ -49,7 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering,request_pairs",
       "+test=coherence,stale_sharers,uncached_grant",
       "+test=bound",
       "+test=reset_clk",

@@ -824,3 +824,62 @@ six microseconds of simulated time to the ordering run:
 
 Not run: the top's mutants check with the case, so 17 is shown caught only
 on the hand-made copy.
+
+Request buffer credits
+----------------------
+
+A hand-made fault sets ``REQ_CREDITS`` in ``iocu_north`` to 1, so each
+slice has one credit into its request buffer in the top instead of two.
+Every request still completes and keeps its order, and only the timing at
+``mesh_req_`` changes: a slice's requests can no longer leave in consecutive
+cycles. The mesh model counts the requests that follow one of their own
+slice in the next cycle, by the slice field of the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run and case
+   * - ``REQ_CREDITS`` = 1 in ``iocu_north``
+     - ordering, "requests of one slice in consecutive cycles"
+       (``test=request_pairs``): in each slice, twelve strict reads wait
+       behind a strict write whose snoop response takes 60 cycles, and then
+       twelve relaxed reads wait while the mesh withholds its request
+       credits. Each of the eight rounds must give at least one pair.
+
+The run ``+test=ordering,request_pairs`` was repeated on seeds 1 to 3 in the
+four-state simulator and in the sign-off command's simulator (``--only bench
+-j 4`` on a copy with just these runs). Both simulators give the same counts
+on every seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - pairs in each round
+     - case
+   * - unchanged
+     - 6 among 12 requests (48 in the run)
+     - passes
+   * - ``REQ_CREDITS`` = 1
+     - 0
+     - fails 8 checks, one for each round
+
+In a trial round, twelve strict writes held the same way left their slice
+every other cycle on the RTL, and writes with withheld credits paired only
+once, from the two buffer entries when the credits returned. The case uses
+reads for that reason.
+
+The workload run prints the same count as a note, with no check on it. On
+seed 1 it gives 357 in the sign-off command's simulator and 356 in the
+four-state one, and 0 with the fault in both. With the fault the throughput
+figure falls from 52.24 to 41.86 GB/s in the sign-off command's simulator,
+and the run still passes.
+
+``signoff run signoff/iocu.toml --only bench,coverage -j 8`` passes 16 of 16
+bench items and 4 of 4 coverage items, with 99.79% of lines and 99.73% of
+branches as before. The twelve runs took 29.6 s of simulation together on a
+shared machine. Back to back at ``-j 4``, the bench without the case took
+33.9 s and with it 31.8 s, so the case's cost is within the machine's noise.
+It adds about 1,100 cycles, and the run now ends near cycle 23,700 of the
+watchdog's 30,000.

@@ -85,9 +85,16 @@ module iocu_mesh_model
   longint edges = 0;
 
   // statistics
+  longint same_slice_pairs[4] = '{0, 0, 0, 0};
+  longint req_last_cycle = -2;
+  logic [1:0] req_last_slice = 2'd0;
   longint snoops_while_fill_stalled = 0;
   longint fill_stall_cycles = 0;
   logic [15:0] last_mask = 0;
+
+  function automatic longint pairs_total();
+    return same_slice_pairs[0] + same_slice_pairs[1] + same_slice_pairs[2] + same_slice_pairs[3];
+  endfunction
 
   function automatic bit fill_known(int cluster, logic [41:0] line);
     if (fill_keep.exists({cluster[3:0], line}))
@@ -214,6 +221,13 @@ module iocu_mesh_model
     iocu_txn t;
     rsp_msg_t m;
     logic [1:0] status;
+
+    // requests of one slice in consecutive cycles
+    if (req_last_cycle == model.cycle - 1 && req_last_slice == mesh_req_header[43:42])
+      same_slice_pairs[mesh_req_header[43:42]]++;
+    req_last_cycle = model.cycle;
+    req_last_slice = mesh_req_header[43:42];
+
     if (req_available <= 0)
       model.fail("memory request sent with no request credit");
     else

@@ -687,6 +687,7 @@ module iocu_tb;
   task automatic test_workload();
     logic [1:0] modes[8] = '{2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd1, 2'd2};
     longint base;
+    longint pairs_before;
     int total;
     real rate;
     total = 4000;
@@ -698,6 +699,7 @@ module iocu_tb;
     prefill_pool();
 
     base = model.accepted_count;
+    pairs_before = u_mesh.pairs_total();
     fork
       stream(total);
       begin
@@ -716,6 +718,8 @@ module iocu_tb;
              window_accepted, window_cycles, rate);
     $display("TB workload: rc_req_ready low in %0d cycles with a request waiting, no request offered in %0d",
              window_stalled, window_idle);
+    $display("TB workload: %0d memory requests followed one of their own slice in the cycle before on mesh_req_",
+             u_mesh.pairs_total() - pairs_before);
     begin
       longint strict_sum;
       longint strict_count;
@@ -3687,6 +3691,92 @@ module iocu_tb;
     case_end();
   endtask
 
+  // A slice sends memory requests against two credits into its buffer in the
+  // top, so requests that wait together in one slice can leave on mesh_req_
+  // in consecutive cycles. In each slice, twelve strict reads wait behind a
+  // strict write whose snoop response takes 60 cycles, and twelve relaxed
+  // reads wait while the mesh withholds its request credits. No other slice
+  // has traffic then, so the round robin puts nothing between them. Each
+  // round must show at least one such pair, which a single credit cannot give.
+  task automatic strict_pairs_round(int slice, int held, output longint pairs);
+    logic [41:0] head_line;
+    longint start;
+    int base;
+    head_line = make_line(slice, 150, 7500 + slice);
+    share(head_line, 3);
+    drain("request pairs share");
+
+    start = u_mesh.same_slice_pairs[slice];
+    u_mesh.snoop_delay = 60;
+    base = model.next_id;
+    send(1'b1, 1'b0, head_line, 0, 2);
+    wait_invalidate(base);
+    for (int i = 0; i < held; i++)
+      send(1'b0, 1'b0, private_line(slice), i % 8, 0);
+    drain("strict reads behind a snoop");
+    u_mesh.snoop_delay = 12;
+
+    pairs = u_mesh.same_slice_pairs[slice] - start;
+    if (request(base + held) == null || request(base).mem_cycle <= request(base + held).accept_cycle)
+      case_fail($sformatf("slice %0d: the strict write reached memory before the last read behind it was accepted, so the round did not run",
+                          slice));
+    else if (pairs == 0)
+      case_fail($sformatf("slice %0d: no two of %0d strict reads that waited together left in consecutive cycles",
+                          slice, held));
+  endtask
+
+  task automatic relaxed_pairs_round(int slice, int held, output longint pairs);
+    longint start;
+    int spent;
+    int base;
+
+    // the block spends its request credits on reads of another slice
+    u_mesh.set_credits(0, 8);
+    spent = u_mesh.req_available;
+    base = model.next_id;
+    for (int i = 0; i < spent; i++)
+      send(1'b0, 1'b1, private_line((slice + 1) % 4), 0, 0);
+    for (int i = 0; i < spent; i++)
+      wait_memory(base + i, 200);
+
+    start = u_mesh.same_slice_pairs[slice];
+    base = model.next_id;
+    for (int i = 0; i < held; i++)
+      send(1'b0, 1'b1, private_line(slice), i % 8, 0);
+    wait_sent();
+    cycles(40);
+    for (int i = 0; i < held; i++)
+      if (request(base + i) != null && request(base + i).mem_done) begin
+        case_fail($sformatf("slice %0d: %s reached memory while the credits were withheld, so the round did not run",
+                            slice, describe(base + i)));
+        break;
+      end
+    u_mesh.set_credits(16, 8);
+    drain("relaxed reads behind withheld credits");
+
+    pairs = u_mesh.same_slice_pairs[slice] - start;
+    if (pairs == 0)
+      case_fail($sformatf("slice %0d: no two of %0d relaxed reads that waited together left in consecutive cycles",
+                          slice, held));
+  endtask
+
+  task automatic test_request_pairs();
+    int held;
+    longint strict_pairs;
+    longint relaxed_pairs;
+    held = 12;
+    u_mesh.set_credits(16, 8);
+    case_begin("requests of one slice in consecutive cycles");
+    for (int s = 0; s < 4; s++) begin
+      strict_pairs_round(s, held, strict_pairs);
+      relaxed_pairs_round(s, held, relaxed_pairs);
+      model.note($sformatf("slice %0d: %0d pairs among %0d strict reads, %0d among %0d relaxed reads",
+                           s, strict_pairs, held, relaxed_pairs, held));
+    end
+    case_end();
+    u_mesh.set_credits(8, 8);
+  endtask
+
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test));
@@ -3729,6 +3819,7 @@ module iocu_tb;
         "apb_reset": test_apb_reset();
         "cpl_backlog": test_cpl_backlog();
         "cpl_starve": test_cpl_starve();
+        "request_pairs": test_request_pairs();
         default: model.fail($sformatf("unknown test %s", name));
       endcase
     end
