@@ -883,3 +883,10 @@ shared machine. Back to back at ``-j 4``, the bench without the case took
 33.9 s and with it 31.8 s, so the case's cost is within the machine's noise.
 It adds about 1,100 cycles, and the run now ends near cycle 23,700 of the
 watchdog's 30,000.
+
+The case asks for at least one pair in each round, because the
+specification promises that two requests of one slice can leave in
+consecutive cycles and gives no rate beyond that. A fault that slows the
+credit return but still lets some requests pair passes it, and so does a
+third credit. The workload's throughput figure, which falls with such a
+fault, is judged only by the sign-off goal, which is open.
