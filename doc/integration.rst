@@ -17,7 +17,9 @@ memory estimate figures from the top's own checks (``make clock-report``,
 ``make flat-timing``, ``make memory-timing`` and ``make layout-report``).
 The partitions of c104c18 are laid out as those of 59f41bd, since neither
 their RTL nor their flow changed. The sign-off verdicts are those of ``make
-signoff`` on a clean clone of c104c18 (runs/signoff_release.rst). Each
+signoff`` on a clean clone of c104c18 (runs/signoff_release.rst). A
+clean build of bcaea89 gave the same layout at every level and the same
+verdicts and figures. Each
 table names the file that its figures were read from. Ports and their
 meaning are given in the interface document, and the reasons behind the
 floorplan in the specification.

@@ -66,3 +66,6 @@ signoff-top-1632843,iocu,signoff,0.0,0.0,0.3,0,0,10943.5
 signoff-slice-c104c18,iocu_slice,signoff,73.3,0.0,6.0,0,0,13675.3
 signoff-order-c104c18,iocu_order,signoff,27.1,0.0,5.1,0,0,5042.4
 signoff-top-c104c18,iocu,signoff,0.0,0.0,3.5,0,0,11199.5
+signoff-slice-bcaea89,iocu_slice,signoff,73.3,0.0,6.0,0,0,13675.3
+signoff-order-bcaea89,iocu_order,signoff,27.1,0.0,5.1,0,0,5042.4
+signoff-top-bcaea89,iocu,signoff,0.0,0.0,3.5,0,0,11199.5

@@ -332,3 +332,64 @@ Bench and coverage pass on 660c5af at every level with the same figures
 
 Not run on this build: ``make handoff``, ``signoff run --release`` on any
 level, and the v1.0 tag.
+
+Build of bcaea89 with a plain make signoff
+------------------------------------------
+
+A plain ``make signoff`` (no ``-j``) on a clean checkout of 05f7d50 stopped
+at the top's clock-tree stage, because that stage hashed the partitions'
+fast timing views before anything had written them. 8d45e4d makes the views
+prerequisites of the stage, and ``scripts/check_stage_order.py`` (in CI)
+dry-runs the flow into an empty build folder to catch any other stage input
+or sign-off file that no prerequisite makes. bcaea89 adds the testbench
+case "requests of one slice in consecutive cycles" (runs/mutants.rst,
+section "Request buffer credits").
+
+``make signoff`` on a clean clone of bcaea89, with build/ linked to an
+empty folder, ran from 06:35 to 09:17 (9,701 s). Every level was laid out
+from synthesis and gave the same layout as the build of c104c18: the top's
+``final.def`` and ``final.v`` have the same sha256 (d761d25b... and
+e756b029...), and runs/signoff.csv came out unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS iocu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iocu_order: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_throughput_gbytes_per_s: 52.24 (at least 54)
+   SIGNOFF OPEN iocu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   scan-check: pass
+   xcheck: pass
+   layout-report: pass
+   clock-report: pass
+   flat-timing: pass
+   memory-timing: FAIL (build/signoff-logs/memory-timing.log)
+   make: *** [scripts/signoff.mk:39: signoff] Error 1
+
+``make signoff`` therefore still exits with status 2, now because the top
+is OPEN on the throughput goal and the memory estimate misses, both listed
+in signoff/pending. Every figure equals that of the build of c104c18
+(previous section): top setup 0.0 ps at the scan lockup latches and hold
++3.5 ps, block drop 1.17% (VDD) and 1.25% (VSS), coverage 99.79% of lines
+and 99.73% of branches, flat timing +10.8 ps over flops at the slow corner
+and +3.2 ps of hold at the fast corner, memory estimate -67.3 ps. The
+mutants checks of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants
+     - survivors
+   * - ``iocu``
+     - 96.7% (control 100%)
+     - 5
+   * - ``iocu_order``
+     - 96.7% (control 100%)
+     - 2
+   * - ``iocu_slice``
+     - 90.0% (control 100%)
+     - 7, 19 and 28
+
+Not run on this build: ``make handoff``, ``signoff run --release`` on any
+level, and the v1.0 tag.

@@ -11,19 +11,20 @@ placed as `u_order`), with 26 SRAMs.
 
 ![Routed top level](runs/iocu_final.png)
 
-The routed top of the release build of c104c18 (`make images-final-iocu`).
+The routed top of the release build of bcaea89, whose layout is that of
+c104c18 (`make images-final-iocu`).
 Placement pictures with the memories and pins: `runs/iocu_place.png`,
 `runs/iocu_slice_place.png`, `runs/iocu_order_place.png`.
 
 ## Status
 
-The figures below are from `make signoff` on a clean clone of c104c18,
-with build/ linked to an empty folder (8,526 s, `runs/signoff_release.rst`).
-That commit adds a response register at the mesh response port, so no port
-path meets the tag lookup, and flat timing across the levels now meets. The
-later commits change only the testbench (an ordering case that catches
-mutant 17 of the top's draw) and the documents, and the bench, coverage and
-mutants checks of every level were run again on them with `--only`.
+The figures below are from a plain `make signoff` on a clean clone of
+bcaea89, with build/ linked to an empty folder (9,701 s,
+`runs/signoff_release.rst`). The layout of every level is the same as in the
+earlier build of c104c18, down to the top's `final.def`. The later commits
+change only the documents. `make signoff` exits with status 2 while any
+level is short of SIGNOFF PASS or an own check fails, as the top's
+throughput goal and the memory estimate below do.
 
 The block is not signed off, and release 1.0 has not been made:
 
@@ -35,9 +36,9 @@ The block is not signed off, and release 1.0 has not been made:
 
 | level | run | verdict | open |
 |---|---|---|---|
-| `iocu_slice` | whole with `--record`, `make signoff` on c104c18 | SIGNOFF PASS | none |
-| `iocu_order` | whole with `--record`, `make signoff` on c104c18 | SIGNOFF PASS | none |
-| `iocu` | whole with `--record`, `make signoff` on c104c18 | SIGNOFF OPEN | goals: throughput 52.24 GB/s against 54.0 (listed) |
+| `iocu_slice` | whole with `--record`, `make signoff` on bcaea89 | SIGNOFF PASS | none |
+| `iocu_order` | whole with `--record`, `make signoff` on bcaea89 | SIGNOFF PASS | none |
+| `iocu` | whole with `--record`, `make signoff` on bcaea89 | SIGNOFF OPEN | goals: throughput 52.24 GB/s against 54.0 (listed) |
 
 Figures of paths that start or end at an SRAM are estimates. The kit's
 `fakeram_256x64`, `fakeram7_64x256` and `fakeregfile_128x64` views are
@@ -61,7 +62,7 @@ and hold figures below hold for typical memories only. The miss is listed in
 | one 64-byte request per cycle, at least 54.0 GB/s | 52.24 GB/s (test=workload, seed 1; 51.98 to 53.27 on seeds 1 to 10), open; workload in `doc/specification.rst`, section "Throughput"; trials in `runs/queue_depth.rst` | sign-off bench and goals checks |
 | non-dependent write's invalidate within 9 cycles | worst 8 cycles over 166 writes | test=bound |
 | coverage 90% of lines and branches | slice 100% / 100%, ordering engine 100% / 100%, top 99.79% / 99.73% | sign-off coverage check |
-| mutants 85% (control 70%) | slice 90.0% (control 100%), ordering engine 96.7% (100%), top 93.3% (100%) in the run on c104c18, survivors 5 and 17; 96.7% (100%) with the ordering case of 660c5af, survivor 5 | sign-off mutants check, `runs/mutants.rst` |
+| mutants 85% (control 70%) | slice 90.0% (control 100%), ordering engine 96.7% (100%), top 96.7% (100%), survivor 5 | sign-off mutants check, `runs/mutants.rst` |
 | utilization 52% slice, 55% ordering engine | 52.1% and 54.3% routed | `make layout-report` |
 | die area goals (38,000 to 39,600; 10,600 to 11,050; 231,000 to 240,000 um2) | 38,831; 10,846; 238,133 | sign-off goals check |
 | channels at most 12 um | 11.92 um (centre), 6.58 and 6.64 um (spine) | `make layout-report` |
@@ -83,6 +84,11 @@ Open, with their reasons in `signoff/pending`, `doc/integration.rst` and
 - Memory paths at the sign-off corners: estimated -67.3 ps at the slow
   corner (above).
 - Mutants: top 5, slice 7, 19 and 28 (caught only by random traffic) and ordering engine 2 survive or are weakly caught, each with its reason in `runs/mutants.rst`.
+- The case "requests of one slice in consecutive cycles" (test=request_pairs)
+  fails only when no request of a slice follows another of the same slice at
+  `mesh_req_`. A slower credit return, or a third credit, passes it, and
+  the workload judges its throughput only through the open goal
+  (`runs/mutants.rst`, section "Request buffer credits").
 - Weaknesses of the repairs' tests are listed in `runs/port_repairs.rst`.
 - The release: `signoff run --release` on each level, `make handoff` on
   this build, and the v1.0 tag.
